@@ -1,0 +1,36 @@
+{
+  "top": "lory_bfd",
+  "files": [
+    "rtl/lory_sync.sv",
+    "rtl/lory_clock_gate.sv",
+    "rtl/lory_sram_256x64.sv",
+    "rtl/lory_sram_256x32.sv",
+    "rtl/lory_sram_64x28.sv",
+    "rtl/lory_sram_32x46.sv",
+    "rtl/lory_sram_128x64.sv",
+    "rtl/lory_bfd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
+    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lory_bfd_tb",
+    "files": ["tb/sram/fakeram_256x64.v", "tb/sram/fakeram7_256x32.v", "tb/sram/fakeram7_64x28.v", "tb/sram/fakeram_32x46.v", "tb/sram/fakeram7_128x64.v", "tb/lory_bfd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lory_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28", "fakeram_32x46", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lory_bfd/setup.tcl", "sdc": ["constraints/lory_bfd_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,57 @@
+include = "signoff/lory_bfd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lory_bfd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lory_bfd_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/sram/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/sram/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/sram/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_req*", "u_regs.bridge_ack*", "u_regs.core_in_reset_flag*", "u_ahb_slave.fab_in_reset_flag*"]
+reason = "four-phase request and acknowledge of the register bridge, and each domain's in-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_write*", "u_ahb_slave.bridge_addr*", "u_ahb_slave.bridge_wdata*", "u_regs.bridge_rdata*", "u_regs.bridge_error*"]
+reason = "held while the request or acknowledge is high, sampled only after its synchronizer"
