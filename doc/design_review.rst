@@ -1,0 +1,122 @@
+======================
+Lory-BFD design review
+======================
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it, working from the customer's requirements and the plan alone. They
+worked concrete cases through it and recomputed its budgets, and reported only
+faults they could show with a failing case. Every finding was fixed in the plan
+before the RTL was started, and each has a test or run that covers it.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At four lanes a beam must take 128 cycles, one beat a cycle. An ingress
+       that held each first beat for the configuration read and Gold jump, and
+       stalled whenever it shared a bank group with the estimator, gave about
+       130 cycles or more.
+     - high
+     - Fixed-depth ingress that never holds a beat, a write buffer draining two
+       beats a cycle, and consecutive beams in alternate bank groups.
+     - workload run at ``LANES`` = 4 through ``tb/run_lanes.sh`` (outside
+       sign-off), 128 cycles a beam
+   * - R2
+     - Two lanes, beams A and B back to back from idle. Pass one of B starts as
+       A's pass two ends, wins every bank cycle and reads REs 254 and 255
+       before they are written, so B's subband 15 and covariance are wrong.
+     - high
+     - A slot becomes readable only when its last bank write has left the
+       write buffer.
+     - workload run, back-to-back beams from idle, checked against the model
+   * - R3
+     - A reset during idle gives root-gated flops no clock edge, so
+       ``pil_ready``, ``rpt_valid``, ``rpt_irq`` and the tick-clocked timers
+       keep stale or unknown values.
+     - high
+     - The in-reset flag is ORed into every gate enable, the port flags sit on
+       the ungated branch forced by the flag, and the minimum reset length
+       counts the gate latch.
+     - ``reset_core``, ``reset_fabric`` and ``reset_both`` runs from a random
+       start and during idle, and the four-state simulation
+   * - R4
+     - At one lane without cut-through, pass one reads the banks and the
+       latency is 620 cycles, 364 after subtracting 256/``LANES`` against the
+       goal of 112.
+     - medium
+     - Pass one runs cut-through on its own two-RE adders at every lane count,
+       which gives 108.
+     - latency run at ``LANES`` = 1 (outside sign-off)
+   * - R5
+     - Three lanes are allowed by the customer's requirements but do not fit
+       a bank pair, and reads that restart at each pass boundary leave lanes
+       idle.
+     - medium
+     - Three lanes use the four-bank group mapping, and the read sequencer
+       issues one continuous stream tagged by slot, pass and subband.
+     - workload and latency runs at ``LANES`` = 3 (outside sign-off)
+   * - R6
+     - Both resets from a random start, then a beam at once. The ingress reads
+       an unwritten configuration word and the EESM unloaded tables, so
+       ``rpt_valid`` and the report FIFO go unknown.
+     - medium
+     - ``MONITOR_EN`` and 64 configured flags, all reset to 0. Until both are
+       set a beam is accepted, dropped and counted.
+     - first access after each reset in the reset runs, and the four-state
+       simulation
+   * - R7
+     - Ingress branch gated while idle with ``pil_ready`` high. The first
+       beat's handshake completes on the edge that opens the gate, the port
+       register misses it, and the next beat aborts the beam.
+     - medium
+     - The pilot port register is on an ungated branch behind a leaf gate
+       enabled by ``pil_valid``.
+     - latency run, which starts each beam from idle
+   * - R8
+     - With beta 1.6 and fixed-point exp entries, exp(-SINR/beta) rounds to 0
+       above about 15.6 dB, so beams at 17 dB and 28 dB both sum to 0 and rank
+       by beam ID.
+     - medium
+     - Exponent and mantissa entries, summed relative to the weakest subband,
+       over the stated SINR and beta range.
+     - ranking run with candidates above 20 dB, checked against the model
+   * - R9
+     - Six root gates each with its own tree. Branches of very different size
+       and distance differ by one or two buffer levels, 35 to 70 ps, before
+       the SRAM advances are added, so 80 ps skew is missed.
+     - medium
+     - One tree run through all gates, SRAM clock pins detached and hung back
+       with their advance, and a target arrival per branch.
+     - ``scripts/clock_report.tcl`` on the routed database, first full pass,
+       every corner
+   * - R10
+     - Pilot port registers (west) at A and report port registers (east) at
+       A + 70 ps meet the 80 ps skew, but the fewer report registers sit 48 ps
+       from the mean arrival of all port registers, beyond the 47 ps (5% of the
+       period) that sign-off allows.
+     - medium
+     - Port registers hang on leaf branches balanced to one arrival, with a
+       25 ps spread target.
+     - ``scripts/clock_report.tcl`` in the first full pass, and the port
+       checks of sign-off
+   * - R11
+     - (6,760 + 6,993) um2 over the first outline of 234 x 117 um is 50.2%,
+       not the 53% starting utilization.
+     - low
+     - About 228 x 114 um for the estimate, and the outline derived from the
+       synthesized cell area.
+     - utilization check of ``scripts/check_floorplan.py`` in CI
+   * - R12
+     - The read-data pins of ``fakeram_256x64`` are at the bottom of its west
+       edge, so south-row banks in R0 or MY put them against the core edge,
+       24 to 42 um from the middle band.
+     - low
+     - MX and R180 in the south row.
+     - orientation check of ``scripts/check_floorplan.py`` in CI, and global
+       route congestion

@@ -1,0 +1,710 @@
+=========================
+Lory-BFD specification
+=========================
+
+Lory-BFD watches the beams of a handset's mmWave antenna panel and tells the L1
+controller when the serving beam has failed and which candidate beams are the
+best replacements. Pilot resource elements (REs) of CSI-RS and SSB beams arrive
+from the OFDM demodulator, are descrambled and buffered, and one shared estimator
+measures each beam's channel and residual interference on both receive chains.
+An effective SINR over 16 subbands is mapped to a hypothetical PDCCH block error
+rate, which drives beam-failure instance counting for up to eight monitored
+reference signals and the ranking of up to 64 candidate beams. Results leave on
+a 64-bit report stream with a failure interrupt. Configuration and tables are
+loaded over a 32-bit AHB-Lite slave on the fabric clock.
+
+The block is one flat level (``lory_bfd``) in ASAP7, with a core clock of
+1.0625 GHz, about 52,000 cells and 15 SRAMs. It owns its clock tree and hold.
+One instance sits in each handset modem. Ports, registers, memory words and
+report words are given in the interface specification.
+
+The procedures followed are those of 3GPP TS 38.213, NR Physical layer
+procedures for control, section 6 (link recovery procedures), and 3GPP TS 38.321,
+NR Medium Access Control protocol specification, section 5.17 (beam failure
+detection and recovery procedure). The thresholds Qout,LR and Qin,LR and the
+hypothetical PDCCH are those of 3GPP TS 38.133, NR Requirements for support of
+radio resource management, section 8.5.
+
+
+Data flow
+=========
+
+.. table:: Units
+
+   ================  ==================================  =========================================================  ===================================
+   Unit              Modules                             Function                                                   Memories
+   ================  ==================================  =========================================================  ===================================
+   ingress           ``lory_ingress``, ``lory_gold``     port register, sequence check, slot allocation,            none
+                                                         Gold descrambling, bank writes
+   pilot buffer      ``lory_pilot_buffer``               eight banks, write buffer, read arbitration, lane muxes    8 x ``fakeram_256x64``
+   estimator         ``lory_estimator``,                 read sequencer, pass one (subband sums),                   2 x ``fakeram_32x46`` (scratch)
+                     ``lory_est_lane``                   pass two (residual covariance)
+   EESM              ``lory_eesm``                       subband SINR, log and exp lookup, effective SINR,          2 x ``fakeram7_256x32`` (EXP, LOG),
+                                                         BLER lookup                                                2 x ``fakeram7_64x28`` (AL8, AL4)
+   control           ``lory_ctrl``                       failure-instance counters, timers, ranking, results        ``fakeram7_128x64`` (results)
+   report            ``lory_report``                     report FIFO, report stream, interrupt                      none
+   register bridge   ``lory_ahb_slave``, ``lory_regs``   AHB-Lite protocol, crossing, registers, memory access      none
+   wrappers          ``lory_clock_gate``,                clock gate, two-flop synchronizer, one wrapper per         as above
+                     ``lory_sync``, ``lory_sram_*``      SRAM shape
+   ================  ==================================  =========================================================  ===================================
+
+A beam is 256 REs sent as 128 beats of two REs each, with ``pil_re`` = 0, 2, ...,
+254 in order and one ``pil_beam`` value. The ingress descrambles the REs and
+writes them to a free slot of the pilot buffer. The estimator reads each beam
+twice. Pass one sums each subband's 16 REs into a channel estimate per chain, and
+pass two subtracts that estimate from every RE and accumulates the 2x2 residual
+covariance. The EESM combines the 16 subband estimates with the covariance into
+one effective SINR per beam, and control turns that into a result word, failure
+counts and the top-four candidate list. Every measured beam gives a measurement
+report.
+
+Nothing is measured until software has loaded the tables and set
+``MONITOR_EN``, which resets to 0. Each beam also has a configured flag, set when
+software writes the beam's configuration word and cleared only by a core reset.
+A beam whose first beat arrives while ``MONITOR_EN`` is 0, or whose configured
+flag is 0, is accepted at the port and dropped, and each of its beats is counted
+in ``CNT_DROPPED``. So no unwritten memory word is ever used. Both conditions are
+sampled at the first beat only.
+
+
+Ingress and descrambling
+========================
+
+Each RE is 64 bits: chain 0 I, chain 0 Q, chain 1 I and chain 1 Q, 16 bits each,
+signed. ``pil_data[63:0]`` holds RE ``pil_re`` and ``pil_data[127:64]`` holds RE
+``pil_re`` + 1.
+
+The ingress tracks the beam in progress. A beat with ``pil_re`` = 0 starts a
+beam. A later beat continues it only if its ``pil_re`` is the next even value and
+its ``pil_beam`` is unchanged. Any other beat aborts a measured beam in progress
+(the slot is freed, ``CNT_ABORTED`` counts it, and an abort report is queued) and
+is then taken as a new beat. As a new beat it starts a beam if its ``pil_re`` is
+0 and is dropped otherwise. An odd ``pil_re`` is always out of order. A dropped
+beam is not sequence-checked, so it never causes an abort. A beat that does not
+continue it is taken as a new beat in the same way.
+
+At a beam's first beat the ingress reads the beam's configuration word from the
+results memory (``c_init``, pilot kind, candidate enable). The read returns two
+cycles later and is never refused, because the ingress has the highest priority
+at that memory. The 31-bit ``c_init`` is computed by software from the slot,
+symbol and scrambling ID as 3GPP TS 38.211, NR Physical channels and modulation,
+gives it in section 7.4.1.5.2 for CSI-RS and section 7.4.1.4.1 for the PBCH
+DM-RS of an SSB. Both kinds are descrambled alike, and the kind is only carried
+to the report.
+
+The Gold sequence is that of 3GPP TS 38.211, section 5.2.1::
+
+    x1(n+31) = x1(n+3) ^ x1(n)                      x1(0) = 1, x1(1..30) = 0
+    x2(n+31) = x2(n+3) ^ x2(n+2) ^ x2(n+1) ^ x2(n)  x2(i) = bit i of c_init
+    c(n)     = x1(n+1600) ^ x2(n+1600)
+
+The 1600-step offset is applied at once. The x1 state after 1600 steps is a
+constant, and the x2 state is a fixed GF(2) matrix times ``c_init``, so the
+jump is one level of XOR trees. After that each register advances four steps a
+beat. RE r (0 to 255) uses a = c(2r) and b = c(2r+1), and both chains use the
+same bits. With the received value y = I + jQ, the descrambled value d is:
+
+.. table:: Descrambling
+
+   ============  ==============
+   a b           d
+   ============  ==============
+   0 0           ( I,  Q)
+   0 1           (-Q,  I)
+   1 0           ( Q, -I)
+   1 1           (-I, -Q)
+   ============  ==============
+
+This is y times the conjugate of the QPSK symbol of 3GPP TS 38.211, section
+5.1.3, rotated by a fixed 45 degrees. It needs no multiplier, and a common
+phase does not change the SINR. Negation
+saturates, so -(-32768) gives 32767. The banks hold descrambled REs.
+
+The ingress is a pipeline of fixed depth. Every beat waits the same number of
+cycles for the configuration read and the Gold jump of its beam, so no beat is
+ever held for them and a beat can be accepted in every cycle.
+
+``pil_ready`` is a flop on an ungated branch, and the interface specification
+gives when it is low. The pilot port data register sits behind a leaf clock gate enabled by
+``pil_valid`` itself, so the first beat after an idle period is captured on the
+same edge that accepts it while the rest of the ingress wakes from the
+registered valid.
+
+
+Pilot buffer
+============
+
+The pilot buffer has eight single-port banks of 256 x 64 bits, one RE a word.
+It holds eight slots of one beam each (8 x 256 REs = 2048 words, exactly the
+eight banks).
+
+At ``LANES`` of 1 or 2, slot s uses bank pair p = s mod 4 (banks 2p and 2p + 1)
+and word half h = s div 4. RE r goes to bank 2p + (r mod 2), word
+128h + r div 2.
+
+At ``LANES`` of 3 or 4, slot s uses the bank group q = s mod 2 (banks 4q to
+4q + 3) and word quarter s div 2. RE r goes to bank 4q + (r mod 4), word
+64 (s div 2) + r div 4.
+
+.. table:: Mapping examples for RE 37
+
+   =========  ====  =======================  ===========
+   ``LANES``  slot  bank                     word
+   =========  ====  =======================  ===========
+   2          5     2 x 1 + 1 = 3            128 + 18 = 146
+   2          2     2 x 2 + 1 = 5            0 + 18 = 18
+   4          5     4 x 1 + 1 = 5            64 x 2 + 9 = 137
+   3          2     4 x 0 + 1 = 1            64 x 1 + 9 = 73
+   =========  ====  =======================  ===========
+
+A beat always writes two different banks, and any ``LANES`` consecutive REs of
+a beam lie in different banks, so a lane never waits for another lane.
+
+The banks are single-ported, so an estimator read and an ingress write cannot
+share a bank in one cycle. The estimator always wins. Ingress writes go through
+a write buffer of a few beats that absorbs these conflicts and drains two beats
+(four REs in four banks) a cycle when it has fallen behind. The allocator picks a
+free slot away from the banks the estimator is reading and away from the queued
+beam it will read next, so consecutive beams alternate bank pairs or groups and
+conflicts are rare. A slot becomes readable only when its last bank write has
+left the write buffer. It is freed when pass two has read its last RE.
+
+
+Estimator
+=========
+
+The estimator takes beams in arrival order. Its read sequencer issues one
+continuous stream of ``LANES`` RE reads a cycle across pass and beam boundaries,
+with each lane tagged by slot, pass and subband. At three lanes the passes
+therefore pack, and no lane idles at a boundary. Each bank's read data is
+registered beside the bank before the lane multiplexer, because a lane's banks
+are spread across the pilot-buffer region.
+
+When the estimator is idle at a beam's first beat, pass one runs cut-through on
+the descrambled ingress stream, two REs a cycle whatever ``LANES`` is, while the
+same beats are written to the banks. Otherwise pass one reads the beam from the
+banks. Pass two always reads the banks.
+
+The arithmetic is exact, without rounding. Subband k (0 to 15) holds REs 16k to
+16k + 15, and c is the chain::
+
+    H[c][k]  = sum of d[c][r] over the 16 REs of subband k     (I and Q, 20 bits signed)
+    e[c][r]  = 16 d[c][r] - H[c][k(r)]                        (21 bits signed)
+    R00  = sum over 256 REs of e0I^2 + e0Q^2                  (50 bits unsigned)
+    R11  = sum over 256 REs of e1I^2 + e1Q^2                  (50 bits unsigned)
+    RE01 = sum over 256 REs of e0I e1I + e0Q e1Q              (51 bits signed)
+    IM01 = sum over 256 REs of e0Q e1I - e0I e1Q              (51 bits signed)
+
+Scaling the residual by 16 removes the divide of the mean. RE01 + j IM01 is the
+sum of e0 times the conjugate of e1. Products are pipelined over two stages, and
+the four accumulators update in one cycle from all lanes, which at four lanes is
+eight products into each accumulator.
+
+H goes to one of two 32 x 46 scratch memories, word 2k + c, with H I
+sign-extended to 23 bits in bits [22:0] and H Q in bits [45:23]. The scratch
+memories are used alternately in the order beams enter the estimator, starting
+with scratch 0 after reset, and never by beam ID. The estimator does not write a
+scratch memory that the EESM is still reading or that holds the estimates of a
+beam still waiting for the EESM. At the end of pass two the four sums move to a
+holding register, so the EESM works on beam n while pass one of beam n + 1 runs.
+
+
+Effective SINR
+==============
+
+The EESM computes, for each subband, the MMSE-IRC SINR h^H R^-1 h with the
+per-RE channel h = H/16 and the per-RE covariance R = R_sum / 2^16. Writing R^-1
+as adj(R)/det(R), and normalizing H and R_sum to 16 bits by the shifts sH and
+sR, gives SINR_k = 2^(2 sH - sR + 8) N_k / D, which the EESM handles entirely in
+log2 form. ``>>>`` is an arithmetic shift
+(floor), ``bitlen(x)`` is the position of the leading one plus one, and LOG[i]
+is bits [15:0] of LOG table word i (unsigned Q0.16). The log2 of an integer
+x >= 1 in Q.16 is::
+
+    n    = bitlen(x) - 1
+    f    = (n >= 8) ? (x >> (n - 8)) & 255 : (x << (8 - n)) & 255
+    L(x) = (n << 16) + LOG[f]
+
+Once per beam::
+
+    m    = max(R00, R11);   sR = max(0, bitlen(m) - 16)      (sR = 0 for m = 0)
+    r00  = R00 >> sR;  r11 = R11 >> sR                       (16 bits unsigned)
+    re   = RE01 >>> sR; im = IM01 >>> sR                     (17 bits signed)
+    D    = r00 r11 - re^2 - im^2;   D = max(D, 1)
+    LD   = L(D)
+
+For each subband k, with h0 = H[0][k] and h1 = H[1][k] from scratch::
+
+    mk   = max(|h0I|, |h0Q|, |h1I|, |h1Q|);  sH = max(0, bitlen(mk) - 15)   (0 for mk = 0)
+    a0I, a0Q, a1I, a1Q = components >>> sH                   (16 bits signed)
+    P0 = a0I^2 + a0Q^2;  P1 = a1I^2 + a1Q^2
+    p  = a0I a1I + a0Q a1Q;  q = a0I a1Q - a0Q a1I
+    N  = r11 P0 + r00 P1 - 2 (re p - im q);   N = max(N, 1)
+    LS = L(N) - LD + ((2 sH - sR + 8) << 16)                 (log2 SINR_k, Q.16)
+    idx_k = clamp((LS >>> 13) + 64, 0, 255)                   (1/8 octave steps)
+    E_k = EXP[idx_k][31:8];  M_k = EXP[idx_k][7:0]           (entry = (1 + M/256) 2^-E)
+
+After the 16 subbands::
+
+    Emin = min over k of E_k
+    t_k  = ((256 + M_k) << 16) >> min(E_k - Emin, 31)        (logical, truncating)
+    S    = sum of t_k                                        (at most 29 bits)
+    X    = ((Emin + 28) << 16) - L(S);   X = max(X, 1)       (-log2 of the mean, Q.16)
+    LE   = L(X) - (16 << 16) + EESM_OFFSET                   (log2 SINR_eff, Q.16)
+    SINR_EFF = LE >>> 8, saturated to 16 bits signed        (Q8.8, log2 of the linear SINR)
+    bidx = clamp((SINR_EFF >>> 5) - BLER_BASE, 0, 63)
+    out_of_sync = BLER_AL8[bidx][27:0] > QOUT
+    in_sync     = BLER_AL4[bidx][27:0] < QIN
+
+``SINR_EFF`` is the figure that is reported, stored and ranked. One unit is
+1/256 octave, about 0.0118 dB. Both sync indications can be 1, or both 0. The
+tables are used exactly as loaded, and the RTL does not check them.
+
+Stated range
+------------
+
+The specification's range is a subband SINR of -24 dB to +60 dB and a beta of
+0.1 to 100. Over it the effective SINR neither underflows nor saturates, so
+candidates always rank by SINR and never fall back to the beam-ID tie rule.
+
+The reason is the exponent form. exp(-SINR/beta) is 2^-y with
+y = SINR / (beta ln 2), which reaches 10^6 / (0.1 x 0.693) = 1.44 x 10^7 at the
+top of the range, that is 14,486,387 octaves for the table entry at 60 dB. The
+24-bit E field holds up to 2^24 - 1 = 16,777,215, so every entry in range is
+held exactly in the exponent, and no entry's value is 0. The sum is then taken
+relative to the weakest subband. Its term is shifted by 0 and contributes at
+least 256 << 16 = 2^24, so S >= 2^24 and L(S) is always defined, and
+S < 16 x 512 x 2^16 = 2^29. X then lies between 1 and about (2^24 + 28) x 2^16,
+within the 40 bits that L handles. LE lies between -16 + log2(0.1 ln 2) = -19.9
+octaves and log2(10^6) = 19.9 octaves, far inside the +-128 octaves of Q8.8.
+
+A fixed-point table would fail here. With beta 1.6 and 32-bit fixed-point
+entries, exp(-SINR/beta) rounds to 0 above about 15.6 dB, so a beam at 17 dB and a beam
+at 28 dB would both sum to 0 and rank by beam ID. In the exponent form they give
+17.1 dB and 28.0 dB.
+
+Software fills the tables as follows. EXP entry i stands for the subband SINR
+s_i = 2^((i - 64)/8 + 1/16), the middle of its 1/8-octave bin. With
+y = s_i / (beta ln 2), E = ceil(y) and M = round(256 (2^(E - y) - 1)), where
+M = 256 becomes M = 0 with E - 1, and E saturates at 2^24 - 1 for entries above
+the range. LOG[i] = round(2^16 log2(1 + i/256)). ``EESM_OFFSET`` =
+round(2^16 log2(beta ln 2)). BLER entry i holds the block error rate at
+log2 SINR = (i + ``BLER_BASE``)/8 + 1/16 as an unsigned Q0.28 fraction, so
+``QOUT`` = 0.10 x 2^28 and ``QIN`` = 0.02 x 2^28 give the customary 10% and 2%
+thresholds.
+
+With these tables we compared the bit-exact result against the ideal EESM,
+-beta ln(mean of exp(-SINR_k/beta)), over the full beta range and random subband
+profiles. Where every subband's SINR is at least beta/16, the error stays under
+0.25 dB, set by the 1/8-octave step of the EXP index. Below that the 8-bit
+mantissa cannot resolve exp(-SINR/beta) close to 1, so the result loses accuracy,
+but it stays monotonic in the SINR and never underflows.
+
+
+Failure detection and ranking
+=============================
+
+Control handles one measured beam at a time, in this order:
+
+1. ``CNT_MEASURED`` increments, and the beam's result word is written.
+2. The measurement report is queued.
+3. Each RS slot i (0 to 7, in index order) that is enabled and names this beam
+   is updated. On ``out_of_sync`` its counter increments and its timer is marked
+   for restart at the next tick. A counter that reaches max(``BFI_MAX``, 1)
+   declares a beam failure: ``FAIL[i]`` is set (sticky), the counter returns to
+   0, and a failure report is queued. Several slots may name the same beam.
+4. A candidate beam (configuration bit 33) is ranked, as described below.
+
+The timers follow the beam failure detection timer of 3GPP TS 38.321, section
+5.17. The prescaler in ``lory_regs`` counts from 0 to ``PRESCALE`` on the
+ungated core clock and gives a one-cycle tick when the count reaches
+``PRESCALE`` (or is above it after a write), then starts again at 0. On a tick,
+each RS whose restart is pending loads ``TIMER_LOAD`` into its timer. Otherwise a
+nonzero timer decrements, and a timer that reaches 0 clears its counter. A timer
+at 0 does nothing, so ``TIMER_LOAD`` = 0 disables expiry. The timers sit behind a
+leaf clock gate that opens only on ticks, restarts and reset.
+
+The top four are up to four (beam, ``SINR_EFF``) entries kept in registers,
+sorted by ``SINR_EFF`` descending with ties to the lower beam ID. For a
+candidate beam:
+
+* Not a member and in sync: it is inserted if there are fewer than four members
+  or it ranks above the fourth, and a fifth entry drops out.
+* A member, in sync, with a value at least its old one: the value is updated and
+  the list re-sorted.
+* A member that is out of the in-sync state or has a lower value: the list is
+  rebuilt by a rescan of the 64 result words, after the new word is written.
+  The rescan takes every beam whose result word has been written since reset
+  and whose valid, in-sync and candidate bits are set. ``STATUS`` bit 9 is high
+  while it runs.
+
+If the sorted list of member beam IDs changes, in membership or order, a
+top-four report is queued after the beam's failure reports. A change of a
+member's value alone gives no report. Beams that are not candidates are never
+ranked.
+
+Control keeps 64 result-written flags for the rescan, set when control or
+software writes a beam's result word, so that a rescan never reads a word that
+was never written.
+
+
+Throughput and latency
+======================
+
+In a sustained sweep each beam needs two passes of 256/``LANES`` read cycles,
+so the estimator sets the throughput at 512/``LANES`` cycles a beam, 256 at the
+planned two lanes. The figure holds only if the estimator reads the banks with no
+bubble between passes or beams, which the continuous read stream gives. The
+port carries at most one beat a cycle, so a beam needs at least 128 cycles there.
+At four lanes the target is also 128 cycles, so the ingress must accept a beat
+in every cycle of the sweep. The fixed-depth ingress, the write buffer and the
+alternating bank groups are there for that case.
+
+The bench figure ``beam_cycles`` is the mean interval between measurement
+reports over a sweep of at least 32 back-to-back beams, taken from the eighth
+report on. The goal is ``beam_cycles`` x ``LANES`` <= 512.
+
+Decision latency runs from the cycle in which a beam's last beat is accepted to
+the cycle in which ``rpt_valid`` rises with its measurement report, with the
+estimator idle at the beam's first beat and ``rpt_ready`` high. Pass one has then
+run cut-through and ends with the last beat, so the latency is:
+
+.. table:: Latency at two lanes
+
+   ==========================================================  ==========
+   Step                                                        Cycles
+   ==========================================================  ==========
+   last beat to the first pass-two read (port register,        4
+   descrambling, write buffer, bank write)
+   pass-two reads (256/``LANES``)                              128
+   pass-two pipeline to the last accumulator update            6
+   16 subbands, effective SINR, BLER lookups, decision         96
+   report FIFO and output register                             2
+   total (specification's limit 240)                           236
+   ==========================================================  ==========
+
+Only the pass-two reads scale with ``LANES``, so the latency is
+108 + 256/``LANES``, and the goal of latency minus 256/``LANES`` at most 112
+leaves 4 cycles of margin. At three lanes the pass-two reads take 86 cycles,
+not 85.3, which gives 108.7 and a margin of a little over 3 cycles. Without
+cut-through at one lane, pass one would add 256 cycles and the figure would be
+364, which is why pass one has its own two-RE adders at every lane count.
+
+
+Clocks and clock gating
+=======================
+
+.. table:: Clocks
+
+   ============  =========================  ========================  ==========  =======
+   Clock         Period                     Setup / hold uncertainty  Entry       Mode
+   ============  =========================  ========================  ==========  =======
+   ``core_clk``  941.18 ps (1.0625 GHz)     28 / 8 ps                 south edge  func
+   ``fab_clk``   2.5 ns, asynchronous       75 / 8 ps                 north edge  func
+   both          10 ns, in phase            28 / 8 ps                 as above    shift
+   ============  =========================  ========================  ==========  =======
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and hold at both SS and
+FF, in both modes. The only crossing is the register bridge, a four-phase
+request and acknowledge through ``lory_sync`` with held, qualified buses, plus
+each domain's in-reset flag. No path runs from an AHB input to an AHB output,
+because 2.5 ns leaves nothing after two budgets of 1.375 ns.
+
+Idle power (no pilots, AHB quiet, timers running) must be at most 15% of full
+load, so the core tree is gated next to its root. The root buffer at the south
+edge drives six root gates (``lory_clock_gate``), one per branch, placed beside
+the clock entry. Each gate's enable is its unit's clock request ORed with
+``core_reset``. A request is a function of flops only and is high whenever the
+unit must see the next edge, and because gating loses no state, a unit may stop
+at any cycle with its request low.
+
+.. table:: Core clock branches
+
+   ==============  ==========================================================  ===========================
+   Branch          Contents                                                    Memories on the branch
+   ==============  ==========================================================  ===========================
+   ungated         reset synchronizers, prescaler, port flags, pilot valid     none
+                   flop, ``lory_regs``, leaf gates for pilot data and timers
+   ingress         ingress pipeline, Gold generator, slot allocator            none
+   banks           write buffer, bank output registers, lane muxes             8 banks
+   estimator       read sequencer, lanes, accumulators, holding register       2 scratch
+   eesm            EESM datapath                                               EXP, LOG, AL8, AL4
+   control         counters, ranking, results port                             results
+   report          report FIFO and arbitration                                 none
+   ==============  ==========================================================  ===========================
+
+Synthesis adds leaf gates for register enables. Every clock gate has
+``scan_en`` on its test enable.
+
+Clock tree targets
+------------------
+
+Branch trees built separately do not balance against each other (the estimator
+has about 3,000 flops, the ingress a few hundred some 100 um west), so the
+register tree is built in one run through all root and leaf gates. The 15 SRAM
+clock pins are detached before that run and hung back afterwards with their
+advance. An SRAM's arrival counts its internal clock path, which we budget at
+45 ps for the ten 256-word memories and 30 ps for the other five until the
+memory figures are available.
+
+.. table:: Target arrivals at SS, from ``core_clk`` at the pin
+
+   ===================================================  ================
+   Sink                                                 Target
+   ===================================================  ================
+   core flops and port registers                        290 ps
+   pilot and report port registers, spread about mean   25 ps or less
+   clock pins of the ten 256-word SRAMs                 245 ps
+   clock pins of the other five SRAMs                   260 ps
+   every core sink, SRAMs with their internal path      within 80 ps
+   insertion, root gates included                       350 ps or less
+   ===================================================  ================
+
+The 290 ps target leaves 60 ps to the insertion limit and 40 ps either side of
+the mean inside the 80 ps skew window. Sign-off holds each register on a port
+path within 5% of the period (47 ps) or 30 ps of its clock's mean arrival. The
+pilot and report registers sit at opposite edges, so they hang on leaf branches
+balanced to one arrival, with a target spread of 25 ps. The tree is built on M5
+and M6 with a non-default rule. Because the SRAMs are clocked early by their
+internal budget, hold from an SRAM output to its capture flop is set by our tree,
+and the hold repair that follows is limited to under 10% of the standard-cell
+area.
+
+``fab_clk`` enters at the north edge beside the AHB pins and drives only the
+AHB slave, its synchronizers and the fabric reset synchronizer, so its tree is
+small and has no gates.
+
+
+Resets
+======
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asynchronous at the pins.
+Each is synchronized in its own domain by a two-flop ``lory_sync`` and then
+registered once more into the in-reset flag (``core_reset``, ``fab_reset``). Every
+flop uses a synchronous reset on that flag or none at all, and no flop has an
+asynchronous reset. In scan mode the synchronizer is bypassed and the flag
+follows the pin, so the reset is controllable in test.
+
+A synchronous reset needs clock edges. The in-reset flag is therefore ORed into
+the enable of every clock gate (root, leaf and timer tick), so every gated flop
+sees edges while the reset lasts, and the port flags are flops on the ungated
+branch forced by the flag. Each domain sees the other's reset through a
+synchronized copy of the other's in-reset flag.
+
+A core reset alone clears every core register, counter, timer, configured flag,
+result-written flag and the report FIFO. ``pil_ready``, ``rpt_valid`` and
+``rpt_irq`` are 0 while it lasts, so a report word on offer is withdrawn and a
+beam in progress is lost without an abort report. Memory contents are undefined
+afterwards, so software reloads the tables and configuration words before it
+sets ``MONITOR_EN``. The fabric side answers every AHB transfer with ERROR while
+it sees the core in reset, and a transfer outstanding when the core reset begins
+completes with ERROR unless its acknowledge has already returned.
+
+A fabric reset alone returns the AHB slave to idle (``ahb_readyout`` high,
+``ahb_resp`` OKAY) and abandons a transfer in progress. The core keeps
+measuring. An access already passed to the core may still be performed, and the
+core drops its acknowledge as soon as it sees the fabric in reset. After the
+fabric reset ends, the slave waits for the acknowledge to be low before it
+passes on a new request.
+
+Minimum reset lengths
+---------------------
+
+Both clocks must run while either reset is low, because each reset is cleared
+partly by the other domain's logic. We count a two-flop synchronizer as up to 3
+edges of its receiving clock, 2 for the flops and 1 because an asynchronous
+change can just miss the first edge. The same lost edge means that a pin held
+low for L cycles gives an in-reset flag that is high for at least L - 1 cycles.
+Otherwise the synchronizer and the in-reset flop delay the start and the end of
+the reset alike and add nothing to its length. Every flop with a reset clears on
+the first edge that sees the flag, so no unit needs more than one reset edge.
+
+A core reset must outlast a bridge handshake in flight. The fabric side has to
+see the core's in-reset flag and drop its request, and the core has to see the
+request low before ``lory_regs`` leaves reset. Otherwise the core would take the
+stale request and could perform it with an address and data that no longer
+belong together.
+
+.. table:: Core reset, in ``core_clk`` cycles
+
+   ===========================================================  ===========
+   Term                                                         Cycles
+   ===========================================================  ===========
+   pin edge missed by the synchronizer                          1
+   clock-gate latch (margin, the flag passes it in the cycle)   1
+   core in-reset flag flop for the fabric                       1
+   fabric synchronizer of the flag, 3 ``fab_clk`` (7.5 ns)      7.97
+   fabric slave drops its request, 1 ``fab_clk`` (2.5 ns)       2.66
+   core synchronizer of the request                             3
+   minimum, rounded up                                          17 (16.0 ns)
+   ===========================================================  ===========
+
+A fabric reset must outlast the core's answer to the withdrawn request.
+``lory_regs`` has to see the request low, or the fabric's in-reset flag, and drop
+its acknowledge, and the slave's acknowledge synchronizer has to be clear of it
+before the slave can raise a new request. Otherwise a late acknowledge of the old
+request would complete the first transfer after the reset. A core access that
+is still waiting for a table or the results memory is marked as withdrawn and is
+never acknowledged, so its length does not count here.
+
+.. table:: Fabric reset, in ``fab_clk`` cycles
+
+   ===========================================================  ===========
+   Term                                                         Cycles
+   ===========================================================  ===========
+   pin edge missed by the synchronizer                          1
+   slave returns to idle and drops its request                  1
+   core synchronizer of the request, 3 ``core_clk`` (2.82 ns)   1.13
+   core drops its acknowledge, 1 ``core_clk`` (0.94 ns)         0.38
+   fabric synchronizer of the acknowledge                       3
+   minimum, rounded up                                          7 (17.5 ns)
+   ===========================================================  ===========
+
+The fabric domain has no clock gates. The two fabric cycles that the slave needs
+after the reset to take an address phase and raise a request are not credited,
+which leaves about two cycles of margin. When both resets are low together, each
+clears its own side of the handshake, so each must still meet its own minimum
+and neither needs more. They may start and end in any order.
+
+
+Scan
+====
+
+The design is full scan with eight balanced chains, stitched in placement order
+after global placement, with ``scan_in`` and ``scan_out`` on the south edge.
+Shift runs at 100 MHz with both clock ports driven in phase by the tester and
+timed as one clock. ASAP7's SDFH scan flops have only a QN output, so every
+flop inverts and a chain of odd length returns its input inverted.
+
+The few fabric-domain flops head chain 7, followed by a lockup latch before the
+first core flop, because the two trees have different insertion delays even on
+one tester clock. No chain ends on the first stage of a synchronizer, so the two
+stages stay adjacent and no unsynchronized value drives ``scan_out``. In shift
+mode (``scan_en`` high) every clock gate is open through its test enable.
+
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with its long side west to east, along the data
+flow from the pilot port on the west edge to the report port on the east.
+
+.. table:: Macro area
+
+   ======================  =====  ================  ===========
+   Macro                   Count  Size (um)         Area (um2)
+   ======================  =====  ================  ===========
+   ``fakeram_256x64``      8      16.72 x 42.00     5,617.9
+   ``fakeram7_256x32``     2      8.36 x 42.00      702.2
+   ``fakeram7_64x28``      2      14.63 x 6.00      175.6
+   ``fakeram_32x46``       2      6.08 x 11.20      136.2
+   ``fakeram7_128x64``     1      16.72 x 21.60     361.2
+   total                   15                       6,993.1
+   ======================  =====  ================  ===========
+
+At an estimated 0.13 um2 a cell, 52,000 cells take 6,760 um2. The starting
+utilization of 53% (cells, taps and macros over the core, measured on the
+scan-inserted netlist before placement) then gives a core of
+(6,993 + 6,760) / 0.53 = 25,950 um2. At 2:1 that is sqrt(2 x 25,950) = 227.8 um
+by 113.9 um, so we plan a core of 228 x 114 um (52.9%), rounded to whole rows of
+0.27 um and sites of 0.054 um. The first synthesis replaces the cell estimate,
+and the floorplan script derives the outline from the synthesized cell area in
+the same way.
+
+.. table:: Regions, west to east
+
+   ==========================  ==============================================================
+   Region                      Contents
+   ==========================  ==============================================================
+   west strip                  pilot port registers, Gold generator, slot allocator
+   x about 20 to 110 um        pilot banks in four columns, lane read muxes and bank output
+                               registers in the middle band
+   x about 110 to 160 um       estimator lanes and accumulators, scratch memories on the east
+   x about 160 to 200 um       EESM, EXP and LOG tables flush with the north and south edges,
+                               BLER memories beside them
+   x about 200 to 228 um       control, results memory in the north-east corner, report FIFO
+                               and registers at the east edge
+   north edge, x 150 to 220    AHB pins, ``fab_clk``, the bridge and its synchronizers
+   south edge, centre          ``core_clk``, ``core_rst_n``, scan pins, root clock gates
+   ==========================  ==============================================================
+
+The banks stand two to a column, one flush with the north core edge and one with
+the south. Two macros of 42 um leave a middle band of 114 - 2 x 42 = 30 um for
+the bank output registers and the lane muxes. Every SRAM has its pins on its west
+edge on M4, with read data at the bottom of that edge, and its obstructions cover
+M1 to M4, so M5 to M7 route over it. We place the columns in facing pairs around
+a pin channel, with R0 and MY in the north row and MX and R180 in the south row,
+so that every bank's read-data pins face the middle band. In R0 or MY the south
+banks would put those pins against the core edge, 24 to 42 um from the band.
+
+Each channel takes the pins of two facing macros in a row, 2 x 139 = 278 signals,
+which leave vertically on M3, M5 and M7 (pitches 0.036, 0.048 and 0.064 um). At
+half the tracks that is about 32 wires a micron, so a channel of about 10 um is
+enough. Macros sit on the core edge or leave such a channel in front of their
+pins, and every macro keeps a placement halo of 2 um.
+
+
+Power grid
+==========
+
+Signals use M1 to M7, and M8 and M9 carry only power. The standard cells have
+rails on M1 and M2 with straps on M5 and M6 above them, a macro grid on M5 joins
+the SRAMs' M4 supply pins, and a mesh on M8 and M9 forms the block's supply pins.
+
+Static drop is at most 2.5% per rail, VDD and VSS each. The macros are modeled
+at 1.2 mW for each 256 x 64 bank and 0.4 mW for each smaller memory, 9.6 +
+2.8 = 12.4 mW in all, most of it under the pilot-buffer columns. Standard-cell
+power comes from the sustained workload's activity. The block is one level, so
+the whole 2.5% is its own, measured from its supply pins on the M8 and M9
+mesh.
+
+
+Verification
+============
+
+The reference model implements the arithmetic and control rules above bit for
+bit. The self-checking testbench drives the ports from the interface
+specification, compares every report word and register read with the model,
+and reports the bench figures ``beam_cycles``, ``lanes`` and
+``latency_cycles``. Every value of ``LANES`` from 1 to 4 elaborates and passes
+the testbench, and sign-off is at the value chosen at the first synthesis, the
+planned 2. The other lane counts run the workload and latency runs outside
+sign-off. Every run checks each report word in order, each AHB response and read
+value, that ``rpt_valid`` holds its word until taken, and that no port flag is
+unknown after the first reset.
+
+.. table:: Testbench runs
+
+   ================  ========================================================================
+   Run               Purpose
+   ================  ========================================================================
+   ``workload``      40 beams back to back with ``pil_valid`` always high, throughput figure
+   ``latency``       single beams from an idle estimator, latency figure
+   ``idle``          no pilots and no AHB with a timer running, for idle power
+   ``registers``     reset values, field masks, ERROR cases, table and results access
+                     against a running sweep
+   ``backpressure``  report stream stalled until ``pil_ready`` falls, then random
+   ``errors``        sequence errors, dropped beams, lost abort reports, counters
+   ``failure``       failure counting, timer expiry, interrupt mask, ``STATUS`` clearing
+   ``ranking``       top-four insertion, re-sorting, rescans and strong candidates
+   ``reset_core``    core reset in mid-traffic and during an AHB transfer
+   ``reset_fabric``  fabric reset in each cycle of an AHB write and read
+   ``reset_both``    both resets from a random start state
+   ================  ========================================================================
+
+.. table:: Targets
+
+   ========================================  ==================================  =========================
+   Target                                    Limit                               Measured by
+   ========================================  ==================================  =========================
+   throughput                                512/``LANES`` cycles a beam         workload run
+   decision latency                          240 cycles at two lanes, latency    latency run
+                                             minus 256/``LANES`` at most 112
+   skew, insertion, port-register spread     80 ps, 350 ps, 25 ps                clock report script
+   hold buffers                              under 10% of standard-cell area     clock report script
+   idle power                                15% of full load                    idle and workload runs
+   SLVT share                                35% of cells                        project script
+   starting utilization                      53%                                 floorplan check
+   static IR drop                            2.5% per rail                       ``signoff``
+   setup, hold, ports, DRC, LVS              locked limits                       ``signoff``
+   ========================================  ==================================  =========================
