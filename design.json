@@ -8,29 +8,95 @@
     "rtl/lory_sram_64x28.sv",
     "rtl/lory_sram_32x46.sv",
     "rtl/lory_sram_128x64.sv",
+    "rtl/lory_gold.sv",
+    "rtl/lory_ingress.sv",
+    "rtl/lory_pilot_buffer.sv",
+    "rtl/lory_product_sum.sv",
+    "rtl/lory_est_lane.sv",
+    "rtl/lory_estimator.sv",
+    "rtl/lory_front.sv",
+    "rtl/lory_log2.sv",
+    "rtl/lory_eesm.sv",
+    "rtl/lory_ctrl.sv",
+    "rtl/lory_report.sv",
+    "rtl/lory_ahb_slave.sv",
+    "rtl/lory_regs.sv",
     "rtl/lory_bfd.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lory_bfd_tb",
-    "files": ["tb/sram/fakeram_256x64.v", "tb/sram/fakeram7_256x32.v", "tb/sram/fakeram7_64x28.v", "tb/sram/fakeram_32x46.v", "tb/sram/fakeram7_128x64.v", "tb/lory_bfd_tb.sv"],
+    "files": [
+      "tb/sram/fakeram_256x64.v",
+      "tb/sram/fakeram7_256x32.v",
+      "tb/sram/fakeram7_64x28.v",
+      "tb/sram/fakeram_32x46.v",
+      "tb/sram/fakeram7_128x64.v",
+      "tb/lory_bfd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=idle",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=failure",
+      "+test=ranking",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lory_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28", "fakeram_32x46", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_64x28",
+    "fakeram_32x46",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lory_bfd/setup.tcl", "sdc": ["constraints/lory_bfd_func.sdc"]},
+  "flow": {
+    "config": "flow/lory_bfd/setup.tcl",
+    "sdc": [
+      "constraints/lory_bfd_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

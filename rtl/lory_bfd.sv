@@ -210,6 +210,7 @@ module lory_bfd #(
   logic        ctrl_rpt_valid;
   logic        ctrl_rpt_ready;
   logic [63:0] ctrl_rpt_data;
+  logic        ctrl_rpt_group;
 
   // Bridge request, fabric to core
   logic        bridge_req;
@@ -348,6 +349,7 @@ module lory_bfd #(
     .rpt_valid             (ctrl_rpt_valid),
     .rpt_ready             (ctrl_rpt_ready),
     .rpt_data              (ctrl_rpt_data),
+    .rpt_group             (ctrl_rpt_group),
     .control_clock_request (control_clock_request)
   );
 
@@ -359,6 +361,7 @@ module lory_bfd #(
     .ctrl_rpt_valid       (ctrl_rpt_valid),
     .ctrl_rpt_ready       (ctrl_rpt_ready),
     .ctrl_rpt_data        (ctrl_rpt_data),
+    .ctrl_rpt_group       (ctrl_rpt_group),
     .beam_aborted         (beam_aborted),
     .abort_info           (abort_info),
     .abort_report_lost    (abort_report_lost),

@@ -1,0 +1,1334 @@
+#!/usr/bin/env python3
+"""Writes the testbench command files in tests/cases/ from the reference model."""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lory_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+MAX_LINES = 16384
+
+# Each command is one line of 48 hex digits: opcode (8 bits), flags (8), aux
+# (16), arg (32) and data (128). The opcodes are shared with tb/lory_bfd_tb.sv.
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_BEAT = 0x03
+OP_EXPECT = 0x04
+OP_SYNC = 0x05
+OP_WAIT = 0x06
+OP_RPT_READY = 0x07
+OP_HOOK = 0x08
+OP_STEP = 0x09
+OP_PORTS = 0x0A
+OP_WAIT_LAST_BEAT = 0x0B
+OP_RESET = 0x0C
+OP_LANES = 0x0D
+OP_SCAN_MODE = 0x0E
+
+# AHB flags
+F_ERROR = 0x01
+F_COMPARE = 0x02
+F_ALTERNATIVES = 0x04
+F_RANGE = 0x08
+F_ANY_RESPONSE = 0x10
+F_AFTER_RESET = 0x20
+F_RESET_TRIGGER = 0x40
+F_IN_CORE_RESET = 0x80
+
+# expect flags
+F_LAST = 0x01
+F_ABORT = 0x02
+F_OPTIONAL = 0x04
+
+# sync flags
+F_DRAIN = 0x01
+F_AHB_ONLY = 0x02
+
+# hooks
+HOOK_SWEEP_START = 1
+HOOK_BEAM_CYCLES = 2
+HOOK_LATENCY = 3
+HOOK_IDLE = 4
+HOOK_BACKPRESSURE = 5
+HOOK_ABORT_LOST = 6
+HOOK_TIMER_RATE = 7
+HOOK_RESCAN_BUSY = 8
+
+# AHB transfer kinds
+KIND_SEQ = 1
+KIND_FOREIGN = 2
+KIND_IDLE = 3
+KIND_BUSY = 4
+
+RESET_CORE = 1
+RESET_FABRIC = 2
+RESET_BOTH = 3
+
+BETA = 1.6
+BLER_BASE = -40
+QOUT = round(0.10 * model.MASK28)
+QIN = round(0.02 * model.MASK28)
+
+CTRL = 0x04
+STATUS = 0x08
+IRQ_MASK = 0x0C
+PRESCALE = 0x10
+TIMER_LOAD = 0x14
+BFI_MAX = 0x18
+REG_QOUT = 0x1C
+REG_QIN = 0x20
+EESM_OFFSET = 0x24
+REG_BLER_BASE = 0x28
+LANES = 0x2C
+CNT_MEASURED = 0x30
+CNT_DROPPED = 0x34
+CNT_ABORTED = 0x38
+
+
+def rs_cfg(i):
+    return 0x40 + 4 * i
+
+
+def rs_state(i):
+    return 0x60 + 4 * i
+
+
+def top(j):
+    return 0x80 + 4 * j
+
+
+def result_lo(w):
+    return 0x2000 + 8 * w
+
+
+def result_hi(w):
+    return 0x2004 + 8 * w
+
+
+# Tables
+
+def bler_curve(midpoint_db, width_db):
+    curve = []
+    for i in range(64):
+        octaves = (i + BLER_BASE) / 8 + 1 / 16
+        snr_db = 10 * math.log10(2) * octaves
+        bler = 1 / (1 + math.exp((snr_db - midpoint_db) / width_db))
+        curve.append(min(model.MASK28, round(bler * model.MASK28)))
+    return curve
+
+
+def standard_tables(beta=BETA):
+    return {"log": model.log_table(), "exp": model.exp_table(beta),
+            "bler8": bler_curve(-5.0, 0.8), "bler4": bler_curve(0.0, 0.8)}
+
+
+# Pilot generation
+
+def make_beam(rng, sinr_db, c_init, spread_db=3.0, amplitude=3000.0, rho=0.4, flat=False,
+              full_scale=False, slope=0.05):
+    """128 beats of received REs for one beam at about the given per-chain SINR."""
+    gains = []
+    for c in range(2):
+        phase = rng.uniform(0, 2 * math.pi)
+        gain_db = [0.0] * model.SUBBANDS if flat else [rng.gauss(0, spread_db) for _ in range(model.SUBBANDS)]
+        row = []
+        for k in range(model.SUBBANDS):
+            slope = 0.0 if flat else rng.uniform(-slope, slope)
+            row.append((amplitude * 10 ** (gain_db[k] / 20), phase + k * (0.0 if flat else 0.4), slope))
+        gains.append(row)
+    sigma = amplitude / 10 ** (sinr_db / 20) / math.sqrt(2)
+    bits = model.gold_bits(c_init, 2 * model.RE_COUNT)
+    words = []
+    for r in range(model.RE_COUNT):
+        k = r // 16
+        w0 = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        w1 = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        noise = (sigma * w0, sigma * (rho * w0 + math.sqrt(1 - rho * rho) * w1))
+        values = []
+        for c in range(2):
+            magnitude, phase, slope = gains[c][k]
+            d = magnitude * cmath.exp(1j * (phase + slope * (r % 16))) + noise[c]
+            di = max(-32767, min(32767, int(round(d.real))))
+            dq = max(-32767, min(32767, int(round(d.imag))))
+            yi, yq = model.scramble_pair(di, dq, bits[2 * r], bits[2 * r + 1])
+            values += [yi, yq]
+        if full_scale and r == 37:
+            values = [-32768, 32767, -32768, -32768]
+        words.append(model.join_re(values))
+    return words
+
+
+def beats_of(words):
+    return [(2 * b, words[2 * b] | (words[2 * b + 1] << 64)) for b in range(128)]
+
+
+# Command file
+
+class Scenario:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.block = model.Block()
+        self.lines = []
+        self.last = "ahb"
+        self.concurrent = False
+        self.beams = {}
+        self.config = {}
+
+    def emit(self, op, flags=0, aux=0, arg=0, data=0):
+        self.lines.append("%02x%02x%04x%08x%032x" % (op, flags & 0xFF, aux & 0xFFFF, arg & model.MASK32,
+                                                     data & ((1 << 128) - 1)))
+
+    def step(self, number):
+        self.emit(OP_STEP, arg=number)
+
+    def _before_ahb(self):
+        if self.last == "beat" and not self.concurrent:
+            self.drain()
+        self.last = "ahb"
+
+    def _before_beat(self):
+        if self.last == "ahb" and not self.concurrent:
+            self.sync()
+        self.last = "beat"
+
+    def sync(self, settle=0):
+        self.emit(OP_SYNC, arg=settle)
+
+    def drain(self, settle=16):
+        self.emit(OP_SYNC, flags=F_DRAIN, arg=settle)
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT, arg=cycles)
+
+    def write(self, addr, data, size=2, flags=0, kind=0, update=True):
+        self._before_ahb()
+        error = size != 2
+        if update and not error:
+            error = self.block.write(addr, data)
+        elif not error:
+            error, _ = self.block.read(addr) if addr & 3 == 0 else (True, 0)
+        self.emit(OP_WRITE, flags=flags | (F_ERROR if error else 0), aux=(kind << 4) | size, arg=addr,
+                  data=data)
+
+    def read(self, addr, size=2, mask=model.MASK32, flags=0, kind=0, compare=True):
+        self._before_ahb()
+        error, value = self.block.read(addr)
+        if size != 2:
+            error = True
+        if error:
+            compare = False
+        self.emit(OP_READ, flags=flags | (F_ERROR if error else 0) | (F_COMPARE if compare else 0),
+                  aux=(kind << 4) | size, arg=addr, data=(value & mask) | (mask << 32))
+        return value
+
+    def read_one_of(self, addr, values, flags=0):
+        self._before_ahb()
+        values = list(dict.fromkeys(v & model.MASK32 for v in values))
+        assert 1 <= len(values) <= 4
+        data = 0
+        for i, value in enumerate(values):
+            data |= value << (32 * i)
+        self.emit(OP_READ, flags=flags | F_ALTERNATIVES | F_COMPARE, aux=(len(values) << 8) | 2, arg=addr,
+                  data=data)
+
+    def read_range(self, addr, mask, low, high):
+        self._before_ahb()
+        self.emit(OP_READ, flags=F_RANGE | F_COMPARE, aux=2, arg=addr,
+                  data=low | (mask << 32) | (high << 64))
+
+    def expect(self, reports, optional=False):
+        for report in reports:
+            flags = (F_LAST if report.last else 0) | (F_ABORT if report.abort else 0)
+            if optional:
+                flags |= F_OPTIONAL
+            self.emit(OP_EXPECT, flags=flags, data=report.word)
+
+    def beat(self, beam, re, data, gap=0, flags=0):
+        self._before_beat()
+        self.emit(OP_BEAT, flags=flags, aux=(re << 8) | beam, arg=gap, data=data)
+        reports = self.block.beat(beam, re, data)
+        self.expect(reports)
+        return reports
+
+    def beam(self, beam, words, gap=0, inner=0.0):
+        """One beam; inner is the chance of a few idle cycles before each later beat."""
+        reports = []
+        for n, (re, data) in enumerate(beats_of(words)):
+            pause = gap if n == 0 else 0
+            if n and inner and self.rng.random() < inner:
+                pause = self.rng.randrange(1, 6)
+            reports += self.beat(beam, re, data, gap=pause)
+        return reports
+
+    def configure(self, beam, c_init, kind=0, candidate=0):
+        word = c_init | (kind << 32) | (candidate << 33)
+        self.config[beam] = word
+        self.write(result_lo(2 * beam), word & model.MASK32)
+        self.write(result_hi(2 * beam), word >> 32)
+
+    def new_beam(self, beam, sinr_db, candidate=0, kind=None, **options):
+        c_init = self.rng.getrandbits(31)
+        if kind is None:
+            kind = self.rng.getrandbits(1)
+        self.configure(beam, c_init, kind, candidate)
+        self.beams[beam] = c_init
+        return make_beam(self.rng, sinr_db, c_init, **options)
+
+    def data_for(self, beam, sinr_db, **options):
+        return make_beam(self.rng, sinr_db, self.beams[beam], **options)
+
+    def load_tables(self, tables, check_every=17):
+        for i in range(256):
+            self.write(0x1400 + 4 * i, tables["log"][i])
+        for i in range(256):
+            self.write(0x1000 + 4 * i, tables["exp"][i])
+        for i in range(64):
+            self.write(0x1800 + 4 * i, tables["bler8"][i])
+            self.write(0x1900 + 4 * i, tables["bler4"][i])
+        for i in range(0, 256, check_every):
+            self.read(0x1400 + 4 * i)
+            self.read(0x1000 + 4 * i)
+        for i in range(0, 64, check_every):
+            self.read(0x1800 + 4 * i)
+            self.read(0x1900 + 4 * i)
+
+    def setup(self, beta=BETA, prescale=0xFFFF, timer_load=0xFFFF, bfi_max=4, monitor=True):
+        self.read(0x00)
+        self.load_tables(standard_tables(beta))
+        self.write(REG_QOUT, QOUT)
+        self.write(REG_QIN, QIN)
+        self.write(EESM_OFFSET, model.eesm_offset(beta))
+        self.write(REG_BLER_BASE, BLER_BASE & 0xFFFF)
+        self.write(PRESCALE, prescale)
+        self.write(TIMER_LOAD, timer_load)
+        self.write(BFI_MAX, bfi_max)
+        if monitor:
+            self.write(CTRL, 1)
+        self.read(CTRL)
+
+    def hook(self, code, arg=0, data=0):
+        self.emit(OP_HOOK, aux=code, arg=arg, data=data)
+
+    def lanes_figure(self):
+        self._before_ahb()
+        self.emit(OP_LANES, arg=LANES)
+
+    def rpt_ready(self, mode, percent=50):
+        self.emit(OP_RPT_READY, aux=mode, arg=percent)
+
+    def ports(self, irq):
+        self.emit(OP_PORTS, flags=irq)
+
+    def save(self):
+        self.emit(OP_END)
+        assert len(self.lines) < MAX_LINES, (self.name, len(self.lines))
+        path = os.path.join(CASES, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// Generated by %s from the reference model; do not edit\n" % COMMAND)
+            handle.write("\n".join(self.lines))
+            handle.write("\n")
+
+
+# Runs
+
+def run_workload():
+    sc = Scenario("workload", 101)
+    sc.setup(bfi_max=2)
+    sc.write(rs_cfg(0), (1 << 31) | 3)
+    sc.write(rs_cfg(1), (1 << 31) | 17)
+    sc.write(IRQ_MASK, 0x03)
+    data = []
+    for beam in range(32):
+        candidate = int(beam % 3 != 0)
+        sinr = sc.rng.uniform(-8, 30)
+        if beam in (3, 17):
+            sinr = -14
+        data.append((beam, sc.new_beam(beam, sinr, candidate, full_scale=beam == 5)))
+    for beam in range(8):
+        data.append((beam, sc.data_for(beam, -14 if beam == 3 else sc.rng.uniform(-8, 30))))
+    sc.lanes_figure()
+    sc.sync()
+    sc.hook(HOOK_SWEEP_START)
+    for beam, words in data:
+        sc.beam(beam, words)
+    sc.drain()
+    sc.hook(HOOK_BEAM_CYCLES)
+    assert sc.block.stats["failure"] == 1
+    sc.ports(1)
+    sc.read(CNT_MEASURED)
+    sc.read(STATUS)
+    for j in range(4):
+        sc.read(top(j))
+    sc.save()
+
+
+def run_latency():
+    sc = Scenario("latency", 202)
+    sc.setup()
+    words = sc.new_beam(9, 12.0, candidate=1)
+    sc.lanes_figure()
+    for sinr in (12.0, -4.0):
+        sc.drain(settle=200)
+        sc.beam(9, words)
+        sc.drain()
+        sc.hook(HOOK_LATENCY)
+        words = sc.data_for(9, sinr)
+    sc.read(CNT_MEASURED)
+    sc.save()
+
+
+def run_idle():
+    sc = Scenario("idle", 303)
+    sc.setup(prescale=7, timer_load=2000, bfi_max=8)
+    words = sc.new_beam(5, -10.0)
+    sc.write(rs_cfg(2), (1 << 31) | 5)
+    sc.beam(5, words)
+    sc.drain()
+    assert sc.block.counter[2] == 1
+    sc.read(rs_state(2), mask=0xFF)
+    sc.hook(HOOK_IDLE, 4000)
+    sc.block.pending[2] = 0
+    sc.hook(HOOK_TIMER_RATE, rs_state(2), data=800 | (8 << 32))
+    sc.read(rs_state(2), mask=0x80FF)
+    sc.read_range(rs_state(2), 0xFFFF_0000, 1 << 16, 1700 << 16)
+    sc.read(CNT_MEASURED)
+    sc.save()
+
+
+def run_registers():
+    sc = Scenario("registers", 404)
+    blk = sc.block
+    sc.step(1)
+    # reset values
+    for addr in [0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28, 0x30, 0x34, 0x38]:
+        sc.read(addr)
+    sc.read_range(LANES, 0xFFFF_FFFF, 1, 4)
+    for i in range(8):
+        sc.read(rs_cfg(i))
+        sc.read(rs_state(i))
+    for j in range(4):
+        sc.read(top(j))
+
+    sc.step(2)
+    # read and write, with the field masks
+    for addr, (name, mask) in sorted(model.REG_RW.items()):
+        for value in (0xFFFF_FFFF, 0x5A5A_A5A5, 0x0000_0000, sc.rng.getrandbits(32)):
+            sc.write(addr, value)
+            sc.read(addr)
+    for i in range(8):
+        for value in (0xFFFF_FFFF, sc.rng.getrandbits(32), 0):
+            sc.write(rs_cfg(i), value)
+            sc.read(rs_cfg(i))
+
+    sc.step(3)
+    # read-only registers ignore writes
+    for addr in [0x00, LANES, CNT_MEASURED, CNT_DROPPED, CNT_ABORTED] + [rs_state(i) for i in range(8)] + \
+            [top(j) for j in range(4)]:
+        sc.write(addr, 0xFFFF_FFFF)
+        if addr == LANES:
+            sc.read_range(LANES, 0xFFFF_FFFF, 1, 4)
+        else:
+            sc.read(addr)
+    sc.write(STATUS, 0xFFFF_FFFF)
+    sc.read(STATUS)
+    sc.write(CTRL, 1)
+    sc.read(STATUS)
+    sc.write(STATUS, 0xFFFF_FFFF)
+    sc.read(STATUS)
+    sc.write(CTRL, 0)
+    sc.read(STATUS)
+
+    sc.step(4)
+    # errors: size, alignment, unmapped; the failed write changes nothing
+    sc.write(IRQ_MASK, 0x3C)
+    for size in (0, 1, 3, 4):
+        sc.write(IRQ_MASK, 0xFF, size=size)
+        sc.read(IRQ_MASK, size=size)
+    sc.read(IRQ_MASK)
+    for addr in (0x0001, 0x0002, 0x0003, 0x000E, 0x1001, 0x2006):
+        sc.write(addr, 0xFFFF_FFFF)
+        sc.read(addr)
+    for addr in (0x003C, 0x0090, 0x00FC, 0x0100, 0x0A00, 0x0FFC, 0x1A00, 0x1FFC, 0x2400, 0x4000, 0x8000,
+                 0xFFFC):
+        sc.write(addr, 0xFFFF_FFFF)
+        sc.read(addr)
+    sc.read(IRQ_MASK)
+    sc.read(0x1000)
+    sc.read(result_lo(0))
+
+    sc.step(5)
+    # bus protocol: IDLE and BUSY with the slave selected, SEQ transfers, and
+    # transfers to a second slave whose wait states hold ahb_ready low
+    sc.write(IRQ_MASK, 0x5A)
+    for kind in (KIND_IDLE, KIND_BUSY):
+        sc.emit(OP_WRITE, aux=(kind << 4) | 2, arg=IRQ_MASK, data=0xFF)
+        sc.emit(OP_READ, aux=(kind << 4) | 2, arg=0x0000)
+    sc.read(IRQ_MASK)
+    sc.write(0x1000, 0x1111_1111)
+    for i in range(1, 8):
+        sc.write(0x1000 + 4 * i, 0x1111_1111 * (i + 1) & model.MASK32, kind=KIND_SEQ)
+    for i in range(8):
+        sc.read(0x1000 + 4 * i, kind=KIND_SEQ if i else 0)
+    for waits in (0, 1, 3, 7):
+        sc.emit(OP_WRITE, aux=(waits << 8) | (KIND_FOREIGN << 4) | 2, arg=IRQ_MASK, data=0xFF)
+        sc.read(IRQ_MASK)
+        sc.emit(OP_READ, aux=(waits << 8) | (KIND_FOREIGN << 4) | 2, arg=0x0004)
+        sc.write(IRQ_MASK, waits)
+        sc.emit(OP_READ, aux=(waits << 8) | (KIND_FOREIGN << 4) | 2, arg=IRQ_MASK)
+        sc.read(IRQ_MASK)
+    sc.write(IRQ_MASK, 0)
+
+    sc.step(6)
+    # tables, full read-back
+    patterns = {name: [sc.rng.getrandbits(32) for _ in range(length)]
+                for name, length in (("exp", 256), ("log", 256), ("bler8", 64), ("bler4", 64))}
+    for i in range(256):
+        sc.write(0x1000 + 4 * i, patterns["exp"][i])
+        sc.write(0x1400 + 4 * i, patterns["log"][i])
+    for i in range(64):
+        sc.write(0x1800 + 4 * i, patterns["bler8"][i])
+        sc.write(0x1900 + 4 * i, patterns["bler4"][i])
+    for i in range(256):
+        sc.read(0x1000 + 4 * i)
+        sc.read(0x1400 + 4 * i)
+    for i in range(64):
+        sc.read(0x1800 + 4 * i)
+        sc.read(0x1900 + 4 * i)
+
+    sc.step(7)
+    # results memory with staging: LO reads return memory, HI commits
+    for w in range(128):
+        sc.write(result_lo(w), sc.rng.getrandbits(32))
+        sc.write(result_hi(w), sc.rng.getrandbits(32))
+    for w in range(128):
+        sc.read(result_lo(w))
+        sc.read(result_hi(w))
+    sc.write(result_lo(5), 0x1234_5678)
+    sc.read(result_lo(5))
+    sc.write(result_lo(9), 0xCAFE_F00D)
+    sc.write(result_hi(7), 0x0BAD_BEEF)
+    sc.read(result_lo(7))
+    sc.read(result_hi(7))
+    sc.read(result_lo(9))
+    for w in range(1, 128, 2):
+        sc.write(result_lo(w), 0)
+        sc.write(result_hi(w), 0)
+
+    sc.step(8)
+    # measurement with tables written during the beam's lookups
+    sc.setup()
+    for i in range(8):
+        sc.write(rs_cfg(i), 0)
+    words = sc.new_beam(20, 9.0, candidate=1)
+    sc.lanes_figure()
+    sc.beam(20, words)
+    used = sorted(set(exp_indices(sc, 20, words)))
+    assert used
+    sc.emit(OP_WAIT_LAST_BEAT, flags=1, arg=4 + 6 + 40)
+    sc.concurrent = True
+    new_exp = standard_tables(4.0)["exp"]
+    old_sinr = blk.memory_results[41] & 0xFFFF
+    for i in used:
+        sc.write(0x1000 + 4 * i, new_exp[i])
+    sc.concurrent = False
+    sc.drain()
+    for i in used:
+        sc.read(0x1000 + 4 * i)
+    sc.beam(20, words)
+    assert blk.memory_results[41] & 0xFFFF != old_sinr
+    sc.drain()
+    sc.load_tables(standard_tables())
+
+    sc.step(9)
+    # results memory against the datapath: reads see the old or the new word
+    sweep = []
+    for beam in range(24, 36):
+        sweep.append((beam, sc.new_beam(beam, sc.rng.uniform(-5, 25), candidate=1)))
+    sc.sync()
+    before = {beam: (blk.memory_results[2 * beam + 1]) for beam, _ in sweep}
+    for beam, words in sweep:
+        sc.beam(beam, words)
+    after = {beam: (blk.memory_results[2 * beam + 1]) for beam, _ in sweep}
+    sc.concurrent = True
+    for repeat in range(3):
+        for beam, _ in sweep:
+            sc.read_one_of(result_lo(2 * beam + 1), [before[beam], after[beam]])
+            sc.read_one_of(result_hi(2 * beam + 1), [before[beam] >> 32, after[beam] >> 32])
+            sc.read(result_lo(2 * beam))
+            sc.read(result_hi(2 * beam))
+            sc.read(0x1000 + 4 * sc.rng.randrange(256))
+            sc.read(0x1800 + 4 * sc.rng.randrange(64))
+        for beam in range(50, 54):
+            sc.write(result_lo(2 * beam + 1), 0)
+            sc.write(result_hi(2 * beam + 1), 0)
+    sc.concurrent = False
+    sc.drain()
+    for beam, _ in sweep:
+        sc.read(result_lo(2 * beam + 1))
+        sc.read(result_hi(2 * beam + 1))
+    for j in range(4):
+        sc.read(top(j))
+    sc.read(CNT_MEASURED)
+    sc.read(STATUS)
+    sc.save()
+
+
+def exp_indices(sc, beam, words):
+    """EXP entries that a beam's EESM reads."""
+    chains = model.descramble_beam(words, sc.beams[beam])
+    estimates, covariance = model.estimate(chains)
+    return [subband_index([[estimates[0][k]], [estimates[1][k]]], covariance, sc.block.tables)
+            for k in range(model.SUBBANDS)]
+
+
+def subband_index(estimates, covariance, tables):
+    log = tables["log"]
+    r00f, r11f, re01f, im01f = covariance
+    m = max(r00f, r11f)
+    s_r = max(0, m.bit_length() - 16) if m else 0
+    r00, r11, re, im = r00f >> s_r, r11f >> s_r, re01f >> s_r, im01f >> s_r
+    det = max(1, r00 * r11 - re * re - im * im)
+    h0, h1 = estimates[0][0], estimates[1][0]
+    mk = max(abs(h0[0]), abs(h0[1]), abs(h1[0]), abs(h1[1]))
+    s_h = max(0, mk.bit_length() - 15) if mk else 0
+    a0i, a0q, a1i, a1q = h0[0] >> s_h, h0[1] >> s_h, h1[0] >> s_h, h1[1] >> s_h
+    p0 = a0i * a0i + a0q * a0q
+    p1 = a1i * a1i + a1q * a1q
+    p = a0i * a1i + a0q * a1q
+    q = a0i * a1q - a0q * a1i
+    n = max(1, r11 * p0 + r00 * p1 - 2 * (re * p - im * q))
+    ls = model.log2_q16(n, log) - model.log2_q16(det, log) + ((2 * s_h - s_r + 8) << 16)
+    return max(0, min(255, (ls >> 13) + 64))
+
+
+def run_backpressure():
+    sc = Scenario("backpressure", 505)
+    sc.setup()
+    data = []
+    for beam in range(32):
+        data.append((beam, sc.new_beam(beam, sc.rng.uniform(-6, 28), candidate=beam % 2)))
+    sc.sync()
+    sc.rpt_ready(0)
+    for beam, words in data:
+        sc.beam(beam, words)
+    sc.hook(HOOK_BACKPRESSURE)
+    sc.rpt_ready(1)
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.rpt_ready(2, 30)
+    for beam, words in data[:16]:
+        sc.beam(beam, sc.data_for(beam, sc.rng.uniform(-6, 28)), gap=sc.rng.choice([0, 0, 5, 40]), inner=0.1)
+    sc.drain()
+    sc.rpt_ready(1)
+    sc.read(CNT_MEASURED)
+    for j in range(4):
+        sc.read(top(j))
+    sc.save()
+
+
+def run_errors():
+    sc = Scenario("errors", 606)
+    blk = sc.block
+    sc.setup()
+    full = {}
+    for beam in (3, 4, 5, 6, 7, 8, 9, 10, 11):
+        full[beam] = sc.new_beam(beam, sc.rng.uniform(0, 20), candidate=0)
+    unconfigured = make_beam(sc.rng, 10.0, 0x1234)
+    beats = {beam: beats_of(words) for beam, words in full.items()}
+
+    sc.step(1)
+    # pil_re skips a beat
+    for re, data in beats[3][:6]:
+        sc.beat(3, re, data)
+    sc.beat(3, 14, beats[3][7][1])
+    sc.beat(3, 16, beats[3][8][1])
+    sc.beam(4, full[4])
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+
+    sc.step(2)
+    # beam ID changes mid-beam, then on a first beat
+    for re, data in beats[5][:11]:
+        sc.beat(5, re, data)
+    sc.beat(6, 22, beats[6][11][1])
+    sc.beam(6, full[6])
+    for re, data in beats[7][:5]:
+        sc.beat(7, re, data)
+    sc.beam(8, full[8])
+    sc.drain()
+
+    sc.step(3)
+    # odd pil_re, in a beam and alone
+    for re, data in beats[9][:3]:
+        sc.beat(9, re, data)
+    sc.beat(9, 7, beats[9][3][1])
+    sc.beat(9, 3, beats[9][4][1])
+    sc.beat(9, 255, beats[9][5][1])
+    sc.beam(9, full[9])
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+    sc.read(CNT_MEASURED)
+
+    sc.step(4)
+    # unconfigured beam, then a disabled monitor
+    sc.beam(60, unconfigured)
+    sc.drain()
+    sc.read(CNT_DROPPED)
+    sc.write(CTRL, 0)
+    sc.read(STATUS)
+    sc.beam(10, full[10])
+    sc.drain()
+    sc.read(CNT_DROPPED)
+    sc.read(CNT_MEASURED)
+
+    sc.step(5)
+    # a dropped beam is not sequence-checked
+    for re, data in beats[10][:20]:
+        sc.beat(10, re, data)
+    sc.beat(10, 100, beats[10][50][1])
+    sc.beat(11, 0, beats[11][0][1])
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+
+    sc.step(6)
+    # the monitor enable is taken at the first beat only
+    sc.write(CTRL, 1)
+    for re, data in beats[11][:10]:
+        sc.beat(11, re, data)
+    sc.sync()
+    sc.concurrent = True
+    sc.write(CTRL, 0, update=False)
+    sc.sync()
+    for re, data in beats[11][10:]:
+        sc.beat(11, re, data)
+    sc.concurrent = False
+    blk.regs["CTRL"] = 0
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CTRL)
+    sc.write(CTRL, 1)
+    old = sc.config[4]
+    for re, data in beats[4][:64]:
+        sc.beat(4, re, data)
+    sc.sync()
+    sc.concurrent = True
+    sc.write(result_lo(8), 0, update=False)
+    sc.write(result_hi(8), 0, update=False)
+    sc.sync()
+    for re, data in beats[4][64:]:
+        sc.beat(4, re, data)
+    sc.concurrent = False
+    blk.write(result_lo(8), 0)
+    blk.write(result_hi(8), 0)
+    sc.drain()
+    sc.read(result_lo(8))
+    sc.read(result_hi(8))
+    sc.configure(4, old & 0x7FFFFFFF, old >> 32 & 1, old >> 33 & 1)
+
+    sc.step(7)
+    # repeated first beats abort each other
+    for n in range(5):
+        sc.beat(6, 0, beats[6][0][1], gap=4)
+    sc.beat(6, 4, beats[6][2][1], gap=4)
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+
+    sc.step(8)
+    # limits of the arithmetic: empty and noiseless beams, singular covariance,
+    # clamped table indices and a saturated SINR_EFF
+    extreme = {}
+    for beam in range(40, 48):
+        extreme[beam] = sc.rng.getrandbits(31)
+        sc.configure(beam, extreme[beam], 0, 0)
+    sc.beams.update(extreme)
+    quiet = [model.join_re([0, 0, 0, 0])] * model.RE_COUNT
+    sc.beam(40, scrambled(quiet, extreme[40]))
+    sc.beam(41, scrambled(noiseless(20000, 0), extreme[41]))
+    sc.beam(42, scrambled(noiseless(1, 1), extreme[42]))
+    sc.beam(43, scrambled(correlated(sc.rng, 3000, 800), extreme[43]))
+    sc.beam(44, scrambled(correlated(sc.rng, 0, 4000), extreme[44]))
+    sc.beam(45, make_beam(sc.rng, 60.0, extreme[45], amplitude=30000.0, spread_db=0.5, slope=0.0))
+    sc.beam(46, abort_at_last(sc, 46, extreme[46]))
+    for offset in (0x4000_0000, 0xC000_0000):
+        sc.write(EESM_OFFSET, offset)
+        sc.beam(47, make_beam(sc.rng, 10.0, extreme[47]))
+    sc.write(EESM_OFFSET, model.eesm_offset(BETA))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_ABORTED)
+    for beam in range(40, 48):
+        sc.read(result_lo(2 * beam + 1))
+
+    sc.step(9)
+    # report path full: later abort words are lost and flagged
+    sc.rpt_ready(0)
+    aborts = []
+    for n in range(16):
+        sc._before_beat()
+        sc.emit(OP_BEAT, aux=(0 << 8) | 7, arg=2, data=beats[7][0][1])
+        aborts += blk.beat(7, 0, beats[7][0][1])
+    assert len(aborts) == 15
+    sc.expect(aborts, optional=True)
+    sc.sync(settle=300)
+    sc.rpt_ready(1)
+    sc.hook(HOOK_ABORT_LOST, 9)
+    sc.read(CNT_ABORTED)
+    sc.write(STATUS, 0x100)
+    sc.read(STATUS)
+    sc.beam(7, full[7])
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_MEASURED)
+    sc.save()
+
+
+def scrambled(descrambled, c_init):
+    """Received words for REs given after descrambling (no -32768 values)."""
+    bits = model.gold_bits(c_init, 2 * model.RE_COUNT)
+    words = []
+    for r, word in enumerate(descrambled):
+        values = model.split_re(word)
+        out = []
+        for c in range(2):
+            out += list(model.scramble_pair(values[2 * c], values[2 * c + 1], bits[2 * r], bits[2 * r + 1]))
+        words.append(model.join_re(out))
+    return words
+
+
+def noiseless(amplitude, step):
+    """A channel constant within each subband, so the residual covariance is zero."""
+    words = []
+    for r in range(model.RE_COUNT):
+        k = r // 16
+        value = (amplitude + step * k) % 32767
+        words.append(model.join_re([value, -value // 2, value // 3, value]))
+    return words
+
+
+def correlated(rng, amplitude, sigma):
+    """Identical noise on both chains, so det(R) is zero."""
+    words = []
+    for r in range(model.RE_COUNT):
+        n_i = int(rng.gauss(0, sigma))
+        n_q = int(rng.gauss(0, sigma))
+        words.append(model.join_re([amplitude + n_i, n_q, amplitude + n_i, n_q]))
+    return words
+
+
+def abort_at_last(sc, beam, c_init):
+    """Sends all but the last beat of a beam, so that its next first beat aborts it at pil_re 254."""
+    words = make_beam(sc.rng, 5.0, c_init)
+    for re, data in beats_of(words)[:127]:
+        sc.beat(beam, re, data)
+    return words
+
+
+def run_failure():
+    sc = Scenario("failure", 707)
+    blk = sc.block
+    sc.setup(bfi_max=3)
+    weak = {}
+    strong = {}
+    for beam in (0, 12, 13, 14, 15):
+        weak[beam] = sc.new_beam(beam, -12.0)
+        strong[beam] = sc.data_for(beam, 15.0)
+
+    sc.step(1)
+    # detection timer expiry clears the counter
+    sc.write(PRESCALE, 3)
+    sc.write(TIMER_LOAD, 400)
+    sc.write(rs_cfg(4), (1 << 31) | 15)
+    for attempt in range(2):
+        sc.beam(15, weak[15])
+        assert blk.memory_results[31] >> 25 & 1
+        sc.drain()
+        sc.read(rs_state(4), mask=0xFF)
+        sc.read(STATUS)
+        sc.hook(HOOK_TIMER_RATE, rs_state(4), data=400 | (4 << 32))
+        sc.wait(2500)
+        blk.counter[4] = 0
+        blk.pending[4] = 0
+        blk.timer[4] = 0
+        sc.read(rs_state(4))
+    # the timer loads TIMER_LOAD exactly, checked with complementary patterns
+    sc.write(PRESCALE, 2000)
+    for load in (0x2A5A, 0xD5A5):
+        sc.write(TIMER_LOAD, load)
+        sc.beam(15, weak[15])
+        sc.drain()
+        sc.wait(2100)
+        count = blk.counter[4]
+        sc.read_one_of(rs_state(4), [count | (load << 16), count | ((load - 1) << 16)])
+    sc.write(PRESCALE, 0xFFFF)
+    sc.write(TIMER_LOAD, 0xFFFF)
+    sc.write(rs_cfg(4), 15)
+
+    sc.step(2)
+    # two slots on one beam reach BFI_MAX together
+    sc.write(rs_cfg(0), (1 << 31) | 12)
+    sc.write(rs_cfg(1), (1 << 31) | 12)
+    sc.write(rs_cfg(2), (1 << 31) | 13)
+    sc.write(rs_cfg(3), 14)
+    sc.write(IRQ_MASK, 0x01)
+    for n in range(2):
+        sc.beam(12, weak[12])
+        sc.drain()
+        sc.read(rs_state(0), mask=0xFF)
+        sc.read(rs_state(1), mask=0xFF)
+        sc.ports(0)
+    sc.beam(13, weak[13])
+    sc.beam(14, weak[14])
+    sc.beam(0, weak[0])
+    sc.beam(12, strong[12])
+    sc.beam(12, weak[12])
+    assert blk.fail[0] and blk.fail[1]
+    sc.drain()
+    sc.ports(1)
+    sc.read(STATUS)
+    for i in range(4):
+        sc.read(rs_state(i), mask=0xFF)
+
+    sc.step(3)
+    # write-one-to-clear and the interrupt mask
+    sc.write(STATUS, 0x01)
+    sc.read(STATUS)
+    sc.ports(0)
+    sc.write(IRQ_MASK, 0x02)
+    sc.ports(1)
+    sc.write(IRQ_MASK, 0x00)
+    sc.ports(0)
+    sc.write(IRQ_MASK, 0xFF)
+    sc.ports(1)
+    sc.write(STATUS, 0x02)
+    sc.read(STATUS)
+    sc.ports(0)
+
+    sc.step(4)
+    # BFI_MAX of 0 declares at the first instance; a disabled slot never counts
+    sc.write(BFI_MAX, 0)
+    sc.beam(13, weak[13])
+    sc.beam(14, weak[14])
+    assert blk.fail[2] and not blk.fail[3]
+    sc.drain()
+    sc.ports(1)
+    sc.read(STATUS)
+    sc.write(STATUS, 0xFF)
+    sc.ports(0)
+    sc.read(STATUS)
+    sc.write(BFI_MAX, 2)
+    sc.write(rs_cfg(5), (1 << 31) | 12)
+    sc.write(rs_cfg(6), (1 << 31) | 12)
+    sc.write(rs_cfg(7), (1 << 31) | 12)
+    sc.write(IRQ_MASK, 0x40)
+    for n in range(2):
+        sc.beam(12, weak[12])
+    sc.drain()
+    sc.ports(1)
+    sc.read(STATUS)
+
+    sc.step(5)
+    # each FAIL bit against its own mask bit and its own clear
+    sc.write(rs_cfg(2), (1 << 31) | 13)
+    sc.write(rs_cfg(3), (1 << 31) | 14)
+    sc.write(rs_cfg(4), (1 << 31) | 15)
+    for beam in (13, 14, 15, 13, 14, 15):
+        sc.beam(beam, weak[beam])
+    sc.drain()
+    assert all(blk.fail), blk.fail
+    sc.read(STATUS)
+    for i in range(8):
+        sc.write(IRQ_MASK, 1 << i)
+        sc.ports(1)
+        sc.write(IRQ_MASK, 0xFF ^ (1 << i))
+        sc.ports(1)
+    for i in range(8):
+        sc.write(IRQ_MASK, 1 << i)
+        sc.write(STATUS, 1 << i)
+        sc.read(STATUS)
+        sc.ports(0)
+    sc.write(IRQ_MASK, 0xFF)
+    sc.ports(0)
+    for i in range(8):
+        sc.read(rs_cfg(i))
+        sc.read(rs_state(i), mask=0xFF)
+    sc.read(CNT_MEASURED)
+    sc.save()
+
+
+def run_ranking():
+    sc = Scenario("ranking", 808)
+    blk = sc.block
+    sc.setup()
+    sc.step(1)
+    # candidates fill and reorder the top four
+    levels = {16: 6.0, 17: 14.0, 18: 10.0, 19: 20.0, 21: 8.0, 22: 12.0, 23: 4.5}
+    data = {}
+    for beam, sinr in levels.items():
+        data[beam] = sc.new_beam(beam, sinr, candidate=1)
+    data[30] = sc.new_beam(30, 40.0, candidate=0)
+    for beam in (16, 17, 18, 19, 30, 21, 22, 23):
+        sc.beam(beam, data[beam])
+    sc.drain()
+    for j in range(4):
+        sc.read(top(j))
+
+    sc.step(2)
+    # a member worsens and the memory is rescanned
+    sc.lanes_figure()
+    rescans = blk.stats["rescan"]
+    sc.beam(17, sc.data_for(17, 5.5))
+    assert blk.stats["rescan"] == rescans + 1
+    sc.emit(OP_WAIT_LAST_BEAT, flags=1, arg=40)
+    sc.hook(HOOK_RESCAN_BUSY, 30, data=blk.read(STATUS)[1])
+    sc.drain()
+    for j in range(4):
+        sc.read(top(j))
+    sc.beam(19, sc.data_for(19, -10.0))
+    sc.drain()
+    for j in range(4):
+        sc.read(top(j))
+    assert blk.stats["rescan"] >= 2
+    sc.beam(22, sc.data_for(22, 24.0))
+    sc.drain()
+    for j in range(4):
+        sc.read(top(j))
+    assert blk.stats["resort"] >= 1
+
+    sc.step(3)
+    # equal SINR ranks by beam ID
+    c_init = sc.rng.getrandbits(31)
+    twin = make_beam(random.Random(55), 16.0, c_init)
+    sc.configure(25, c_init, 0, 1)
+    sc.configure(24, c_init, 1, 1)
+    sc.beams[24] = sc.beams[25] = c_init
+    sc.beam(25, twin)
+    sc.beam(24, twin)
+    sc.drain()
+    assert blk.memory_results[49] & 0xFFFF == blk.memory_results[51] & 0xFFFF
+    for j in range(4):
+        sc.read(top(j))
+
+    sc.step(4)
+    # strong candidates above 20 dB rank by SINR, not by ID
+    strong_levels = {40: 21.0, 41: 26.0, 42: 32.0, 43: 38.0, 44: 46.0}
+    for beam, sinr in strong_levels.items():
+        words = sc.new_beam(beam, sinr, candidate=1, spread_db=1.0, slope=0.0)
+        sc.beam(beam, words)
+    sc.drain()
+    assert [entry[0] for entry in blk.top] == [44, 43, 42, 41], blk.top
+    values = [entry[1] for entry in blk.top]
+    assert len(set(values)) == 4 and values[-1] > 5 * 256 // 3, values
+    for j in range(4):
+        sc.read(top(j))
+    for beam in strong_levels:
+        sc.read(result_lo(2 * beam + 1))
+
+    sc.step(5)
+    # a member that loses sync drops out
+    sc.beam(43, sc.data_for(43, -10.0))
+    sc.beam(44, sc.data_for(44, 30.0))
+    sc.drain()
+    for j in range(4):
+        sc.read(top(j))
+    sc.read(STATUS)
+    sc.read(CNT_MEASURED)
+    sc.save()
+
+
+def reload(sc):
+    sc.load_tables(standard_tables())
+    sc.write(REG_QOUT, QOUT)
+    sc.write(REG_QIN, QIN)
+    sc.write(EESM_OFFSET, model.eesm_offset(BETA))
+    sc.write(REG_BLER_BASE, BLER_BASE & 0xFFFF)
+    sc.write(PRESCALE, 0xFFFF)
+    sc.write(TIMER_LOAD, 0xFFFF)
+    sc.write(BFI_MAX, 4)
+    for beam in sorted(sc.config):
+        sc.write(result_lo(2 * beam), sc.config[beam] & model.MASK32)
+        sc.write(result_hi(2 * beam), sc.config[beam] >> 32)
+    sc.write(CTRL, 1)
+
+
+def reset_values(sc):
+    for addr in [0x00, 0x04, 0x08, 0x0C, 0x10, 0x14, 0x18, 0x1C, 0x20, 0x24, 0x28, 0x30, 0x34, 0x38]:
+        sc.read(addr)
+    for i in range(8):
+        sc.read(rs_cfg(i))
+        sc.read(rs_state(i))
+    for j in range(4):
+        sc.read(top(j))
+    # the RESULT_LO staging register returns to 0 as well
+    sc.write(result_hi(101), 0x600D_0000)
+    sc.read(result_lo(101))
+    sc.read(result_hi(101))
+
+
+def reset(sc, which, trigger=None, delay=0, length=0, core_delay=0, fabric_delay=0):
+    """A reset now (after delay core cycles) or armed for the next triggering AHB transfer.
+
+    With both resets, core_delay and fabric_delay (cycles of each clock) set their order."""
+    sc.emit(OP_RESET, flags=1 if trigger is not None else 0, aux=which,
+            arg=trigger if trigger is not None else delay,
+            data=length | (core_delay << 16) | (fabric_delay << 24))
+
+
+def first_accesses(sc, beam, words):
+    """An ID read and a beam, each presented in the first cycle after the reset ends."""
+    blk = sc.block
+    sc.emit(OP_READ, flags=F_AFTER_RESET | F_ANY_RESPONSE | F_COMPARE, aux=2, arg=0,
+            data=model.ID_VALUE | (model.MASK32 << 32))
+    for n, (re, data) in enumerate(beats_of(words)):
+        sc.emit(OP_BEAT, flags=F_AFTER_RESET if n == 0 else 0, aux=(re << 8) | beam, data=data)
+        sc.expect(blk.beat(beam, re, data))
+    sc.sync()
+    sc.concurrent = False
+    sc.last = "beat"
+
+
+def run_reset_core():
+    sc = Scenario("reset_core", 909)
+    blk = sc.block
+    sc.setup()
+    sweep = []
+    for beam in range(8):
+        sweep.append((beam, sc.new_beam(beam, sc.rng.uniform(-5, 25), candidate=1)))
+    sc.write(rs_cfg(0), (1 << 31) | 2)
+    sc.sync()
+
+    sc.step(1)
+    # core reset in mid-traffic, three fabric cycles into an AHB read
+    for beam, words in sweep:
+        sc.beam(beam, words)
+    sc.concurrent = True
+    sc.wait(900)
+    reset(sc, RESET_CORE, trigger=3)
+    sc.read(CNT_MEASURED, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, compare=False)
+    blk.reset_core()
+
+    sc.step(2)
+    # first cycle after the reset: a beat and an AHB read
+    first_accesses(sc, 0, sweep[0][1])
+    sc.wait(60)
+    reset_values(sc)
+
+    sc.step(3)
+    # a long core reset answers every transfer with ERROR
+    sc.sync()
+    sc.concurrent = True
+    reset(sc, RESET_CORE, length=64)
+    blk.reset_core()
+    sc.emit(OP_READ, flags=F_IN_CORE_RESET | F_ERROR, aux=2, arg=0)
+    sc.emit(OP_WRITE, flags=F_IN_CORE_RESET | F_ERROR, aux=2, arg=IRQ_MASK, data=0xFF)
+    sc.sync()
+    sc.concurrent = False
+    sc.wait(120)
+    reset_values(sc)
+
+    sc.step(4)
+    # normal operation after reload
+    reload(sc)
+    for beam, words in sweep[:4]:
+        sc.beam(beam, sc.data_for(beam, sc.rng.uniform(-5, 25)))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_DROPPED)
+    for j in range(4):
+        sc.read(top(j))
+
+    sc.step(5)
+    # core reset at points along one beam's path (pass two, EESM, decision,
+    # report), after which nothing of that beam may leave the block
+    for after_pass, offset in ((0, 20), (0, 90), (1, 20), (1, 60), (1, 95), (1, 108)):
+        sc.beam(1, sc.data_for(1, 12.0))
+        sc.emit(OP_WAIT_LAST_BEAT, flags=after_pass, arg=offset)
+        sc.concurrent = True
+        reset(sc, RESET_CORE)
+        blk.reset_core()
+        sc.sync(settle=300)
+        sc.concurrent = False
+        sc.last = "ahb"
+        sc.read(CNT_MEASURED)
+        sc.read(STATUS)
+        reload(sc)
+
+    sc.step(6)
+    # core reset with the report FIFO full and an abort word lost
+    sc.rpt_ready(0)
+    for beam in range(3):
+        sc.beam(beam, sc.data_for(beam, 10.0))
+    for n in range(12):
+        sc.beat(3, 0, beats_of(sweep[3][1])[0][1], gap=3)
+    sc.sync(settle=900)
+    sc.concurrent = True
+    reset(sc, RESET_CORE)
+    blk.reset_core()
+    sc.sync()
+    sc.concurrent = False
+    sc.rpt_ready(1)
+    sc.wait(300)
+    sc.last = "ahb"
+    reset_values(sc)
+    sc.save()
+
+
+def run_reset_fabric():
+    sc = Scenario("reset_fabric", 1010)
+    blk = sc.block
+    sc.setup()
+    sweep = []
+    for beam in range(24):
+        sweep.append((beam, sc.new_beam(beam, sc.rng.uniform(-5, 25), candidate=beam % 2)))
+    sc.write(IRQ_MASK, 0x11)
+    sc.sync()
+    for beam, words in sweep:
+        sc.beam(beam, words, gap=sc.rng.choice([0, 10, 60]))
+    sc.concurrent = True
+    sc.step(1)
+    # fabric reset in each cycle of a write, then of a read, each followed by an access
+    previous = 0x11
+    for direction in ("write", "read"):
+        for cycle in range(16):
+            value = sc.rng.getrandbits(8)
+            reset(sc, RESET_FABRIC, trigger=cycle)
+            if direction == "write":
+                sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=IRQ_MASK, data=value)
+                sc.emit(OP_READ, flags=F_ALTERNATIVES | F_COMPARE | F_AFTER_RESET, aux=(2 << 8) | 2,
+                        arg=IRQ_MASK, data=previous | (value << 32))
+                final = sc.rng.getrandbits(8)
+                sc.write(IRQ_MASK, final)
+                sc.read(IRQ_MASK)
+                previous = final
+            else:
+                sc.emit(OP_READ, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=0)
+                sc.emit(OP_WRITE, flags=F_AFTER_RESET, aux=2, arg=IRQ_MASK, data=value)
+                blk.write(IRQ_MASK, value)
+                sc.read(IRQ_MASK)
+                sc.read(0x00)
+                previous = value
+            sc.emit(OP_SYNC, flags=F_AHB_ONLY)
+    sc.concurrent = False
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(IRQ_MASK)
+    sc.save()
+
+
+def run_reset_both():
+    sc = Scenario("reset_both", 1111)
+    blk = sc.block
+    rng = sc.rng
+    sc.setup()
+    sweep = []
+    for beam in range(10):
+        sweep.append((beam, sc.new_beam(beam, rng.uniform(-10, 30), candidate=rng.getrandbits(1))))
+
+    sc.step(1)
+    # random start state
+    for n in range(40):
+        addr = rng.choice([IRQ_MASK, BFI_MAX, REG_QOUT, REG_QIN, EESM_OFFSET, REG_BLER_BASE, PRESCALE] +
+                          [rs_cfg(i) for i in range(8)])
+        sc.write(addr, rng.getrandbits(32))
+    sc.write(TIMER_LOAD, 0)
+    for i in range(rng.randrange(0, 40)):
+        sc.write(0x1000 + 4 * rng.randrange(256), rng.getrandbits(32))
+    sc.rpt_ready(2, 60)
+    for beam, words in sweep:
+        if rng.random() < 0.3:
+            cut = rng.randrange(1, 120)
+            for re, data in beats_of(words)[:cut]:
+                sc.beat(beam, re, data)
+        else:
+            sc.beam(beam, words, gap=rng.choice([0, 3, 30]), inner=0.05)
+    sc.concurrent = True
+    sc.wait(rng.randrange(1500, 2500))
+    for n in range(6):
+        sc.write(IRQ_MASK, rng.getrandbits(32), flags=F_ANY_RESPONSE, update=False)
+    reset(sc, RESET_BOTH, delay=rng.randrange(0, 7))
+    blk.reset_core()
+
+    sc.step(2)
+    # first-cycle accesses and reset values
+    sc.rpt_ready(1)
+    first_accesses(sc, 1, sweep[1][1])
+    sc.wait(60)
+    sc.ports(0)
+    reset_values(sc)
+
+    sc.step(3)
+    # normal operation after reload
+    for beam in list(sc.config):
+        if beam not in (2, 3):
+            del sc.config[beam]
+    reload(sc)
+    sc.write(result_lo(3), 0)
+    sc.write(result_hi(3), 0)
+    sc.write(result_lo(5), 0)
+    sc.write(result_hi(5), 0)
+    sc.beam(2, sc.data_for(2, 15.0))
+    sc.beam(3, sc.data_for(3, 2.0))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_DROPPED)
+
+    sc.step(4)
+    # in scan mode the reset pins act without their synchronizers
+    sc.sync()
+    sc.emit(OP_SCAN_MODE, flags=1)
+    sc.concurrent = True
+    reset(sc, RESET_BOTH)
+    sc.block.reset_core()
+    sc.sync()
+    sc.concurrent = False
+    sc.wait(60)
+    sc.ports(0)
+    reset_values(sc)
+    sc.sync()
+    sc.emit(OP_SCAN_MODE, flags=0)
+    reload(sc)
+    sc.beam(2, sc.data_for(2, 9.0))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+
+    sc.step(5)
+    # both resets starting and ending in either order
+    for core_delay, fabric_delay in ((0, 6), (15, 0), (3, 0), (0, 2)):
+        for addr in (IRQ_MASK, BFI_MAX, PRESCALE, rs_cfg(5)):
+            sc.write(addr, rng.getrandbits(32))
+        sc.beam(4, sc.data_for(4, 5.0))
+        sc.concurrent = True
+        sc.wait(rng.randrange(20, 200))
+        reset(sc, RESET_BOTH, core_delay=core_delay, fabric_delay=fabric_delay)
+        blk.reset_core()
+        first_accesses(sc, 4, sc.data_for(4, 5.0))
+        sc.wait(60)
+        reset_values(sc)
+        reload(sc)
+    sc.save()
+
+
+RUNS = [run_workload, run_latency, run_idle, run_registers, run_backpressure, run_errors, run_failure,
+        run_ranking, run_reset_core, run_reset_fabric, run_reset_both]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for run in RUNS:
+        run()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,380 @@
+// Pilot buffer: eight single-port banks, slot states, write buffer and lane reads
+//
+// Every beat writes one bank pair (two REs, one word address). Beats wait in
+// order in a write buffer, and up to two beats leave it each cycle when their
+// pairs are not read. Estimator reads always win a bank. Read data is
+// registered beside each bank and the lane multiplexers follow that register.
+// A slot is ready once the last beat of its beam has been written.
+module lory_pilot_buffer #(
+  parameter int LANES    = 2,
+  parameter int WB_DEPTH = 8
+) (
+  input  logic               clk,
+  input  logic               reset,
+
+  input  logic               port_valid,
+  input  logic               slot_take,
+  input  logic               slot_abandon,
+  input  logic [2:0]         slot_abandon_index,
+  output logic               spare_valid,
+  output logic [2:0]         spare_slot,
+  output logic [4:0]         wb_count,
+
+  input  logic               d_write,
+  input  logic [2:0]         d_slot,
+  input  logic [6:0]         d_beat,
+  input  logic [127:0]       d_data,
+  input  logic               d_last,
+
+  input  logic [LANES-1:0]   rd_valid,
+  input  logic [LANES*3-1:0] rd_slot,
+  input  logic [LANES*8-1:0] rd_re,
+  input  logic               release_valid,
+  input  logic [2:0]         release_slot,
+  input  logic               avoid_first_valid,
+  input  logic [2:0]         avoid_first_slot,
+  input  logic               avoid_second_valid,
+  input  logic [2:0]         avoid_second_slot,
+
+  output logic [7:0]         slot_ready,
+  output logic [7:0]         retire_mask,
+  output logic [LANES*64-1:0] lane_data,
+
+  output logic               banks_clock_request
+);
+
+  localparam bit GROUPS = (LANES >= 3);
+  localparam int PTR_BITS = $clog2(WB_DEPTH);
+
+  // Bank pair of a slot and beat
+  function automatic logic [1:0] beat_pair(input logic [2:0] slot, input logic [6:0] beat);
+    if (GROUPS) begin
+      return {slot[0], beat[0]};
+    end
+    return slot[1:0];
+  endfunction
+
+  function automatic logic [7:0] beat_address(input logic [2:0] slot, input logic [6:0] beat);
+    if (GROUPS) begin
+      return {slot[2:1], beat[6:1]};
+    end
+    return {slot[2], beat};
+  endfunction
+
+  function automatic logic [2:0] re_bank(input logic [2:0] slot, input logic [7:0] re);
+    if (GROUPS) begin
+      return {slot[0], re[1:0]};
+    end
+    return {slot[1:0], re[0]};
+  endfunction
+
+  function automatic logic [7:0] re_address(input logic [2:0] slot, input logic [7:0] re);
+    if (GROUPS) begin
+      return {slot[2:1], re[7:2]};
+    end
+    return {slot[2], re[7:1]};
+  endfunction
+
+  // Slot states
+  logic [7:0] slot_free;
+  logic [7:0] take_mask;
+  logic [7:0] abort_mask;
+  logic [7:0] release_mask;
+
+  assign take_mask    = slot_take ? (8'd1 << spare_slot) : 8'd0;
+  assign abort_mask   = slot_abandon ? (8'd1 << slot_abandon_index) : 8'd0;
+  assign release_mask = release_valid ? (8'd1 << release_slot) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_free  <= 8'hff;
+      slot_ready <= 8'h00;
+    end else begin
+      slot_free  <= (slot_free & ~take_mask) | abort_mask | release_mask;
+      slot_ready <= (slot_ready | retire_mask) & ~take_mask & ~abort_mask & ~release_mask;
+    end
+  end
+
+  // Allocator, away from the banks of the next two beams to be read
+  logic [7:0] avoid_first_mask;
+  logic [7:0] avoid_second_mask;
+  logic [7:0] tier_both;
+  logic [7:0] tier_second;
+  logic [7:0] tier_first;
+  logic [7:0] tier_choice;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      if (GROUPS) begin
+        avoid_first_mask[s]  = avoid_first_valid && (avoid_first_slot[0] == s[0]);
+        avoid_second_mask[s] = avoid_second_valid && (avoid_second_slot[0] == s[0]);
+      end else begin
+        avoid_first_mask[s]  = avoid_first_valid && (avoid_first_slot[1:0] == s[1:0]);
+        avoid_second_mask[s] = avoid_second_valid && (avoid_second_slot[1:0] == s[1:0]);
+      end
+    end
+  end
+
+  assign tier_both   = slot_free & ~avoid_first_mask & ~avoid_second_mask;
+  assign tier_second = slot_free & ~avoid_second_mask;
+  assign tier_first  = slot_free & ~avoid_first_mask;
+
+  always_comb begin
+    if (tier_both != 8'd0) begin
+      tier_choice = tier_both;
+    end else if (tier_second != 8'd0) begin
+      tier_choice = tier_second;
+    end else if (tier_first != 8'd0) begin
+      tier_choice = tier_first;
+    end else begin
+      tier_choice = slot_free;
+    end
+  end
+
+  always_comb begin
+    spare_slot = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (tier_choice[s]) begin
+        spare_slot = 3'(s);
+      end
+    end
+  end
+
+  assign spare_valid = slot_free != 8'd0;
+
+  // Lane read requests
+  logic [LANES-1:0][2:0] lane_bank;
+  logic [LANES-1:0][7:0] lane_address;
+  logic [7:0]            read_mask;
+  logic [7:0][7:0]       read_address;
+
+  always_comb begin
+    read_mask    = 8'd0;
+    read_address = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bank[l]    = re_bank(rd_slot[3*l +: 3], rd_re[8*l +: 8]);
+      lane_address[l] = re_address(rd_slot[3*l +: 3], rd_re[8*l +: 8]);
+      if (rd_valid[l]) begin
+        read_mask[lane_bank[l]]    = 1'b1;
+        read_address[lane_bank[l]] = lane_address[l];
+      end
+    end
+  end
+
+  // Write buffer
+  logic [WB_DEPTH-1:0][127:0] wb_data;
+  logic [WB_DEPTH-1:0][2:0]   wb_slot;
+  logic [WB_DEPTH-1:0][6:0]   wb_beat;
+  logic [WB_DEPTH-1:0]        wb_last;
+  logic [PTR_BITS-1:0]        wb_head;
+  logic [PTR_BITS-1:0]        wb_second;
+  logic [PTR_BITS-1:0]        wb_tail;
+
+  function automatic logic [PTR_BITS-1:0] wrap_next(input logic [PTR_BITS-1:0] pointer);
+    if (pointer == PTR_BITS'(WB_DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  assign wb_second = wrap_next(wb_head);
+
+  // Drain candidates in order: buffered beats, then the beat arriving now
+  logic         first_valid;
+  logic [127:0] first_data;
+  logic [2:0]   first_slot;
+  logic [6:0]   first_beat;
+  logic         first_last;
+  logic         second_valid;
+  logic [127:0] second_data;
+  logic [2:0]   second_slot;
+  logic [6:0]   second_beat;
+  logic         second_last;
+
+  always_comb begin
+    if (wb_count != 5'd0) begin
+      first_valid = 1'b1;
+      first_data  = wb_data[wb_head];
+      first_slot  = wb_slot[wb_head];
+      first_beat  = wb_beat[wb_head];
+      first_last  = wb_last[wb_head];
+    end else begin
+      first_valid = d_write;
+      first_data  = d_data;
+      first_slot  = d_slot;
+      first_beat  = d_beat;
+      first_last  = d_last;
+    end
+    if (wb_count >= 5'd2) begin
+      second_valid = 1'b1;
+      second_data  = wb_data[wb_second];
+      second_slot  = wb_slot[wb_second];
+      second_beat  = wb_beat[wb_second];
+      second_last  = wb_last[wb_second];
+    end else if (wb_count == 5'd1) begin
+      second_valid = d_write;
+      second_data  = d_data;
+      second_slot  = d_slot;
+      second_beat  = d_beat;
+      second_last  = d_last;
+    end else begin
+      second_valid = 1'b0;
+      second_data  = d_data;
+      second_slot  = d_slot;
+      second_beat  = d_beat;
+      second_last  = 1'b0;
+    end
+  end
+
+  logic [1:0] first_pair;
+  logic [1:0] second_pair;
+  logic       first_go;
+  logic       second_go;
+  logic       d_enqueue;
+
+  assign first_pair  = beat_pair(first_slot, first_beat);
+  assign second_pair = beat_pair(second_slot, second_beat);
+  assign first_go    = first_valid && !read_mask[2*first_pair] && !read_mask[2*first_pair + 1];
+  assign second_go   = first_go && second_valid && (second_pair != first_pair)
+                    && !read_mask[2*second_pair] && !read_mask[2*second_pair + 1];
+
+  // The arriving beat is buffered unless it was written straight away
+  assign d_enqueue = d_write && !((wb_count == 5'd0) && first_go) && !((wb_count == 5'd1) && second_go);
+
+  always_comb begin
+    retire_mask = 8'd0;
+    if (first_go && first_last) begin
+      retire_mask[first_slot] = 1'b1;
+    end
+    if (second_go && second_last) begin
+      retire_mask[second_slot] = 1'b1;
+    end
+  end
+
+  logic [4:0] wb_popped;
+
+  always_comb begin
+    wb_popped = 5'd0;
+    if (first_go && (wb_count != 5'd0)) begin
+      wb_popped = 5'd1;
+    end
+    if (second_go && (wb_count >= 5'd2)) begin
+      wb_popped = 5'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_head  <= '0;
+      wb_tail  <= '0;
+      wb_count <= '0;
+    end else begin
+      if (wb_popped == 5'd1) begin
+        wb_head <= wrap_next(wb_head);
+      end else if (wb_popped == 5'd2) begin
+        wb_head <= wrap_next(wrap_next(wb_head));
+      end
+      if (d_enqueue) begin
+        wb_tail <= wrap_next(wb_tail);
+      end
+      wb_count <= wb_count - wb_popped + 5'(d_enqueue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_enqueue) begin
+      wb_data[wb_tail] <= d_data;
+      wb_slot[wb_tail] <= d_slot;
+      wb_beat[wb_tail] <= d_beat;
+      wb_last[wb_tail] <= d_last;
+    end
+  end
+
+  // Bank ports
+  logic [7:0]            write_mask;
+  logic [7:0][7:0]       write_address;
+  logic [7:0][63:0]      write_data;
+  logic [7:0][63:0]      bank_out;
+  logic [7:0][63:0]      bank_held;
+  logic [7:0]            bank_read_done;
+
+  always_comb begin
+    write_mask    = 8'd0;
+    write_address = '0;
+    write_data    = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (first_go && (first_pair == 2'(p))) begin
+        write_mask[2*p]        = 1'b1;
+        write_mask[2*p + 1]    = 1'b1;
+        write_address[2*p]     = beat_address(first_slot, first_beat);
+        write_address[2*p + 1] = beat_address(first_slot, first_beat);
+        write_data[2*p]        = first_data[63:0];
+        write_data[2*p + 1]    = first_data[127:64];
+      end
+      if (second_go && (second_pair == 2'(p))) begin
+        write_mask[2*p]        = 1'b1;
+        write_mask[2*p + 1]    = 1'b1;
+        write_address[2*p]     = beat_address(second_slot, second_beat);
+        write_address[2*p + 1] = beat_address(second_slot, second_beat);
+        write_data[2*p]        = second_data[63:0];
+        write_data[2*p + 1]    = second_data[127:64];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    lory_sram_256x64 u_bank (
+      .clk        (clk),
+      .enable     (read_mask[b] | write_mask[b]),
+      .write      (write_mask[b]),
+      .address    (read_mask[b] ? read_address[b] : write_address[b]),
+      .write_data (write_data[b]),
+      .read_data  (bank_out[b])
+    );
+  end
+
+  // Read data registered beside each bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_read_done <= 8'd0;
+    end else begin
+      bank_read_done <= read_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (bank_read_done[b]) begin
+        bank_held[b] <= bank_out[b];
+      end
+    end
+  end
+
+  // Lane multiplexers, select delayed to the held data
+  logic [LANES-1:0][2:0] lane_bank_read;
+  logic [LANES-1:0][2:0] lane_bank_held;
+  logic                  lane_pending;
+
+  always_ff @(posedge clk) begin
+    lane_bank_read <= lane_bank;
+    lane_bank_held <= lane_bank_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_pending <= 1'b0;
+    end else begin
+      lane_pending <= |rd_valid;
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_data[64*l +: 64] = bank_held[lane_bank_held[l]];
+    end
+  end
+
+  assign banks_clock_request = port_valid || d_write || (wb_count != 5'd0)
+                            || (|rd_valid) || lane_pending || release_valid;
+
+endmodule
