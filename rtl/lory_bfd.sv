@@ -1,6 +1,6 @@
 // Lory-BFD beam-failure detection and candidate-beam recovery monitor
 module lory_bfd #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

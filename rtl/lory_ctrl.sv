@@ -1,9 +1,9 @@
 // Failure detection, candidate ranking and per-beam results.
 // Each measurement is taken in one step and then worked through a short
-// sequence_number: result word, failure reports, ranking (with a rescan of the
+// sequence: result word, failure reports, ranking (with a rescan of the
 // results memory when a top-four member worsens) and the top-four report.
 // The results memory serves the ingress configuration read first, then this
-// sequence_number, then register access. Timers only move on prescaler ticks.
+// sequence, then register access. Timers only move on prescaler ticks.
 module lory_ctrl (
   input  logic         clk,
   input  logic         clk_free,

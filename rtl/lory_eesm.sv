@@ -52,30 +52,26 @@ module lory_eesm (
 );
 
   // Schedule, in steps after the hand-off
-  localparam logic [6:0] STEP_SHIFT       = 7'd1;
-  localparam logic [6:0] STEP_NORMALIZE   = 7'd2;
-  localparam logic [6:0] STEP_DET_ISSUE   = 7'd3;
-  localparam logic [6:0] STEP_DET         = 7'd5;
-  localparam logic [6:0] STEP_DET_LOG     = 7'd6;
-  localparam logic [6:0] STEP_DET_READ    = 7'd7;
-  localparam logic [6:0] STEP_DET_CAPTURE = 7'd8;
-  localparam logic [6:0] STEP_BIAS        = 7'd9;
-  localparam logic [6:0] STEP_LAST_READ   = 7'd62;
-  localparam logic [6:0] STEP_SCRATCH_END = 7'd64;
-  localparam logic [6:0] STEP_TERMS       = 7'd79;
-  localparam logic [6:0] STEP_SUM         = 7'd80;
-  localparam logic [6:0] STEP_SUM_LOG     = 7'd81;
-  localparam logic [6:0] STEP_SUM_READ    = 7'd82;
-  localparam logic [6:0] STEP_SUM_CAPTURE = 7'd83;
-  localparam logic [6:0] STEP_X           = 7'd84;
-  localparam logic [6:0] STEP_X_LOG       = 7'd85;
-  localparam logic [6:0] STEP_X_READ      = 7'd86;
-  localparam logic [6:0] STEP_X_CAPTURE   = 7'd87;
-  localparam logic [6:0] STEP_SINR        = 7'd88;
-  localparam logic [6:0] STEP_BLER_INDEX  = 7'd89;
-  localparam logic [6:0] STEP_BLER_READ   = 7'd90;
-  localparam logic [6:0] STEP_BLER_CAPTURE = 7'd91;
-  localparam logic [6:0] STEP_DECIDE      = 7'd92;
+  localparam logic [6:0] STEP_SHIFT        = 7'd1;
+  localparam logic [6:0] STEP_NORMALIZE    = 7'd2;
+  localparam logic [6:0] STEP_DET          = 7'd5;
+  localparam logic [6:0] STEP_DET_READ     = 7'd6;
+  localparam logic [6:0] STEP_DET_CAPTURE  = 7'd7;
+  localparam logic [6:0] STEP_BIAS         = 7'd8;
+  localparam logic [6:0] STEP_LAST_READ    = 7'd62;
+  localparam logic [6:0] STEP_SCRATCH_END  = 7'd64;
+  localparam logic [6:0] STEP_TERMS        = 7'd79;
+  localparam logic [6:0] STEP_SUM          = 7'd80;
+  localparam logic [6:0] STEP_SUM_READ     = 7'd81;
+  localparam logic [6:0] STEP_SUM_CAPTURE  = 7'd82;
+  localparam logic [6:0] STEP_X            = 7'd83;
+  localparam logic [6:0] STEP_X_READ       = 7'd84;
+  localparam logic [6:0] STEP_X_CAPTURE    = 7'd85;
+  localparam logic [6:0] STEP_SINR         = 7'd86;
+  localparam logic [6:0] STEP_BLER_INDEX   = 7'd87;
+  localparam logic [6:0] STEP_BLER_READ    = 7'd88;
+  localparam logic [6:0] STEP_BLER_CAPTURE = 7'd89;
+  localparam logic [6:0] STEP_DECIDE       = 7'd90;
 
   // Subband k occupies stage offset d at step 1 + d + 4k
   localparam int OFFSET_CHAIN0   = 2;
@@ -87,13 +83,13 @@ module lory_eesm (
   localparam int OFFSET_OFFDIAG  = 8;
   localparam int OFFSET_SUM_A    = 9;
   localparam int OFFSET_SUM_N    = 10;
-  localparam int OFFSET_LOG      = 11;
-  localparam int OFFSET_LOG_READ = 12;
-  localparam int OFFSET_LOG_DATA = 13;
-  localparam int OFFSET_INDEX    = 14;
-  localparam int OFFSET_EXP_READ = 15;
-  localparam int OFFSET_EXP_DATA = 16;
-  localparam int OFFSET_MINIMUM  = 17;
+  localparam int OFFSET_LOG_READ = 11;
+  localparam int OFFSET_LOG_DATA = 12;
+  localparam int OFFSET_INDEX    = 13;
+  localparam int OFFSET_EXP_READ = 14;
+  localparam int OFFSET_EXP_DATA = 15;
+  localparam int OFFSET_MINIMUM  = 16;
+  localparam int OFFSET_UPDATE   = 17;
 
   // Step control
   logic       running;
@@ -144,30 +140,25 @@ module lory_eesm (
     return (at >= first) && (at <= first + 7'd60) && (at[1:0] == first[1:0]);
   endfunction
 
-  // Stage enables are decoded one step ahead into flops, to keep the decode
-  // off the product-sum operand paths
-  logic [OFFSET_MINIMUM:OFFSET_CHAIN0] slot;
-  logic                                det_issue;
+  // Stage enables are decoded one step ahead into flops, to keep the step
+  // compare off the datapath
+  logic [OFFSET_UPDATE:OFFSET_CHAIN0] slot;
   logic [6:0]                          next_active_step;
 
   assign next_active_step = next_running ? next_step : 7'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot      <= '0;
-      det_issue <= 1'b0;
+      slot <= '0;
     end else begin
-      for (int d = OFFSET_CHAIN0; d <= OFFSET_MINIMUM; d++) begin
+      for (int d = OFFSET_CHAIN0; d <= OFFSET_UPDATE; d++) begin
         slot[d] <= subband_slot(next_active_step, d);
       end
-      det_issue <= next_active_step == STEP_DET_ISSUE;
     end
   end
 
   function automatic logic [3:0] subband_index(input logic [6:0] at, input int offset);
-    logic [6:0] distance;
-    distance = at - 7'(1 + offset);
-    return distance[5:2];
+    return 4'((at - 7'(1 + offset)) >> 2);
   endfunction
 
   // Covariance capture
@@ -195,9 +186,9 @@ module lory_eesm (
 
   // Scratch reads, two words per subband
   logic       read_slot;
-  logic [6:0] read_distance;
+  logic [5:0] read_distance;
 
-  assign read_distance = next_step - 7'd1;
+  assign read_distance = 6'(next_step - 7'd1);
   assign read_slot = next_running && (next_step >= 7'd1) && (next_step <= STEP_LAST_READ) && !read_distance[1];
 
   always_ff @(posedge clk) begin
@@ -214,15 +205,19 @@ module lory_eesm (
 
   assign sc_rd_sel = scratch;
 
+  logic [1:0] scratch_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      eesm_scratch_busy <= 2'b00;
+      scratch_held <= 2'b00;
     end else if (accept) begin
-      eesm_scratch_busy <= cov_scratch ? 2'b10 : 2'b01;
+      scratch_held <= cov_scratch ? 2'b10 : 2'b01;
     end else if (active_step == STEP_SCRATCH_END) begin
-      eesm_scratch_busy <= 2'b00;
+      scratch_held <= 2'b00;
     end
   end
+
+  assign eesm_scratch_busy = scratch_held | (accept ? (cov_scratch ? 2'b10 : 2'b01) : 2'b00);
 
   // Covariance normalization
   logic [5:0]  shift_r;
@@ -232,10 +227,10 @@ module lory_eesm (
   logic [15:0] r11;
   logic [16:0] re;
   logic [16:0] im;
-  logic [49:0] r00_shifted;
-  logic [49:0] r11_shifted;
-  logic [50:0] re_shifted;
-  logic [50:0] im_shifted;
+  logic [15:0] r00_shifted;
+  logic [15:0] r11_shifted;
+  logic [16:0] re_shifted;
+  logic [16:0] im_shifted;
 
   lory_log2 #(
     .WIDTH (50)
@@ -251,62 +246,66 @@ module lory_eesm (
     end
   end
 
-  assign r00_shifted = r00_raw >> shift_r;
-  assign r11_shifted = r11_raw >> shift_r;
-  assign re_shifted  = $signed(re_raw) >>> shift_r;
-  assign im_shifted  = $signed(im_raw) >>> shift_r;
+  assign r00_shifted = 16'(r00_raw >> shift_r);
+  assign r11_shifted = 16'(r11_raw >> shift_r);
+  assign re_shifted  = 17'($signed(re_raw) >>> shift_r);
+  assign im_shifted  = 17'($signed(im_raw) >>> shift_r);
 
   always_ff @(posedge clk) begin
     if (active_step == STEP_NORMALIZE) begin
-      r00 <= r00_shifted[15:0];
-      r11 <= r11_shifted[15:0];
-      re  <= re_shifted[16:0];
-      im  <= im_shifted[16:0];
+      r00 <= r00_shifted;
+      r11 <= r11_shifted;
+      re  <= re_shifted;
+      im  <= im_shifted;
     end
   end
 
-  // Channel estimates
-  logic [45:0] chain0;
-  logic [45:0] chain1;
-
-  always_ff @(posedge clk) begin
-    if (slot[OFFSET_CHAIN0]) begin
-      chain0 <= sc_rd_data;
-    end
-    if (slot[OFFSET_CHAIN1]) begin
-      chain1 <= sc_rd_data;
-    end
-  end
-
-  // Subband alignment to 16 bits
+  // Channel estimates, the 20 significant bits of each component
   logic signed [19:0] h0i;
   logic signed [19:0] h0q;
   logic signed [19:0] h1i;
   logic signed [19:0] h1q;
-  logic [19:0]        magnitude;
-  logic [2:0]         shift_h;
 
-  assign h0i = chain0[19:0];
-  assign h0q = chain0[42:23];
-  assign h1i = chain1[19:0];
-  assign h1q = chain1[42:23];
+  always_ff @(posedge clk) begin
+    if (slot[OFFSET_CHAIN0]) begin
+      h0i <= sc_rd_data[19:0];
+      h0q <= sc_rd_data[42:23];
+    end
+    if (slot[OFFSET_CHAIN1]) begin
+      h1i <= sc_rd_data[19:0];
+      h1q <= sc_rd_data[42:23];
+    end
+  end
 
-  function automatic logic [19:0] absolute(input logic signed [19:0] value);
-    return value[19] ? 20'(-value) : 20'(value);
+  // Subband alignment to 16 bits. |x| >= 2^k is decided from x directly,
+  // which keeps a negation off the path to the shift.
+  function automatic logic reaches(input logic signed [19:0] value, input int k);
+    logic [18:0] upper;
+    logic [18:0] lower;
+    upper = value[18:0] >> k;
+    lower = value[18:0] & 19'((1 << k) - 1);
+    if (value[19]) begin
+      return !((upper == 19'((1 << (19 - k)) - 1)) && (lower != 19'd0));
+    end
+    return upper != 19'd0;
   endfunction
 
-  assign magnitude = absolute(h0i) | absolute(h0q) | absolute(h1i) | absolute(h1q);
+  function automatic logic component_reaches(input int k);
+    return reaches(h0i, k) | reaches(h0q, k) | reaches(h1i, k) | reaches(h1q, k);
+  endfunction
+
+  logic [2:0] shift_h;
 
   always_comb begin
-    if (magnitude[19]) begin
+    if (component_reaches(19)) begin
       shift_h = 3'd5;
-    end else if (magnitude[18]) begin
+    end else if (component_reaches(18)) begin
       shift_h = 3'd4;
-    end else if (magnitude[17]) begin
+    end else if (component_reaches(17)) begin
       shift_h = 3'd3;
-    end else if (magnitude[16]) begin
+    end else if (component_reaches(16)) begin
       shift_h = 3'd2;
-    end else if (magnitude[15]) begin
+    end else if (component_reaches(15)) begin
       shift_h = 3'd1;
     end else begin
       shift_h = 3'd0;
@@ -317,36 +316,37 @@ module lory_eesm (
   logic signed [15:0] a0q;
   logic signed [15:0] a1i;
   logic signed [15:0] a1q;
-  logic signed [16:0] a1q_negated;
   logic [2:0]         shift_h_align;
   logic [2:0]         shift_h_log;
-  logic signed [19:0] h0i_shifted;
-  logic signed [19:0] h0q_shifted;
-  logic signed [19:0] h1i_shifted;
-  logic signed [19:0] h1q_shifted;
+  logic signed [15:0] h0i_shifted;
+  logic signed [15:0] h0q_shifted;
+  logic signed [15:0] h1i_shifted;
+  logic signed [15:0] h1q_shifted;
 
-  assign h0i_shifted = h0i >>> shift_h;
-  assign h0q_shifted = h0q >>> shift_h;
-  assign h1i_shifted = h1i >>> shift_h;
-  assign h1q_shifted = h1q >>> shift_h;
+  assign h0i_shifted = 16'(h0i >>> shift_h);
+  assign h0q_shifted = 16'(h0q >>> shift_h);
+  assign h1i_shifted = 16'(h1i >>> shift_h);
+  assign h1q_shifted = 16'(h1q >>> shift_h);
 
   always_ff @(posedge clk) begin
     if (slot[OFFSET_ALIGN]) begin
-      a0i           <= h0i_shifted[15:0];
-      a0q           <= h0q_shifted[15:0];
-      a1i           <= h1i_shifted[15:0];
-      a1q           <= h1q_shifted[15:0];
+      a0i           <= h0i_shifted;
+      a0q           <= h0q_shifted;
+      a1i           <= h1i_shifted;
+      a1q           <= h1q_shifted;
       shift_h_align <= shift_h;
-    end
-    if (slot[OFFSET_POWER]) begin
-      a1q_negated <= -17'(a1q);
     end
     if (slot[OFFSET_DIAGONAL]) begin
       shift_h_log <= shift_h_align;
     end
   end
 
-  // Product-sum units, shared by the determinant and every subband
+  // Product-sum operands are loaded one step ahead of each issue. The
+  // diagonal and off-diagonal issues take their right operands straight from
+  // the product-sum outputs, so only a two-way select sits before the units.
+  logic signed [16:0] operand_left [4];
+  logic signed [16:0] operand_right [4];
+  logic               feedback;
   logic signed [16:0] left0;
   logic signed [16:0] right0;
   logic signed [16:0] left1;
@@ -358,53 +358,57 @@ module lory_eesm (
   logic signed [34:0] product_sum0;
   logic signed [34:0] product_sum1;
 
-  always_comb begin
-    left0  = 17'(a0i);
-    right0 = 17'(a0i);
-    left1  = 17'(a0q);
-    right1 = 17'(a0q);
-    left2  = 17'(a1i);
-    right2 = 17'(a1i);
-    left3  = 17'(a1q);
-    right3 = 17'(a1q);
-    if (det_issue) begin
-      left0  = 17'({1'b0, r00});
-      right0 = 17'({1'b0, r11});
-      left1  = 17'sd0;
-      right1 = 17'sd0;
-      left2  = re;
-      right2 = re;
-      left3  = im;
-      right3 = im;
+  always_ff @(posedge clk) begin
+    if (active_step == STEP_NORMALIZE) begin
+      operand_left[0]  <= 17'({1'b0, r00_shifted});
+      operand_right[0] <= 17'({1'b0, r11_shifted});
+      operand_left[1]  <= 17'sd0;
+      operand_right[1] <= 17'sd0;
+      operand_left[2]  <= re_shifted;
+      operand_right[2] <= re_shifted;
+      operand_left[3]  <= im_shifted;
+      operand_right[3] <= im_shifted;
+    end else if (slot[OFFSET_ALIGN]) begin
+      operand_left[0]  <= 17'(h0i_shifted);
+      operand_right[0] <= 17'(h0i_shifted);
+      operand_left[1]  <= 17'(h0q_shifted);
+      operand_right[1] <= 17'(h0q_shifted);
+      operand_left[2]  <= 17'(h1i_shifted);
+      operand_right[2] <= 17'(h1i_shifted);
+      operand_left[3]  <= 17'(h1q_shifted);
+      operand_right[3] <= 17'(h1q_shifted);
+    end else if (slot[OFFSET_POWER]) begin
+      operand_left[0]  <= 17'(a0i);
+      operand_right[0] <= 17'(a1i);
+      operand_left[1]  <= 17'(a0q);
+      operand_right[1] <= 17'(a1q);
+      operand_left[2]  <= 17'(a0q);
+      operand_right[2] <= 17'(a1i);
+      operand_left[3]  <= 17'(a0i);
+      operand_right[3] <= -17'(a1q);
     end else if (slot[OFFSET_CROSS]) begin
-      left0  = 17'(a0i);
-      right0 = 17'(a1i);
-      left1  = 17'(a0q);
-      right1 = 17'(a1q);
-      left2  = 17'(a0q);
-      right2 = 17'(a1i);
-      left3  = 17'(a0i);
-      right3 = a1q_negated;
+      operand_left[0] <= 17'({1'b0, r11});
+      operand_left[1] <= 17'({1'b0, r00});
+      operand_left[2] <= 17'({1'b0, r11});
+      operand_left[3] <= 17'({1'b0, r00});
     end else if (slot[OFFSET_DIAGONAL]) begin
-      left0  = 17'({1'b0, r11});
-      right0 = 17'({1'b0, product_sum0[15:0]});
-      left1  = 17'({1'b0, r00});
-      right1 = 17'({1'b0, product_sum1[15:0]});
-      left2  = 17'({1'b0, r11});
-      right2 = product_sum0[32:16];
-      left3  = 17'({1'b0, r00});
-      right3 = product_sum1[32:16];
-    end else if (slot[OFFSET_OFFDIAG]) begin
-      left0  = re;
-      right0 = 17'({1'b0, product_sum0[15:0]});
-      left1  = im;
-      right1 = 17'({1'b0, product_sum1[15:0]});
-      left2  = re;
-      right2 = product_sum0[32:16];
-      left3  = im;
-      right3 = product_sum1[32:16];
+      operand_left[0] <= re;
+      operand_left[1] <= im;
+      operand_left[2] <= re;
+      operand_left[3] <= im;
     end
   end
+
+  assign feedback = slot[OFFSET_DIAGONAL] | slot[OFFSET_OFFDIAG];
+
+  assign left0  = operand_left[0];
+  assign left1  = operand_left[1];
+  assign left2  = operand_left[2];
+  assign left3  = operand_left[3];
+  assign right0 = feedback ? 17'({1'b0, product_sum0[15:0]}) : operand_right[0];
+  assign right1 = feedback ? 17'({1'b0, product_sum1[15:0]}) : operand_right[1];
+  assign right2 = feedback ? product_sum0[32:16] : operand_right[2];
+  assign right3 = feedback ? product_sum1[32:16] : operand_right[3];
 
   lory_product_sum u_product_sum0 (
     .clk    (clk),
@@ -429,7 +433,6 @@ module lory_eesm (
   logic [5:0]         det_exponent;
   logic [7:0]         det_fraction;
   logic [5:0]         det_exponent_q;
-  logic [7:0]         det_fraction_q;
   logic [15:0]        det_log;
   logic signed [31:0] bias;
   logic [15:0]        log_read_data;
@@ -449,9 +452,8 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_DET_LOG) begin
+    if (active_step == STEP_DET_READ) begin
       det_exponent_q <= det_exponent;
-      det_fraction_q <= det_fraction;
     end
     if (active_step == STEP_DET_CAPTURE) begin
       det_log <= log_read_data;
@@ -485,9 +487,8 @@ module lory_eesm (
   logic [5:0] numerator_exponent;
   logic [7:0] numerator_fraction;
   logic [6:0] subband_exponent;
-  logic [7:0] numerator_fraction_q;
   logic [15:0] numerator_log;
-  logic signed [31:0] subband_log;
+  logic signed [31:13] subband_log;
   logic [7:0] exp_index;
 
   lory_log2 #(
@@ -499,16 +500,29 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
-    if (slot[OFFSET_LOG]) begin
-      subband_exponent     <= 7'(numerator_exponent) + 7'({shift_h_log, 1'b0});
-      numerator_fraction_q <= numerator_fraction;
+    if (slot[OFFSET_LOG_READ]) begin
+      subband_exponent <= 7'(numerator_exponent) + 7'({shift_h_log, 1'b0});
     end
     if (slot[OFFSET_LOG_DATA]) begin
       numerator_log <= log_read_data;
     end
   end
 
-  assign subband_log = $signed({9'd0, subband_exponent, numerator_log}) + bias;
+  // The upper half of the sum is prepared with and without the carry while
+  // the log table is read
+  logic [16:0] subband_low;
+  logic [15:0] subband_high;
+  logic [15:0] subband_high_carry;
+
+  always_ff @(posedge clk) begin
+    if (slot[OFFSET_LOG_DATA]) begin
+      subband_high       <= 16'(subband_exponent) + bias[31:16];
+      subband_high_carry <= 16'(subband_exponent) + bias[31:16] + 16'd1;
+    end
+  end
+
+  assign subband_low = 17'(numerator_log) + 17'(bias[15:0]);
+  assign subband_log = {subband_low[16] ? subband_high_carry : subband_high, subband_low[15:13]};
 
   always_ff @(posedge clk) begin
     if (slot[OFFSET_INDEX]) begin
@@ -530,8 +544,6 @@ module lory_eesm (
   logic [7:0]         mantissa [16];
   logic [4:0]         distance [16];
   logic signed [24:0] exponent_gap;
-  logic [4:0]         gap_saturated;
-  logic [4:0]         drop_saturated;
 
   always_ff @(posedge clk) begin
     if (slot[OFFSET_EXP_DATA]) begin
@@ -540,9 +552,26 @@ module lory_eesm (
     end
   end
 
-  assign exponent_gap   = $signed({1'b0, exp_entry[31:8]}) - $signed({1'b0, exponent_min});
-  assign gap_saturated  = (exponent_gap > 25'sd31) ? 5'd31 : exponent_gap[4:0];
-  assign drop_saturated = (exponent_gap < -25'sd31) ? 5'd31 : 5'(-exponent_gap);
+  assign exponent_gap = $signed({1'b0, exp_entry[31:8]}) - $signed({1'b0, exponent_min});
+
+  // The comparison with the running minimum is registered, and the distances
+  // are updated in the next step
+  logic       entry_first;
+  logic       entry_lower;
+  logic [3:0] entry_index;
+  logic [4:0] entry_gap;
+  logic [4:0] entry_drop;
+
+  always_ff @(posedge clk) begin
+    if (slot[OFFSET_MINIMUM]) begin
+      entry_first <= exp_entry_index == 4'd0;
+      entry_lower <= exponent_gap < 0;
+      entry_index <= exp_entry_index;
+      entry_gap   <= (exponent_gap > 25'sd31) ? 5'd31 : exponent_gap[4:0];
+      entry_drop  <= (exponent_gap < -25'sd31) ? 5'd31 : 5'(-exponent_gap);
+      mantissa[exp_entry_index] <= exp_entry[7:0];
+    end
+  end
 
   function automatic logic [4:0] add_saturated(input logic [4:0] left, input logic [4:0] right);
     logic [5:0] total;
@@ -551,62 +580,101 @@ module lory_eesm (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (slot[OFFSET_MINIMUM]) begin
-      mantissa[exp_entry_index] <= exp_entry[7:0];
-      if (exp_entry_index == 4'd0) begin
+    if (slot[OFFSET_UPDATE]) begin
+      if (entry_first) begin
         exponent_min <= exp_entry[31:8];
         distance[0]  <= 5'd0;
-      end else if (exponent_gap < 0) begin
+      end else if (entry_lower) begin
         exponent_min <= exp_entry[31:8];
         for (int k = 0; k < 16; k++) begin
-          if (4'(k) == exp_entry_index) begin
+          if (4'(k) == entry_index) begin
             distance[k] <= 5'd0;
           end else begin
-            distance[k] <= add_saturated(distance[k], drop_saturated);
+            distance[k] <= add_saturated(distance[k], entry_drop);
           end
         end
       end else begin
-        distance[exp_entry_index] <= gap_saturated;
+        distance[entry_index] <= entry_gap;
       end
     end
   end
 
-  // Sum of the 16 terms relative to the minimum exponent
-  logic [24:0] term [16];
-  logic [27:0] term_sum_low;
-  logic [27:0] term_sum_high;
-  logic [27:0] partial_low;
-  logic [27:0] partial_high;
-  logic [28:0] total;
+  // Sum of the 16 terms relative to the minimum exponent, reduced to a
+  // carry-save pair in one step and added in the next
+  typedef logic [28:0] term_t;
+
+  function automatic term_t save_sum(input term_t a, input term_t b, input term_t c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic term_t save_carry(input term_t a, input term_t b, input term_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  term_t term [16];
+  term_t level1 [11];
+  term_t level2 [8];
+  term_t level3 [6];
+  term_t level4 [4];
+  term_t level5 [3];
+  term_t term_sum;
+  term_t term_carry;
+  term_t total;
 
   always_comb begin
-    term_sum_low  = '0;
-    term_sum_high = '0;
     for (int k = 0; k < 16; k++) begin
-      term[k] = {1'b1, mantissa[k], 16'd0} >> distance[k];
-      if (k < 8) begin
-        term_sum_low = term_sum_low + 28'(term[k]);
-      end else begin
-        term_sum_high = term_sum_high + 28'(term[k]);
-      end
+      term[k] = term_t'({1'b1, mantissa[k], 16'd0}) >> distance[k];
     end
+    for (int g = 0; g < 5; g++) begin
+      level1[2*g]     = save_sum(term[3*g], term[3*g+1], term[3*g+2]);
+      level1[2*g + 1] = save_carry(term[3*g], term[3*g+1], term[3*g+2]);
+    end
+    level1[10] = term[15];
+    for (int g = 0; g < 3; g++) begin
+      level2[2*g]     = save_sum(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      level2[2*g + 1] = save_carry(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g]     = save_sum(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      level3[2*g + 1] = save_carry(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      level4[2*g]     = save_sum(level3[3*g], level3[3*g+1], level3[3*g+2]);
+      level4[2*g + 1] = save_carry(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    end
+    level5[0] = save_sum(level4[0], level4[1], level4[2]);
+    level5[1] = save_carry(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
   end
 
   always_ff @(posedge clk) begin
     if (active_step == STEP_TERMS) begin
-      partial_low  <= term_sum_low;
-      partial_high <= term_sum_high;
+      term_sum   <= save_sum(level5[0], level5[1], level5[2]);
+      term_carry <= save_carry(level5[0], level5[1], level5[2]);
     end
+  end
+
+  logic [15:0] total_low;
+  logic [13:0] total_high;
+  logic [13:0] total_high_carry;
+
+  assign total_low        = 16'(term_sum[14:0]) + 16'(term_carry[14:0]);
+  assign total_high       = term_sum[28:15] + term_carry[28:15];
+  assign total_high_carry = term_sum[28:15] + term_carry[28:15] + 14'd1;
+
+  always_ff @(posedge clk) begin
     if (active_step == STEP_SUM) begin
-      total <= 29'(partial_low) + 29'(partial_high);
+      total <= {total_low[15] ? total_high_carry : total_high, total_low[14:0]};
     end
   end
 
   // X = ((Emin + 28) << 16) - L(S), then its log
   logic [5:0]         total_exponent;
   logic [7:0]         total_fraction;
-  logic [5:0]         total_exponent_q;
-  logic [7:0]         total_fraction_q;
   logic signed [25:0] x_octaves;
   logic [15:0]        total_log;
   logic signed [41:0] x_value;
@@ -614,8 +682,8 @@ module lory_eesm (
   logic [5:0]         x_exponent;
   logic [7:0]         x_fraction;
   logic [5:0]         x_exponent_q;
-  logic [7:0]         x_fraction_q;
   logic [15:0]        x_log;
+  logic signed [33:0] offset_adjusted;
 
   lory_log2 #(
     .WIDTH (29)
@@ -628,15 +696,14 @@ module lory_eesm (
   assign x_value = $signed({x_octaves, 16'd0}) - $signed({26'd0, total_log});
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_SUM_LOG) begin
-      total_exponent_q <= total_exponent;
-      total_fraction_q <= total_fraction;
-    end
     if (active_step == STEP_SUM_READ) begin
-      x_octaves <= $signed({2'b00, exponent_min}) + 26'sd28 - $signed({20'd0, total_exponent_q});
+      x_octaves <= $signed({2'b00, exponent_min}) + 26'sd28 - $signed({20'd0, total_exponent});
     end
     if (active_step == STEP_SUM_CAPTURE) begin
       total_log <= log_read_data;
+    end
+    if (active_step == STEP_X) begin
+      offset_adjusted <= 34'($signed(eesm_offset)) - 34'sd1048576;
     end
     if (active_step == STEP_X) begin
       x_clamped <= (x_value < 42'sd1) ? 41'd0 : x_value[40:0];
@@ -652,9 +719,8 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_X_LOG) begin
+    if (active_step == STEP_X_READ) begin
       x_exponent_q <= x_exponent;
-      x_fraction_q <= x_fraction;
     end
     if (active_step == STEP_X_CAPTURE) begin
       x_log <= log_read_data;
@@ -668,8 +734,8 @@ module lory_eesm (
   logic signed [16:0] bler_offset;
   logic [5:0]         bler_index;
 
-  assign effective_log    = $signed({12'd0, x_exponent_q, x_log}) - 34'sd1048576 + 34'($signed(eesm_offset));
-  assign effective_scaled = effective_log[33:8];
+  assign effective_log    = $signed({12'd0, x_exponent_q, x_log}) + offset_adjusted;
+  assign effective_scaled = 26'(effective_log >>> 8);
   assign bler_offset      = 17'(sinr >>> 5) - 17'($signed(bler_base));
 
   always_ff @(posedge clk) begin
@@ -774,7 +840,7 @@ module lory_eesm (
     exp_address  = exp_index;
     log_enable   = 1'b0;
     log_write    = 1'b0;
-    log_address  = det_fraction_q;
+    log_address  = det_fraction;
     bler8_enable = active_step == STEP_BLER_READ;
     bler8_write  = 1'b0;
     bler4_enable = active_step == STEP_BLER_READ;
@@ -782,16 +848,16 @@ module lory_eesm (
     bler_address = bler_index;
     if (active_step == STEP_DET_READ) begin
       log_enable  = 1'b1;
-      log_address = det_fraction_q;
+      log_address = det_fraction;
     end else if (slot[OFFSET_LOG_READ]) begin
       log_enable  = 1'b1;
-      log_address = numerator_fraction_q;
+      log_address = numerator_fraction;
     end else if (active_step == STEP_SUM_READ) begin
       log_enable  = 1'b1;
-      log_address = total_fraction_q;
+      log_address = total_fraction;
     end else if (active_step == STEP_X_READ) begin
       log_enable  = 1'b1;
-      log_address = x_fraction_q;
+      log_address = x_fraction;
     end
     if (table_start) begin
       exp_address  = tbl_addr;

@@ -17,9 +17,6 @@ module lory_log2 #(
     end
   end
 
-  logic [WIDTH+7:0] aligned;
-
-  assign aligned  = {value, 8'b0} >> exponent;
-  assign fraction = aligned[7:0];
+  assign fraction = 8'({value, 8'b0} >> exponent);
 
 endmodule
