@@ -67,6 +67,7 @@ KIND_SEQ = 1
 KIND_FOREIGN = 2
 KIND_IDLE = 3
 KIND_BUSY = 4
+KIND_EARLY = 5
 
 RESET_CORE = 1
 RESET_FABRIC = 2
@@ -617,13 +618,18 @@ def run_backpressure():
     for beam in range(32):
         data.append((beam, sc.new_beam(beam, sc.rng.uniform(-6, 28), candidate=beam % 2)))
     sc.sync()
+    sc.step(1)
+    # report stream stalled until pil_ready falls
     sc.rpt_ready(0)
     for beam, words in data:
         sc.beam(beam, words)
-    sc.hook(HOOK_BACKPRESSURE)
+    sc.hook(HOOK_BACKPRESSURE, 64)
     sc.rpt_ready(1)
     sc.drain()
     sc.read(CNT_MEASURED)
+
+    sc.step(2)
+    # random rpt_ready and gaps
     sc.rpt_ready(2, 30)
     for beam, words in data[:16]:
         sc.beam(beam, sc.data_for(beam, sc.rng.uniform(-6, 28)), gap=sc.rng.choice([0, 0, 5, 40]), inner=0.1)
@@ -632,7 +638,49 @@ def run_backpressure():
     sc.read(CNT_MEASURED)
     for j in range(4):
         sc.read(top(j))
+
+    sc.step(3)
+    # A stall long enough to fill every stage behind the report FIFO, so that
+    # a finished EESM result waits for control while the next beam waits at its
+    # decision, a covariance waits in the holding register and a finished pass
+    # two waits behind it. Weak beams on four RS slots give longer groups.
+    sc.write(BFI_MAX, 1)
+    sc.write(rs_cfg(0), (1 << 31) | 3)
+    sc.write(rs_cfg(1), (1 << 31) | 7)
+    sc.write(rs_cfg(2), (1 << 31) | 7)
+    sc.write(rs_cfg(3), (1 << 31) | 11)
+    stalled = []
+    for n in range(32):
+        beam = (5 * n + 3) % 32
+        stalled.append((beam, stall_beam(sc, beam)))
+    sc.sync()
+    sc.rpt_ready(0)
+    for beam, words in stalled:
+        sc.beam(beam, words)
+    sc.hook(HOOK_BACKPRESSURE, 1024)
+    sc.rpt_ready(1)
+    sc.drain()
+    assert sc.block.stats["failure"] >= 4
+    sc.read(CNT_MEASURED)
+    sc.read(STATUS)
+    for i in range(4):
+        sc.read(rs_state(i), mask=0xFF)
+    for j in range(4):
+        sc.read(top(j))
     sc.save()
+
+
+def stall_beam(sc, beam):
+    """Beam data whose covariance sums stay below 2^35, so that the upper bits of
+    every sum are 0 and a bit corrupted while the sums wait shows in the result."""
+    while True:
+        if beam % 8 in (3, 7):
+            words = sc.data_for(beam, sc.rng.uniform(-20, -16), amplitude=50.0)
+        else:
+            words = sc.data_for(beam, sc.rng.uniform(13, 30))
+        _, covariance = model.estimate(model.descramble_beam(words, sc.beams[beam]))
+        if max(abs(value) for value in covariance) < 1 << 35:
+            return words
 
 
 def run_errors():
@@ -792,7 +840,84 @@ def run_errors():
     sc.drain()
     sc.read(CNT_ABORTED)
     sc.read(CNT_MEASURED)
+
+    sc.step(10)
+    # interference from one unit sample up to full scale, with the chains'
+    # noise from independent to identical: the leading one of max(R00, R11)
+    # takes every position that the sums can reach, 7 to 46
+    ladder = {}
+    for beam in range(48, 64):
+        ladder[beam] = sc.rng.getrandbits(31)
+        sc.configure(beam, ladder[beam], beam & 1, beam >> 1 & 1)
+    sc.beams.update(ladder)
+    positions = set()
+    for n, position in enumerate(range(7, 47)):
+        beam = 48 + n % 16
+        rho = (0.0, 0.5, 0.9, 0.99, 0.999, 1.0)[n % 6]
+        words = interference(sc.rng, position, rho)
+        positions.add(max(covariance_of(words)[:2]).bit_length() - 1)
+        sc.beam(beam, scrambled(words, ladder[beam]))
+    assert positions == set(range(7, 47)), sorted(positions)
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    for beam in range(48, 64):
+        sc.read(result_lo(2 * beam + 1))
     sc.save()
+
+
+def covariance_of(descrambled):
+    chains = [[], []]
+    for word in descrambled:
+        values = model.split_re(word)
+        chains[0].append((values[0], values[1]))
+        chains[1].append((values[2], values[3]))
+    return model.estimate(chains)[1]
+
+
+def interference(rng, position, rho):
+    """Descrambled REs of a beam whose larger residual sum has its leading one at
+    the given position. Below 13 the residual is a few unit samples on a channel
+    that is flat in each subband (each sample adds 240 to the sum), above it
+    Gaussian noise whose level is searched for."""
+    phases = [rng.uniform(0, 2 * math.pi) for _ in range(2)]
+    if position < 13:
+        units = [[[0, 0] for _ in range(model.RE_COUNT)] for _ in range(2)]
+        for i in range(1 << (position - 7)):
+            r = 16 * (i % 16) + rng.randrange(16)
+            sign = rng.choice((-1, 1))
+            units[0][r][i // 16] = sign
+            if rho >= 0.5:
+                units[1][r][i // 16] = sign
+        amplitude = rng.uniform(0, 20000)
+        words = []
+        for r in range(model.RE_COUNT):
+            values = []
+            for c in range(2):
+                h = amplitude * cmath.exp(1j * (phases[c] + 0.4 * (r // 16)))
+                values += [int(round(h.real)) + units[c][r][0], int(round(h.imag)) + units[c][r][1]]
+            words.append(model.join_re(values))
+        return words
+    # R00 is about 122880 sigma^2: 256 REs, I and Q, a residual scaled by 16
+    # and 15/16 of the noise power left after the subband mean is removed
+    sigma = math.sqrt(2.0 ** (position + 0.5) / 122880)
+    for attempt in range(40):
+        amplitude = rng.uniform(0, 1) * max(0.0, 30000 - 3 * sigma)
+        words = []
+        for r in range(model.RE_COUNT):
+            w0 = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            w1 = complex(rng.gauss(0, 1), rng.gauss(0, 1))
+            noise = (sigma * w0, sigma * (rho * w0 + math.sqrt(1 - rho * rho) * w1))
+            values = []
+            for c in range(2):
+                d = amplitude * cmath.exp(1j * (phases[c] + 0.4 * (r // 16))) + noise[c]
+                values += [max(-32767, min(32767, int(round(d.real)))),
+                           max(-32767, min(32767, int(round(d.imag))))]
+            words.append(model.join_re(values))
+        reached = max(covariance_of(words)[:2]).bit_length() - 1
+        if reached == position:
+            return words
+        sigma *= 2 ** (0.25 if reached < position else -0.25)
+    raise AssertionError("no noise level gives position %d" % position)
 
 
 def scrambled(descrambled, c_init):
@@ -1150,13 +1275,20 @@ def run_reset_core():
         sc.read(top(j))
 
     sc.step(5)
-    # core reset at points along one beam's path (pass two, EESM, decision,
-    # report), after which nothing of that beam may leave the block
-    for after_pass, offset in ((0, 20), (0, 90), (1, 20), (1, 60), (1, 95), (1, 108)):
+    # core reset at points along one beam's path (mid-beam, last beats in the
+    # ingress pipeline, pass two, EESM, decision, report), after which nothing
+    # of that beam may leave the block and the next beam gives exactly its own
+    # report
+    for after_pass, offset in ((None, 40), (None, 100), (0, 0), (0, 2), (0, 20), (0, 90), (1, 20), (1, 60),
+                               (1, 95), (1, 108)):
         sc.beam(1, sc.data_for(1, 12.0))
-        sc.emit(OP_WAIT_LAST_BEAT, flags=after_pass, arg=offset)
-        sc.concurrent = True
-        reset(sc, RESET_CORE)
+        if after_pass is None:
+            sc.concurrent = True
+            reset(sc, RESET_CORE, delay=offset)
+        else:
+            sc.emit(OP_WAIT_LAST_BEAT, flags=after_pass, arg=offset)
+            sc.concurrent = True
+            reset(sc, RESET_CORE)
         blk.reset_core()
         sc.sync(settle=300)
         sc.concurrent = False
@@ -1164,6 +1296,9 @@ def run_reset_core():
         sc.read(CNT_MEASURED)
         sc.read(STATUS)
         reload(sc)
+        sc.beam(1, sc.data_for(1, sc.rng.uniform(-5, 25)))
+        sc.drain()
+        sc.read(CNT_MEASURED)
 
     sc.step(6)
     # core reset with the report FIFO full and an abort word lost
@@ -1198,7 +1333,9 @@ def run_reset_fabric():
         sc.beam(beam, words, gap=sc.rng.choice([0, 10, 60]))
     sc.concurrent = True
     sc.step(1)
-    # fabric reset in each cycle of a write, then of a read, each followed by an access
+    # fabric reset in each cycle of a write, then of a read, each followed by a
+    # transfer presented as fab_rst_n rises (OKAY, no wait state, no effect)
+    # and an access in the first cycle after the slave leaves reset
     previous = 0x11
     for direction in ("write", "read"):
         for cycle in range(16):
@@ -1206,6 +1343,8 @@ def run_reset_fabric():
             reset(sc, RESET_FABRIC, trigger=cycle)
             if direction == "write":
                 sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=IRQ_MASK, data=value)
+                ignored = sc.rng.choice([v for v in range(256) if v not in (previous, value)])
+                sc.emit(OP_WRITE, aux=(KIND_EARLY << 4) | 2, arg=IRQ_MASK, data=ignored)
                 sc.emit(OP_READ, flags=F_ALTERNATIVES | F_COMPARE | F_AFTER_RESET, aux=(2 << 8) | 2,
                         arg=IRQ_MASK, data=previous | (value << 32))
                 final = sc.rng.getrandbits(8)
@@ -1214,10 +1353,15 @@ def run_reset_fabric():
                 previous = final
             else:
                 sc.emit(OP_READ, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=0)
+                if cycle % 2:
+                    sc.emit(OP_READ, aux=(KIND_EARLY << 4) | 2, arg=0)
+                else:
+                    sc.emit(OP_WRITE, aux=(KIND_EARLY << 4) | 2, arg=BFI_MAX, data=sc.rng.getrandbits(32) | 0x80)
                 sc.emit(OP_WRITE, flags=F_AFTER_RESET, aux=2, arg=IRQ_MASK, data=value)
                 blk.write(IRQ_MASK, value)
                 sc.read(IRQ_MASK)
                 sc.read(0x00)
+                sc.read(BFI_MAX)
                 previous = value
             sc.emit(OP_SYNC, flags=F_AHB_ONLY)
     sc.concurrent = False

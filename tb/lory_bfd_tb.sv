@@ -42,6 +42,9 @@ module lory_bfd_tb;
   localparam int KIND_FOREIGN = 2;
   localparam int KIND_IDLE = 3;
   localparam int KIND_BUSY = 4;
+  // NONSEQ presented in the cycle in which fab_rst_n rises, while the slave is
+  // still in reset: OKAY without a wait state, and no effect
+  localparam int KIND_EARLY = 5;
 
   localparam int HOOK_SWEEP_START = 1;
   localparam int HOOK_BEAM_CYCLES = 2;
@@ -700,6 +703,9 @@ module lory_bfd_tb;
     logic [7:0] flags;
     bit ready_to_issue;
 
+    if (data_active && kind_of(command_of(data_op)) == KIND_EARLY && s_readyout !== 1'b1)
+      fail("wait state for a transfer presented as fab_rst_n rose");
+
     // the slave inserts wait states only in the data phase of its own transfer
     if (initial_reset_done && s_readyout !== 1'b1
         && !(data_active && kind_of(command_of(data_op)) <= KIND_SEQ))
@@ -739,7 +745,11 @@ module lory_bfd_tb;
     head = ahb_queue[0];
     flags = flags_of(command_of(head));
     ready_to_issue = 1;
-    if ((flags & F_AFTER_RESET) != 0) begin
+    if (kind_of(command_of(head)) == KIND_EARLY) begin
+      ready_to_issue = fab_since_release == 0 && last_reset_kind != 1;
+      if (!ready_to_issue && !fab_reset_requested && !fab_release_pending && !trigger_armed && !trigger_counting)
+        fail("an AHB access meant for the cycle in which fab_rst_n rises found no fabric reset");
+    end else if ((flags & F_AFTER_RESET) != 0) begin
       if (last_reset_kind == 1)
         ready_to_issue = core_release_seen;
       else
@@ -1119,9 +1129,10 @@ module lory_bfd_tb;
         $display("FIGURE idle_end_ns %0.1f", $realtime);
       end
       HOOK_BACKPRESSURE: begin
+        // returns once pil_ready has been low under a waiting beat for arg cycles
         count = 0;
         start = cycle;
-        while (count < 64) begin
+        while (count < arg) begin
           @(posedge core_clk);
           if (pil_valid && s_pil_ready === 1'b0)
             count++;
@@ -1132,7 +1143,7 @@ module lory_bfd_tb;
           if (cycle - start > SYNC_TIMEOUT)
             fail("pil_ready never fell while rpt_ready was low");
         end
-        $display("pil_ready held low after %0d beats", beats_accepted);
+        $display("pil_ready held low for %0d cycles after %0d beats", arg, beats_accepted);
       end
       HOOK_ABORT_LOST: begin
         repeat (400) @(posedge core_clk);
