@@ -1,0 +1,123 @@
+# Lory-BFD build
+#
+# Each stage depends on a stamp that holds the digest of its inputs. The stamp
+# is rewritten only when that digest changes, so a stage reruns when the content
+# of its inputs changes, never because a fresh checkout gave the files new dates.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+FLOW_OUT ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_OUT FLOW_HOME
+STAMPS := $(FLOW_OUT)/stamps
+LOGS := $(FLOW_OUT)/logs
+OPENROAD := openroad -no_init -exit
+SIGNOFF_CONFIG := signoff/lory_bfd.toml
+
+setup := flow/lory_bfd/setup.tcl flow/common.tcl
+openroad_common := $(setup) flow/openroad.tcl constraints/lory_bfd_func.sdc
+
+synth_inputs := $(sort $(wildcard rtl/*.sv)) $(setup) flow/synth.tcl
+floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/floorplan.tcl flow/lory_bfd/floorplan.tcl
+pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
+global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
+place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
+cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl
+route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/route.tcl
+final_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/eco.tcl flow/lory_bfd/eco.tcl flow/final.tcl
+gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
+
+.PHONY: all synth floorplan pdn global place cts route final gds signoff early \
+  check-floorplan check-floorplan-fails image congestion ci clean FORCE
+
+all: place
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/2_pdn.odb
+global: $(FLOW_OUT)/3_global.odb
+place: $(FLOW_OUT)/3_place.odb
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+
+# Content stamps
+$(STAMPS)/%.sha256: $$($$*_inputs) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "$* inputs changed:"; diff $@ $@.new 2>/dev/null | sed -n 's/^> [0-9a-f]*  /  /p'; mv $@.new $@; fi
+
+# Stages
+$(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS)
+	yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+
+$(FLOW_OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(FLOW_OUT)/2_pdn.odb: $(STAMPS)/pdn.sha256
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_pdn.log
+
+$(FLOW_OUT)/3_global.odb: $(STAMPS)/global.sha256
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_global.log
+
+$(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+$(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha256
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha256
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW_OUT)/6_final.gds: $(STAMPS)/gds.sha256
+	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(LOGS)/6_gds.log
+
+# Reports on the placed design
+image: $(FLOW_OUT)/reports/3_place.png
+
+$(FLOW_OUT)/reports/3_place.png: $(FLOW_OUT)/3_place.odb flow/layout_image.py
+	klayout -b -r flow/layout_image.py -rd source=$(FLOW_OUT)/3_place.def -rd image=$@
+
+congestion: $(FLOW_OUT)/3_place.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The same check on a placed design spoiled by tests/cases/floorplan_faults.tcl
+# must fail, and name every fault that the case plants.
+check-floorplan-fails: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
+	@mkdir -p $(LOGS)
+	@if FLOORPLAN_EDIT=tests/cases/floorplan_faults.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_fails.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled design"; exit 1; fi
+	@for fault in orientation pin_side halo layers chain; do \
+	  grep -q "FAIL $$fault" $(LOGS)/check_floorplan_fails.log || \
+	    { echo "check_floorplan missed the planted $$fault fault"; exit 1; }; done
+	@echo "check_floorplan caught every planted fault"
+
+early: $(FLOW_OUT)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
+
+signoff: $(FLOW_OUT)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
+	$(MAKE) check-floorplan check-floorplan-fails
+
+clean:
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,67 @@
+# Lory-BFD implementation settings
+
+set design lory_bfd
+set lanes 1
+set threads 8
+
+# Sources
+set rtl_dir rtl
+set rtl_files [lsort [glob $rtl_dir/*.sv]]
+set sdc_func constraints/lory_bfd_func.sdc
+set sdc_shift constraints/lory_bfd_shift.sdc
+
+# Clocks, in ps as in the SDC
+set core_clock core_clk
+set core_period 941.18
+set fabric_clock fab_clk
+
+# Libraries
+# LVT comes first, so flops, clock buffers and ties are LVT.
+set vt_list {L R SL}
+set corner_slow SS
+set corner_fast FF
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeram_32x46 fakeram7_128x64}
+
+# DFFHQx4 has no scan twin, and the *xp* and x1p* cells crowd the pins.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Synthesis
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+set core_utilization 0.53
+set aspect_ratio 0.5
+set core_margin 2.16
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set mesh_pitch 21.6
+
+# Scan
+set scan_chains 8
+set scan_cell SDFHx1_ASAP7_75t_L
+set lockup_cell DLLx1_ASAP7_75t_L
+
+# Placement
+set place_density 0.62
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set power_layers {M8 M9}
+
+# Clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# Hold repair
+set hold_margin 10
+set setup_margin 0

@@ -1,0 +1,267 @@
+# Scan insertion by database edits: flop replacement and stitching by location
+
+# DFFHQNx<n> becomes SDFHx<n> of the same flavour, with SE on scan_en. Both have
+# only QN, so data polarity is unchanged. The masters differ in pin count, which
+# swapMaster refuses, so each flop is rebuilt under its own name.
+proc replace_scan_flops {scan_enable} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [$block findNet $scan_enable]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr count
+  }
+  return $count
+}
+
+# The port or clock-gate-free source of a clock pin, found backwards through
+# clock gates, buffers and inverters
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set iterm $input
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_output {inst} {
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "no output on [$inst getName]"
+}
+
+proc inst_location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order of {inst x y} entries in bands of the given height
+proc serpentine {entries band} {
+  set sorted [lsort -integer -index 2 $entries]
+  set ordered {}
+  set current {}
+  set band_index -1
+  foreach entry $sorted {
+    set index [expr {[lindex $entry 2] / $band}]
+    if {$index != $band_index && [llength $current]} {
+      set direction [expr {[llength $ordered] % 2 ? "-decreasing" : "-increasing"}]
+      lappend ordered [lsort -integer $direction -index 1 $current]
+      set current {}
+    }
+    set band_index $index
+    lappend current $entry
+  }
+  if {[llength $current]} {
+    set direction [expr {[llength $ordered] % 2 ? "-decreasing" : "-increasing"}]
+    lappend ordered [lsort -integer $direction -index 1 $current]
+  }
+  return [concat {*}$ordered]
+}
+
+# A synchronizer's first stage is followed in its chain by its own second stage,
+# so that the first stage never drives another flop's scan input or a scan output.
+proc keep_synchronizers_together {entries} {
+  set block [ord::get_db_block]
+  set second {}
+  foreach entry $entries {
+    set name [[lindex $entry 0] getName]
+    if {[string match *.stage2* $name]} {
+      dict set second $name $entry
+    }
+  }
+  set result {}
+  set used {}
+  foreach entry $entries {
+    set name [[lindex $entry 0] getName]
+    if {[dict exists $used $name]} {
+      continue
+    }
+    if {[string match *.stage1* $name]} {
+      set partner [string map {.stage1 .stage2} $name]
+      lappend result $entry
+      dict set used $name 1
+      if {[dict exists $second $partner] && ![dict exists $used $partner]} {
+        lappend result [dict get $second $partner]
+        dict set used $partner 1
+      }
+      continue
+    }
+    if {[string match *.stage2* $name]} {
+      set partner [string map {.stage2 .stage1} $name]
+      if {[dict exists $second $name] && [$block findInst $partner] ne "NULL"} {
+        # Placed right after its first stage
+        continue
+      }
+    }
+    lappend result $entry
+    dict set used $name 1
+  }
+  return $result
+}
+
+# Eight chains balanced in length. The fabric flops head the last chain and a
+# lockup latch on the fabric clock follows them. The core flops are cut into
+# west-to-east stripes, one a chain, and each stripe is walked as a serpentine
+# from its scan input on the south edge.
+proc stitch_scan_chains {chains fabric_clock lockup_master report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set fabric {}
+  set core {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [inst_location $inst] x y
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq $fabric_clock} {
+      lappend fabric [list $inst $x $y]
+    } elseif {$source ne ""} {
+      lappend core [list $inst $x $y]
+    } else {
+      error "scan flop [$inst getName] has no traceable clock"
+    }
+  }
+  set total [expr {[llength $fabric] + [llength $core]}]
+  set base [expr {$total / $chains}]
+  set extra [expr {$total % $chains}]
+  set length [expr {$base + ($extra > 0)}]
+  if {[llength $fabric] > $base} {
+    error "[llength $fabric] fabric flops do not fit one chain of $base"
+  }
+
+  # Core flops for each chain, the last one short by the fabric flops
+  set quotas {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set share [expr {$base + ($chain < $extra)}]
+    if {$chain == $chains - 1} {
+      set share [expr {$share - [llength $fabric]}]
+    }
+    lappend quotas $share
+  }
+
+  set by_x [lsort -integer -index 1 $core]
+  set start 0
+  set band [expr {[$block getDbUnitsPerMicron] * 5}]
+  set handle [open $report w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set quota [lindex $quotas $chain]
+    set stripe [lrange $by_x $start [expr {$start + $quota - 1}]]
+    incr start $quota
+    set ordered [keep_synchronizers_together [serpentine $stripe $band]]
+
+    set elements {}
+    if {$chain == $chains - 1 && [llength $fabric]} {
+      set head [keep_synchronizers_together [serpentine $fabric $band]]
+      foreach entry $head {
+        lappend elements [lindex $entry 0]
+      }
+      set last [lindex $elements end]
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      lassign [lindex $head end] latch_inst latch_x latch_y
+      $latch setLocation $latch_x $latch_y
+      $latch setPlacementStatus PLACED
+      lappend elements $latch
+    }
+    foreach entry $ordered {
+      lappend elements [lindex $entry 0]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    foreach inst $elements {
+      set input [$inst findITerm SI]
+      if {$input eq "NULL"} {
+        set input [$inst findITerm D]
+      }
+      set held [$previous isDoNotTouch]
+      $previous setDoNotTouch 0
+      $input connect $previous
+      $previous setDoNotTouch $held
+      set output [scan_output $inst]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_net_${chain}_[llength $elements]_[$inst getId]]
+        $output connect $previous
+      }
+    }
+
+    # The scan output leaves the tie cell that the RTL's placeholder gave it
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $old
+      }
+    }
+
+    puts $handle "chain $chain length [llength $elements] in scan_in\[$chain\] out scan_out\[$chain\]"
+    foreach inst $elements {
+      puts $handle "  [$inst getName]"
+    }
+  }
+  close $handle
+  return [list $total $length [llength $fabric]]
+}
