@@ -12,6 +12,8 @@
     "rtl/lory_ingress.sv",
     "rtl/lory_pilot_buffer.sv",
     "rtl/lory_product_sum.sv",
+    "rtl/lory_csa_tree.sv",
+    "rtl/lory_square_pair.sv",
     "rtl/lory_est_lane.sv",
     "rtl/lory_estimator.sv",
     "rtl/lory_front.sv",

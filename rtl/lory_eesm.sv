@@ -55,41 +55,44 @@ module lory_eesm (
   localparam logic [6:0] STEP_SHIFT        = 7'd1;
   localparam logic [6:0] STEP_NORMALIZE    = 7'd2;
   localparam logic [6:0] STEP_DET          = 7'd5;
-  localparam logic [6:0] STEP_DET_READ     = 7'd6;
-  localparam logic [6:0] STEP_DET_CAPTURE  = 7'd7;
-  localparam logic [6:0] STEP_BIAS         = 7'd8;
+  localparam logic [6:0] STEP_DET_INDEX    = 7'd6;
+  localparam logic [6:0] STEP_DET_READ     = 7'd7;
+  localparam logic [6:0] STEP_DET_CAPTURE  = 7'd8;
+  localparam logic [6:0] STEP_BIAS         = 7'd9;
   localparam logic [6:0] STEP_LAST_READ    = 7'd62;
   localparam logic [6:0] STEP_SCRATCH_END  = 7'd64;
-  localparam logic [6:0] STEP_TERMS        = 7'd79;
-  localparam logic [6:0] STEP_SUM          = 7'd80;
-  localparam logic [6:0] STEP_SUM_READ     = 7'd81;
-  localparam logic [6:0] STEP_SUM_CAPTURE  = 7'd82;
-  localparam logic [6:0] STEP_X            = 7'd83;
-  localparam logic [6:0] STEP_X_READ       = 7'd84;
-  localparam logic [6:0] STEP_X_CAPTURE    = 7'd85;
-  localparam logic [6:0] STEP_SINR         = 7'd86;
-  localparam logic [6:0] STEP_BLER_INDEX   = 7'd87;
-  localparam logic [6:0] STEP_BLER_READ    = 7'd88;
-  localparam logic [6:0] STEP_BLER_CAPTURE = 7'd89;
-  localparam logic [6:0] STEP_DECIDE       = 7'd90;
+  localparam logic [6:0] STEP_TERMS        = 7'd80;
+  localparam logic [6:0] STEP_SUM          = 7'd81;
+  localparam logic [6:0] STEP_SUM_READ     = 7'd82;
+  localparam logic [6:0] STEP_SUM_CAPTURE  = 7'd83;
+  localparam logic [6:0] STEP_X            = 7'd84;
+  localparam logic [6:0] STEP_X_INDEX      = 7'd85;
+  localparam logic [6:0] STEP_X_READ       = 7'd86;
+  localparam logic [6:0] STEP_X_CAPTURE    = 7'd87;
+  localparam logic [6:0] STEP_SINR         = 7'd88;
+  localparam logic [6:0] STEP_BLER_INDEX   = 7'd89;
+  localparam logic [6:0] STEP_BLER_READ    = 7'd90;
+  localparam logic [6:0] STEP_BLER_CAPTURE = 7'd91;
+  localparam logic [6:0] STEP_DECIDE       = 7'd92;
 
   // Subband k occupies stage offset d at step 1 + d + 4k
-  localparam int OFFSET_CHAIN0   = 2;
-  localparam int OFFSET_CHAIN1   = 3;
-  localparam int OFFSET_ALIGN    = 4;
-  localparam int OFFSET_POWER    = 5;
-  localparam int OFFSET_CROSS    = 6;
-  localparam int OFFSET_DIAGONAL = 7;
-  localparam int OFFSET_OFFDIAG  = 8;
-  localparam int OFFSET_SUM_A    = 9;
-  localparam int OFFSET_SUM_N    = 10;
-  localparam int OFFSET_LOG_READ = 11;
-  localparam int OFFSET_LOG_DATA = 12;
-  localparam int OFFSET_INDEX    = 13;
-  localparam int OFFSET_EXP_READ = 14;
-  localparam int OFFSET_EXP_DATA = 15;
-  localparam int OFFSET_MINIMUM  = 16;
-  localparam int OFFSET_UPDATE   = 17;
+  localparam int OFFSET_CHAIN0    = 2;
+  localparam int OFFSET_CHAIN1    = 3;
+  localparam int OFFSET_ALIGN     = 4;
+  localparam int OFFSET_POWER     = 5;
+  localparam int OFFSET_CROSS     = 6;
+  localparam int OFFSET_DIAGONAL  = 7;
+  localparam int OFFSET_OFFDIAG   = 8;
+  localparam int OFFSET_SUM_A     = 9;
+  localparam int OFFSET_SUM_N     = 10;
+  localparam int OFFSET_LOG_INDEX = 11;
+  localparam int OFFSET_LOG_READ  = 12;
+  localparam int OFFSET_LOG_DATA  = 13;
+  localparam int OFFSET_INDEX     = 14;
+  localparam int OFFSET_EXP_READ  = 15;
+  localparam int OFFSET_EXP_DATA  = 16;
+  localparam int OFFSET_MINIMUM   = 17;
+  localparam int OFFSET_UPDATE    = 18;
 
   // Step control
   logic       running;
@@ -399,7 +402,13 @@ module lory_eesm (
     end
   end
 
-  assign feedback = slot[OFFSET_DIAGONAL] | slot[OFFSET_OFFDIAG];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      feedback <= 1'b0;
+    end else begin
+      feedback <= subband_slot(next_active_step, OFFSET_DIAGONAL) | subband_slot(next_active_step, OFFSET_OFFDIAG);
+    end
+  end
 
   assign left0  = operand_left[0];
   assign left1  = operand_left[1];
@@ -452,7 +461,7 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_DET_READ) begin
+    if (active_step == STEP_DET_INDEX) begin
       det_exponent_q <= det_exponent;
     end
     if (active_step == STEP_DET_CAPTURE) begin
@@ -486,6 +495,8 @@ module lory_eesm (
   // Subband log and exp index
   logic [5:0] numerator_exponent;
   logic [7:0] numerator_fraction;
+  logic [5:0] numerator_exponent_q;
+  logic [2:0] numerator_shift;
   logic [6:0] subband_exponent;
   logic [15:0] numerator_log;
   logic signed [31:13] subband_log;
@@ -500,8 +511,12 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
+    if (slot[OFFSET_LOG_INDEX]) begin
+      numerator_exponent_q <= numerator_exponent;
+      numerator_shift      <= shift_h_log;
+    end
     if (slot[OFFSET_LOG_READ]) begin
-      subband_exponent <= 7'(numerator_exponent) + 7'({shift_h_log, 1'b0});
+      subband_exponent <= 7'(numerator_exponent_q) + 7'({numerator_shift, 1'b0});
     end
     if (slot[OFFSET_LOG_DATA]) begin
       numerator_log <= log_read_data;
@@ -619,7 +634,6 @@ module lory_eesm (
   term_t level5 [3];
   term_t term_sum;
   term_t term_carry;
-  term_t total;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
@@ -666,15 +680,35 @@ module lory_eesm (
   assign total_high       = term_sum[28:15] + term_carry[28:15];
   assign total_high_carry = term_sum[28:15] + term_carry[28:15] + 14'd1;
 
+  // The term of the smallest exponent is never shifted, so S is at least
+  // 2^24 whatever the tables hold, and 16 terms keep it below 2^29. Its
+  // leading one is then one of the top five bits, which leaves room to take
+  // the log index in the same step as the sum.
+  logic [12:0] total_top;
+  logic [2:0]  total_lead;
+  logic [5:0]  total_exponent;
+  logic [7:0]  total_fraction;
+
+  assign total_top = total_low[15] ? total_high_carry[13:1] : total_high[13:1];
+
+  always_comb begin
+    total_lead = 3'd0;
+    for (int i = 1; i < 5; i++) begin
+      if (total_top[8 + i]) begin
+        total_lead = 3'(i);
+      end
+    end
+  end
+
+  assign total_fraction = 8'(total_top >> total_lead);
+
   always_ff @(posedge clk) begin
     if (active_step == STEP_SUM) begin
-      total <= {total_low[15] ? total_high_carry : total_high, total_low[14:0]};
+      total_exponent <= 6'd24 + 6'(total_lead);
     end
   end
 
   // X = ((Emin + 28) << 16) - L(S), then its log
-  logic [5:0]         total_exponent;
-  logic [7:0]         total_fraction;
   logic signed [25:0] x_octaves;
   logic [15:0]        total_log;
   logic signed [41:0] x_value;
@@ -684,14 +718,6 @@ module lory_eesm (
   logic [5:0]         x_exponent_q;
   logic [15:0]        x_log;
   logic signed [33:0] offset_adjusted;
-
-  lory_log2 #(
-    .WIDTH (29)
-  ) u_total_log2 (
-    .value    (total),
-    .exponent (total_exponent),
-    .fraction (total_fraction)
-  );
 
   assign x_value = $signed({x_octaves, 16'd0}) - $signed({26'd0, total_log});
 
@@ -719,7 +745,7 @@ module lory_eesm (
   );
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_X_READ) begin
+    if (active_step == STEP_X_INDEX) begin
       x_exponent_q <= x_exponent;
     end
     if (active_step == STEP_X_CAPTURE) begin
@@ -820,6 +846,32 @@ module lory_eesm (
     end
   end
 
+  // Log table index. Every log source is registered here one step before
+  // its read, so only the register-access select sits before the address.
+  logic [7:0] log_index;
+  logic       log_read;
+
+  always_ff @(posedge clk) begin
+    if (active_step == STEP_DET_INDEX) begin
+      log_index <= det_fraction;
+    end else if (slot[OFFSET_LOG_INDEX]) begin
+      log_index <= numerator_fraction;
+    end else if (active_step == STEP_SUM) begin
+      log_index <= total_fraction;
+    end else if (active_step == STEP_X_INDEX) begin
+      log_index <= x_fraction;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      log_read <= 1'b0;
+    end else begin
+      log_read <= (next_active_step == STEP_DET_READ) || subband_slot(next_active_step, OFFSET_LOG_READ) ||
+                  (next_active_step == STEP_SUM_READ) || (next_active_step == STEP_X_READ);
+    end
+  end
+
   // Table memories
   logic        exp_enable;
   logic        exp_write;
@@ -838,27 +890,14 @@ module lory_eesm (
     exp_enable   = slot[OFFSET_EXP_READ];
     exp_write    = 1'b0;
     exp_address  = exp_index;
-    log_enable   = 1'b0;
+    log_enable   = log_read;
     log_write    = 1'b0;
-    log_address  = det_fraction;
+    log_address  = log_index;
     bler8_enable = active_step == STEP_BLER_READ;
     bler8_write  = 1'b0;
     bler4_enable = active_step == STEP_BLER_READ;
     bler4_write  = 1'b0;
     bler_address = bler_index;
-    if (active_step == STEP_DET_READ) begin
-      log_enable  = 1'b1;
-      log_address = det_fraction;
-    end else if (slot[OFFSET_LOG_READ]) begin
-      log_enable  = 1'b1;
-      log_address = numerator_fraction;
-    end else if (active_step == STEP_SUM_READ) begin
-      log_enable  = 1'b1;
-      log_address = total_fraction;
-    end else if (active_step == STEP_X_READ) begin
-      log_enable  = 1'b1;
-      log_address = x_fraction;
-    end
     if (table_start) begin
       exp_address  = tbl_addr;
       log_address  = tbl_addr;

@@ -1,4 +1,9 @@
-// One pass-two lane: the eight products of an RE's descrambled samples
+// One pass-two lane: power and cross terms of an RE from four sums of squares
+//
+// With e0 = a + jb and e1 = c + jd, the lane forms |e0|^2, |e1|^2,
+// |e0 + e1|^2 and |e0 - j e1|^2. Then Re(e0 e1*) = ac + bd and
+// Im(e0 e1*) = bc - ad are half of |e0 + e1|^2 - |e0|^2 - |e1|^2 and of
+// |e0|^2 + |e1|^2 - |e0 - j e1|^2, and squares cost half of a product.
 module lory_est_lane (
   input  logic        clk,
   input  logic        reset,
@@ -11,71 +16,151 @@ module lory_est_lane (
   output logic [32:0] sum_im01
 );
 
-  // Samples, order: chain 0 I, chain 0 Q, chain 1 I, chain 1 Q
-  logic               sample_valid;
-  logic signed [15:0] value [4];
+  // Operands: chain 0 I and Q, chain 1 I and Q, and the four pre-sums
+  logic               operand_valid;
+  logic signed [15:0] chain0_i;
+  logic signed [15:0] chain0_q;
+  logic signed [15:0] chain1_i;
+  logic signed [15:0] chain1_q;
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+  logic signed [16:0] turn_i;
+  logic signed [16:0] turn_q;
 
   always_ff @(posedge clk) begin
     if (valid) begin
-      for (int i = 0; i < 4; i++) begin
-        value[i] <= sample[16*i +: 16];
-      end
+      chain0_i <= sample[15:0];
+      chain0_q <= sample[31:16];
+      chain1_i <= sample[47:32];
+      chain1_q <= sample[63:48];
+      sum_i    <= 17'($signed(sample[15:0])) + 17'($signed(sample[47:32]));
+      sum_q    <= 17'($signed(sample[31:16])) + 17'($signed(sample[63:48]));
+      turn_i   <= 17'($signed(sample[15:0])) + 17'($signed(sample[63:48]));
+      turn_q   <= 17'($signed(sample[31:16])) - 17'($signed(sample[47:32]));
     end
   end
 
-  // Operand pairs of the four sums, second product subtracted for the imaginary part
-  localparam int LEFT_A [4]  = '{0, 2, 0, 1};
-  localparam int RIGHT_A [4] = '{0, 2, 2, 2};
-  localparam int LEFT_B [4]  = '{1, 3, 1, 0};
-  localparam int RIGHT_B [4] = '{1, 3, 3, 3};
+  // Sums of squares in carry-save form
+  logic [3:0][34:0] square_sum;
+  logic [3:0][34:0] square_carry;
 
-  // Partial sums over the low multiplier byte (unsigned) and the high byte (signed)
-  logic               partial_valid;
-  logic signed [25:0] partial_low [4];
-  logic signed [24:0] partial_high [4];
+  lory_square_pair #(
+    .WIDTH (16),
+    .OUT   (35)
+  ) u_power0 (
+    .first     (chain0_i),
+    .second    (chain0_q),
+    .sum_row   (square_sum[0]),
+    .carry_row (square_carry[0])
+  );
+
+  lory_square_pair #(
+    .WIDTH (16),
+    .OUT   (35)
+  ) u_power1 (
+    .first     (chain1_i),
+    .second    (chain1_q),
+    .sum_row   (square_sum[1]),
+    .carry_row (square_carry[1])
+  );
+
+  lory_square_pair #(
+    .WIDTH (17),
+    .OUT   (35)
+  ) u_power_sum (
+    .first     (sum_i),
+    .second    (sum_q),
+    .sum_row   (square_sum[2]),
+    .carry_row (square_carry[2])
+  );
+
+  lory_square_pair #(
+    .WIDTH (17),
+    .OUT   (35)
+  ) u_power_turn (
+    .first     (turn_i),
+    .second    (turn_q),
+    .sum_row   (square_sum[3]),
+    .carry_row (square_carry[3])
+  );
+
+  logic             square_valid;
+  logic [3:0][34:0] held_sum;
+  logic [3:0][34:0] held_carry;
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      for (int q = 0; q < 3; q++) begin
-        partial_low[q]  <= value[LEFT_A[q]] * $signed({1'b0, value[RIGHT_A[q]][7:0]})
-                         + value[LEFT_B[q]] * $signed({1'b0, value[RIGHT_B[q]][7:0]});
-        partial_high[q] <= value[LEFT_A[q]] * $signed(value[RIGHT_A[q]][15:8])
-                         + value[LEFT_B[q]] * $signed(value[RIGHT_B[q]][15:8]);
-      end
-      partial_low[3]  <= value[LEFT_A[3]] * $signed({1'b0, value[RIGHT_A[3]][7:0]})
-                       - value[LEFT_B[3]] * $signed({1'b0, value[RIGHT_B[3]][7:0]});
-      partial_high[3] <= value[LEFT_A[3]] * $signed(value[RIGHT_A[3]][15:8])
-                       - value[LEFT_B[3]] * $signed(value[RIGHT_B[3]][15:8]);
+    if (operand_valid) begin
+      held_sum   <= square_sum;
+      held_carry <= square_carry;
     end
   end
 
-  // Sums of the two halves
-  logic signed [32:0] sum [4];
+  // Power and cross terms. The cross terms subtract rows as inverted rows
+  // plus a constant, each in its own tree, so no adder result is shared.
+  logic [32:0]      power0;
+  logic [32:0]      power1;
+  logic [6:0][34:0] real_rows;
+  logic [6:0][34:0] imaginary_rows;
+  logic [34:0]      real_sum;
+  logic [34:0]      real_carry;
+  logic [34:0]      imaginary_sum;
+  logic [34:0]      imaginary_carry;
+  logic [34:0]      cross_real;
+  logic [34:0]      cross_imaginary;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      sum[q] = 33'(partial_low[q]) + (33'(partial_high[q]) <<< 8);
-    end
-  end
+  assign power0 = 33'(held_sum[0] + held_carry[0]);
+  assign power1 = 33'(held_sum[1] + held_carry[1]);
 
+  assign real_rows = {35'd4, ~held_carry[1], ~held_sum[1], ~held_carry[0], ~held_sum[0],
+                      held_carry[2], held_sum[2]};
+  assign imaginary_rows = {35'd2, ~held_carry[3], ~held_sum[3], held_carry[1], held_sum[1],
+                           held_carry[0], held_sum[0]};
+
+  lory_csa_tree #(
+    .ROWS  (7),
+    .WIDTH (35)
+  ) u_real_tree (
+    .operand   (real_rows),
+    .sum_row   (real_sum),
+    .carry_row (real_carry)
+  );
+
+  lory_csa_tree #(
+    .ROWS  (7),
+    .WIDTH (35)
+  ) u_imaginary_tree (
+    .operand   (imaginary_rows),
+    .sum_row   (imaginary_sum),
+    .carry_row (imaginary_carry)
+  );
+
+  assign cross_real      = real_sum + real_carry;
+  assign cross_imaginary = imaginary_sum + imaginary_carry;
+
+  // An idle lane hands zeros to the accumulators
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      sum_r00  <= sum[0];
-      sum_r11  <= sum[1];
-      sum_re01 <= sum[2];
-      sum_im01 <= sum[3];
+    if (square_valid) begin
+      sum_r00  <= power0;
+      sum_r11  <= power1;
+      sum_re01 <= cross_real[33:1];
+      sum_im01 <= cross_imaginary[33:1];
+    end else begin
+      sum_r00  <= '0;
+      sum_r11  <= '0;
+      sum_re01 <= '0;
+      sum_im01 <= '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sample_valid  <= 1'b0;
-      partial_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      square_valid  <= 1'b0;
       sum_valid     <= 1'b0;
     end else begin
-      sample_valid  <= valid;
-      partial_valid <= sample_valid;
-      sum_valid     <= partial_valid;
+      operand_valid <= valid;
+      square_valid  <= operand_valid;
+      sum_valid     <= square_valid;
     end
   end
 

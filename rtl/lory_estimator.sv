@@ -38,7 +38,7 @@ module lory_estimator #(
   output logic                avoid_second_valid,
   output logic [2:0]          avoid_second_slot,
   input  logic [7:0]          slot_ready,
-  input  logic [7:0]          retire_mask,
+  input  logic [7:0]          retire_early,
   input  logic [LANES*64-1:0] lane_data,
 
   output logic                cov_valid,
@@ -87,7 +87,7 @@ module lory_estimator #(
   assign queue_second_index = queue_head + 3'd1;
   assign head               = queue[queue_head];
   assign head_valid         = queue_count != 4'd0;
-  assign head_ready         = slot_ready[head.slot] || retire_mask[head.slot];
+  assign head_ready         = slot_ready[head.slot] || retire_early[head.slot];
 
   // Scratch assignment
   logic scratch_next;
@@ -320,81 +320,103 @@ module lory_estimator #(
     held_scratch <= read_scratch;
   end
 
-  // Pass-one input, from the banks or cut through from the ingress
-  logic [SUM_LANES-1:0]       sum_in_valid;
-  logic [SUM_LANES-1:0][7:0]  sum_in_re;
-  logic [SUM_LANES-1:0][63:0] sum_in_sample;
-  logic                       sum_in_scratch;
+  // Pass-one input, from the banks or cut through from the ingress. The
+  // subband split of the lanes is worked out before the input register.
+  logic [SUM_LANES-1:0]       load_valid;
+  logic [SUM_LANES-1:0][7:0]  load_re;
   logic                       bank_pass_one;
   logic                       cut_pass_one;
 
   assign bank_pass_one = |(held_valid & ~held_pass);
   assign cut_pass_one  = d_write && d_cut_through;
 
+  always_comb begin
+    load_valid = '0;
+    load_re    = '0;
+    if (bank_pass_one) begin
+      for (int l = 0; l < LANES; l++) begin
+        load_valid[l] = held_valid[l] && !held_pass[l];
+        load_re[l]    = held_re[l];
+      end
+    end else if (cut_pass_one) begin
+      load_valid[1:0] = 2'b11;
+      load_re[0]      = {d_beat, 1'b0};
+      load_re[1]      = {d_beat, 1'b1};
+    end
+  end
+
+  logic [SUM_LANES-1:0] load_first_part;
+  logic [SUM_LANES-1:0] load_second_part;
+  logic                 load_end;
+  logic [3:0]           load_end_index;
+  logic                 load_fresh;
+
+  always_comb begin
+    logic seen_end;
+    logic seen_valid;
+    seen_end       = 1'b0;
+    seen_valid     = 1'b0;
+    load_fresh     = 1'b0;
+    load_end       = 1'b0;
+    load_end_index = load_re[0][7:4];
+    for (int l = 0; l < SUM_LANES; l++) begin
+      load_first_part[l]  = load_valid[l] && !seen_end;
+      load_second_part[l] = load_valid[l] && seen_end;
+      if (load_valid[l] && !seen_valid) begin
+        load_fresh = load_re[l][3:0] == 4'd0;
+      end
+      if (load_valid[l] && (load_re[l][3:0] == 4'd15) && !seen_end) begin
+        load_end       = 1'b1;
+        load_end_index = load_re[l][7:4];
+      end
+      seen_valid = seen_valid || load_valid[l];
+      seen_end   = seen_end || (load_valid[l] && (load_re[l][3:0] == 4'd15));
+    end
+  end
+
+  logic [SUM_LANES-1:0]       sum_in_valid;
+  logic [SUM_LANES-1:0]       sum_in_first_part;
+  logic [SUM_LANES-1:0]       sum_in_second_part;
+  logic [SUM_LANES-1:0][63:0] sum_in_sample;
+  logic                       sum_in_scratch;
+  logic                       subband_end;
+  logic [3:0]                 subband_end_index;
+  logic                       fresh_start;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      sum_in_valid <= '0;
+      sum_in_valid       <= '0;
+      sum_in_first_part  <= '0;
+      sum_in_second_part <= '0;
+      subband_end        <= 1'b0;
     end else begin
-      sum_in_valid <= '0;
-      if (bank_pass_one) begin
-        for (int l = 0; l < LANES; l++) begin
-          sum_in_valid[l] <= held_valid[l] && !held_pass[l];
-        end
-      end else if (cut_pass_one) begin
-        sum_in_valid[1:0] <= 2'b11;
-      end
+      sum_in_valid       <= load_valid;
+      sum_in_first_part  <= load_first_part;
+      sum_in_second_part <= load_second_part;
+      subband_end        <= load_end;
     end
   end
 
   always_ff @(posedge clk) begin
+    fresh_start       <= load_fresh;
+    subband_end_index <= load_end_index;
     if (bank_pass_one) begin
       sum_in_scratch <= held_scratch;
       for (int l = 0; l < LANES; l++) begin
-        sum_in_re[l]     <= held_re[l];
         sum_in_sample[l] <= lane_data[64*l +: 64];
       end
     end else if (cut_pass_one) begin
       sum_in_scratch   <= scratch_claim_cut ? scratch_base : cut_scratch;
-      sum_in_re[0]     <= {d_beat, 1'b0};
-      sum_in_re[1]     <= {d_beat, 1'b1};
       sum_in_sample[0] <= d_data[63:0];
       sum_in_sample[1] <= d_data[127:64];
     end
   end
 
   // Subband sums
-  logic [79:0]          running_sum;
-  logic [SUM_LANES-1:0] sum_in_first_part;
-  logic [SUM_LANES-1:0] sum_in_end;
-  logic                 subband_end;
-  logic [3:0]           subband_end_index;
-  logic                 fresh_start;
-  logic [79:0]          first_total;
-  logic [79:0]          second_total;
-  logic                 sum_any;
-
-  always_comb begin
-    logic seen_end;
-    logic seen_valid;
-    seen_end          = 1'b0;
-    seen_valid        = 1'b0;
-    fresh_start       = 1'b0;
-    subband_end       = 1'b0;
-    subband_end_index = sum_in_re[0][7:4];
-    for (int l = 0; l < SUM_LANES; l++) begin
-      sum_in_end[l]        = sum_in_valid[l] && (sum_in_re[l][3:0] == 4'd15);
-      sum_in_first_part[l] = sum_in_valid[l] && !seen_end;
-      if (sum_in_valid[l] && !seen_valid) begin
-        fresh_start = sum_in_re[l][3:0] == 4'd0;
-      end
-      if (sum_in_end[l] && !seen_end) begin
-        subband_end       = 1'b1;
-        subband_end_index = sum_in_re[l][7:4];
-      end
-      seen_valid = seen_valid || sum_in_valid[l];
-      seen_end   = seen_end || sum_in_end[l];
-    end
-  end
+  logic [79:0] running_sum;
+  logic [79:0] first_total;
+  logic [79:0] second_total;
+  logic        sum_any;
 
   logic [3:0][SUM_LANES-1:0][19:0] first_operand;
   logic [3:0][SUM_LANES-1:0][19:0] second_operand;
@@ -403,7 +425,7 @@ module lory_estimator #(
     for (int c = 0; c < 4; c++) begin
       for (int l = 0; l < SUM_LANES; l++) begin
         first_operand[c][l]  = sum_in_first_part[l] ? 20'($signed(sum_in_sample[l][16*c +: 16])) : 20'd0;
-        second_operand[c][l] = (sum_in_valid[l] && !sum_in_first_part[l]) ? 20'($signed(sum_in_sample[l][16*c +: 16])) : 20'd0;
+        second_operand[c][l] = sum_in_second_part[l] ? 20'($signed(sum_in_sample[l][16*c +: 16])) : 20'd0;
       end
       first_total[20*c +: 20]  = fresh_start ? 20'd0 : running_sum[20*c +: 20];
       second_total[20*c +: 20] = 20'd0;
@@ -495,13 +517,17 @@ module lory_estimator #(
     end
   end
 
-  // Subband correction, four steps after each subband sum:
-  // chain 0 power, chain 1 power, real and imaginary cross terms
-  logic        correct_active;
-  logic [1:0]  correct_step;
+  // Subband correction terms, as sums of squares in four steps after each
+  // subband sum: |H0|^2, |H1|^2, |H0 + H1|^2 and |H0 - j H1|^2
+  logic              correct_active;
+  logic [1:0]        correct_step;
   logic signed [19:0] estimate_value [4];
-  logic signed [19:0] correct_left [2];
-  logic signed [19:0] correct_right [2];
+  logic signed [20:0] correct_first;
+  logic signed [20:0] correct_second;
+  logic signed [20:0] presum_real_i;
+  logic signed [20:0] presum_real_q;
+  logic signed [20:0] presum_turn_i;
+  logic signed [20:0] presum_turn_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -522,81 +548,149 @@ module lory_estimator #(
     end
     case (correct_step)
       2'd0: begin
-        correct_left[0]  = estimate_value[0];
-        correct_right[0] = estimate_value[0];
-        correct_left[1]  = estimate_value[1];
-        correct_right[1] = estimate_value[1];
+        correct_first  = 21'(estimate_value[0]);
+        correct_second = 21'(estimate_value[1]);
       end
       2'd1: begin
-        correct_left[0]  = estimate_value[2];
-        correct_right[0] = estimate_value[2];
-        correct_left[1]  = estimate_value[3];
-        correct_right[1] = estimate_value[3];
+        correct_first  = 21'(estimate_value[2]);
+        correct_second = 21'(estimate_value[3]);
       end
       2'd2: begin
-        correct_left[0]  = estimate_value[0];
-        correct_right[0] = estimate_value[2];
-        correct_left[1]  = estimate_value[1];
-        correct_right[1] = estimate_value[3];
+        correct_first  = presum_real_i;
+        correct_second = presum_real_q;
       end
       default: begin
-        correct_left[0]  = estimate_value[1];
-        correct_right[0] = estimate_value[2];
-        correct_left[1]  = estimate_value[0];
-        correct_right[1] = estimate_value[3];
+        correct_first  = presum_turn_i;
+        correct_second = presum_turn_q;
       end
     endcase
   end
 
-  // Two products over two stages, partial products first
-  logic               correct_partial_valid;
-  logic [1:0]         correct_partial_step;
-  logic [3:0]         correct_partial_subband;
-  logic signed [32:0] correct_low;
-  logic signed [30:0] correct_high;
+  // Sums for the cross-term squares, ready by the third step
+  always_ff @(posedge clk) begin
+    if (correct_active && (correct_step == 2'd0)) begin
+      presum_real_i <= 21'(estimate_value[0]) + 21'(estimate_value[2]);
+      presum_real_q <= 21'(estimate_value[1]) + 21'(estimate_value[3]);
+      presum_turn_i <= 21'(estimate_value[0]) + 21'(estimate_value[3]);
+      presum_turn_q <= 21'(estimate_value[1]) - 21'(estimate_value[2]);
+    end
+  end
+
+  // Operands, squares in carry-save form, then the square sums themselves
+  logic              square_operand_valid;
+  logic [1:0]        square_operand_step;
+  logic [3:0]        square_operand_subband;
+  logic [20:0]       square_first;
+  logic [20:0]       square_second;
+  logic [42:0]       square_sum_row;
+  logic [42:0]       square_carry_row;
+  logic              square_rows_valid;
+  logic [1:0]        square_rows_step;
+  logic [3:0]        square_rows_subband;
+  logic [42:0]       square_rows_sum;
+  logic [42:0]       square_rows_carry;
+  logic              square_total_valid;
+  logic              square_total_final;
+  logic [3:0][45:0]  square_operand;
+  logic [3:0]        square_negate;
+  logic [42:0]       square_rows_total;
+  logic [3:0]        correct_use;
+  logic [3:0]        correct_negate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      correct_partial_valid <= 1'b0;
+      square_operand_valid <= 1'b0;
+      square_rows_valid    <= 1'b0;
+      square_total_valid   <= 1'b0;
     end else begin
-      correct_partial_valid <= correct_active;
+      square_operand_valid <= correct_active;
+      square_rows_valid    <= square_operand_valid;
+      square_total_valid   <= square_rows_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (correct_active) begin
-      correct_partial_step    <= correct_step;
-      correct_partial_subband <= store_subband;
-      if (correct_step == 2'd3) begin
-        correct_low  <= correct_left[0] * $signed({1'b0, correct_right[0][10:0]})
-                      - correct_left[1] * $signed({1'b0, correct_right[1][10:0]});
-        correct_high <= correct_left[0] * $signed(correct_right[0][19:11])
-                      - correct_left[1] * $signed(correct_right[1][19:11]);
-      end else begin
-        correct_low  <= correct_left[0] * $signed({1'b0, correct_right[0][10:0]})
-                      + correct_left[1] * $signed({1'b0, correct_right[1][10:0]});
-        correct_high <= correct_left[0] * $signed(correct_right[0][19:11])
-                      + correct_left[1] * $signed(correct_right[1][19:11]);
+      square_operand_step    <= correct_step;
+      square_operand_subband <= store_subband;
+      square_first           <= correct_first;
+      square_second          <= correct_second;
+    end
+    if (square_operand_valid) begin
+      square_rows_step    <= square_operand_step;
+      square_rows_subband <= square_operand_subband;
+      square_rows_sum     <= square_sum_row;
+      square_rows_carry   <= square_carry_row;
+    end
+    if (square_rows_valid) begin
+      square_total_final <= (square_rows_subband == 4'd15) && (square_rows_step == 2'd3);
+      square_negate      <= correct_use & correct_negate;
+      for (int q = 0; q < 4; q++) begin
+        square_operand[q] <= correct_use[q] ? (46'(square_rows_total) ^ {46{correct_negate[q]}}) : 46'd0;
       end
     end
   end
 
-  // Correction sums of the beam in pass one, and of the last complete beam
-  logic [3:0][44:0]   correct_sum;
-  logic [44:0]        correct_base;
-  logic [44:0]        correct_next;
-  logic [3:0][44:0]   correct_beam;
+  // Where each square sum goes, by step: |H0|^2 and |H1|^2 to their power
+  // and to both cross terms, |H0 + H1|^2 to the real and |H0 - j H1|^2 to
+  // the imaginary cross term. The sums are kept negated.
+  assign square_rows_total = square_rows_sum + square_rows_carry;
 
   always_comb begin
-    correct_base = (correct_partial_subband == 4'd0) ? 45'd0 : correct_sum[correct_partial_step];
-    correct_next = correct_base + 45'(correct_low) + (45'(correct_high) <<< 11);
+    case (square_rows_step)
+      2'd0: begin
+        correct_use    = 4'b1101;
+        correct_negate = 4'b1001;
+      end
+      2'd1: begin
+        correct_use    = 4'b1110;
+        correct_negate = 4'b1010;
+      end
+      2'd2: begin
+        correct_use    = 4'b0100;
+        correct_negate = 4'b0100;
+      end
+      default: begin
+        correct_use    = 4'b1000;
+        correct_negate = 4'b0000;
+      end
+    endcase
   end
 
+  lory_square_pair #(
+    .WIDTH (21),
+    .OUT   (43)
+  ) u_correct_square (
+    .first     (square_first),
+    .second    (square_second),
+    .sum_row   (square_sum_row),
+    .carry_row (square_carry_row)
+  );
+
+  // Correction sums of the beam in pass one and of the last complete beam:
+  // entries 0 and 1 hold the powers, entries 2 and 3 twice the cross terms
+  logic [3:0][45:0] correct_sum;
+  logic [3:0][45:0] correct_next;
+  logic [3:0][45:0] correct_beam;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      correct_next[q] = correct_sum[q] + square_operand[q] + 46'(square_negate[q]);
+    end
+  end
+
+  // A beam's sums are cleared when its first subband is summed. That comes
+  // at least eight cycles after the previous beam's last subband, whose
+  // updates take seven.
   always_ff @(posedge clk) begin
-    if (correct_partial_valid) begin
-      correct_sum[correct_partial_step] <= correct_next;
-      if (correct_partial_subband == 4'd15) begin
-        correct_beam[correct_partial_step] <= correct_next;
+    if (subband_end && (subband_end_index == 4'd0)) begin
+      correct_sum <= '0;
+    end else if (square_total_valid) begin
+      correct_sum <= correct_next;
+    end
+    if (square_total_valid) begin
+      if (square_total_final) begin
+        correct_beam <= correct_next;
       end
     end
   end
@@ -624,7 +718,7 @@ module lory_estimator #(
 
   // Pass-two boundary marks, aligned with the lane sums
   logic [4:0] first_mark;
-  logic [4:0] middle_mark;
+  logic [3:0] middle_mark;
   logic [4:0] last_mark;
   logic       issue_first;
   logic       issue_middle;
@@ -648,7 +742,7 @@ module lory_estimator #(
       last_mark   <= '0;
     end else begin
       first_mark  <= {first_mark[3:0], issue_first};
-      middle_mark <= {middle_mark[3:0], issue_middle};
+      middle_mark <= {middle_mark[2:0], issue_middle};
       last_mark   <= {last_mark[3:0], issue_last};
     end
   end
@@ -657,66 +751,72 @@ module lory_estimator #(
   // of d, the sum of (16 d - H)(16 d' - H') over a subband equals
   // 256 sum(d d') - 16 H H', so the lanes multiply samples only and the
   // subband terms of pass one are taken off once, half way through pass two.
-  logic [50:0] acc_r00;
-  logic [50:0] acc_r11;
-  logic [50:0] acc_re01;
-  logic [50:0] acc_im01;
-  logic [50:0] total_r00;
-  logic [50:0] total_r11;
-  logic [50:0] total_re01;
-  logic [50:0] total_im01;
-  logic        acc_any;
-  logic        acc_first;
-  logic        acc_middle;
-  logic        acc_last;
-  logic        acc_done;
-  logic        hold_free;
+  // The accumulators stay in carry-save form, so the update from all lanes
+  // is a few full-adder levels; the carry is resolved into the holding
+  // register in the following cycle.
+  logic       acc_any;
+  logic       acc_first;
+  logic       acc_last;
+  logic       acc_done;
+  logic       hold_free;
 
-  assign acc_first  = first_mark[4];
-  assign acc_middle = middle_mark[4];
+  assign acc_first = first_mark[4];
   assign acc_last  = last_mark[4];
   assign acc_any   = |lane_sum_valid;
   assign hold_free = !cov_valid || cov_ready;
 
-  // Operands are masked first so that each total is one adder tree
-  logic [3:0][50:0]            acc_base;
-  logic [3:0][50:0]            acc_correction;
-  logic [3:0][LANES-1:0][50:0] acc_lane;
-  logic [3:0][50:0]            acc_total;
+  // The correction enters as a prepared operand, idle lanes add zero
+  logic [3:0][50:0]              acc_correction;
+  logic [3:0][50:0]              acc_sum;
+  logic [3:0][50:0]              acc_carry;
+  logic [3:0][LANES+2:0][50:0]   acc_operand;
+  logic [3:0][50:0]              acc_next_sum;
+  logic [3:0][50:0]              acc_next_carry;
+  logic [3:0][LANES-1:0][32:0]   lane_term;
+
+  always_ff @(posedge clk) begin
+    if (middle_mark[3]) begin
+      acc_correction[0] <= {correct_beam[0][45], correct_beam[0], 4'b0};
+      acc_correction[1] <= {correct_beam[1][45], correct_beam[1], 4'b0};
+      acc_correction[2] <= {{2{correct_beam[2][45]}}, correct_beam[2], 3'b0};
+      acc_correction[3] <= {{2{correct_beam[3][45]}}, correct_beam[3], 3'b0};
+    end else begin
+      acc_correction <= '0;
+    end
+  end
 
   always_comb begin
-    acc_base[0] = acc_first ? 51'd0 : acc_r00;
-    acc_base[1] = acc_first ? 51'd0 : acc_r11;
-    acc_base[2] = acc_first ? 51'd0 : acc_re01;
-    acc_base[3] = acc_first ? 51'd0 : acc_im01;
-    for (int q = 0; q < 4; q++) begin
-      acc_correction[q] = acc_middle ? -{{2{correct_beam[q][44]}}, correct_beam[q], 4'b0} : 51'd0;
-    end
     for (int l = 0; l < LANES; l++) begin
-      acc_lane[0][l] = lane_sum_valid[l] ? {{10{lane_r00[l][32]}}, lane_r00[l], 8'b0} : 51'd0;
-      acc_lane[1][l] = lane_sum_valid[l] ? {{10{lane_r11[l][32]}}, lane_r11[l], 8'b0} : 51'd0;
-      acc_lane[2][l] = lane_sum_valid[l] ? {{10{lane_re01[l][32]}}, lane_re01[l], 8'b0} : 51'd0;
-      acc_lane[3][l] = lane_sum_valid[l] ? {{10{lane_im01[l][32]}}, lane_im01[l], 8'b0} : 51'd0;
+      lane_term[0][l] = lane_r00[l];
+      lane_term[1][l] = lane_r11[l];
+      lane_term[2][l] = lane_re01[l];
+      lane_term[3][l] = lane_im01[l];
     end
     for (int q = 0; q < 4; q++) begin
-      acc_total[q] = acc_base[q] + acc_correction[q];
+      acc_operand[q][0] = acc_first ? 51'd0 : acc_sum[q];
+      acc_operand[q][1] = acc_first ? 51'd0 : acc_carry[q];
+      acc_operand[q][2] = acc_correction[q];
       for (int l = 0; l < LANES; l++) begin
-        acc_total[q] = acc_total[q] + acc_lane[q][l];
+        acc_operand[q][3 + l] = {{10{lane_term[q][l][32]}}, lane_term[q][l], 8'b0};
       end
     end
   end
 
-  assign total_r00  = acc_total[0];
-  assign total_r11  = acc_total[1];
-  assign total_re01 = acc_total[2];
-  assign total_im01 = acc_total[3];
+  for (genvar q = 0; q < 4; q++) begin : g_accumulator
+    lory_csa_tree #(
+      .ROWS  (LANES + 3),
+      .WIDTH (51)
+    ) u_tree (
+      .operand   (acc_operand[q]),
+      .sum_row   (acc_next_sum[q]),
+      .carry_row (acc_next_carry[q])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (acc_any) begin
-      acc_r00  <= total_r00;
-      acc_r11  <= total_r11;
-      acc_re01 <= total_re01;
-      acc_im01 <= total_im01;
+      acc_sum   <= acc_next_sum;
+      acc_carry <= acc_next_carry;
     end
   end
 
@@ -738,11 +838,9 @@ module lory_estimator #(
   end
 
   // Holding register
-  logic hold_load_final;
-  logic hold_load_waiting;
+  logic hold_load;
 
-  assign hold_load_final   = acc_any && acc_last && hold_free;
-  assign hold_load_waiting = acc_done && hold_free;
+  assign hold_load = acc_done && hold_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -752,15 +850,15 @@ module lory_estimator #(
     end else begin
       if (pass_two_start) begin
         accumulating <= 1'b1;
-      end else if (hold_load_final || hold_load_waiting) begin
+      end else if (hold_load) begin
         accumulating <= 1'b0;
       end
-      if (acc_any && acc_last && !hold_free) begin
+      if (acc_any && acc_last) begin
         acc_done <= 1'b1;
-      end else if (hold_load_waiting) begin
+      end else if (hold_load) begin
         acc_done <= 1'b0;
       end
-      if (hold_load_final || hold_load_waiting) begin
+      if (hold_load) begin
         cov_valid <= 1'b1;
       end else if (cov_ready) begin
         cov_valid <= 1'b0;
@@ -774,7 +872,7 @@ module lory_estimator #(
       cov_kind      <= 1'b0;
       cov_candidate <= 1'b0;
       hold_scratch  <= 1'b0;
-    end else if (hold_load_final || hold_load_waiting) begin
+    end else if (hold_load) begin
       cov_beam      <= pass_two_beam;
       cov_kind      <= pass_two_kind;
       cov_candidate <= pass_two_candidate;
@@ -782,17 +880,20 @@ module lory_estimator #(
     end
   end
 
+  logic [3:0][50:0] acc_total;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      acc_total[q] = acc_sum[q] + acc_carry[q];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (hold_load_final) begin
-      cov_r00  <= total_r00[49:0];
-      cov_r11  <= total_r11[49:0];
-      cov_re01 <= total_re01;
-      cov_im01 <= total_im01;
-    end else if (hold_load_waiting) begin
-      cov_r00  <= acc_r00[49:0];
-      cov_r11  <= acc_r11[49:0];
-      cov_re01 <= acc_re01;
-      cov_im01 <= acc_im01;
+    if (hold_load) begin
+      cov_r00  <= acc_total[0][49:0];
+      cov_r11  <= acc_total[1][49:0];
+      cov_re01 <= acc_total[2];
+      cov_im01 <= acc_total[3];
     end
   end
 
@@ -800,7 +901,8 @@ module lory_estimator #(
 
   assign estimator_clock_request = d_write || d_start || d_abort || (queue_count != 4'd0) || beam_held
                                 || accumulating || cov_valid || (|issue_valid) || (|read_valid)
-                                || (|held_valid) || (|sum_in_valid) || store_pending || correct_active || correct_partial_valid || (|first_mark)
+                                || (|held_valid) || (|sum_in_valid) || store_pending || correct_active || square_operand_valid || square_rows_valid
+                                || square_total_valid || (|first_mark)
                                 || sc_rd_en || scratch_read_done || (eesm_scratch_busy != 2'b00);
 
 endmodule

@@ -83,7 +83,7 @@ module lory_front #(
   logic                avoid_second_valid;
   logic [2:0]          avoid_second_slot;
   logic [7:0]          slot_ready;
-  logic [7:0]          retire_mask;
+  logic [7:0]          retire_early;
   logic [LANES*64-1:0] lane_data;
 
   lory_ingress #(
@@ -157,7 +157,7 @@ module lory_front #(
     .avoid_second_valid  (avoid_second_valid),
     .avoid_second_slot   (avoid_second_slot),
     .slot_ready          (slot_ready),
-    .retire_mask         (retire_mask),
+    .retire_early         (retire_early),
     .lane_data           (lane_data),
     .banks_clock_request (banks_clock_request)
   );
@@ -189,7 +189,7 @@ module lory_front #(
     .avoid_second_valid      (avoid_second_valid),
     .avoid_second_slot       (avoid_second_slot),
     .slot_ready              (slot_ready),
-    .retire_mask             (retire_mask),
+    .retire_early             (retire_early),
     .lane_data               (lane_data),
     .cov_valid               (cov_valid),
     .cov_ready               (cov_ready),

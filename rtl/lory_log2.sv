@@ -1,4 +1,8 @@
-// Leading-one position and the eight bits that follow it
+// Leading-one position and the eight bits that follow it.
+// The position comes from a binary tree over 64 leaves, so its depth grows
+// with the log of the width. Each node knows whether its span holds a one and
+// where the highest one sits, and a parent takes the upper child when it has
+// one. The fraction is then a barrel shift by the position.
 module lory_log2 #(
   parameter int WIDTH = 52
 ) (
@@ -7,16 +11,42 @@ module lory_log2 #(
   output logic [7:0]       fraction
 );
 
-  // A value of 0 gives exponent 0 and fraction 0, the same as a value of 1
+  localparam int LEVELS = 6;
+  localparam int LEAVES = 1 << LEVELS;
+
+  // Leading-one tree, level l has LEAVES >> l nodes
+  logic [LEAVES-1:0] padded;
+  logic [LEAVES-1:0] found [LEVELS + 1];
+  logic [5:0]        position [LEVELS + 1][LEAVES];
+
+  assign padded = LEAVES'(value);
+
   always_comb begin
-    exponent = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (value[i]) begin
-        exponent = 6'(i);
+    for (int l = 0; l <= LEVELS; l++) begin
+      found[l] = '0;
+      for (int n = 0; n < LEAVES; n++) begin
+        position[l][n] = '0;
+      end
+    end
+
+    found[0] = padded;
+
+    for (int l = 1; l <= LEVELS; l++) begin
+      for (int n = 0; n < (LEAVES >> l); n++) begin
+        found[l][n] = found[l-1][2*n + 1] | found[l-1][2*n];
+        if (found[l-1][2*n + 1]) begin
+          position[l][n] = position[l-1][2*n + 1] | 6'(1 << (l - 1));
+        end else begin
+          position[l][n] = position[l-1][2*n];
+        end
       end
     end
   end
 
+  // A value of 0 gives exponent 0 and fraction 0, the same as a value of 1
+  assign exponent = position[LEVELS][0];
+
+  // Normalized fraction
   assign fraction = 8'({value, 8'b0} >> exponent);
 
 endmodule

@@ -37,7 +37,7 @@ module lory_pilot_buffer #(
   input  logic [2:0]         avoid_second_slot,
 
   output logic [7:0]         slot_ready,
-  output logic [7:0]         retire_mask,
+  output logic [7:0]         retire_early,
   output logic [LANES*64-1:0] lane_data,
 
   output logic               banks_clock_request
@@ -77,6 +77,7 @@ module lory_pilot_buffer #(
 
   // Slot states
   logic [7:0] slot_free;
+  logic [7:0] retire_mask;
   logic [7:0] take_mask;
   logic [7:0] abort_mask;
   logic [7:0] release_mask;
@@ -241,6 +242,22 @@ module lory_pilot_buffer #(
   // The arriving beat is buffered unless it was written straight away
   assign d_enqueue = d_write && !((wb_count == 5'd0) && first_go) && !((wb_count == 5'd1) && second_go);
 
+  // A last beat written straight from the D stage is announced in the same
+  // cycle, from the D-stage flops alone, so the estimator can start reading
+  // the slot next cycle without waiting on the buffer's head multiplexer.
+  logic [1:0] direct_pair;
+  logic       direct_go;
+
+  assign direct_pair = beat_pair(d_slot, d_beat);
+  assign direct_go   = d_write && (wb_count == 5'd0) && !read_mask[2*direct_pair] && !read_mask[2*direct_pair + 1];
+
+  always_comb begin
+    retire_early = 8'd0;
+    if (direct_go && d_last) begin
+      retire_early[d_slot] = 1'b1;
+    end
+  end
+
   always_comb begin
     retire_mask = 8'd0;
     if (first_go && first_last) begin
@@ -352,12 +369,14 @@ module lory_pilot_buffer #(
 
   // Lane multiplexers, select delayed to the held data
   logic [LANES-1:0][2:0] lane_bank_read;
-  logic [LANES-1:0][2:0] lane_bank_held;
+  logic [LANES-1:0][7:0] lane_bank_held;
   logic                  lane_pending;
 
   always_ff @(posedge clk) begin
     lane_bank_read <= lane_bank;
-    lane_bank_held <= lane_bank_read;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bank_held[l] <= 8'd1 << lane_bank_read[l];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -369,8 +388,11 @@ module lory_pilot_buffer #(
   end
 
   always_comb begin
+    lane_data = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_data[64*l +: 64] = bank_held[lane_bank_held[l]];
+      for (int b = 0; b < 8; b++) begin
+        lane_data[64*l +: 64] = lane_data[64*l +: 64] | (bank_held[b] & {64{lane_bank_held[l][b]}});
+      end
     end
   end
 

@@ -1,7 +1,8 @@
 // Sum of two signed 17x17 products in two register stages.
-// Stage one forms radix-4 Booth partial products and reduces both products
-// to three carry-save rows, stage two adds them. The adders are written
-// out as carry-save rows so that no stage holds more than one carry chain.
+// Stage one forms radix-4 Booth partial products and reduces each product
+// to a carry-save pair, stage two merges the two pairs and adds them. The
+// adders are written out as carry-save rows so that no stage holds more than
+// one carry chain.
 module lory_product_sum (
   input  logic               clk,
   input  logic signed [16:0] left0,
@@ -69,28 +70,30 @@ module lory_product_sum (
     return {save_carry(s6, c6, rows[9]), save_sum(s6, c6, rows[9])};
   endfunction
 
-  // Partial products, and the first level of their sum
+  // Partial products
   logic [1:0][34:0] pair0;
   logic [1:0][34:0] pair1;
-  row_t             partial_sum;
-  row_t             partial_carry;
-  row_t             partial_rest;
+  logic [1:0][34:0] pair0_q;
+  logic [1:0][34:0] pair1_q;
 
   assign pair0 = reduce_rows(booth_rows(left0, right0));
   assign pair1 = reduce_rows(booth_rows(left1, right1));
 
   always_ff @(posedge clk) begin
-    partial_sum   <= save_sum(pair0[0], pair0[1], pair1[0]);
-    partial_carry <= save_carry(pair0[0], pair0[1], pair1[0]);
-    partial_rest  <= pair1[1];
+    pair0_q <= pair0;
+    pair1_q <= pair1;
   end
 
-  // Final sum
+  // Four rows to two, then the final sum
+  row_t merged_sum;
+  row_t merged_carry;
   row_t final_sum;
   row_t final_carry;
 
-  assign final_sum   = save_sum(partial_sum, partial_carry, partial_rest);
-  assign final_carry = save_carry(partial_sum, partial_carry, partial_rest);
+  assign merged_sum   = save_sum(pair0_q[0], pair0_q[1], pair1_q[0]);
+  assign merged_carry = save_carry(pair0_q[0], pair0_q[1], pair1_q[0]);
+  assign final_sum    = save_sum(merged_sum, merged_carry, pair1_q[1]);
+  assign final_carry  = save_carry(merged_sum, merged_carry, pair1_q[1]);
 
   // Carry-select split keeps each carry chain at 18 bits
   logic [18:0] low_sum;
