@@ -114,10 +114,63 @@ signoff: $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG)
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-fails
+
+# Netlist checks of our own, on the placed netlist until the final one exists
+CHECK_NETLIST ?= $(FLOW_OUT)/3_place.v
+CHECK_DB ?= $(FLOW_OUT)/3_place.odb
+CHECK_SPEF ?=
+CHECK_CHAINS := $(FLOW_OUT)/reports/scan_chains.txt
+CHECK_OUT := build/checks
+
+.PHONY: check-scan check-four-state check-idle-power check-scan-fails check-four-state-fails check-idle-power-fails checks lanes cases
+
+check-scan:
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+check-four-state:
+	python3 scripts/four_state.py $(CHECK_NETLIST)
+
+check-idle-power:
+	POWER_NETLIST=$(CHECK_NETLIST) POWER_DB=$(CHECK_DB) POWER_SPEF=$(CHECK_SPEF) python3 scripts/idle_power.py
+
+# Each check on a netlist spoiled by its case in tests/cases must fail, and for that reason
+check-scan-fails:
+	@mkdir -p $(CHECK_OUT)/scan_broken
+	python3 tests/cases/scan_break.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_OUT)/scan_broken/netlist.v
+	@if python3 scripts/scan_shift.py $(CHECK_OUT)/scan_broken/netlist.v $(CHECK_CHAINS) \
+	  > $(CHECK_OUT)/scan_broken/check.log 2>&1; then echo "scan_shift passed a broken chain"; exit 1; fi
+	@grep "^chain 3: .*FAIL" $(CHECK_OUT)/scan_broken/check.log || { echo "scan_shift missed the broken chain"; exit 1; }
+
+check-four-state-fails:
+	@mkdir -p $(CHECK_OUT)/no_reset
+	python3 tests/cases/four_state_no_reset.py $(CHECK_NETLIST) $(CHECK_OUT)/no_reset/netlist.v rpt_valid
+	@if python3 scripts/four_state.py $(CHECK_OUT)/no_reset/netlist.v > $(CHECK_OUT)/no_reset/check.log 2>&1; then \
+	  echo "four_state passed a flag without reset"; exit 1; fi
+	@grep -m1 "rpt_valid x" $(CHECK_OUT)/no_reset/check.log || { echo "four_state missed the unknown rpt_valid"; exit 1; }
+
+check-idle-power-fails:
+	@mkdir -p $(CHECK_OUT)/gates_open
+	python3 tests/cases/power_gates_open.py $(CHECK_NETLIST) $(CHECK_OUT)/gates_open/netlist.v
+	@if POWER_NETLIST=$(CHECK_OUT)/gates_open/netlist.v POWER_DB=$(CHECK_DB) POWER_SPEF=$(CHECK_SPEF) \
+	  python3 scripts/idle_power.py > $(CHECK_OUT)/gates_open/check.log 2>&1; then \
+	  echo "idle_power passed open root gates"; exit 1; fi
+	@grep "IDLE POWER FAIL: standard-cell idle power" $(CHECK_OUT)/gates_open/check.log || \
+	  { echo "idle_power failed for another reason"; exit 1; }
+
+checks: check-scan check-four-state check-idle-power check-scan-fails check-four-state-fails check-idle-power-fails
+
+# Testbench at the lane counts that sign-off does not build
+lanes:
+	tb/run_lanes.sh 2 3 4
+
+# Test vectors from the reference model
+cases:
+	python3 model/test_model.py
+	python3 model/gen_cases.py
 
 clean:
 	rm -rf $(FLOW_OUT)

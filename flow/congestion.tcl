@@ -6,5 +6,5 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$signal_layer_max 0.15
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -verbose \
   -congestion_report_file [file join $report_dir 3_place_congestion.rpt]

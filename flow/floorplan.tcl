@@ -8,6 +8,10 @@ link_design $design
 read_constraints
 set faults [check_constraints 0]
 
+# ABC's fanout buffers are chains of small buffers that placement cannot
+# undo, so they go now and repair buffers the nets once cells have places.
+remove_buffers
+
 # Scan flops
 set swapped [replace_scan_flops scan_en]
 puts "scan flops: $swapped"

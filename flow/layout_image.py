@@ -28,10 +28,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cell outlines as frames, SRAM obstructions filled, the M8/M9 mesh hatched
+# Cell outlines as frames, SRAM obstructions filled, channel blockages and the M8/M9 mesh hatched
 shown = {
     "OUTLINE": ("#3050b0", 1),
-    "M4": ("#a0a0a0", 0),
+    "M4.OBS": ("#b8b8b8", 0),
     "PLACEMENT_BLK": ("#60c060", 2),
     "M8": ("#e09030", 5),
     "M9": ("#d03030", 5),

@@ -1,4 +1,4 @@
-# Placement: scan stitching, repair, detailed placement
+# Placement: scan stitching, electrical and setup repair, detailed placement
 source flow/openroad.tcl
 source flow/scan.tcl
 
@@ -22,9 +22,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Electrical repair
+# Electrical and setup repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 global_connect
 
 # Detailed placement

@@ -12,7 +12,7 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$signal_layer_max 0.15
-global_route -congestion_iterations 50 -congestion_report_file [file join $report_dir 5_congestion.rpt]
+global_route -verbose -congestion_report_file [file join $report_dir 5_congestion.rpt]
 
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin

@@ -110,43 +110,47 @@ proc serpentine {entries band} {
 
 # A synchronizer's first stage is followed in its chain by its own second stage,
 # so that the first stage never drives another flop's scan input or a scan output.
-proc keep_synchronizers_together {entries} {
+# Each pair becomes one entry {first x y second}, placed where the first stage is.
+proc pair_synchronizers {entries} {
   set block [ord::get_db_block]
-  set second {}
+  set paired {}
   foreach entry $entries {
     set name [[lindex $entry 0] getName]
-    if {[string match *.stage2* $name]} {
-      dict set second $name $entry
+    if {[string match *.stage1* $name]} {
+      set second [$block findInst [string map {.stage1 .stage2} $name]]
+      if {$second ne "NULL"} {
+        dict set paired [$second getName] 1
+      }
     }
   }
   set result {}
-  set used {}
   foreach entry $entries {
-    set name [[lindex $entry 0] getName]
-    if {[dict exists $used $name]} {
+    set inst [lindex $entry 0]
+    set name [$inst getName]
+    if {[dict exists $paired $name]} {
       continue
     }
+    set second ""
     if {[string match *.stage1* $name]} {
-      set partner [string map {.stage1 .stage2} $name]
-      lappend result $entry
-      dict set used $name 1
-      if {[dict exists $second $partner] && ![dict exists $used $partner]} {
-        lappend result [dict get $second $partner]
-        dict set used $partner 1
-      }
-      continue
-    }
-    if {[string match *.stage2* $name]} {
-      set partner [string map {.stage2 .stage1} $name]
-      if {[dict exists $second $name] && [$block findInst $partner] ne "NULL"} {
-        # Placed right after its first stage
-        continue
+      set partner [$block findInst [string map {.stage1 .stage2} $name]]
+      if {$partner ne "NULL"} {
+        set second $partner
       }
     }
-    lappend result $entry
-    dict set used $name 1
+    lappend result [list $inst [lindex $entry 1] [lindex $entry 2] $second]
   }
   return $result
+}
+
+proc unit_flops {units} {
+  set flops {}
+  foreach unit $units {
+    lappend flops [lindex $unit 0]
+    if {[lindex $unit 3] ne ""} {
+      lappend flops [lindex $unit 3]
+    }
+  }
+  return $flops
 }
 
 # Eight chains balanced in length. The fabric flops head the last chain and a
@@ -190,22 +194,36 @@ proc stitch_scan_chains {chains fabric_clock lockup_master report} {
     lappend quotas $share
   }
 
-  set by_x [lsort -integer -index 1 $core]
-  set start 0
+  # Stripes fill to the running sum of the quotas, so a synchronizer pair at a
+  # boundary moves one flop between neighbouring chains at most.
+  set by_x [lsort -integer -index 1 [pair_synchronizers $core]]
+  set fabric_units [pair_synchronizers $fabric]
+  set next 0
+  set filled 0
+  set target 0
   set band [expr {[$block getDbUnitsPerMicron] * 5}]
   set handle [open $report w]
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set quota [lindex $quotas $chain]
-    set stripe [lrange $by_x $start [expr {$start + $quota - 1}]]
-    incr start $quota
-    set ordered [keep_synchronizers_together [serpentine $stripe $band]]
+    incr target [lindex $quotas $chain]
+    set stripe {}
+    while {$next < [llength $by_x]} {
+      set unit [lindex $by_x $next]
+      set size [expr {[lindex $unit 3] eq "" ? 1 : 2}]
+      if {$chain < $chains - 1 && $filled + $size > $target && ($filled + $size - $target > $target - $filled)} {
+        break
+      }
+      lappend stripe $unit
+      incr filled $size
+      incr next
+      if {$chain < $chains - 1 && $filled >= $target} {
+        break
+      }
+    }
 
     set elements {}
-    if {$chain == $chains - 1 && [llength $fabric]} {
-      set head [keep_synchronizers_together [serpentine $fabric $band]]
-      foreach entry $head {
-        lappend elements [lindex $entry 0]
-      }
+    if {$chain == $chains - 1 && [llength $fabric_units]} {
+      set head [serpentine $fabric_units $band]
+      set elements [unit_flops $head]
       set last [lindex $elements end]
       set latch [odb::dbInst_create $block [$db findMaster $lockup_master] scan_lockup_$chain]
       [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
@@ -214,9 +232,7 @@ proc stitch_scan_chains {chains fabric_clock lockup_master report} {
       $latch setPlacementStatus PLACED
       lappend elements $latch
     }
-    foreach entry $ordered {
-      lappend elements [lindex $entry 0]
-    }
+    lappend elements {*}[unit_flops [serpentine $stripe $band]]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]

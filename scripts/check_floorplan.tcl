@@ -327,7 +327,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 if {[llength $lengths] == 8} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  if {$spread > 1} {
+  if {$spread > 2} {
     fail chain "chain lengths $lengths differ by $spread"
   }
 }

@@ -55,3 +55,26 @@ reason = "four-phase request and acknowledge of the register bridge, and each do
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_write*", "u_ahb_slave.bridge_addr*", "u_ahb_slave.bridge_wdata*", "u_regs.bridge_rdata*", "u_regs.bridge_error*"]
 reason = "held while the request or acknowledge is high, sampled only after its synchronizer"
+
+# Ports that the locked budgets leave out: test and reset ports in func, and
+# every port in shift against the 10 ns tester clock.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave takes one transfer at a time, so SEQ is handled like NONSEQ and BUSY like IDLE"

@@ -8,10 +8,8 @@ set threads 8
 set rtl_dir rtl
 set rtl_files [lsort [glob $rtl_dir/*.sv]]
 set sdc_func constraints/lory_bfd_func.sdc
-set sdc_shift constraints/lory_bfd_shift.sdc
 
 # Clocks, in ps as in the SDC
-set core_clock core_clk
 set core_period 941.18
 set fabric_clock fab_clk
 
@@ -48,7 +46,6 @@ set mesh_pitch 21.6
 
 # Scan
 set scan_chains 8
-set scan_cell SDFHx1_ASAP7_75t_L
 set lockup_cell DLLx1_ASAP7_75t_L
 
 # Placement
@@ -59,9 +56,8 @@ set clock_layer_min M4
 set power_layers {M8 M9}
 
 # Clock tree
-set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx24_ASAP7_75t_L
 
-# Hold repair
+# Timing repair margins, ps
 set hold_margin 10
 set setup_margin 0
