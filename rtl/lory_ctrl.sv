@@ -2,6 +2,8 @@
 // Each measurement is taken in one step and then worked through a short
 // sequence: result word, failure reports, ranking (with a rescan of the
 // results memory when a top-four member worsens) and the top-four report.
+// Ranking compares are registered while the result word and failure reports
+// go out, so the sequence only ever decides on registered flags.
 // The results memory serves the ingress configuration read first, then this
 // sequence, then register access. Timers only move on prescaler ticks.
 module lory_ctrl (
@@ -224,7 +226,6 @@ module lory_ctrl (
   logic        scan_pending;
   logic [5:0]  scan_pending_beam;
   logic        scan_entry_valid;
-  logic [5:0]  scan_entry_beam;
   logic [5:0]  scan_pointer;
   logic        scan_issued_all;
   logic [63:0] result_word;
@@ -281,15 +282,6 @@ module lory_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scan_issue) begin
-      scan_pending_beam <= scan_pointer;
-    end
-    if (scan_pending) begin
-      scan_entry_beam <= scan_pending_beam;
-    end
-  end
-
   // Read data is registered once and serves all three readers
   always_ff @(posedge clk) begin
     if (read_pending) begin
@@ -321,161 +313,182 @@ module lory_ctrl (
     end
   end
 
-  // Ranking network: four listed entries and one new entry, best first
-  logic        list_valid [4];
-  logic [5:0]  list_beam [4];
-  logic [15:0] list_sinr [4];
-  logic        entry_valid [5];
-  logic [5:0]  entry_beam [5];
-  logic [15:0] entry_sinr [5];
-  logic [2:0]  entry_rank [5];
-  logic        ranked_valid [4];
-  logic [5:0]  ranked_beam [4];
-  logic [15:0] ranked_sinr [4];
-  logic        scan_valid [4];
-  logic [5:0]  scan_beam [4];
-  logic [15:0] scan_sinr [4];
-  logic [3:0]  member;
-  logic        is_member;
-  logic [15:0] member_sinr;
-  logic        worsened;
+  // Ranking
+  // The top four and the new entry stay fixed from accept to RANK. Their compares
+  // are registered in the first WRITE cycle and the new list in the next cycle,
+  // so both are settled when RANK reads them (WRITE and FAIL_REPORT each take at
+  // least one cycle). The registers below have no enable and simply follow.
+  typedef struct packed {
+    logic        valid;
+    logic [5:0]  beam;
+    logic [15:0] sinr;
+  } entry_t;
 
-  always_comb begin
-    is_member   = 1'b0;
-    member_sinr = 16'd0;
-    for (int j = 0; j < 4; j++) begin
-      member[j] = top_valid[j] & (top_beam[6*j +: 6] == beam);
-      if (member[j]) begin
-        is_member   = 1'b1;
-        member_sinr = top_sinr[16*j +: 16];
-      end
-    end
-  end
+  typedef entry_t [3:0] list_t;
 
-  assign worsened = is_member & (~in_sync | ($signed(sinr) < $signed(member_sinr)));
-
-  function automatic logic better(
-    input logic        valid_a,
-    input logic [5:0]  beam_a,
-    input logic [15:0] sinr_a,
-    input logic        valid_b,
-    input logic [5:0]  beam_b,
-    input logic [15:0] sinr_b
-  );
-    if (!valid_a) begin
-      return 1'b0;
+  function automatic logic ahead_of(input entry_t listed, input entry_t entry);
+    if ($signed(listed.sinr) != $signed(entry.sinr)) begin
+      return $signed(listed.sinr) > $signed(entry.sinr);
     end
-    if (!valid_b) begin
-      return 1'b1;
-    end
-    if ($signed(sinr_a) != $signed(sinr_b)) begin
-      return $signed(sinr_a) > $signed(sinr_b);
-    end
-    return beam_a < beam_b;
+    return listed.beam < entry.beam;
   endfunction
 
+  // Insert into a sorted list whose valid entries come first. An entry ahead of
+  // the new one keeps its place, the new one takes the first other place, and
+  // the rest move down by one.
+  function automatic list_t insert(input list_t list, input logic [3:0] ahead, input entry_t entry);
+    logic [3:0] keep;
+    list_t      result;
+    for (int k = 0; k < 4; k++) begin
+      keep[k] = list[k].valid & ahead[k];
+    end
+    result = list;
+    if (entry.valid) begin
+      if (!keep[0]) begin
+        result[0] = entry;
+      end
+      for (int k = 1; k < 4; k++) begin
+        if (!keep[k]) begin
+          result[k] = keep[k-1] ? entry : list[k-1];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic differs(input list_t list, input list_t reference);
+    logic result;
+    result = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (list[k].valid != reference[k].valid) begin
+        result = 1'b1;
+      end
+      if (list[k].valid && list[k].beam != reference[k].beam) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  list_t  top;
+  list_t  next_top;
+  entry_t new_entry;
+  logic   worsened;
+  logic   top_changed;
+  logic   top_update;
+  logic   scan_final;
+  logic   scan_done;
+
+  assign new_entry = '{valid: in_sync, beam: beam, sinr: sinr};
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      if (state == RESCAN) begin
-        list_valid[j] = scan_valid[j];
-        list_beam[j]  = scan_beam[j];
-        list_sinr[j]  = scan_sinr[j];
-      end else begin
-        list_valid[j] = top_valid[j] & ~member[j];
-        list_beam[j]  = top_beam[6*j +: 6];
-        list_sinr[j]  = top_sinr[16*j +: 16];
-      end
-      entry_valid[j] = list_valid[j];
-      entry_beam[j]  = list_beam[j];
-      entry_sinr[j]  = list_sinr[j];
+      top_valid[j]         = top[j].valid;
+      top_beam[6*j +: 6]   = top[j].beam;
+      top_sinr[16*j +: 16] = top[j].sinr;
     end
-    if (state == RESCAN) begin
-      entry_valid[4] = result_written[scan_entry_beam] & cfg_rd_data[31] & cfg_rd_data[24] & cfg_rd_data[26];
-      entry_beam[4]  = scan_entry_beam;
-      entry_sinr[4]  = cfg_rd_data[15:0];
+  end
+
+  // Compare stage
+  logic [3:0] member;
+  logic [3:0] top_ahead;
+  logic [3:0] top_above;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      member[j]    <= top[j].valid & (top[j].beam == beam);
+      top_ahead[j] <= ahead_of(top[j], new_entry);
+      top_above[j] <= $signed(top[j].sinr) > $signed(sinr);
+    end
+  end
+
+  // List stage: the top four without this beam, closed up, then the insertion
+  logic [3:0] past_member;
+  list_t      base;
+  logic [3:0] base_ahead;
+  list_t      ranked;
+
+  assign past_member = {|member[3:0], |member[2:0], |member[1:0], member[0]};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      base[k]       = past_member[k] ? top[k+1] : top[k];
+      base_ahead[k] = past_member[k] ? top_ahead[k+1] : top_ahead[k];
+    end
+    base[3]       = past_member[3] ? entry_t'(0) : top[3];
+    base_ahead[3] = top_ahead[3];
+  end
+
+  assign ranked = insert(base, base_ahead, new_entry);
+
+  // Rescan entry, captured from the memory output beside the read register
+  logic   scan_entry_last;
+  logic   scan_pending_written;
+  entry_t scan_entry;
+  logic [3:0] scan_ahead;
+  list_t  scanned;
+
+  always_ff @(posedge clk) begin
+    if (scan_issue) begin
+      scan_pending_beam    <= scan_pointer;
+      scan_pending_written <= result_written[scan_pointer];
+    end
+    if (scan_pending) begin
+      scan_entry.valid <= scan_pending_written & memory_read_data[31] & memory_read_data[24] & memory_read_data[26];
+      scan_entry.beam  <= scan_pending_beam;
+      scan_entry.sinr  <= memory_read_data[15:0];
+      scan_entry_last  <= scan_pending_beam == 6'd63;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      scan_ahead[j] = ahead_of(next_top[j], scan_entry);
+    end
+  end
+
+  assign scanned = insert(next_top, scan_ahead, scan_entry);
+
+  // Next top four: the ranked list outside a rescan, rebuilt from empty during one
+  always_ff @(posedge clk) begin
+    if (state == RANK) begin
+      next_top <= '0;
+    end else if (state == RESCAN) begin
+      if (scan_entry_valid) begin
+        next_top <= scanned;
+      end
     end else begin
-      entry_valid[4] = in_sync;
-      entry_beam[4]  = beam;
-      entry_sinr[4]  = sinr;
+      next_top <= ranked;
     end
   end
 
-  // Rank of each entry: the number of entries ahead of it, ties by position
-  always_comb begin
-    for (int a = 0; a < 5; a++) begin
-      entry_rank[a] = 3'd0;
-      for (int b = 0; b < 5; b++) begin
-        if (b != a) begin
-          if (better(entry_valid[b], entry_beam[b], entry_sinr[b], entry_valid[a], entry_beam[a], entry_sinr[a])) begin
-            entry_rank[a] = entry_rank[a] + 3'd1;
-          end else if (b < a && !better(entry_valid[a], entry_beam[a], entry_sinr[a], entry_valid[b], entry_beam[b], entry_sinr[b])) begin
-            entry_rank[a] = entry_rank[a] + 3'd1;
-          end
-        end
-      end
+  always_ff @(posedge clk) begin
+    worsened <= (|member) & (~in_sync | (|(member & top_above)));
+    if (state == RESCAN) begin
+      top_changed <= differs(next_top, top);
+    end else begin
+      top_changed <= differs(ranked, top);
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      ranked_valid[j] = 1'b0;
-      ranked_beam[j]  = 6'd0;
-      ranked_sinr[j]  = 16'd0;
-      for (int a = 0; a < 5; a++) begin
-        if (entry_rank[a] == 3'(j) && entry_valid[a]) begin
-          ranked_valid[j] = 1'b1;
-          ranked_beam[j]  = entry_beam[a];
-          ranked_sinr[j]  = entry_sinr[a];
-        end
-      end
-    end
-  end
-
-  // Top four and the change test
-  logic top_update;
-  logic top_changed;
-
-  always_comb begin
-    top_changed = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (ranked_valid[j] != top_valid[j]) begin
-        top_changed = 1'b1;
-      end
-      if (ranked_valid[j] && ranked_beam[j] != top_beam[6*j +: 6]) begin
-        top_changed = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scan_final <= 1'b0;
+      scan_done  <= 1'b0;
+    end else begin
+      scan_final <= scan_entry_valid & scan_entry_last;
+      scan_done  <= scan_final;
     end
   end
 
   assign top_update = ((state == RANK) & candidate & ~worsened)
-                    | ((state == RESCAN) & scan_entry_valid & (scan_entry_beam == 6'd63));
+                    | ((state == RESCAN) & scan_done);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      top_valid <= 4'd0;
-      top_beam  <= 24'd0;
-      top_sinr  <= 64'd0;
+      top <= '0;
     end else if (top_update) begin
-      for (int j = 0; j < 4; j++) begin
-        top_valid[j]          <= ranked_valid[j];
-        top_beam[6*j +: 6]    <= ranked_beam[j];
-        top_sinr[16*j +: 16]  <= ranked_sinr[j];
-      end
-    end
-  end
-
-  // Rescan list, rebuilt in beam order from an empty list
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (state == RANK) begin
-        scan_valid[j] <= 1'b0;
-        scan_beam[j]  <= 6'd0;
-        scan_sinr[j]  <= 16'd0;
-      end else if (state == RESCAN && scan_entry_valid) begin
-        scan_valid[j] <= ranked_valid[j];
-        scan_beam[j]  <= ranked_beam[j];
-        scan_sinr[j]  <= ranked_sinr[j];
-      end
+      top <= next_top;
     end
   end
 
@@ -564,7 +577,7 @@ module lory_ctrl (
           end
         end
         RESCAN: begin
-          if (top_update) begin
+          if (scan_done) begin
             state <= top_changed ? TOP_REPORT : IDLE;
           end
         end

@@ -97,19 +97,14 @@ module lory_est_lane (
 
   // Power and cross terms. The cross terms subtract rows as inverted rows
   // plus a constant, each in its own tree, so no adder result is shared.
-  logic [32:0]      power0;
-  logic [32:0]      power1;
+  // The trees and the power adders take one cycle, the cross-term carry
+  // adders the next.
   logic [6:0][34:0] real_rows;
   logic [6:0][34:0] imaginary_rows;
   logic [34:0]      real_sum;
   logic [34:0]      real_carry;
   logic [34:0]      imaginary_sum;
   logic [34:0]      imaginary_carry;
-  logic [34:0]      cross_real;
-  logic [34:0]      cross_imaginary;
-
-  assign power0 = 33'(held_sum[0] + held_carry[0]);
-  assign power1 = 33'(held_sum[1] + held_carry[1]);
 
   assign real_rows = {35'd4, ~held_carry[1], ~held_sum[1], ~held_carry[0], ~held_sum[0],
                       held_carry[2], held_sum[2]};
@@ -134,12 +129,33 @@ module lory_est_lane (
     .carry_row (imaginary_carry)
   );
 
-  assign cross_real      = real_sum + real_carry;
-  assign cross_imaginary = imaginary_sum + imaginary_carry;
+  logic        reduced_valid;
+  logic [32:0] power0;
+  logic [32:0] power1;
+  logic [34:0] reduced_real_sum;
+  logic [34:0] reduced_real_carry;
+  logic [34:0] reduced_imaginary_sum;
+  logic [34:0] reduced_imaginary_carry;
+  logic [34:0] cross_real;
+  logic [34:0] cross_imaginary;
+
+  always_ff @(posedge clk) begin
+    if (square_valid) begin
+      power0                  <= 33'(held_sum[0] + held_carry[0]);
+      power1                  <= 33'(held_sum[1] + held_carry[1]);
+      reduced_real_sum        <= real_sum;
+      reduced_real_carry      <= real_carry;
+      reduced_imaginary_sum   <= imaginary_sum;
+      reduced_imaginary_carry <= imaginary_carry;
+    end
+  end
+
+  assign cross_real      = reduced_real_sum + reduced_real_carry;
+  assign cross_imaginary = reduced_imaginary_sum + reduced_imaginary_carry;
 
   // An idle lane hands zeros to the accumulators
   always_ff @(posedge clk) begin
-    if (square_valid) begin
+    if (reduced_valid) begin
       sum_r00  <= power0;
       sum_r11  <= power1;
       sum_re01 <= cross_real[33:1];
@@ -156,11 +172,13 @@ module lory_est_lane (
     if (reset) begin
       operand_valid <= 1'b0;
       square_valid  <= 1'b0;
+      reduced_valid <= 1'b0;
       sum_valid     <= 1'b0;
     end else begin
       operand_valid <= valid;
       square_valid  <= operand_valid;
-      sum_valid     <= square_valid;
+      reduced_valid <= square_valid;
+      sum_valid     <= reduced_valid;
     end
   end
 

@@ -291,7 +291,11 @@ module lory_estimator #(
   assign avoid_second_valid = beam_held ? head_valid : (queue_count >= 4'd2);
   assign avoid_second_slot  = beam_held ? head.slot : queue[queue_second_index].slot;
 
-  // Tags follow the reads to the held bank data
+  // Tags follow the reads through the bank port stage to the held bank data
+  logic [LANES-1:0]      access_valid;
+  logic [LANES-1:0]      access_pass;
+  logic [LANES-1:0][7:0] access_re;
+  logic                  access_scratch;
   logic [LANES-1:0]      read_valid;
   logic [LANES-1:0]      read_pass;
   logic [LANES-1:0][7:0] read_re;
@@ -303,18 +307,23 @@ module lory_estimator #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_valid <= '0;
-      held_valid <= '0;
+      access_valid <= '0;
+      read_valid   <= '0;
+      held_valid   <= '0;
     end else begin
-      read_valid <= issue_valid;
-      held_valid <= read_valid;
+      access_valid <= issue_valid;
+      read_valid   <= access_valid;
+      held_valid   <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_pass    <= issue_pass;
-    read_re      <= issue_re;
-    read_scratch <= issue_scratch;
+    access_pass    <= issue_pass;
+    access_re      <= issue_re;
+    access_scratch <= issue_scratch;
+    read_pass      <= access_pass;
+    read_re        <= access_re;
+    read_scratch   <= access_scratch;
     held_pass    <= read_pass;
     held_re      <= read_re;
     held_scratch <= read_scratch;
@@ -670,12 +679,16 @@ module lory_estimator #(
   // Correction sums of the beam in pass one and of the last complete beam:
   // entries 0 and 1 hold the powers, entries 2 and 3 twice the cross terms
   logic [3:0][45:0] correct_sum;
+  logic [3:0][46:0] correct_wide;
   logic [3:0][45:0] correct_next;
   logic [3:0][45:0] correct_beam;
 
+  // The +1 of a negated square enters as the carry in, so each update is a
+  // single carry-propagate add
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      correct_next[q] = correct_sum[q] + square_operand[q] + 46'(square_negate[q]);
+      correct_wide[q] = {correct_sum[q], 1'b1} + {square_operand[q], square_negate[q]};
+      correct_next[q] = correct_wide[q][46:1];
     end
   end
 
@@ -717,9 +730,9 @@ module lory_estimator #(
   end
 
   // Pass-two boundary marks, aligned with the lane sums
-  logic [4:0] first_mark;
-  logic [3:0] middle_mark;
-  logic [4:0] last_mark;
+  logic [6:0] first_mark;
+  logic [5:0] middle_mark;
+  logic [6:0] last_mark;
   logic       issue_first;
   logic       issue_middle;
   logic       issue_last;
@@ -741,9 +754,9 @@ module lory_estimator #(
       middle_mark <= '0;
       last_mark   <= '0;
     end else begin
-      first_mark  <= {first_mark[3:0], issue_first};
-      middle_mark <= {middle_mark[2:0], issue_middle};
-      last_mark   <= {last_mark[3:0], issue_last};
+      first_mark  <= {first_mark[5:0], issue_first};
+      middle_mark <= {middle_mark[4:0], issue_middle};
+      last_mark   <= {last_mark[5:0], issue_last};
     end
   end
 
@@ -760,8 +773,8 @@ module lory_estimator #(
   logic       acc_done;
   logic       hold_free;
 
-  assign acc_first = first_mark[4];
-  assign acc_last  = last_mark[4];
+  assign acc_first = first_mark[6];
+  assign acc_last  = last_mark[6];
   assign acc_any   = |lane_sum_valid;
   assign hold_free = !cov_valid || cov_ready;
 
@@ -775,7 +788,7 @@ module lory_estimator #(
   logic [3:0][LANES-1:0][32:0]   lane_term;
 
   always_ff @(posedge clk) begin
-    if (middle_mark[3]) begin
+    if (middle_mark[5]) begin
       acc_correction[0] <= {correct_beam[0][45], correct_beam[0], 4'b0};
       acc_correction[1] <= {correct_beam[1][45], correct_beam[1], 4'b0};
       acc_correction[2] <= {{2{correct_beam[2][45]}}, correct_beam[2], 3'b0};
@@ -900,7 +913,7 @@ module lory_estimator #(
   assign cov_scratch = hold_scratch;
 
   assign estimator_clock_request = d_write || d_start || d_abort || (queue_count != 4'd0) || beam_held
-                                || accumulating || cov_valid || (|issue_valid) || (|read_valid)
+                                || accumulating || cov_valid || (|issue_valid) || (|access_valid) || (|read_valid)
                                 || (|held_valid) || (|sum_in_valid) || store_pending || correct_active || square_operand_valid || square_rows_valid
                                 || square_total_valid || (|first_mark)
                                 || sc_rd_en || scratch_read_done || (eesm_scratch_busy != 2'b00);

@@ -1,9 +1,11 @@
 // Gold sequence generator for pilot descrambling, four sequence bits a beat
 //
-// The state holds x1 and x2 at position 1600 + 4j for beat j of a beam. On a
-// beam's first beat the state is taken from c_init through a fixed GF(2)
-// matrix (x2 after 1600 steps) and a constant (x1 after 1600 steps), both
-// worked out at elaboration. Each beat then advances the state by four steps.
+// The state holds x1 and x2 at position 1600 + 4j for beat j of a beam. When
+// the configuration word of a new beam arrives, the state is loaded from
+// c_init through a fixed GF(2) matrix (x2 after 1600 steps) and a constant
+// (x1 after 1600 steps), both worked out at elaboration, one cycle before
+// the beam's first beat needs it. Each written beat then advances the state
+// by four steps.
 module lory_gold (
   input  logic        clk,
   input  logic        load,
@@ -47,8 +49,6 @@ module lory_gold (
   logic [30:0] x1_state;
   logic [30:0] x2_state;
   logic [30:0] x2_jump;
-  logic [30:0] x1_current;
-  logic [30:0] x2_current;
   logic [30:0] x1_next;
   logic [30:0] x2_next;
 
@@ -59,23 +59,23 @@ module lory_gold (
     end
   end
 
-  assign x1_current = load ? X1_JUMP : x1_state;
-  assign x2_current = load ? x2_jump : x2_state;
-
-  assign bits = x1_current[3:0] ^ x2_current[3:0];
+  assign bits = x1_state[3:0] ^ x2_state[3:0];
 
   // Four steps of both recurrences
   always_comb begin
-    x1_next = {4'b0, x1_current[30:4]};
-    x2_next = {4'b0, x2_current[30:4]};
+    x1_next = {4'b0, x1_state[30:4]};
+    x2_next = {4'b0, x2_state[30:4]};
     for (int k = 0; k < 4; k++) begin
-      x1_next[27 + k] = x1_current[3 + k] ^ x1_current[k];
-      x2_next[27 + k] = x2_current[3 + k] ^ x2_current[2 + k] ^ x2_current[1 + k] ^ x2_current[k];
+      x1_next[27 + k] = x1_state[3 + k] ^ x1_state[k];
+      x2_next[27 + k] = x2_state[3 + k] ^ x2_state[2 + k] ^ x2_state[1 + k] ^ x2_state[k];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (load) begin
+      x1_state <= X1_JUMP;
+      x2_state <= x2_jump;
+    end else if (advance) begin
       x1_state <= x1_next;
       x2_state <= x2_next;
     end

@@ -3,9 +3,9 @@
 // Beats enter the port register, are checked against the beam in progress in
 // the first cycle and then move through a fixed pipeline of four stages that
 // never holds a beat. The configuration word of a new beam returns while its
-// first beat is in stage two, the Gold state is derived in stage three where
-// every beat is descrambled, and stage four (the D stage) hands beats and beam
-// events to the pilot buffer and the estimator in arrival order.
+// first beat is in stage two, where the Gold state is derived from it. Every
+// beat is descrambled in stage three, and stage four (the D stage) hands beats
+// and beam events to the pilot buffer and the estimator in arrival order.
 module lory_ingress #(
   parameter int WB_DEPTH = 8
 ) (
@@ -283,7 +283,6 @@ module lory_ingress #(
   logic [6:0]   s3_beat;
   logic [5:0]   s3_beam;
   logic [127:0] s3_data;
-  logic [30:0]  s3_seed;
   logic         s3_kind;
   logic         s3_candidate;
 
@@ -308,21 +307,21 @@ module lory_ingress #(
     s3_beam              <= s2_beam;
     s3_data              <= s2_data;
     if (s2_start) begin
-      s3_seed      <= cfg_rd_data[30:0];
       s3_kind      <= cfg_rd_data[32];
       s3_candidate <= cfg_rd_data[33];
     end
   end
 
-  // Descrambling
+  // Descrambling. The Gold state is loaded as the first beat enters stage
+  // three, so the sequence bits of every beat come straight from flops.
   logic [3:0]   gold_bits;
   logic [127:0] s3_descrambled;
 
   lory_gold u_gold (
     .clk     (clk),
-    .load    (s3_start),
+    .load    (s2_start),
     .advance (s3_write),
-    .c_init  (s3_seed),
+    .c_init  (cfg_rd_data[30:0]),
     .bits    (gold_bits)
   );
 
