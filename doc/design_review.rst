@@ -25,8 +25,8 @@ before the RTL was started, and each has a test or run that covers it.
      - high
      - Fixed-depth ingress that never holds a beat, a write buffer draining two
        beats a cycle, and consecutive beams in alternate bank groups.
-     - workload run at ``LANES`` = 4 through ``tb/run_lanes.sh`` (outside
-       sign-off), 128 cycles a beam
+     - workload run at ``LANES`` = 4 by ``make lanes`` (outside sign-off),
+       ``beam_cycles`` 128
    * - R2
      - Two lanes, beams A and B back to back from idle. Pass one of B starts as
        A's pass two ends, wins every bank cycle and reads REs 254 and 255
@@ -44,15 +44,15 @@ before the RTL was started, and each has a test or run that covers it.
        the ungated branch forced by the flag, and the minimum reset length
        counts the gate latch.
      - ``reset_core``, ``reset_fabric`` and ``reset_both`` runs from a random
-       start and during idle, and the four-state simulation
+       start and during idle, and ``make check-four-state``
    * - R4
      - At one lane without cut-through, pass one reads the banks and the
        latency is 620 cycles, 364 after subtracting 256/``LANES`` against the
        goal of 112.
      - medium
-     - Pass one runs cut-through on its own two-RE adders at every lane count,
-       which gives 108.
-     - latency run at ``LANES`` = 1 (outside sign-off)
+     - Pass one runs cut-through on its own two-RE adders at every lane count.
+     - latency run at ``LANES`` = 1, the signed-off value, ``latency_cycles``
+       365, which is 109 after the pass-two reads
    * - R5
      - Three lanes are allowed by the customer's requirements but do not fit
        a bank pair, and reads that restart at each pass boundary leave lanes
@@ -60,7 +60,8 @@ before the RTL was started, and each has a test or run that covers it.
      - medium
      - Three lanes use the four-bank group mapping, and the read sequencer
        issues one continuous stream tagged by slot, pass and subband.
-     - workload and latency runs at ``LANES`` = 3 (outside sign-off)
+     - workload and latency runs at ``LANES`` = 3 by ``make lanes`` (outside
+       sign-off), ``beam_cycles`` 170.66 and ``latency_cycles`` 195
    * - R6
      - Both resets from a random start, then a beam at once. The ingress reads
        an unwritten configuration word and the EESM unloaded tables, so
@@ -68,8 +69,8 @@ before the RTL was started, and each has a test or run that covers it.
      - medium
      - ``MONITOR_EN`` and 64 configured flags, all reset to 0. Until both are
        set a beam is accepted, dropped and counted.
-     - first access after each reset in the reset runs, and the four-state
-       simulation
+     - first access after each reset in the reset runs, and
+       ``make check-four-state``
    * - R7
      - Ingress branch gated while idle with ``pil_ready`` high. The first
        beat's handshake completes on the edge that opens the gate, the port
@@ -93,8 +94,8 @@ before the RTL was started, and each has a test or run that covers it.
      - medium
      - One tree run through all gates, SRAM clock pins detached and hung back
        with their advance, and a target arrival per branch.
-     - ``scripts/clock_report.tcl`` on the routed database, first full pass,
-       every corner
+     - a clock report on the routed database at every corner, not yet
+       written
    * - R10
      - Pilot port registers (west) at A and report port registers (east) at
        A + 70 ps meet the 80 ps skew, but the fewer report registers sit 48 ps
@@ -103,20 +104,20 @@ before the RTL was started, and each has a test or run that covers it.
      - medium
      - Port registers hang on leaf branches balanced to one arrival, with a
        25 ps spread target.
-     - ``scripts/clock_report.tcl`` in the first full pass, and the port
-       checks of sign-off
+     - the port checks of sign-off, and a clock report on the routed database,
+       not yet written
    * - R11
      - (6,760 + 6,993) um2 over the first outline of 234 x 117 um is 50.2%,
        not the 53% starting utilization.
      - low
      - About 228 x 114 um for the estimate, and the outline derived from the
-       synthesized cell area.
-     - utilization check of ``scripts/check_floorplan.py`` in CI
+       synthesized cell area (245.0 x 122.0 um at one lane).
+     - utilization check of ``make check-floorplan`` in CI
    * - R12
      - The read-data pins of ``fakeram_256x64`` are at the bottom of its west
        edge, so south-row banks in R0 or MY put them against the core edge,
        24 to 42 um from the middle band.
      - low
      - MX and R180 in the south row.
-     - orientation check of ``scripts/check_floorplan.py`` in CI, and global
-       route congestion
+     - orientation check of ``make check-floorplan`` in CI, and global route
+       congestion

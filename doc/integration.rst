@@ -12,25 +12,27 @@ their behavior are in the interface specification.
 Views
 =====
 
-The Makefile builds the hand-off views from the routed database of a full run.
+The hand-off views come from the routed database of a full run. The table gives
+the view, where it comes from, and whether the Makefile builds it yet.
 
 .. table:: Hand-off views
 
-   ============  ==================================================================
-   View          Contents
-   ============  ==================================================================
-   GDS           routed layout, with the SRAMs as empty abstract cells because the
-                 fakeram models have no layout
-   LEF           abstract with the signal pins on the outline, obstructions on M1
-                 to M7, and the M8 and M9 supply straps as pins
-   Liberty       timing model of the block at SS and FF, from the routed netlist
-                 and its parasitics
-   netlist       scan-inserted, routed Verilog netlist
-   SPEF          extracted parasitics at each corner
-   SDC           functional and shift constraints as signed off
-   clock report  clock arrival at every SRAM clock pin and root gate, and the
-                 spread of the port registers, at each corner
-   ============  ==================================================================
+   ============  ==========================================================  =============================
+   View          Contents                                                    Source
+   ============  ==========================================================  =============================
+   GDS           routed layout, with the SRAMs as empty abstract cells       ``make gds``
+                 because the fakeram models have no layout
+   netlist       scan-inserted, routed Verilog netlist                       ``make final`` (``6_final.v``)
+   SDC           functional and shift constraints as signed off              ``constraints/``
+   LEF           abstract with the signal pins on the outline,               no target yet
+                 obstructions on M1 to M7, and the M8 and M9 supply straps
+                 as pins
+   Liberty       timing model of the block at SS and FF, from the routed     no target yet
+                 netlist and its parasitics
+   SPEF          extracted parasitics at each corner                         no target yet
+   clock report  clock arrival at every SRAM clock pin and root gate, and    no target yet
+                 the spread of the port registers, at each corner
+   ============  ==========================================================  =============================
 
 
 Clocks
@@ -51,9 +53,10 @@ Clocks
 In shift mode both clock ports are driven in phase by the tester at 100 MHz.
 The block owns its tree, so the chip delivers each clock to its pin only. The
 core insertion delay is at most 350 ps, including the root gates, with a target
-of 290 ps at the flops. The clock report gives the measured arrival at every
-SRAM clock pin and root gate and the mean arrival at the port registers, which
-is the figure to balance the neighbors' clocks against.
+of 290 ps at the flops. The clock report is to give the measured arrival at
+every SRAM clock pin and root gate and the mean arrival at the port registers,
+which is the figure to balance the neighbors' clocks against. No clock tree of
+the block has been signed off yet, so no measured arrival is given here.
 
 
 Resets
@@ -76,10 +79,12 @@ specification.
 Both clocks must run while either reset is low, because every flop is reset
 synchronously and each reset is cleared partly by the other domain's logic.
 The AHB slave leaves its reset up to 4 ``fab_clk`` edges after ``fab_rst_n``
-rises, and it answers a transfer presented before then with OKAY and no effect.
-An AHB-Lite master may start a transfer in the first cycle after its own reset
-ends, so the chip must release the master's reset at least 4 ``fab_clk`` cycles
-after ``fab_rst_n``, or keep the master idle for that time.
+rises, and it answers a transfer presented before then with OKAY, no wait state
+and no effect. An AHB-Lite master may start a transfer in the first cycle after
+its own reset ends, so the chip must make sure that the master starts no
+transfer in the first 4 ``fab_clk`` cycles after ``fab_rst_n`` rises. Releasing
+the master's reset 4 ``fab_clk`` cycles after ``fab_rst_n``, or keeping the
+master idle for that time, meets this.
 
 
 Port timing
@@ -114,8 +119,10 @@ synchronizer.
 Physical
 ========
 
-The outline is a 2:1 rectangle of about 228 x 114 um for the core, derived in
-the specification from the synthesized cell area at 53% utilization. Signals
+The core is a 2:1 rectangle of 245.0 x 122.0 um with a 2.16 um margin to the
+die edge, derived in the specification from the one-lane netlist at 53% starting
+utilization. The block is built with one estimator lane (``LANES`` = 1), and
+the ``LANES`` register reads 1. Signals
 use M1 to M7, and M8 and M9 carry only power. The supply pins are the M8 and M9
 straps of the block's mesh. The static drop limit of 2.5% per rail is measured
 from those pins and is the block's own. At chip level the drop of the chip grid
@@ -123,16 +130,16 @@ adds to it, so the chip must budget its own share on top.
 
 .. table:: Pin sides
 
-   ======  ===========================================================
-   Edge    Pins
-   ======  ===========================================================
-   west    ``pil_valid``, ``pil_ready``, ``pil_data``, ``pil_beam``,
+   ======  ===========================================================  ====================================
+   Edge    Pins                                                         Span (um from the core's west edge)
+   ======  ===========================================================  ====================================
+   west    ``pil_valid``, ``pil_ready``, ``pil_data``, ``pil_beam``,    whole edge, M4
            ``pil_re``
-   east    ``rpt_valid``, ``rpt_ready``, ``rpt_data``, ``rpt_irq``
-   north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``
-   south   ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``,
-           ``scan_in``, ``scan_out``
-   ======  ===========================================================
+   east    ``rpt_valid``, ``rpt_ready``, ``rpt_data``, ``rpt_irq``      below the results memory, M4
+   north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``                        122 to 174, M5
+   south   ``core_clk``, ``core_rst_n``                                 4 um at the centre of 122 to 174, M5
+   south   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``        122 to 174, M5
+   ======  ===========================================================  ====================================
 
 
 Estimates
@@ -150,6 +157,4 @@ figure that rests on them is an estimate:
 * SRAM power (1.2 mW for each 256 x 64 bank and 0.4 mW for each smaller memory,
   as given) and the static IR drop that uses it.
 
-The outline rests on the cell estimate of 0.13 um2 a cell until the first
-synthesis. Figures measured on the block's own cells and wires are not
-estimates.
+Figures measured on the block's own cells and wires are not estimates.

@@ -65,10 +65,21 @@ the order of a measured beam aborts it, as the specification describes, and the
 abort report below records the beam in progress, the expected ``pil_re``, and
 the received ``pil_re`` and ``pil_beam``.
 
-``pil_ready`` is low while the core is in reset, while the write buffer is full,
-and while no measured beam is in progress and no slot is free. When a beam is
-not measured (``MONITOR_EN`` = 0 at its first beat, or its configured flag is 0)
-its beats are accepted, counted in ``CNT_DROPPED`` and discarded.
+``pil_ready`` is a flop, and the value it takes at an edge is decided one beat
+ahead, for the beat after the one that edge may accept. It is low:
+
+* while the core is in reset,
+* when the write buffer (8 beats) cannot take the beats it holds, the beats in
+  the ingress stages and two more,
+* when no slot is free, unless a measured beam is in progress with at least
+  two more beats to come.
+
+So ``pil_ready`` can fall while the last two beats of a beam are still
+accepted, and no first beat is ever accepted without a slot. When a beam is not
+measured (``MONITOR_EN`` = 0 at its first beat, or its configured flag is 0) its
+beats are accepted, counted in ``CNT_DROPPED`` and discarded. A slot is freed
+when pass two has read its last RE, or at once when its beam is aborted, unless
+the aborting beat starts a measured beam, which then takes that slot.
 
 
 Report stream and interrupt
@@ -191,7 +202,7 @@ the table gives another.
    0x0020               ``QIN``           RW      0             [27:0] in-sync BLER threshold, Q0.28
    0x0024               ``EESM_OFFSET``   RW      0             [31:0] log2(beta ln 2), signed Q16.16
    0x0028               ``BLER_BASE``     RW      0             [15:0] BLER table origin in 1/8 octave, signed
-   0x002C               ``LANES``         RO      ``LANES``     [2:0] the ``LANES`` parameter (2 as planned)
+   0x002C               ``LANES``         RO      ``LANES``     [2:0] the ``LANES`` parameter (1 as built)
    0x0030               ``CNT_MEASURED``  RO      0             [31:0] beams measured, wraps
    0x0034               ``CNT_DROPPED``   RO      0             [31:0] beats dropped, wraps
    0x0038               ``CNT_ABORTED``   RO      0             [31:0] beams aborted, wraps
@@ -359,10 +370,14 @@ after ``core_rst_n`` rises is performed normally. One that starts earlier gets
 ERROR or is performed, either.
 
 While the fabric side is in reset, ``ahb_readyout`` is high and ``ahb_resp``
-OKAY, as the AMBA 3 AHB-Lite Protocol Specification requires in chapter 7, and
-a transfer presented then has no effect. The slave leaves reset within 4
-``fab_clk`` edges after ``fab_rst_n`` rises, and the first transfer after that is
-performed normally. The master must issue only IDLE until then.
+OKAY, as the AMBA 3 AHB-Lite Protocol Specification requires in chapter 7. The
+slave leaves reset within 4 ``fab_clk`` edges after ``fab_rst_n`` rises, and
+the first transfer after that is performed normally. A transfer presented
+before then, including one in the cycle in which ``fab_rst_n`` rises, gets OKAY
+without a wait state and has no effect. An AHB-Lite master may start a transfer
+in the first cycle after its own reset ends, so this is an integration
+requirement: the master must not start a transfer in the first 4 ``fab_clk``
+cycles after ``fab_rst_n`` rises.
 
 The minimum length of each reset is given in the specification. Shorter
 pulses are outside the specification.

@@ -14,9 +14,16 @@ a 64-bit report stream with a failure interrupt. Configuration and tables are
 loaded over a 32-bit AHB-Lite slave on the fabric clock.
 
 The block is one flat level (``lory_bfd``) in ASAP7, with a core clock of
-1.0625 GHz, about 52,000 cells and 15 SRAMs. It owns its clock tree and hold.
-One instance sits in each handset modem. Ports, registers, memory words and
-report words are given in the interface specification.
+1.0625 GHz and 15 SRAMs. It owns its clock tree and hold. One instance sits in
+each handset modem. Ports, registers, memory words and report words are given
+in the interface specification.
+
+The number of estimator lanes is the top parameter ``LANES`` (1 to 4). The
+block is implemented and signed off with one lane, the default. The first
+synthesis gave 76,577 logic cells at two lanes and 62,808 at one, against an
+estimate of 52,000, and one lane still meets the throughput and latency goals,
+which both scale with ``LANES`` (First synthesis and the LANES decision).
+The other lane counts are kept working in simulation only.
 
 The procedures followed are those of 3GPP TS 38.213, NR Physical layer
 procedures for control, section 6 (link recovery procedures), and 3GPP TS 38.321,
@@ -38,12 +45,16 @@ Data flow
                                                          Gold descrambling, bank writes
    pilot buffer      ``lory_pilot_buffer``               eight banks, write buffer, read arbitration, lane muxes    8 x ``fakeram_256x64``
    estimator         ``lory_estimator``,                 read sequencer, pass one (subband sums),                   2 x ``fakeram_32x46`` (scratch)
-                     ``lory_est_lane``                   pass two (residual covariance)
-   EESM              ``lory_eesm``                       subband SINR, log and exp lookup, effective SINR,          2 x ``fakeram7_256x32`` (EXP, LOG),
-                                                         BLER lookup                                                2 x ``fakeram7_64x28`` (AL8, AL4)
+                     ``lory_est_lane``,                  pass two (residual covariance), sums of squares,
+                     ``lory_square_pair``,               carry-save trees
+                     ``lory_csa_tree``
+   EESM              ``lory_eesm``,                      subband SINR, log and exp lookup, effective SINR,          2 x ``fakeram7_256x32`` (EXP, LOG),
+                     ``lory_product_sum``,               BLER lookup, product sums, leading-one tree                2 x ``fakeram7_64x28`` (AL8, AL4)
+                     ``lory_log2``
    control           ``lory_ctrl``                       failure-instance counters, timers, ranking, results        ``fakeram7_128x64`` (results)
    report            ``lory_report``                     report FIFO, report stream, interrupt                      none
    register bridge   ``lory_ahb_slave``, ``lory_regs``   AHB-Lite protocol, crossing, registers, memory access      none
+   front end         ``lory_front``                      ingress, pilot buffer and estimator together               as above
    wrappers          ``lory_clock_gate``,                clock gate, two-flop synchronizer, one wrapper per         as above
                      ``lory_sync``, ``lory_sram_*``      SRAM shape
    ================  ==================================  =========================================================  ===================================
@@ -51,9 +62,9 @@ Data flow
 A beam is 256 REs sent as 128 beats of two REs each, with ``pil_re`` = 0, 2, ...,
 254 in order and one ``pil_beam`` value. The ingress descrambles the REs and
 writes them to a free slot of the pilot buffer. The estimator reads each beam
-twice. Pass one sums each subband's 16 REs into a channel estimate per chain, and
-pass two subtracts that estimate from every RE and accumulates the 2x2 residual
-covariance. The EESM combines the 16 subband estimates with the covariance into
+twice. Pass one sums each subband's 16 REs into a channel estimate per chain,
+and pass two accumulates the 2x2 covariance of what is left of every RE after
+that estimate. The EESM combines the 16 subband estimates with the covariance into
 one effective SINR per beam, and control turns that into a result word, failure
 counts and the top-four candidate list. Every measured beam gives a measurement
 report.
@@ -77,9 +88,10 @@ signed. ``pil_data[63:0]`` holds RE ``pil_re`` and ``pil_data[127:64]`` holds RE
 The ingress tracks the beam in progress. A beat with ``pil_re`` = 0 starts a
 beam. A later beat continues it only if its ``pil_re`` is the next even value and
 its ``pil_beam`` is unchanged. Any other beat aborts a measured beam in progress
-(the slot is freed, ``CNT_ABORTED`` counts it, and an abort report is queued) and
-is then taken as a new beat. As a new beat it starts a beam if its ``pil_re`` is
-0 and is dropped otherwise. An odd ``pil_re`` is always out of order. A dropped
+(``CNT_ABORTED`` counts it and an abort report is queued) and is then taken as a
+new beat. As a new beat it starts a beam if its ``pil_re`` is 0 and is dropped
+otherwise. When the beat starts a measured beam, it takes over the aborted
+beam's slot, and otherwise that slot is freed at once. An odd ``pil_re`` is always out of order. A dropped
 beam is not sequence-checked, so it never causes an abort. A beat that does not
 continue it is taken as a new beat in the same way.
 
@@ -125,7 +137,14 @@ cycles for the configuration read and the Gold jump of its beam, so no beat is
 ever held for them and a beat can be accepted in every cycle.
 
 ``pil_ready`` is a flop on an ungated branch, and the interface specification
-gives when it is low. The pilot port data register sits behind a leaf clock gate enabled by
+gives when it is low. The value set in one cycle governs the beat after the
+next, so the flag looks one beat ahead. It counts the beats already in the
+ingress stages against the free write-buffer entries, and it treats a beam in
+progress with fewer than two beats left as if it had no slot. A first beat that
+finds no free slot all the same drops its beam, which is counted in
+``CNT_DROPPED``, but this rule keeps that case from arising.
+
+The pilot port data register sits behind a leaf clock gate enabled by
 ``pil_valid`` itself, so the first beat after an idle period is captured on the
 same edge that accepts it while the rest of the ingress wakes from the
 registered valid.
@@ -151,8 +170,8 @@ At ``LANES`` of 3 or 4, slot s uses the bank group q = s mod 2 (banks 4q to
    =========  ====  =======================  ===========
    ``LANES``  slot  bank                     word
    =========  ====  =======================  ===========
-   2          5     2 x 1 + 1 = 3            128 + 18 = 146
-   2          2     2 x 2 + 1 = 5            0 + 18 = 18
+   1 or 2     5     2 x 1 + 1 = 3            128 + 18 = 146
+   1 or 2     2     2 x 2 + 1 = 5            0 + 18 = 18
    4          5     4 x 1 + 1 = 5            64 x 2 + 9 = 137
    3          2     4 x 0 + 1 = 1            64 x 1 + 9 = 73
    =========  ====  =======================  ===========
@@ -162,7 +181,7 @@ a beam lie in different banks, so a lane never waits for another lane.
 
 The banks are single-ported, so an estimator read and an ingress write cannot
 share a bank in one cycle. The estimator always wins. Ingress writes go through
-a write buffer of a few beats that absorbs these conflicts and drains two beats
+a write buffer of 8 beats that absorbs these conflicts and drains two beats
 (four REs in four banks) a cycle when it has fallen behind. The allocator picks a
 free slot away from the banks the estimator is reading and away from the queued
 beam it will read next, so consecutive beams alternate bank pairs or groups and
@@ -196,9 +215,32 @@ The arithmetic is exact, without rounding. Subband k (0 to 15) holds REs 16k to
     IM01 = sum over 256 REs of e0Q e1I - e0I e1Q              (51 bits signed)
 
 Scaling the residual by 16 removes the divide of the mean. RE01 + j IM01 is the
-sum of e0 times the conjugate of e1. Products are pipelined over two stages, and
-the four accumulators update in one cycle from all lanes, which at four lanes is
-eight products into each accumulator.
+sum of e0 times the conjugate of e1. These sums are the definition, and the
+reference model computes them this way.
+
+The RTL never forms e. Over one subband, because H is the sum of d::
+
+    sum of (16 d - H)(16 d' - H')  =  256 sum of d d'  -  16 H H'
+
+exactly, for any two components d and d' with their subband sums H and H'. So
+a pass-two lane works on the descrambled samples alone and the subband terms
+are subtracted once per beam. With the two chains of one RE written as
+d0 = a + jb and d1 = c + jd, each lane forms four sums of squares, from which
+the cross terms follow::
+
+    P0 = |d0|^2    P1 = |d1|^2    PS = |d0 + d1|^2    PT = |d0 - j d1|^2
+    2 (ac + bd) = PS - P0 - P1          (twice the RE01 term)
+    2 (bc - ad) = P0 + P1 - PT          (twice the IM01 term)
+
+A square costs about half of a product. In the same way pass one forms the four
+squares of the subband sums H0 and H1 of every subband in the four cycles after
+its sum, and adds them up for the beam. The four accumulators take the lane
+terms (scaled by 256) of every lane in one cycle, and the beam's subband terms
+(scaled by 16) enter once, half way through pass two. The accumulators are kept
+in carry-save form, so an update is a few full-adder levels, and the carry is
+resolved as the sums move to the holding register one cycle after the last
+update. The results are bit
+for bit the sums defined above, which the testbench checks on every beam.
 
 H goes to one of two 32 x 46 scratch memories, word 2k + c, with H I
 sign-extended to 23 bits in bits [22:0] and H Q in bits [45:23]. The scratch
@@ -257,8 +299,20 @@ After the 16 subbands::
     in_sync     = BLER_AL4[bidx][27:0] < QIN
 
 ``SINR_EFF`` is the figure that is reported, stored and ranked. One unit is
-1/256 octave, about 0.0118 dB. Both sync indications can be 1, or both 0. The
-tables are used exactly as loaded, and the RTL does not check them.
+1/256 octave, about 0.0118 dB. LE is kept at full precision, so a large
+``EESM_OFFSET`` never wraps it, and only ``SINR_EFF`` saturates. Both sync
+indications can be 1, or both 0. The tables are used exactly as loaded, and the
+RTL does not check them.
+
+The EESM runs one beam at a time on a fixed schedule of 93 cycles, from the
+cycle in which it takes the covariance to the cycle in which its measurement is
+offered to control. It stops only at the decision, while control has not yet
+taken the previous measurement. The 16 subbands enter four cycles apart and
+share two product-sum units (radix-4 Booth partial products, two register
+stages). ``bitlen`` is found by a binary tree over 64 leaves, so its depth grows
+with the log of the width, and every LOG table index is registered one cycle
+before its read. The tables are held against AHB access from the hand-off to the
+BLER read and while a covariance waits.
 
 Stated range
 ------------
@@ -352,43 +406,47 @@ Throughput and latency
 ======================
 
 In a sustained sweep each beam needs two passes of 256/``LANES`` read cycles,
-so the estimator sets the throughput at 512/``LANES`` cycles a beam, 256 at the
-planned two lanes. The figure holds only if the estimator reads the banks with no
-bubble between passes or beams, which the continuous read stream gives. The
-port carries at most one beat a cycle, so a beam needs at least 128 cycles there.
-At four lanes the target is also 128 cycles, so the ingress must accept a beat
-in every cycle of the sweep. The fixed-depth ingress, the write buffer and the
-alternating bank groups are there for that case.
+so the estimator sets the throughput at 512/``LANES`` cycles a beam, 512 at the
+one lane that is signed off. The figure holds only if the estimator reads the
+banks with no bubble between passes or beams, which the continuous read stream
+gives. The port carries at most one beat a cycle, so a beam needs at least 128
+cycles there. At four lanes the target is also 128 cycles, so the ingress must
+accept a beat in every cycle of the sweep. The fixed-depth ingress, the write
+buffer and the alternating bank groups are there for that case.
 
 The bench figure ``beam_cycles`` is the mean interval between measurement
 reports over a sweep of at least 32 back-to-back beams, taken from the eighth
 report on. The goal is ``beam_cycles`` x ``LANES`` <= 512.
 
-Decision latency runs from the cycle in which a beam's last beat is accepted to
-the cycle in which ``rpt_valid`` rises with its measurement report, with the
-estimator idle at the beam's first beat and ``rpt_ready`` high. Pass one has then
-run cut-through and ends with the last beat, so the latency is:
+Decision latency is counted in clock edges, from the edge that accepts a beam's
+last beat to the edge at which ``rpt_valid`` rises with its measurement report,
+with the estimator idle at the beam's first beat and ``rpt_ready`` high. Pass
+one has then run cut-through and ends with the last beat, so the latency is:
 
-.. table:: Latency at two lanes
+.. table:: Latency at one lane
 
    ==========================================================  ==========
    Step                                                        Cycles
    ==========================================================  ==========
-   last beat to the first pass-two read (port register,        4
-   descrambling, write buffer, bank write)
-   pass-two reads (256/``LANES``)                              128
-   pass-two pipeline to the last accumulator update            6
-   16 subbands, effective SINR, BLER lookups, decision         96
-   report FIFO and output register                             2
-   total (specification's limit 240)                           236
+   last beat to the first pass-two read and from the last      13
+   read to ``cov_valid`` (port register, ingress stages,
+   write buffer, bank access stage, bank write, bank and lane
+   registers, accumulator, carry resolution into the holding
+   register)
+   pass-two reads (256/``LANES``)                              256
+   EESM, covariance hand-off to ``meas_valid``                 93
+   control and report (result word, report FIFO, output        3
+   register)
+   total                                                       365
    ==========================================================  ==========
 
 Only the pass-two reads scale with ``LANES``, so the latency is
-108 + 256/``LANES``, and the goal of latency minus 256/``LANES`` at most 112
-leaves 4 cycles of margin. At three lanes the pass-two reads take 86 cycles,
-not 85.3, which gives 108.7 and a margin of a little over 3 cycles. Without
-cut-through at one lane, pass one would add 256 cycles and the figure would be
-364, which is why pass one has its own two-RE adders at every lane count.
+109 + 256/``LANES``, which leaves 3 cycles to the goal of latency minus
+256/``LANES`` at most 112. The latency run gives 365 cycles at one lane, and
+237 at two lanes against the requirement's 240. At three lanes the pass-two
+reads take 86 cycles, not 85.3, which leaves a little over 2 cycles. Without
+cut-through, pass one would add 256/``LANES`` cycles, 256 at one lane, which is
+why pass one has its own two-RE adders at every lane count.
 
 
 Clocks and clock gating
@@ -602,46 +660,83 @@ flow from the pilot port on the west edge to the report port on the east.
    total                   15                       6,993.1
    ======================  =====  ================  ===========
 
-At an estimated 0.13 um2 a cell, 52,000 cells take 6,760 um2. The starting
-utilization of 53% (cells, taps and macros over the core, measured on the
-scan-inserted netlist before placement) then gives a core of
-(6,993 + 6,760) / 0.53 = 25,950 um2. At 2:1 that is sqrt(2 x 25,950) = 227.8 um
-by 113.9 um, so we plan a core of 228 x 114 um (52.9%), rounded to whole rows of
-0.27 um and sites of 0.054 um. The first synthesis replaces the cell estimate,
-and the floorplan script derives the outline from the synthesized cell area in
-the same way.
+The core is sized from the synthesized netlist after the scan swap, at 53%
+starting utilization counted as cells, taps and macros over the core. The
+floorplan stage (``make floorplan``) measured 8,688 um2 of standard cells on the
+one-lane netlist, with the synthesis buffers removed and the scan flops in
+place. The taps take 0.55% of the core, so the core needs
+(8,688 + 6,993) / (0.53 - 0.0055) = 29,900 um2. At 2:1 the height is
+sqrt(29,900 / 2) = 122.3 um, rounded to an even number of 0.27 um rows, which
+gives 122.04 um, and the width follows on the 0.054 um site grid as 245.0 um.
+The core is therefore 245.0 x 122.0 um, with a 2.16 um margin to the die edge
+(Placement timing: from -823 ps to met at the slow corner). The planned
+outline of 228 x 114 um rested on the estimate of 52,000 cells at 0.13 um2 and
+is replaced by this one.
 
-.. table:: Regions, west to east
+The floorplan script (``flow/floorplan.tcl``) derives the outline, places taps
+and pins, and sources the block's own placement (``flow/lory_bfd/floorplan.tcl``).
+That file keeps the regions of the plan, drawn on a 228 um core, and scales
+their x positions by the core width over 228 (1.075 here). Macros are found by
+their master and placed in name order. Positions below are in um from the
+core's lower-left corner.
+
+.. table:: Macro placement, west to east
 
    ==========================  ==============================================================
-   Region                      Contents
+   x (um)                      Contents
    ==========================  ==============================================================
-   west strip                  pilot port registers, Gold generator, slot allocator
-   x about 20 to 110 um        pilot banks in four columns, lane read muxes and bank output
-                               registers in the middle band
-   x about 110 to 160 um       estimator lanes and accumulators, scratch memories on the east
-   x about 160 to 200 um       EESM, EXP and LOG tables flush with the north and south edges,
+   0 to 21                     no macros, room for the pilot port registers, Gold generator
+                               and slot allocator
+   21 to 118                   pilot banks in four columns, lane read muxes and bank output
+                               registers in the middle band between the rows
+   163 to 169                  scratch memories, either side of the core's mid-height
+   178 to 207                  EXP and LOG tables flush with the north and south edges,
                                BLER memories beside them
-   x about 200 to 228 um       control, results memory in the north-east corner, report FIFO
-                               and registers at the east edge
-   north edge, x 150 to 220    AHB pins, ``fab_clk``, the bridge and its synchronizers
-   south edge, centre          ``core_clk``, ``core_rst_n``, scan pins, root clock gates
+   228 to 245                  results memory in the north-east corner
    ==========================  ==============================================================
 
-The banks stand two to a column, one flush with the north core edge and one with
-the south. Two macros of 42 um leave a middle band of 114 - 2 x 42 = 30 um for
-the bank output registers and the lane muxes. Every SRAM has its pins on its west
-edge on M4, with read data at the bottom of that edge, and its obstructions cover
-M1 to M4, so M5 to M7 route over it. We place the columns in facing pairs around
-a pin channel, with R0 and MY in the north row and MX and R180 in the south row,
-so that every bank's read-data pins face the middle band. In R0 or MY the south
-banks would put those pins against the core edge, 24 to 42 um from the band.
+Standard cells have no region constraints apart from the channel blockages and
+the macro halos, and are left to timing-driven placement. The macros follow the
+data flow, so each unit's logic is drawn to the memories it uses.
 
-Each channel takes the pins of two facing macros in a row, 2 x 139 = 278 signals,
-which leave vertically on M3, M5 and M7 (pitches 0.036, 0.048 and 0.064 um). At
-half the tracks that is about 32 wires a micron, so a channel of about 10 um is
-enough. Macros sit on the core edge or leave such a channel in front of their
-pins, and every macro keeps a placement halo of 2 um.
+The banks stand two to a column, bank 2p flush with the north core edge and
+bank 2p + 1 with the south edge in column p. Two macros of 42 um leave a middle
+band of 122.0 - 2 x 42 = 38 um for the bank output registers and the lane
+muxes. Every SRAM has its pins on its west edge on M4, with read data at the
+bottom of that edge, and its obstructions cover M1 to M4, so M5 to M7 route over
+it. The columns face each other in pairs across a pin channel, MY then R0 in
+the north row and R180 then MX in the south row, so that every bank's read-data
+pins face the middle band. In R0 or MY the south banks would put those pins
+against the core edge, 24 to 42 um from the band.
+
+Each channel takes the pins of two facing macros in a row, 2 x 139 = 278
+signals, which leave vertically on M3, M5 and M7 (pitches 0.036, 0.048 and
+0.064 um). At half the tracks that is about 32 wires a micron, so 10 um would
+do, and the script leaves 12 um. The two channels (x 38 to 50 and x 90 to 102)
+carry soft placement blockages beside the banks, so that logic does not crowd
+the pin escapes. Columns 1 and 2 stand back to back 6 um apart. The scratch
+memories sit east of the estimator with their pins facing it (R0 above the
+middle, MX below), the EXP and LOG tables are R0 in the north row and MX in the
+south row, and so are the BLER memories (AL8 north, AL4 south). Every macro
+keeps a placement halo of 2 um.
+
+Pins are placed by ``place_pins`` on M4 on the west and east edges and on M5 on
+the north and south edges, at least two tracks apart, within the regions below.
+The north and south spans lie between the east end of the banks and the
+tables, where no macro blocks the way in.
+
+.. table:: Pin sides
+
+   ======  ===========================================  ==========================================
+   Edge    Pins                                         Span
+   ======  ===========================================  ==========================================
+   west    ``pil_*``                                    whole edge
+   east    ``rpt_*``                                    below the results memory
+   north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``        x 122 to 174
+   south   ``core_clk``, ``core_rst_n``                 4 um at the centre of x 122 to 174
+   south   ``scan_en``, ``scan_mode``, ``scan_in``,     x 122 to 174
+           ``scan_out``
+   ======  ===========================================  ==========================================
 
 
 Power grid
@@ -663,48 +758,145 @@ Verification
 ============
 
 The reference model implements the arithmetic and control rules above bit for
-bit. The self-checking testbench drives the ports from the interface
-specification, compares every report word and register read with the model,
-and reports the bench figures ``beam_cycles``, ``lanes`` and
-``latency_cycles``. Every value of ``LANES`` from 1 to 4 elaborates and passes
-the testbench, and sign-off is at the value chosen at the first synthesis, the
-planned 2. The other lane counts run the workload and latency runs outside
-sign-off. Every run checks each report word in order, each AHB response and read
-value, that ``rpt_valid`` holds its word until taken, and that no port flag is
-unknown after the first reset.
+bit, and ``make cases`` runs its self-check and writes the command files of the
+testbench runs into ``tests/cases`` from it, deterministically. The
+self-checking testbench drives the ports from the interface specification,
+compares every report word and register read with the model, and reports the
+bench figures ``beam_cycles``, ``lanes`` and ``latency_cycles``. It instantiates
+the block at its default ``LANES``, which is the signed-off value of 1.
+
+Every run checks each report word in order (measurement, failure and top-four
+words in one stream, abort words in their own and never inside a beam's group),
+each AHB response and read value, that ``rpt_valid`` holds its word until taken,
+that ``ahb_readyout`` is low only in the data phase of the slave's own transfer,
+and that no port flag is unknown after the first reset. Inputs change 0.1 ns
+after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
+7 ``fab_clk`` cycles) except one long core reset in ``reset_core``.
 
 .. table:: Testbench runs
 
    ================  ========================================================================
-   Run               Purpose
+   Run               What it does and checks
    ================  ========================================================================
-   ``workload``      40 beams back to back with ``pil_valid`` always high, throughput figure
-   ``latency``       single beams from an idle estimator, latency figure
-   ``idle``          no pilots and no AHB with a timer running, for idle power
-   ``registers``     reset values, field masks, ERROR cases, table and results access
-                     against a running sweep
-   ``backpressure``  report stream stalled until ``pil_ready`` falls, then random
-   ``errors``        sequence errors, dropped beams, lost abort reports, counters
-   ``failure``       failure counting, timer expiry, interrupt mask, ``STATUS`` clearing
-   ``ranking``       top-four insertion, re-sorting, rescans and strong candidates
-   ``reset_core``    core reset in mid-traffic and during an AHB transfer
-   ``reset_fabric``  fabric reset in each cycle of an AHB write and read
-   ``reset_both``    both resets from a random start state
+   ``workload``      40 beams back to back with ``pil_valid`` always high, one RS failure
+                     with ``rpt_irq``, throughput figure ``beam_cycles``
+   ``latency``       single beams from an idle estimator with ``rpt_ready`` high, latency
+                     figure ``latency_cycles``
+   ``idle``          4,000 cycles with no pilots and no AHB while a timer runs, in which no
+                     output may change, for idle power
+   ``registers``     reset values, field masks, ERROR cases, IDLE, BUSY and SEQ transfers,
+                     wait states of a second slave, table and results access against a
+                     running sweep
+   ``backpressure``  report stream stalled until ``pil_ready`` has been low for 64 cycles,
+                     then random ``rpt_ready``, then a stall long enough to back up the
+                     whole pipeline (a result waiting in control, a beam at its decision,
+                     a covariance in the holding register and a finished pass two behind)
+   ``errors``        sequence errors, dropped beams, lost abort reports, counters, the
+                     arithmetic limits, and a sweep of interference levels that puts the
+                     leading one of max(R00, R11) at every position from 7 to 46
+   ``failure``       failure counting, timer expiry, exact timer loads, interrupt mask,
+                     ``STATUS`` clearing
+   ``ranking``       top-four insertion, re-sorting, rescans, ties and candidates above
+                     20 dB
+   ``reset_core``    core reset in mid-traffic and in an AHB read, a first-cycle beat and
+                     read after it, a 64-cycle reset, resets at ten points along one beam's
+                     path (mid-beam, last beats in the ingress, pass two, EESM, decision,
+                     report) after which nothing of that beam may leave, and a reset with
+                     the report FIFO full
+   ``reset_fabric``  fabric reset starting in each of 16 cycles of an AHB write and of a
+                     read while beams flow, a transfer presented in the cycle
+                     ``fab_rst_n`` rises (OKAY, no wait state, no effect), and an access in
+                     the first cycle after the slave leaves reset
+   ``reset_both``    both resets from a random start state, in scan mode, and in either
+                     order of start and end
    ================  ========================================================================
+
+All eleven runs pass at one lane, with ``beam_cycles`` 512 in the workload run
+and ``latency_cycles`` 365 in the latency run.
+
+Other lane counts
+-----------------
+
+Every value of ``LANES`` from 1 to 4 elaborates, but only one lane is
+synthesized and signed off. ``make lanes`` runs ``tb/run_lanes.sh 2 3 4``,
+which builds the testbench on a copy of the top with another default and runs
+the workload and latency runs there (``TESTS`` selects other runs). It is not
+part of sign-off or CI.
+
+.. table:: Workload and latency at other lane counts (``make lanes``)
+
+   =========  ===============  ==================  ================================
+   ``LANES``  ``beam_cycles``  ``latency_cycles``  latency minus 256/``LANES``
+   =========  ===============  ==================  ================================
+   2          256              237                 109
+   3          170.66           195                 109.7
+   4          128              173                 109
+   =========  ===============  ==================  ================================
+
+Checks of our own
+-----------------
+
+Sign-off (``signoff``) runs the testbench on RTL and netlists and checks
+timing, the physical design, DRC, LVS and IR drop. The checks below cover what
+it does not. Each netlist check also has a ``-fails`` target that spoils a
+netlist in one known way (``tests/cases``) and passes only if the check fails
+for that reason, so a check that stops measuring is noticed.
+
+.. table:: Project checks
+
+   ============================  ===============================================  ===============================================
+   Make target                   Covers                                           Does not cover
+   ============================  ===============================================  ===============================================
+   ``check-floorplan``           the flow's settings (53% utilization, 2:1,       timing, congestion, the clock tree; it reads
+                                 signals on M1 to M7, power on M8 and M9, eight   the placed database, not the routed one
+                                 chains) and on the placed database the starting
+                                 utilization, outline, pin sides, macro
+                                 orientations, halos, supply layers and the
+                                 scan chains (all flops chained, balanced,
+                                 fabric flops and lockup latch at the head of
+                                 chain 7, no chain ending on a synchronizer)
+   ``check-floorplan-fails``     the same check on a design spoiled by
+                                 ``tests/cases/floorplan_faults.tcl`` must fail
+                                 and name every planted fault
+   ``check-scan``                shift simulation (Icarus) of every chain of      capture, and the chains of the routed netlist
+                                 the stitched netlist, a walking one and then     until the final netlist exists
+                                 random bits, with each chain's length and
+                                 inversion
+   ``check-four-state``          four-state simulation (Icarus) of the netlist    any output other than the five flags and the
+                                 from an all-unknown start, both resets at        one register read, and a start in mid-traffic
+                                 minimum length: ``pil_ready``, ``rpt_valid``,
+                                 ``rpt_irq``, ``ahb_readyout`` and ``ahb_resp``
+                                 never unknown on any clock edge, and an ``ID``
+                                 read returns its value
+   ``check-idle-power``          standard-cell power at TT of the idle run's      the slow and fast corners, and until the clock
+                                 window over the workload run's sweep, from the   tree exists the tree's own power; without
+                                 netlist's own activity (at least 95% of pins     SPEF the wires are estimated from placement
+                                 annotated), limit 15%
+   ``checks``                    all three netlist checks and their ``-fails``
+                                 targets
+   ``lanes``                     the workload and latency runs at two, three and  sign-off of any lane count but one
+                                 four lanes
+   ``cases``                     the model's self-check and the regeneration of   the model against a standard; it is checked
+                                 ``tests/cases``                                  against the arithmetic stated here
+   ============================  ===============================================  ===============================================
+
+The netlist checks take ``build/flow/3_place.v`` (``CHECK_NETLIST``) until the
+final netlist exists. The clock targets (skew, insertion, port-register spread,
+hold-buffer area) and the SLVT share have no script in the Makefile yet.
 
 .. table:: Targets
 
-   ========================================  ==================================  =========================
+   ========================================  ==================================  ===============================
    Target                                    Limit                               Measured by
-   ========================================  ==================================  =========================
+   ========================================  ==================================  ===============================
    throughput                                512/``LANES`` cycles a beam         workload run
    decision latency                          240 cycles at two lanes, latency    latency run
                                              minus 256/``LANES`` at most 112
-   skew, insertion, port-register spread     80 ps, 350 ps, 25 ps                clock report script
-   hold buffers                              under 10% of standard-cell area     clock report script
-   idle power                                15% of full load                    idle and workload runs
-   SLVT share                                35% of cells                        project script
-   starting utilization                      53%                                 floorplan check
+   skew, insertion, port-register spread     80 ps, 350 ps, 25 ps                no script yet
+   hold buffers                              under 10% of standard-cell area     no script yet
+   idle power                                15% of full load                    ``make check-idle-power``
+   SLVT share                                35% of cells                        no script yet
+   starting utilization                      53%                                 ``make check-floorplan``
    static IR drop                            2.5% per rail                       ``signoff``
    setup, hold, ports, DRC, LVS              locked limits                       ``signoff``
-   ========================================  ==================================  =========================
+   ========================================  ==================================  ===============================

@@ -30,8 +30,10 @@ exponent sum and three log2 steps are fixed by the bit-exact arithmetic, so even
 one lane lands 21% above the estimate. We take ``LANES`` = 1, which is 10,800
 cells from 52,000 against 24,600 for two lanes. The throughput goal scales with
 the lane count (512/``LANES`` cycles a beam) and the latency goal subtracts
-256/``LANES``, so both still hold: the bench gives 512 cycles a beam and a
-latency of 360 cycles (104 after the second pass, limit 112).
+256/``LANES``, so both still hold: at commit ``a74ece4`` the bench gave 512
+cycles a beam and a latency of 360 cycles (104 after the second pass, limit
+112). Later pipelining for the clock added cycles; the README has the current
+figures.
 
 From this run on, the RTL default of ``LANES`` is 1 and the flow synthesizes at
 that value. Other lane counts keep passing the testbench (``tb/run_lanes.sh``)
@@ -40,4 +42,4 @@ but are not implemented.
 The outline follows from the one-lane netlist at 53% starting utilization. The
 planned core of 228 x 114 um (25,950 um2) assumed 6,760 um2 of cells. The
 scan-swapped cell area is larger, so the floorplan stage sizes the core from the
-netlist itself (see the placement record).
+netlist itself (see "Placement timing: from -823 ps to met at the slow corner").

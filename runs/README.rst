@@ -1,0 +1,30 @@
+Runs
+====
+
+One row for each run that reached a stage. Setup is read at SS with 5% late
+derate and 28 ps uncertainty, hold at FF, both with ideal clocks and placement
+estimates until a clock tree exists. Overflow and DRC need global and detailed
+routing, which no run has reached yet. Records of the runs that decided
+something are beside this file.
+
+.. table:: Runs
+
+   ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
+   run   commit     stage      WNS (ps)    TNS (ns)  hold      overflow  DRC       LANES  area (um2, cells / core)   record
+   ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
+   s1    bea72f3    synthesis  n/a         n/a       n/a       n/a       n/a       2      10,195 / n/a               First synthesis
+   s2    bea72f3    synthesis  n/a         n/a       n/a       n/a       n/a       1      8,452 / n/a                First synthesis
+   p1    a74ece4    place      -823        -665      -9.7      n/a       n/a       1      10,992 / 34,260            Placement timing
+   p2    (flow)     place      -563        -398      n/a       n/a       n/a       1      n/a                        Placement timing
+   p3    (flow)     place      -451        -339      n/a       n/a       n/a       1      n/a                        Placement timing
+   p4    (flow)     place      -254        -132      n/a       n/a       n/a       1      n/a                        Placement timing
+   p5    (flow)     place      -213        -59       n/a       n/a       n/a       1      n/a                        Placement timing
+   p6    33bf8db    place      -4.2        -0.006    -9.7      n/a       n/a       1      16,286 / 29,406            Placement timing
+   ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
+
+Runs p2 to p5 were made on RTL and flow scripts between commits while the
+pipelining was being done, so they name no commit, and their areas were not
+kept. Run p6 is ``make ci`` on a clean checkout of ``33bf8db``. In p1 and p6
+the area is the placed standard-cell and macro area (``Design area`` in the
+placement log) over the core area. Hold is the fast-corner worst slack before
+any hold repair, which the flow leaves to the clock tree stage.
