@@ -163,6 +163,22 @@ check-idle-power-fails:
 
 checks: check-scan check-four-state check-idle-power check-scan-fails check-four-state-fails check-idle-power-fails
 
+# Clock-tree figures of our own at each corner, and the same check on a tree
+# with one SRAM clock pin detached, which must fail
+.PHONY: clock-report clock-report-fails
+
+clock-report: $(FLOW_OUT)/4_cts.odb
+	@mkdir -p $(LOGS)
+	CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_SS.log
+	CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_FF.log
+
+clock-report-fails: $(FLOW_OUT)/4_cts.odb
+	@mkdir -p $(LOGS)
+	@if CLOCK_EDIT=tests/cases/clock_sram_detached.tcl CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl \
+	  > $(LOGS)/clock_report_fails.log 2>&1; then echo "clock_report passed a detached SRAM clock"; exit 1; fi
+	@grep -qF "FAIL sram: u_front.u_pilot_buffer.g_bank[5]" $(LOGS)/clock_report_fails.log || \
+	  { echo "clock_report failed for another reason"; exit 1; }
+
 # Testbench at the lane counts that sign-off does not build
 lanes:
 	tb/run_lanes.sh 2 3 4

@@ -61,7 +61,10 @@ estimator 0.2, EESM 2.5, control -1.2, report 73.4, register bridge 439 ps and
 more.
 
 Run 6 is ``make ci`` on a clean checkout of commit ``33bf8db``
-(``build/flow/reports/3_place.timing.txt`` and ``floorplan.txt`` there).
+(``build/flow/reports/3_place.timing.txt`` and ``floorplan.txt`` there). The
+next commit, ``e7c595d``, registered the bank accesses and the ranking compares
+to win margin for the tree; ``make ci`` on it (run p7) gave WNS -5.9 ps and
+TNS -10.8 ps, with 56,529 logic cells and a core of 244.8 x 122.0 um.
 
 What is still open
 ------------------

@@ -20,11 +20,15 @@ something are beside this file.
    p4    (flow)     place      -254        -132      n/a       n/a       n/a       1      n/a                        Placement timing
    p5    (flow)     place      -213        -59       n/a       n/a       n/a       1      n/a                        Placement timing
    p6    33bf8db    place      -4.2        -0.006    -9.7      n/a       n/a       1      16,286 / 29,406            Placement timing
+   p7    e7c595d    place      -5.9        -0.011    -12.1     n/a       n/a       1      16,381 / 29,873            Placement timing
+   c1    a4be8c6    clock      -1.0        -0.002    +4.6      n/a       n/a       1      10,919 cells / n/a         First clock tree
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
 pipelining was being done, so they name no commit, and their areas were not
-kept. Run p6 is ``make ci`` on a clean checkout of ``33bf8db``. In p1 and p6
+kept. Runs p6 and p7 are ``make ci`` on clean checkouts of ``33bf8db`` and
+``e7c595d``. Run c1 is the first clock tree, on a placed database of the RTL of
+``a4be8c6``; its hold is after hold repair. In p1 and p6
 the area is the placed standard-cell and macro area (``Design area`` in the
 placement log) over the core area. Hold is the fast-corner worst slack before
 any hold repair, which the flow leaves to the clock tree stage.

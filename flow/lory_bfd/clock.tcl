@@ -1,16 +1,33 @@
 # Lory-BFD clock tree settings
-#
-# One tree through the root gates, the leaf gates and every flop, on M5 and M6
-# with a non-default rule on the trunk. The 15 SRAM clock pins are taken off
-# before the build and hung back after it on buffers of their own, so that each
-# macro is clocked ahead of its flops by its internal clock path.
 
+# Entry and root gates
+set clock_port core_clk
+set clock_root_name clock_root
+set clock_ungated_name clock_ungated
+set root_gates {
+  u_ingress_gate.u_icg
+  u_banks_gate.u_icg
+  u_estimator_gate.u_icg
+  u_eesm_gate.u_icg
+  u_control_gate.u_icg
+  u_report_gate.u_icg
+}
+
+set root_gate_cell ICGx5_ASAP7_75t_L
+set leaf_gate_cell ICGx2_ASAP7_75t_L
+
+# The gates stand in one row just above the root buffer, centred on the pin, um.
+set root_gate_pitch 2.4
+set root_gate_rise 1.08
+
+# Register tree, on M5 and M6
 set clock_wire_layer M5
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set sink_cluster_size 20
-set sink_cluster_diameter 60
+set clock_layers M5-M6
+set clock_ndr half
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Internal clock path of each SRAM shape, in ps, until the memory figures arrive
+# Internal clock path of each SRAM shape, ps, until the memory figures arrive.
+# The macro's clock pin is hung on the tree early by this amount.
 set sram_advance {
   fakeram_256x64 45
   fakeram7_256x32 45
@@ -18,4 +35,6 @@ set sram_advance {
   fakeram_32x46 30
   fakeram7_128x64 30
 }
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# A tree net farther than this from the macro's clock pin is not used for it, um.
+set sram_tap_reach 40
