@@ -882,7 +882,11 @@ for that reason, so a check that stops measuring is noticed.
 
 The netlist checks take ``build/flow/3_place.v`` (``CHECK_NETLIST``) until the
 final netlist exists. The clock targets (skew, insertion, port-register spread,
-hold-buffer area) and the SLVT share have no script in the Makefile yet.
+hold-buffer area) and the SLVT share are measured by ``make clock-report``
+(``scripts/clock_report.tcl``) on the database after the clock tree, one
+corner per session at SS and FF. It also writes the clock arrival at every SRAM
+clock pin and root gate. ``make clock-report-fails`` detaches one bank's clock
+pin and must fail.
 
 .. table:: Targets
 
@@ -892,10 +896,10 @@ hold-buffer area) and the SLVT share have no script in the Makefile yet.
    throughput                                512/``LANES`` cycles a beam         workload run
    decision latency                          240 cycles at two lanes, latency    latency run
                                              minus 256/``LANES`` at most 112
-   skew, insertion, port-register spread     80 ps, 350 ps, 25 ps                no script yet
-   hold buffers                              under 10% of standard-cell area     no script yet
+   skew, insertion, port-register spread     80 ps, 350 ps, 25 ps                ``make clock-report``
+   hold buffers                              under 10% of standard-cell area     ``make clock-report``
    idle power                                15% of full load                    ``make check-idle-power``
-   SLVT share                                35% of cells                        no script yet
+   SLVT share                                35% of cells                        ``make clock-report``
    starting utilization                      53%                                 ``make check-floorplan``
    static IR drop                            2.5% per rail                       ``signoff``
    setup, hold, ports, DRC, LVS              locked limits                       ``signoff``
