@@ -26,12 +26,13 @@ pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
 place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
 cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl
-route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/route.tcl
+global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
+route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
 final_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/eco.tcl flow/lory_bfd/eco.tcl flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 
-.PHONY: all synth floorplan pdn global place cts route final gds signoff early \
-  check-floorplan check-floorplan-fails image congestion ci clean FORCE
+.PHONY: all synth floorplan pdn global place cts global_route route final gds signoff early \
+  handoff check-floorplan check-floorplan-fails image congestion ci clean FORCE
 
 all: place
 
@@ -41,6 +42,7 @@ pdn: $(FLOW_OUT)/2_pdn.odb
 global: $(FLOW_OUT)/3_global.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_global.odb
 route: $(FLOW_OUT)/5_route.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
@@ -73,6 +75,9 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
+$(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_global.log
+
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
@@ -81,6 +86,14 @@ $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha256
 
 $(FLOW_OUT)/6_final.gds: $(STAMPS)/gds.sha256
 	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(LOGS)/6_gds.log
+
+# Hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints
+handoff_inputs := $(FLOW_OUT)/6_final.gds $(openroad_common) flow/handoff.tcl
+handoff: $(FLOW_OUT)/handoff/lory_bfd.lef
+
+$(FLOW_OUT)/handoff/lory_bfd.lef: $(STAMPS)/handoff.sha256
+	HANDOFF_CORNER=FF $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_FF.log
+	HANDOFF_CORNER=SS $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_SS.log
 
 # Reports on the placed design
 image: $(FLOW_OUT)/reports/3_place.png
@@ -110,8 +123,11 @@ check-floorplan-fails: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
-signoff: $(FLOW_OUT)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off from the committed files, then our own checks on the final database
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/handoff/lory_bfd.lef
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/lory_bfd; \
+	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
+	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
@@ -167,14 +183,18 @@ checks: check-scan check-four-state check-idle-power check-scan-fails check-four
 # with one SRAM clock pin detached, which must fail
 .PHONY: clock-report clock-report-fails
 
-clock-report: $(FLOW_OUT)/4_cts.odb
-	@mkdir -p $(LOGS)
-	CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_SS.log
-	CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_FF.log
+CLOCK_DB ?= $(FLOW_OUT)/4_cts.odb
+CLOCK_SPEF ?=
+clock_env = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF)
 
-clock-report-fails: $(FLOW_OUT)/4_cts.odb
+clock-report: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
-	@if CLOCK_EDIT=tests/cases/clock_sram_detached.tcl CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl \
+	$(clock_env) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_SS.log
+	$(clock_env) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_FF.log
+
+clock-report-fails: $(CLOCK_DB)
+	@mkdir -p $(LOGS)
+	@if $(clock_env) CLOCK_EDIT=tests/cases/clock_sram_detached.tcl CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl \
 	  > $(LOGS)/clock_report_fails.log 2>&1; then echo "clock_report passed a detached SRAM clock"; exit 1; fi
 	@grep -qF "FAIL sram: u_front.u_pilot_buffer.g_bank[5]" $(LOGS)/clock_report_fails.log || \
 	  { echo "clock_report failed for another reason"; exit 1; }

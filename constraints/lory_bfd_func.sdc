@@ -34,7 +34,11 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driver, because
+# write_timing_model would count its delay into every arc.
+if {![info exists ::handoff_view] || !$::handoff_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers

@@ -1,0 +1,36 @@
+# Global route with layer adjustments, then timing repair on the routed estimates
+source flow/openroad.tcl
+
+load_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_estimate
+source flow/lory_bfd/clock.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
+
+# Lower layers carry the pin access and the rails, so they get less capacity.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$signal_layer_max 0.15
+global_route -verbose -congestion_report_file [file join $report_dir 5_congestion.rpt]
+
+# Repair on global-route parasitics. Moved and new cells are rerouted
+# incrementally, so the guides stay whole.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage_timing 5_global_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing 5_global
+report_design_area
+stop_on_faults global_route [concat [check_macros] [check_supplies]]
+save_stage 5_global
