@@ -11,6 +11,9 @@ RE_COUNT = 256
 SUBBANDS = 16
 GOLD_OFFSET = 1600
 
+# Diagonal loading of the normalized covariance, in units of its last bit
+LOADING = 1
+
 ID_VALUE = 0x4C424644
 
 REPORT_MEASUREMENT = 1
@@ -216,9 +219,9 @@ def eesm(estimates, covariance, tables, regs):
     r00_full, r11_full, re01_full, im01_full = covariance
 
     m = max(r00_full, r11_full)
-    s_r = max(0, m.bit_length() - 16) if m else 0
-    r00 = r00_full >> s_r
-    r11 = r11_full >> s_r
+    s_r = max(0, m.bit_length() - 15) if m else 0
+    r00 = (r00_full >> s_r) + LOADING
+    r11 = (r11_full >> s_r) + LOADING
     re = re01_full >> s_r
     im = im01_full >> s_r
     det = r00 * r11 - re * re - im * im
@@ -243,9 +246,10 @@ def eesm(estimates, covariance, tables, regs):
         q = a0i * a1q - a0q * a1i
         n = r11 * p0 + r00 * p1 - 2 * (re * p - im * q)
         if n < 1:
-            n = 1
-        log_sinr = log2_q16(n, log) - log_det + ((2 * s_h - s_r + 8) << 16)
-        idx = max(0, min(255, (log_sinr >> 13) + 64))
+            idx = 0
+        else:
+            log_sinr = log2_q16(n, log) - log_det + ((2 * s_h - s_r + 8) << 16)
+            idx = max(0, min(255, (log_sinr >> 13) + 64))
         word = tables["exp"][idx] & MASK32
         exponents.append(word >> 8)
         mantissas.append(word & 255)
@@ -421,6 +425,7 @@ class Block:
                 self.memory_results[w] = (data << 32) | self.staging
                 if w % 2 == 0:
                     self.configured[w // 2] = 1
+                    self.written[w // 2] = 0
                 else:
                     self.written[w // 2] = 1
             else:

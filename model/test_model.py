@@ -122,12 +122,83 @@ def check_control():
     print("control: ranking, ties and rescan as specified")
 
 
+def float_single_chain(estimates, covariance, beta):
+    """EESM of chain 0 alone, SINR_k = |h0|^2 / r00 per RE."""
+    r00 = float(covariance[0])
+    total = 0.0
+    for k in range(model.SUBBANDS):
+        sinr = abs(complex(*estimates[0][k])) ** 2 / r00 * 256
+        total += math.exp(-sinr / beta)
+    return -beta * math.log(total / model.SUBBANDS)
+
+
+def check_silent_chain():
+    tables = gen_cases.standard_tables(gen_cases.BETA)
+    regs = {"EESM_OFFSET": model.eesm_offset(gen_cases.BETA), "BLER_BASE": gen_cases.BLER_BASE & 0xFFFF,
+            "QOUT": gen_cases.QOUT, "QIN": gen_cases.QIN}
+    rng = random.Random(5)
+    worst = 0.0
+    values = []
+    for sinr_db in (-4, 0, 4, 8, 12, 16):
+        c_init = rng.getrandbits(31)
+        words = gen_cases.make_beam(rng, sinr_db, c_init, flat=True)
+        words = [word & ((1 << 32) - 1) for word in words]
+        chains = model.descramble_beam(words, c_init)
+        estimates, covariance = model.estimate(chains)
+        assert covariance[1:] == (0, 0, 0)
+        sinr_eff = model.eesm(estimates, covariance, tables, regs)[0]
+        reference = math.log2(float_single_chain(estimates, covariance, gen_cases.BETA))
+        error = abs(sinr_eff / 256 - reference)
+        worst = max(worst, error)
+        assert error < 0.09, "silent chain 1 at %d dB: model %.3f, float %.3f octaves" % (
+            sinr_db, sinr_eff / 256, reference)
+        values.append(sinr_eff)
+    assert values == sorted(values) and len(set(values)) == len(values), values
+
+    # an all-zero beam takes EXP[0] in every subband, the lowest value the tables give
+    zero = [[(0, 0)] * model.RE_COUNT for _ in range(2)]
+    estimates, covariance = model.estimate(zero)
+    sinr_eff = model.eesm(estimates, covariance, tables, regs)[0]
+    floor = model.eesm([[(0, 0)] * model.SUBBANDS] * 2, (1 << 40, 1 << 40, 0, 0), tables, regs)[0]
+    assert sinr_eff == floor, (sinr_eff, floor)
+    assert sinr_eff < min(values)
+    print("EESM: silent chain within %.3f octaves of chain 0 alone, all-zero beam at the floor %d"
+          % (worst, sinr_eff))
+
+
+def check_reconfigured_beam():
+    blk = model.Block()
+    blk.tables = gen_cases.standard_tables()
+    for beam in range(6):
+        blk.write(0x2000 + 16 * beam, beam)
+        blk.write(0x2004 + 16 * beam, 2)
+    for beam, sinr in ((0, 400), (1, 300), (2, 200), (3, 100), (4, 50), (5, 500)):
+        blk.control(beam, 0, 1, sinr, 40, 1, 0)
+    assert [entry[0] for entry in blk.top] == [5, 0, 1, 2]
+
+    # beam 5 reconfigured, then beam 0 worsens: the rescan skips beam 5 until it is measured again
+    blk.write(0x2000 + 16 * 5, 5)
+    blk.write(0x2004 + 16 * 5, 2)
+    blk.control(0, 0, 1, 10, 40, 1, 0)
+    assert [entry[0] for entry in blk.top] == [1, 2, 3, 4], blk.top
+    blk.control(5, 0, 1, 250, 40, 1, 0)
+    assert [entry[0] for entry in blk.top] == [1, 5, 2, 3], blk.top
+
+    # a RESULT_LO write alone neither configures a beam nor touches the memory
+    before = list(blk.memory_results)
+    blk.write(0x2000 + 16 * 9, 0x1234)
+    assert blk.configured[9] == 0 and blk.memory_results == before
+    print("control: a configuration write keeps a stale result out of the rescan")
+
+
 def main():
     check_gold()
     check_descramble()
     check_flat_eesm()
     check_strong_beams()
     check_control()
+    check_silent_chain()
+    check_reconfigured_beam()
     print("model self-check passed")
 
 

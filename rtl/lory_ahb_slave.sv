@@ -2,10 +2,13 @@
 // It takes one transfer at a time, holds HREADYOUT low and passes the access to
 // the core by a four-phase request and acknowledge. Every AHB output is a flop,
 // so no input reaches an output in the same cycle. A new request is raised only
-// once the previous acknowledge has been seen low.
+// once the previous acknowledge has been seen low. A transfer that arrives after
+// fab_rst_n has risen but before the slave is out of reset waits and then gets
+// ERROR, so it is never lost behind an OKAY.
 module lory_ahb_slave (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_released,
 
   input  logic        ahb_sel,
   input  logic [15:0] ahb_addr,
@@ -61,6 +64,25 @@ module lory_ahb_slave (
     fab_in_reset_flag <= reset;
   end
 
+  // Transfers presented in reset
+  // These flops have no reset, because they must outlast it. An address phase
+  // taken in reset is held with HREADYOUT low. It is kept to the end of the
+  // reset if the synchronized pin shows fab_rst_n already high when it was
+  // taken, and otherwise let go with OKAY two cycles later. While fab_rst_n is
+  // low the hold is cleared, which also settles the flops after power-up.
+  logic reset_phase;
+  logic reset_phase_delayed;
+  logic reset_held;
+  logic reset_held_next;
+
+  assign reset_phase = reset & ahb_sel & ahb_trans[1] & ahb_ready & ~reset_held;
+  assign reset_held_next = reset & (reset_phase | (reset_held & (reset_phase_delayed | reset_released)));
+
+  always_ff @(posedge clk) begin
+    reset_phase_delayed <= reset_phase;
+    reset_held <= reset_held_next;
+  end
+
   // Address phase
   logic accept;
   logic malformed;
@@ -74,7 +96,7 @@ module lory_ahb_slave (
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      ahb_readyout <= 1'b1;
+      ahb_readyout <= ~reset_held_next;
       ahb_resp <= 1'b0;
       ahb_rdata <= 32'd0;
       bridge_req <= 1'b0;
@@ -82,7 +104,11 @@ module lory_ahb_slave (
       case (state)
         IDLE,
         ERROR_SECOND: begin
-          if (accept && (malformed || core_in_reset)) begin
+          if (reset_held) begin
+            state <= ERROR_FIRST;
+            ahb_readyout <= 1'b0;
+            ahb_resp <= 1'b1;
+          end else if (accept && (malformed || core_in_reset)) begin
             state <= ERROR_FIRST;
             ahb_readyout <= 1'b0;
             ahb_resp <= 1'b1;

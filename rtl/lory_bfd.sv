@@ -379,6 +379,7 @@ module lory_bfd #(
   lory_ahb_slave u_ahb_slave (
     .clk                (fab_clk),
     .reset              (fab_reset),
+    .reset_released     (fab_rst_synced),
     .ahb_sel            (ahb_sel),
     .ahb_addr           (ahb_addr),
     .ahb_trans          (ahb_trans),

@@ -300,7 +300,9 @@ module lory_ctrl (
     end
   end
 
-  // Written flags keep a rescan away from result words never written since reset
+  // Written flags keep a rescan away from result words not written since reset
+  // or since the beam was last configured, because such a word belongs to no
+  // measurement of the beam as it is now set up.
   logic [63:0] result_written;
 
   always_ff @(posedge clk) begin
@@ -308,8 +310,8 @@ module lory_ctrl (
       result_written <= 64'd0;
     end else if (control_write) begin
       result_written[beam] <= 1'b1;
-    end else if (access_start && res_write && res_addr[0]) begin
-      result_written[res_addr[6:1]] <= 1'b1;
+    end else if (access_start && res_write) begin
+      result_written[res_addr[6:1]] <= res_addr[0];
     end
   end
 

@@ -54,11 +54,12 @@ module lory_eesm (
   // Schedule, in steps after the hand-off
   localparam logic [6:0] STEP_SHIFT        = 7'd1;
   localparam logic [6:0] STEP_NORMALIZE    = 7'd2;
-  localparam logic [6:0] STEP_DET          = 7'd5;
-  localparam logic [6:0] STEP_DET_INDEX    = 7'd6;
-  localparam logic [6:0] STEP_DET_READ     = 7'd7;
-  localparam logic [6:0] STEP_DET_CAPTURE  = 7'd8;
-  localparam logic [6:0] STEP_BIAS         = 7'd9;
+  localparam logic [6:0] STEP_LOAD         = 7'd3;
+  localparam logic [6:0] STEP_DET          = 7'd6;
+  localparam logic [6:0] STEP_DET_INDEX    = 7'd7;
+  localparam logic [6:0] STEP_DET_READ     = 7'd8;
+  localparam logic [6:0] STEP_DET_CAPTURE  = 7'd9;
+  localparam logic [6:0] STEP_BIAS         = 7'd10;
   localparam logic [6:0] STEP_LAST_READ    = 7'd62;
   localparam logic [6:0] STEP_SCRATCH_END  = 7'd64;
   localparam logic [6:0] STEP_TERMS        = 7'd80;
@@ -222,7 +223,7 @@ module lory_eesm (
 
   assign eesm_scratch_busy = scratch_held | (accept ? (cov_scratch ? 2'b10 : 2'b01) : 2'b00);
 
-  // Covariance normalization
+  // Covariance normalization and diagonal loading
   logic [5:0]  shift_r;
   logic [5:0]  cov_exponent;
   logic [7:0]  cov_fraction_unused;
@@ -245,7 +246,7 @@ module lory_eesm (
 
   always_ff @(posedge clk) begin
     if (active_step == STEP_SHIFT) begin
-      shift_r <= (cov_exponent > 6'd15) ? cov_exponent - 6'd15 : 6'd0;
+      shift_r <= (cov_exponent > 6'd14) ? cov_exponent - 6'd14 : 6'd0;
     end
   end
 
@@ -254,12 +255,24 @@ module lory_eesm (
   assign re_shifted  = 17'($signed(re_raw) >>> shift_r);
   assign im_shifted  = 17'($signed(im_raw) >>> shift_r);
 
+  // The diagonal is normalized to 15 bits, so the loaded value still fits
+  // the 17-bit signed operands. The load is a step of its own to keep the
+  // increment off the shifter.
+  logic [15:0] r00_loaded;
+  logic [15:0] r11_loaded;
+
+  assign r00_loaded = r00 + 16'd1;
+  assign r11_loaded = r11 + 16'd1;
+
   always_ff @(posedge clk) begin
     if (active_step == STEP_NORMALIZE) begin
       r00 <= r00_shifted;
       r11 <= r11_shifted;
       re  <= re_shifted;
       im  <= im_shifted;
+    end else if (active_step == STEP_LOAD) begin
+      r00 <= r00_loaded;
+      r11 <= r11_loaded;
     end
   end
 
@@ -362,15 +375,15 @@ module lory_eesm (
   logic signed [34:0] product_sum1;
 
   always_ff @(posedge clk) begin
-    if (active_step == STEP_NORMALIZE) begin
-      operand_left[0]  <= 17'({1'b0, r00_shifted});
-      operand_right[0] <= 17'({1'b0, r11_shifted});
+    if (active_step == STEP_LOAD) begin
+      operand_left[0]  <= 17'({1'b0, r00_loaded});
+      operand_right[0] <= 17'({1'b0, r11_loaded});
       operand_left[1]  <= 17'sd0;
       operand_right[1] <= 17'sd0;
-      operand_left[2]  <= re_shifted;
-      operand_right[2] <= re_shifted;
-      operand_left[3]  <= im_shifted;
-      operand_right[3] <= im_shifted;
+      operand_left[2]  <= re;
+      operand_right[2] <= re;
+      operand_left[3]  <= im;
+      operand_right[3] <= im;
     end else if (slot[OFFSET_ALIGN]) begin
       operand_left[0]  <= 17'(h0i_shifted);
       operand_right[0] <= 17'(h0i_shifted);
@@ -496,6 +509,7 @@ module lory_eesm (
   logic [5:0] numerator_exponent;
   logic [7:0] numerator_fraction;
   logic [5:0] numerator_exponent_q;
+  logic       numerator_positive;
   logic [2:0] numerator_shift;
   logic [6:0] subband_exponent;
   logic [15:0] numerator_log;
@@ -513,6 +527,7 @@ module lory_eesm (
   always_ff @(posedge clk) begin
     if (slot[OFFSET_LOG_INDEX]) begin
       numerator_exponent_q <= numerator_exponent;
+      numerator_positive   <= !numerator[52] && (numerator[51:0] != 52'd0);
       numerator_shift      <= shift_h_log;
     end
     if (slot[OFFSET_LOG_READ]) begin
@@ -539,9 +554,10 @@ module lory_eesm (
   assign subband_low = 17'(numerator_log) + 17'(bias[15:0]);
   assign subband_log = {subband_low[16] ? subband_high_carry : subband_high, subband_low[15:13]};
 
+  // A numerator of 0 or less has no log, and the subband takes the lowest bin
   always_ff @(posedge clk) begin
     if (slot[OFFSET_INDEX]) begin
-      if (subband_log[31]) begin
+      if (subband_log[31] || !numerator_positive) begin
         exp_index <= 8'd0;
       end else if (subband_log[30:21] != 10'd0) begin
         exp_index <= 8'd255;
