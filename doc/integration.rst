@@ -79,12 +79,9 @@ specification.
 Both clocks must run while either reset is low, because every flop is reset
 synchronously and each reset is cleared partly by the other domain's logic.
 The AHB slave leaves its reset up to 4 ``fab_clk`` edges after ``fab_rst_n``
-rises, and it answers a transfer presented before then with OKAY, no wait state
-and no effect. An AHB-Lite master may start a transfer in the first cycle after
-its own reset ends, so the chip must make sure that the master starts no
-transfer in the first 4 ``fab_clk`` cycles after ``fab_rst_n`` rises. Releasing
-the master's reset 4 ``fab_clk`` cycles after ``fab_rst_n``, or keeping the
-master idle for that time, meets this.
+rises. A transfer that a master starts in that time waits and gets ERROR, so
+the master may start as soon as its own reset ends, and software that wants
+the access done retries it.
 
 
 Port timing

@@ -174,8 +174,9 @@ access can also wait for the datapath, as given under conflicts below.
 A transfer gets the two-cycle ERROR response of chapter 5 of that
 specification (``ahb_readyout`` low and ``ahb_resp`` high, then both high) when
 ``ahb_size`` is not 2, when the address is not a multiple of 4, when the address
-is not in the register map, or when the core is in reset as the fabric side sees
-it. An ERROR transfer has no effect. Writes to read-only registers and to
+is not in the register map, when the core is in reset as the fabric side sees
+it, or when it arrives while the slave is still leaving its own reset (see
+resets at the ports below). An ERROR transfer has no effect. Writes to read-only registers and to
 read-only fields are ignored with OKAY. Unused bits read as 0 and ignore writes.
 ``ahb_rdata`` is valid only in the last cycle of an OKAY read.
 
@@ -240,12 +241,20 @@ Results memory
 --------------
 
 The results memory holds two 64-bit words per beam. Software writes a word in
-two steps. A write to ``RESULT_LO`` loads one staging register (reset 0) and
-does not touch the memory. A write to ``RESULT_HI[w]`` writes word w as
-``{ahb_wdata, staging}``, whichever ``RESULT_LO`` address was written last.
-Reads of both halves return the memory. Writing word 2b sets the configured
-flag of beam b, and writing word 2b + 1 marks its result word as written for
-the rescan.
+two steps, ``RESULT_LO`` first and then ``RESULT_HI``:
+
+1. A write to any ``RESULT_LO`` address loads one staging register (reset 0).
+   It does not touch the memory and sets no flag.
+2. A write to ``RESULT_HI[w]`` writes all 64 bits of word w as
+   ``{ahb_wdata, staging}``, whichever ``RESULT_LO`` address was written last.
+
+Only the ``RESULT_HI`` write has an effect on the memory and the flags. Writing
+word 2b sets the configured flag of beam b and clears its result-written flag,
+so a rescan skips the beam until it is measured again. Writing word 2b + 1 sets
+the result-written flag. Reads of both halves return the memory and leave the
+staging register alone. For example, a write of ``RESULT_LO[10]`` alone leaves
+beam 5 unconfigured and word 10 unchanged, and a ``RESULT_HI[10]`` write
+without a ``RESULT_LO`` write since the core reset stores 0 in bits [31:0].
 
 .. table:: Configuration word 2b
 
@@ -327,6 +336,9 @@ both.
    one result word                    follow only control's value until the next rescan reads the word.
    AHB write of configuration word    The beam uses the word as read at its first beat. A write whose AHB
    2b against beam b's first beat     transfer completed before that beat is accepted is seen, otherwise either.
+   AHB write of configuration word    The result-written flag ends up as the later of the two left it, and either
+   2b against control's write of      order is possible. A measurement whose result is written after the
+   word 2b + 1                        configuration counts as one of the beam as now configured.
    Ingress write against estimator    The estimator wins and the write waits in the write buffer. No data is
    read on one bank                   lost and the order is invisible, except that ``pil_ready`` falls when the
                                       buffer is full.
@@ -369,15 +381,39 @@ address phase starts at least 6 ``core_clk`` cycles plus 4 ``fab_clk`` cycles
 after ``core_rst_n`` rises is performed normally. One that starts earlier gets
 ERROR or is performed, either.
 
-While the fabric side is in reset, ``ahb_readyout`` is high and ``ahb_resp``
-OKAY, as the AMBA 3 AHB-Lite Protocol Specification requires in chapter 7. The
-slave leaves reset within 4 ``fab_clk`` edges after ``fab_rst_n`` rises, and
-the first transfer after that is performed normally. A transfer presented
-before then, including one in the cycle in which ``fab_rst_n`` rises, gets OKAY
-without a wait state and has no effect. An AHB-Lite master may start a transfer
-in the first cycle after its own reset ends, so this is an integration
-requirement: the master must not start a transfer in the first 4 ``fab_clk``
-cycles after ``fab_rst_n`` rises.
+The slave sees ``fab_rst_n`` through a synchronizer, so it enters reset up to 3
+``fab_clk`` edges after the pin falls and leaves it up to 4 edges after the pin
+rises. From the third edge after ``fab_rst_n`` falls until it rises,
+``ahb_readyout`` is high and ``ahb_resp`` OKAY, as the AMBA 3 AHB-Lite Protocol
+Specification requires in chapter 7, unless a transfer is presented to the
+slave while the pin is low (first row of the table below). A transfer in
+progress when the slave enters reset is abandoned, as given under conflicts.
+
+A transfer whose address phase is presented after ``fab_rst_n`` rises is either
+performed normally or gets the ERROR response, and never OKAY without effect.
+The slave samples the pin with each address phase. When the slave is still in
+reset, it holds ``ahb_readyout`` low in the data phase until it is out of reset
+and then gives the two-cycle ERROR response. Counting ``fab_clk`` edges from the
+one before ``fab_rst_n`` rises (edge 0, as an AHB-Lite fabric releases its reset
+just after an edge), a transfer whose address phase is sampled at edge n gets:
+
+.. table:: Transfers around the end of a fabric reset
+
+   ==========  ==========================================================================
+   Edge n      Outcome
+   ==========  ==========================================================================
+   0 or less   no effect and OKAY, after at most two wait states, if the slave is already
+               in reset (``fab_rst_n`` low)
+   1 to 3      ERROR, with ``ahb_readyout`` low until the slave is out of reset
+   4           ERROR or performed normally, either (one edge of synchronizer uncertainty)
+   5 or later  performed normally
+   ==========  ==========================================================================
+
+The transfer presented in the cycle in which ``fab_rst_n`` rises is sampled at
+edge 1 and gets ERROR. The other rules of the slave apply as well, so a transfer
+in the last row still gets ERROR while the slave sees the core in reset. A master in reset presents no transfer, so in a system in
+which the master shares ``fab_rst_n`` the first row does not arise and
+``ahb_readyout`` stays high throughout the reset.
 
 The minimum length of each reset is given in the specification. Shorter
 pulses are outside the specification.

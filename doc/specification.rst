@@ -243,11 +243,24 @@ update. The results are bit
 for bit the sums defined above, which the testbench checks on every beam.
 
 H goes to one of two 32 x 46 scratch memories, word 2k + c, with H I
-sign-extended to 23 bits in bits [22:0] and H Q in bits [45:23]. The scratch
-memories are used alternately in the order beams enter the estimator, starting
-with scratch 0 after reset, and never by beam ID. The estimator does not write a
-scratch memory that the EESM is still reading or that holds the estimates of a
-beam still waiting for the EESM. At the end of pass two the four sums move to a
+sign-extended to 23 bits in bits [22:0] and H Q in bits [45:23]. A beam takes
+its scratch memory when its pass one starts, which for a cut-through beam is
+its first beat. The two memories are taken alternately, starting with scratch 0
+after reset, and never by beam ID. A cut-through beam that is aborted gives its
+memory back and the next beam takes the same one, so the alternation counts
+only beams that complete pass one. The memory that a beam would take must be
+free, that is, not read by the EESM (from the covariance hand-off to its last
+scratch read) and not holding the estimates of a beam whose covariance waits in
+the holding register. Otherwise pass one waits, and a beam whose first beat
+arrives meanwhile is not cut-through. So the estimator never writes a scratch
+memory that the EESM is still reading or that holds the estimates of a beam
+still waiting for the EESM.
+
+For example, beam A's covariance waits in the holding register with its
+estimates in scratch 0 while the EESM is stopped at the decision of the beam
+before. Beam B starts cut-through in scratch 1 and is aborted. The next beam C
+takes scratch 1 again, whether the aborting beat starts it or it comes later,
+and A is measured from its own estimates. At the end of pass two the four sums move to a
 holding register, so the EESM works on beam n while pass one of beam n + 1 runs.
 
 
@@ -256,9 +269,10 @@ Effective SINR
 
 The EESM computes, for each subband, the MMSE-IRC SINR h^H R^-1 h with the
 per-RE channel h = H/16 and the per-RE covariance R = R_sum / 2^16. Writing R^-1
-as adj(R)/det(R), and normalizing H and R_sum to 16 bits by the shifts sH and
-sR, gives SINR_k = 2^(2 sH - sR + 8) N_k / D, which the EESM handles entirely in
-log2 form. ``>>>`` is an arithmetic shift
+as adj(R)/det(R), and normalizing H to 16 bits and R_sum to 15 bits by the
+shifts sH and sR, gives SINR_k = 2^(2 sH - sR + 8) N_k / D, which the EESM
+handles entirely in log2 form. Both diagonal terms are loaded with one unit of
+their last normalized bit before the adjugate and the determinant are formed. ``>>>`` is an arithmetic shift
 (floor), ``bitlen(x)`` is the position of the leading one plus one, and LOG[i]
 is bits [15:0] of LOG table word i (unsigned Q0.16). The log2 of an integer
 x >= 1 in Q.16 is::
@@ -269,9 +283,9 @@ x >= 1 in Q.16 is::
 
 Once per beam::
 
-    m    = max(R00, R11);   sR = max(0, bitlen(m) - 16)      (sR = 0 for m = 0)
-    r00  = R00 >> sR;  r11 = R11 >> sR                       (16 bits unsigned)
-    re   = RE01 >>> sR; im = IM01 >>> sR                     (17 bits signed)
+    m    = max(R00, R11);   sR = max(0, bitlen(m) - 15)      (sR = 0 for m = 0)
+    r00  = (R00 >> sR) + 1;  r11 = (R11 >> sR) + 1           (diagonal loading, at most 2^15)
+    re   = RE01 >>> sR; im = IM01 >>> sR                     (16 bits signed)
     D    = r00 r11 - re^2 - im^2;   D = max(D, 1)
     LD   = L(D)
 
@@ -281,9 +295,10 @@ For each subband k, with h0 = H[0][k] and h1 = H[1][k] from scratch::
     a0I, a0Q, a1I, a1Q = components >>> sH                   (16 bits signed)
     P0 = a0I^2 + a0Q^2;  P1 = a1I^2 + a1Q^2
     p  = a0I a1I + a0Q a1Q;  q = a0I a1Q - a0Q a1I
-    N  = r11 P0 + r00 P1 - 2 (re p - im q);   N = max(N, 1)
-    LS = L(N) - LD + ((2 sH - sR + 8) << 16)                 (log2 SINR_k, Q.16)
-    idx_k = clamp((LS >>> 13) + 64, 0, 255)                   (1/8 octave steps)
+    N  = r11 P0 + r00 P1 - 2 (re p - im q)
+    LS = L(N) - LD + ((2 sH - sR + 8) << 16)                 (log2 SINR_k, Q.16, for N >= 1)
+    idx_k = clamp((LS >>> 13) + 64, 0, 255)  if N >= 1       (1/8 octave steps)
+    idx_k = 0                                if N <= 0
     E_k = EXP[idx_k][31:8];  M_k = EXP[idx_k][7:0]           (entry = (1 + M/256) 2^-E)
 
 After the 16 subbands::
@@ -298,6 +313,22 @@ After the 16 subbands::
     out_of_sync = BLER_AL8[bidx][27:0] > QOUT
     in_sync     = BLER_AL4[bidx][27:0] < QIN
 
+The loading keeps both N and D away from 0 when a receive chain is silent.
+With chain 1 delivering only zeros, h1, R11 and R01 are 0, so r11 = 1, D = r00
+and N = P0, and SINR_k = 2^(2 sH - sR + 8) P0 / r00. That is the single-chain
+SINR (``|h0|^2 / R00`` per RE) to within the one unit added to r00. Without the
+loading both N and D would be 0 and every subband would read the same value
+whatever chain 0 receives. Once the larger of R00 and R11 has 15 bits, the unit
+is at most 2^-14 of the larger normalized term, which is the size of the
+truncation in the shift itself. The diagonal is held to 15 bits so that the
+loaded value still fits the 17-bit signed operands of the product-sum units.
+
+N is 0 only when the subband's channel estimate is 0 on both chains, or when
+truncation in the shifts leaves it at or below 0. Such a subband has no log,
+and it takes the lowest EXP bin. An all-zero beam therefore has idx_k = 0 in
+every subband, which gives the smallest ``SINR_EFF`` that the tables can
+produce.
+
 ``SINR_EFF`` is the figure that is reported, stored and ranked. One unit is
 1/256 octave, about 0.0118 dB. LE is kept at full precision, so a large
 ``EESM_OFFSET`` never wraps it, and only ``SINR_EFF`` saturates. Both sync
@@ -306,7 +337,8 @@ RTL does not check them.
 
 The EESM runs one beam at a time on a fixed schedule of 93 cycles, from the
 cycle in which it takes the covariance to the cycle in which its measurement is
-offered to control. It stops only at the decision, while control has not yet
+offered to control. The loading has a step of its own after the normalizing
+shift, which the schedule had spare before the first subband. It stops only at the decision, while control has not yet
 taken the previous measurement. The 16 subbands enter four cycles apart and
 share two product-sum units (radix-4 Booth partial products, two register
 stages). ``bitlen`` is found by a binary tree over 64 leaves, so its depth grows
@@ -388,8 +420,8 @@ candidate beam:
   the list re-sorted.
 * A member that is out of the in-sync state or has a lower value: the list is
   rebuilt by a rescan of the 64 result words, after the new word is written.
-  The rescan takes every beam whose result word has been written since reset
-  and whose valid, in-sync and candidate bits are set. ``STATUS`` bit 9 is high
+  The rescan takes every beam whose result-written flag is set and whose valid,
+  in-sync and candidate bits are set. ``STATUS`` bit 9 is high
   while it runs.
 
 If the sorted list of member beam IDs changes, in membership or order, a
@@ -397,9 +429,16 @@ top-four report is queued after the beam's failure reports. A change of a
 member's value alone gives no report. Beams that are not candidates are never
 ranked.
 
-Control keeps 64 result-written flags for the rescan, set when control or
-software writes a beam's result word, so that a rescan never reads a word that
-was never written.
+Control keeps 64 result-written flags for the rescan. A flag is set when
+control or software writes the beam's result word (word 2b + 1), and it is
+cleared by a core reset and by a software write of the beam's configuration
+word (word 2b). A rescan therefore never takes a word with power-up contents,
+one left from before a core reset (which clears flags but not the memory), or
+a result from before the beam was last configured. For example, with beams 0
+to 5 configured as candidates and only 0 to 4 measured since, a rescan after
+beam 0 worsens ranks beams 1 to 4 and never beam 5, whatever its result word
+holds. A reconfigured beam that is in the top four stays there until the next
+rescan or its next measurement.
 
 
 Throughput and latency
@@ -559,11 +598,28 @@ it sees the core in reset, and a transfer outstanding when the core reset begins
 completes with ERROR unless its acknowledge has already returned.
 
 A fabric reset alone returns the AHB slave to idle (``ahb_readyout`` high,
-``ahb_resp`` OKAY) and abandons a transfer in progress. The core keeps
+``ahb_resp`` OKAY) and abandons a transfer in progress. A transfer whose address
+phase arrives after ``fab_rst_n`` has risen but before the slave is out of
+reset is recorded by two flops that have no reset, because the reset must not
+clear them. The slave holds ``ahb_readyout`` low in its data phase and answers
+it with ERROR as soon as it leaves reset. The slave tells such a transfer from
+one presented while the pin was still low by the synchronized pin two edges
+later, and lets the latter go with OKAY and no effect. The interface
+specification gives the outcome at each edge. The core keeps
 measuring. An access already passed to the core may still be performed, and the
 core drops its acknowledge as soon as it sees the fabric in reset. After the
 fabric reset ends, the slave waits for the acknowledge to be low before it
 passes on a new request.
+
+Neither reset touches the buses that cross between the domains. The request
+payload (address, write flag and write data in ``lory_ahb_slave``) and the
+response (read data and error flag in ``lory_regs``) are flops without reset
+on the ungated branches, loaded only when their own side takes a new transfer.
+A leaf gate that synthesis adds for them opens on that load condition alone,
+without the in-reset flag. That never happens while the side is in reset, nor while the other
+side can still be sampling the bus, because a new request waits for the
+acknowledge to be seen low and a new acknowledge needs a new request. So a
+reset of one domain never changes a bus that the other domain is sampling.
 
 Minimum reset lengths
 ---------------------
@@ -805,14 +861,17 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      the report FIFO full
    ``reset_fabric``  fabric reset starting in each of 16 cycles of an AHB write and of a
                      read while beams flow, a transfer presented in the cycle
-                     ``fab_rst_n`` rises (OKAY, no wait state, no effect), and an access in
-                     the first cycle after the slave leaves reset
+                     ``fab_rst_n`` rises (ERROR after wait states, no effect), and an access
+                     in the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
    ================  ========================================================================
 
-All eleven runs pass at one lane, with ``beam_cycles`` 512 in the workload run
-and ``latency_cycles`` 365 in the latency run.
+Ten of the eleven runs pass at one lane, with ``beam_cycles`` 512 in the
+workload run and ``latency_cycles`` 365 in the latency run. The
+``reset_fabric`` run still expects OKAY without a wait state for the transfer
+presented as ``fab_rst_n`` rises, which the slave now answers with ERROR, and
+fails at that check until the testbench follows the interface specification.
 
 Other lane counts
 -----------------

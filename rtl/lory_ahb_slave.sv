@@ -67,9 +67,10 @@ module lory_ahb_slave (
   // Transfers presented in reset
   // These flops have no reset, because they must outlast it. An address phase
   // taken in reset is held with HREADYOUT low. It is kept to the end of the
-  // reset if the synchronized pin shows fab_rst_n already high when it was
-  // taken, and otherwise let go with OKAY two cycles later. While fab_rst_n is
-  // low the hold is cleared, which also settles the flops after power-up.
+  // reset if the synchronized pin, two edges later, shows fab_rst_n already
+  // high when it was taken, and otherwise let go with OKAY. A hold cannot
+  // outlast two cycles while the pin is low, which also settles the flops
+  // after power-up.
   logic reset_phase;
   logic reset_phase_delayed;
   logic reset_held;
@@ -90,7 +91,7 @@ module lory_ahb_slave (
 
   assign accept = ahb_sel & ahb_trans[1] & ahb_ready & ahb_readyout & ~reset;
   assign malformed = ahb_size != 3'd2;
-  assign launch = (state == REQUEST) & ~core_in_reset & ~ack_synced;
+  assign launch = (state == REQUEST) & ~core_in_reset & ~ack_synced & ~reset;
 
   // Transfer control
   always_ff @(posedge clk) begin
@@ -169,8 +170,9 @@ module lory_ahb_slave (
   end
 
   // Request payload
-  // These flops have no reset, so a fabric reset cannot change the payload
-  // under a request that the core may still be capturing.
+  // These flops have no reset and do not load in reset, so a fabric reset
+  // cannot change the payload under a request that the core may still be
+  // capturing.
   always_ff @(posedge clk) begin
     if (accept) begin
       bridge_addr <= ahb_addr;

@@ -408,8 +408,9 @@ module lory_regs #(
   end
 
   // Response data
-  // These flops have no reset, so a core reset cannot change the data under an
-  // acknowledge that the fabric side is still synchronizing.
+  // These flops have no reset and do not load in reset, so a core reset cannot
+  // change the data under an acknowledge that the fabric side is still
+  // synchronizing.
   logic [31:0] table_data;
   logic [31:0] result_data;
 
@@ -417,15 +418,17 @@ module lory_regs #(
   assign result_data = result_high ? res_rdata[63:32] : res_rdata[31:0];
 
   always_ff @(posedge clk) begin
-    if (local_done) begin
-      bridge_rdata <= register_data;
-      bridge_error <= ~register_hit & ~result_select;
-    end else if (state == TABLE && tbl_ack) begin
-      bridge_rdata <= table_data;
-      bridge_error <= 1'b0;
-    end else if (state == RESULT && res_ack) begin
-      bridge_rdata <= result_data;
-      bridge_error <= 1'b0;
+    if (!reset) begin
+      if (local_done) begin
+        bridge_rdata <= register_data;
+        bridge_error <= ~register_hit & ~result_select;
+      end else if (state == TABLE && tbl_ack) begin
+        bridge_rdata <= table_data;
+        bridge_error <= 1'b0;
+      end else if (state == RESULT && res_ack) begin
+        bridge_rdata <= result_data;
+        bridge_error <= 1'b0;
+      end
     end
   end
 
