@@ -326,8 +326,8 @@ loaded value still fits the 17-bit signed operands of the product-sum units.
 N is 0 only when the subband's channel estimate is 0 on both chains, or when
 truncation in the shifts leaves it at or below 0. Such a subband has no log,
 and it takes the lowest EXP bin. An all-zero beam therefore has idx_k = 0 in
-every subband, which gives the smallest ``SINR_EFF`` that the tables can
-produce.
+every subband. With tables filled as given below, that is the smallest
+``SINR_EFF`` any beam can have.
 
 ``SINR_EFF`` is the figure that is reported, stored and ranked. One unit is
 1/256 octave, about 0.0118 dB. LE is kept at full precision, so a large
