@@ -77,7 +77,8 @@
       "+test=ranking",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=hazards +results_fill=00000001853f0d4a"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,7 @@ import lory_model as model  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/gen_cases.py"
-MAX_LINES = 16384
+MAX_LINES = 65536
 
 # Each command is one line of 48 hex digits: opcode (8 bits), flags (8), aux
 # (16), arg (32) and data (128). The opcodes are shared with tb/lory_bfd_tb.sv.
@@ -1464,8 +1464,484 @@ def run_reset_both():
     sc.save()
 
 
+# Hazard runs: each part stands alone in its own command file, and the signed-off
+# run "hazards" takes them in order with both resets between them
+
+OP_BUS = 0x0F
+
+F_WINDOW = 0x08
+F_LOWEST = 0x10
+
+KIND_AFTER_FABRIC = 6
+KIND_BY_OUTCOME = 7
+
+# Power-up contents of every results word for the hazards run (+results_fill):
+# valid, candidate, in sync, bidx 63 and SINR_EFF 3402 (40 dB)
+RESULTS_FILL = 0x0000_0001_853F_0D4A
+
+# 1 dB in units of SINR_EFF (1/256 octave)
+ONE_DB = int(256 * math.log2(10 ** 0.1))
+
+CHECKED_REGISTERS = [CTRL, IRQ_MASK, PRESCALE, TIMER_LOAD, BFI_MAX, REG_QOUT, REG_QIN, EESM_OFFSET,
+                     REG_BLER_BASE] + [rs_cfg(i) for i in range(8)]
+
+
+def expect_checked(sc, reports, window=None, lowest=False):
+    """Expected reports, with a SINR_EFF window or the lowest-SINR check on the measurement."""
+    for report in reports:
+        flags = (F_LAST if report.last else 0) | (F_ABORT if report.abort else 0)
+        data = report.word
+        if report.word >> 60 == model.REPORT_MEASUREMENT:
+            if window is not None:
+                flags |= F_WINDOW
+                data |= (window[0] & 0xFFFF) << 64 | (window[1] & 0xFFFF) << 80
+            if lowest:
+                flags |= F_LOWEST
+        sc.emit(OP_EXPECT, flags=flags, data=data)
+
+
+def beam_checked(sc, beam, words, window=None, lowest=False):
+    sc._before_beat()
+    for re, data in beats_of(words):
+        sc.emit(OP_BEAT, aux=(re << 8) | beam, data=data)
+        expect_checked(sc, sc.block.beat(beam, re, data), window, lowest)
+
+
+def core_reset(sc):
+    sc.sync()
+    sc.concurrent = True
+    reset(sc, RESET_CORE)
+    sc.block.reset_core()
+    sc.sync()
+    sc.concurrent = False
+    sc.wait(60)
+    sc.last = "ahb"
+
+
+def restart(sc):
+    """Both resets between parts, from a quiet block."""
+    sc.drain()
+    sc.rpt_ready(1)
+    sc.sync()
+    sc.concurrent = True
+    reset(sc, RESET_BOTH)
+    sc.block.reset_core()
+    sc.sync()
+    sc.concurrent = False
+    sc.wait(60)
+    sc.last = "ahb"
+    sc.config.clear()
+    sc.beams.clear()
+
+
+def read_top(sc):
+    for j in range(4):
+        sc.read(top(j))
+
+
+def part_rescan_power_up(sc):
+    # Beam 5 is configured as a candidate and never measured, and its result
+    # word still holds the power-up contents, which look like a strong in-sync
+    # result when the run is given +results_fill
+    blk = sc.block
+    sc.setup()
+    levels = {0: 22.0, 1: 18.0, 2: 14.0, 3: 10.0, 4: 6.0}
+    data = {beam: sc.new_beam(beam, sinr, candidate=1) for beam, sinr in levels.items()}
+    sc.new_beam(5, 30.0, candidate=1)
+    for beam in range(5):
+        sc.beam(beam, data[beam])
+    sc.drain()
+    assert sorted(entry[0] for entry in blk.top) == [0, 1, 2, 3], blk.top
+    read_top(sc)
+
+    rescans = blk.stats["rescan"]
+    sc.beam(0, sc.data_for(0, 4.0))
+    assert blk.stats["rescan"] == rescans + 1
+    assert len(blk.top) == 4 and 5 not in [entry[0] for entry in blk.top], blk.top
+    sc.drain()
+    read_top(sc)
+    sc.read(STATUS)
+
+
+def part_rescan_after_reset(sc):
+    # beam 5 holds a strong result from before a core reset and is configured
+    # again after it, but is not measured again
+    blk = sc.block
+    sc.setup()
+    levels = {0: 22.0, 1: 18.0, 2: 14.0, 3: 10.0, 4: 6.0, 5: 30.0}
+    data = {beam: sc.new_beam(beam, sinr, candidate=1) for beam, sinr in levels.items()}
+    for beam in range(6):
+        sc.beam(beam, data[beam])
+    sc.drain()
+    assert 5 in [entry[0] for entry in blk.top] and 0 in [entry[0] for entry in blk.top], blk.top
+    read_top(sc)
+    sc.read(result_lo(11))
+
+    core_reset(sc)
+    reload(sc)
+    for beam in range(5):
+        sc.beam(beam, sc.data_for(beam, levels[beam]))
+    sc.drain()
+    assert sorted(entry[0] for entry in blk.top) == [0, 1, 2, 3], blk.top
+    read_top(sc)
+
+    rescans = blk.stats["rescan"]
+    sc.beam(0, sc.data_for(0, 4.0))
+    assert blk.stats["rescan"] == rescans + 1
+    assert len(blk.top) == 4 and 5 not in [entry[0] for entry in blk.top], blk.top
+    sc.drain()
+    read_top(sc)
+
+
+def part_fabric_release(sc):
+    # A write in each of the first cycles after fab_rst_n rises, with
+    # ahb_ready held high by the bus rather than taken from this slave
+    blk = sc.block
+    rng = sc.rng
+    sc.read(0x00)
+    sc.write(IRQ_MASK, 0x5A)
+    sc.write(PRESCALE, 0x1234)
+    sc.sync()
+    sc.emit(OP_BUS, flags=1)
+    for offset in range(1, 9):
+        for addr, mask in ((IRQ_MASK, 0xFF), (PRESCALE, 0xFFFF)):
+            old = blk.read(addr)[1]
+            new = rng.choice([v for v in range(1, mask + 1, 7) if v != old])
+            sc.sync()
+            sc.concurrent = True
+            reset(sc, RESET_FABRIC)
+            sc.emit(OP_WRITE, flags=F_ANY_RESPONSE, aux=(offset << 8) | (KIND_AFTER_FABRIC << 4) | 2, arg=addr,
+                    data=new)
+            sc.emit(OP_READ, flags=F_COMPARE, aux=(KIND_BY_OUTCOME << 4) | 2, arg=addr, data=old | (new << 32))
+            sc.emit(OP_SYNC, flags=F_AHB_ONLY)
+            sc.concurrent = False
+            sc.last = "ahb"
+            sc.write(addr, rng.getrandbits(16) & mask)
+            sc.read(addr)
+    sc.emit(OP_BUS, flags=0)
+    for addr in CHECKED_REGISTERS:
+        sc.read(addr)
+
+
+def neighbours(word):
+    return [word ^ (1 << bit) for bit in range(7)]
+
+
+def part_fabric_reset(sc):
+    # Fabric reset at its minimum length from every cycle of a register write,
+    # a RESULT_HI write and a RESULT_LO write, while beams flow; afterwards the
+    # target holds its old or its new value and nothing else has changed
+    blk = sc.block
+    rng = sc.rng
+    sc.setup()
+    sweep = [(beam, sc.new_beam(beam, rng.uniform(-5, 25))) for beam in range(12)]
+    for addr in (IRQ_MASK, PRESCALE, TIMER_LOAD):
+        sc.write(addr, rng.getrandbits(32))
+    for i in range(8):
+        sc.write(rs_cfg(i), rng.getrandbits(31))
+    for word in range(24, 128):
+        sc.write(result_lo(word), rng.getrandbits(32))
+        sc.write(result_hi(word), rng.getrandbits(32))
+    sc.sync()
+    sc.rpt_ready(2, 60)
+    for beam, words in sweep:
+        sc.beam(beam, words, gap=rng.choice([500, 2000, 4000]))
+    sc.concurrent = True
+
+    targets = [IRQ_MASK, PRESCALE, TIMER_LOAD] + [rs_cfg(i) for i in range(8)]
+    for form in ("register", "high", "low"):
+        for cycle in range(16):
+            word = 96 + rng.randrange(32)
+            if form == "register":
+                addr = targets[cycle % len(targets)]
+                old = blk.read(addr)[1]
+                new = blk.read(addr)[1]
+                while new == old:
+                    value = rng.getrandbits(31)
+                    saved = blk.read(addr)[1]
+                    blk.write(addr, value)
+                    new = blk.read(addr)[1]
+                    blk.write(addr, saved)
+                reset(sc, RESET_FABRIC, trigger=cycle)
+                sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=addr, data=new)
+                sc.read_one_of(addr, [old, new], flags=F_AFTER_RESET)
+                blk.write(addr, old)
+                others = [a for a in CHECKED_REGISTERS if a != addr]
+                words = neighbours(word)
+            elif form == "high":
+                old = blk.memory_results[word]
+                low = rng.getrandbits(32)
+                high = rng.getrandbits(32)
+                sc.write(result_lo(word), low)
+                reset(sc, RESET_FABRIC, trigger=cycle)
+                sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=result_hi(word), data=high)
+                sc.read_one_of(result_lo(word), [old & model.MASK32, low], flags=F_AFTER_RESET)
+                sc.read_one_of(result_hi(word), [old >> 32, high])
+                others = CHECKED_REGISTERS
+                words = neighbours(word)
+            else:
+                staged = blk.staging
+                low = rng.getrandbits(32)
+                high = rng.getrandbits(32)
+                reset(sc, RESET_FABRIC, trigger=cycle)
+                sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=result_lo(word), data=low)
+                sc.write(result_hi(word), high, flags=F_AFTER_RESET)
+                sc.read_one_of(result_lo(word), [staged, low])
+                sc.read(result_hi(word))
+                others = CHECKED_REGISTERS
+                words = neighbours(word)
+            for addr_other in others:
+                sc.read(addr_other)
+            for other in words:
+                sc.read(result_lo(other))
+                sc.read(result_hi(other))
+            sc.emit(OP_SYNC, flags=F_AHB_ONLY)
+            if form == "register":
+                sc.write(addr, new)
+            else:
+                sc.write(result_lo(word), low)
+                sc.write(result_hi(word), high)
+    sc.concurrent = False
+    sc.rpt_ready(1)
+    sc.drain()
+    sc.read(CNT_MEASURED)
+
+
+def part_core_reset(sc):
+    # Core reset at its minimum length, started at each core cycle through an
+    # AHB read: ERROR, or OKAY with the value held before the reset
+    blk = sc.block
+    rng = sc.rng
+    sc.read(0x00)
+    targets = [IRQ_MASK, EESM_OFFSET, PRESCALE, REG_QIN, REG_BLER_BASE, TIMER_LOAD, "result", "exp"]
+    stream = make_beam(rng, 10.0, 0x55)
+    for delay in range(48):
+        target = targets[delay % len(targets)]
+        if target == "result":
+            word = rng.randrange(128)
+            sc.write(result_lo(word), rng.getrandbits(32))
+            sc.write(result_hi(word), rng.getrandbits(32))
+            addr = result_lo(word) + 4 * rng.getrandbits(1)
+        elif target == "exp":
+            addr = 0x1000 + 4 * rng.randrange(256)
+            sc.write(addr, rng.getrandbits(32))
+        else:
+            addr = target
+            sc.write(addr, rng.getrandbits(32))
+        if rng.random() < 0.5:
+            sc.write(CTRL, 1)
+        sc.sync()
+        sc.concurrent = True
+        if rng.random() < 0.5:
+            start = rng.randrange(0, 100)
+            for re, data in beats_of(stream)[start:start + 40]:
+                sc.beat(7, re, data)
+        reset(sc, RESET_CORE, trigger=0, core_delay=delay)
+        sc.read(addr, flags=F_RESET_TRIGGER | F_ANY_RESPONSE)
+        blk.reset_core()
+        sc.sync()
+        sc.concurrent = False
+        sc.wait(40)
+        sc.last = "ahb"
+    for addr in CHECKED_REGISTERS:
+        sc.read(addr)
+
+
+def one_chain(rng, sinr_db, chain, amplitude=3000.0, spread_db=3.0):
+    """Descrambled REs with a beam on one chain and exact zeros on the other."""
+    phase = rng.uniform(0, 2 * math.pi)
+    gains = [amplitude * 10 ** (rng.gauss(0, spread_db) / 20) for _ in range(model.SUBBANDS)]
+    sigma = amplitude / 10 ** (sinr_db / 20) / math.sqrt(2)
+    words = []
+    for r in range(model.RE_COUNT):
+        k = r // 16
+        d = gains[k] * cmath.exp(1j * (phase + 0.4 * k)) + sigma * complex(rng.gauss(0, 1), rng.gauss(0, 1))
+        values = [0, 0, 0, 0]
+        values[2 * chain] = max(-32767, min(32767, int(round(d.real))))
+        values[2 * chain + 1] = max(-32767, min(32767, int(round(d.imag))))
+        words.append(model.join_re(values))
+    return words
+
+
+def physical_sinr(descrambled, chain, beta=BETA):
+    """SINR_EFF (Q8.8 log2) of the single-chain SINR |h|^2 / r in floating point:
+    h = H/16 per subband and r = R/2^16, the specification's channel and
+    covariance, then the EESM with the same beta."""
+    samples = []
+    for word in descrambled:
+        values = [(word >> (16 * n) & 0xFFFF) - ((word >> (16 * n) & 0x8000) << 1) for n in range(4)]
+        samples.append(complex(values[2 * chain], values[2 * chain + 1]))
+    sums = [sum(samples[16 * k:16 * k + 16]) for k in range(model.SUBBANDS)]
+    residual = sum(abs(16 * samples[r] - sums[r // 16]) ** 2 for r in range(model.RE_COUNT))
+    variance = residual / 2 ** 16
+    sinr = [abs(h / 16) ** 2 / variance for h in sums]
+    weakest = min(sinr)
+    mean = sum(math.exp(-(s - weakest) / beta) for s in sinr) / len(sinr)
+    return 256 * math.log2(weakest - beta * math.log(mean))
+
+
+def part_silent_chain(sc):
+    # One receive chain gives exact zeros: the report must follow the model
+    # and lie within 1 dB of the other chain's own SINR
+    rng = sc.rng
+    sc.setup()
+    for n, (sinr, live) in enumerate(((12.0, 0), (20.0, 0), (28.0, 0), (18.0, 1))):
+        beam = 20 + n
+        c_init = rng.getrandbits(31)
+        sc.configure(beam, c_init, 0, 0)
+        sc.beams[beam] = c_init
+        descrambled = one_chain(rng, sinr, live)
+        expected = round(physical_sinr(descrambled, live))
+        beam_checked(sc, beam, scrambled(descrambled, c_init), window=(expected - ONE_DB, expected + ONE_DB))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+
+
+def part_zero_chains(sc):
+    # both chains give exact zeros: out of sync, and the lowest SINR_EFF of the run
+    rng = sc.rng
+    sc.setup()
+    quiet = [model.join_re([0, 0, 0, 0])] * model.RE_COUNT
+    weak = sc.new_beam(26, -12.0)
+    strong = sc.new_beam(27, 15.0)
+    sc.new_beam(28, 0.0)
+    sc.beam(26, weak)
+    beam_checked(sc, 28, quiet, lowest=True)
+    sc.beam(27, strong)
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(result_lo(57))
+
+
+def part_scratch_stall(sc):
+    # Beam A waits for the EESM behind a full report path while B starts and is
+    # aborted by its second beat, then C follows. The number of beams ahead of
+    # B (A the last of them) is swept from an empty report path to a pipeline
+    # backed up into the pilot buffer, because the count that leaves the EESM
+    # stalled before A's estimates depends on the depth of every stage.
+    rng = sc.rng
+    sc.setup()
+    for beam in range(12):
+        sc.new_beam(beam, 10.0)
+    b_words = sc.new_beam(50, 12.0)
+    sc.new_beam(51, 12.0)
+    for count in range(1, 13):
+        sc.rpt_ready(0)
+        for beam in range(count):
+            sc.beam(beam, sc.data_for(beam, rng.uniform(-5, 25), spread_db=6.0))
+        sc.sync(settle=2500)
+        first = beats_of(sc.data_for(50, 12.0))
+        sc.beat(50, 0, first[0][1])
+        sc.beat(50, 4, first[2][1])
+        sc.beam(51, sc.data_for(51, rng.uniform(-5, 25), spread_db=6.0))
+        sc.sync(settle=1500)
+        sc.rpt_ready(1)
+        sc.drain()
+    assert b_words
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+
+
+def part_scratch_idle(sc):
+    # the same without the stall: B starts at points from the end of A's pass
+    # two to the end of its EESM
+    rng = sc.rng
+    sc.setup()
+    sc.new_beam(40, 10.0)
+    sc.new_beam(41, 10.0)
+    sc.new_beam(42, 10.0)
+    for gap in (200, 250, 262, 266, 270, 274, 280, 290, 300, 320, 340, 356, 364, 380):
+        for c_gap in (0, 40):
+            sc.beam(40, sc.data_for(40, rng.uniform(-5, 25), spread_db=6.0))
+            first = beats_of(sc.data_for(41, 12.0))
+            sc.beat(41, 0, first[0][1], gap=gap)
+            sc.beat(41, 4, first[2][1])
+            sc.beam(42, sc.data_for(42, rng.uniform(-5, 25), spread_db=6.0), gap=c_gap)
+            sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_ABORTED)
+
+
+def part_half_config(sc):
+    # RESULT_LO alone only stages: the beam stays unconfigured, or keeps the
+    # word it had, until RESULT_HI writes the whole word
+    blk = sc.block
+    rng = sc.rng
+    sc.setup()
+
+    # never configured
+    seed = rng.getrandbits(31)
+    sc.write(result_lo(2 * 34), seed)
+    sc.beam(34, make_beam(rng, 15.0, seed))
+    sc.drain()
+    sc.read(CNT_DROPPED)
+    sc.read(CNT_MEASURED)
+
+    # configured before a core reset, so the word is still there but the flag is not
+    sc.beam(33, sc.new_beam(33, 15.0, candidate=0, kind=0))
+    sc.drain()
+    core_reset(sc)
+    del sc.config[33]
+    reload(sc)
+    seed = rng.getrandbits(31)
+    sc.write(result_lo(2 * 33), seed)
+    sc.beam(33, make_beam(rng, 15.0, seed))
+    sc.drain()
+    sc.read(CNT_DROPPED)
+    sc.read(CNT_MEASURED)
+    sc.write(result_hi(2 * 33), 0x3)
+    sc.beams[33] = seed
+    sc.beam(33, sc.data_for(33, 15.0))
+    sc.drain()
+    assert blk.memory_results[67] >> 31 & 1
+    sc.read(result_lo(2 * 33))
+    sc.read(result_hi(2 * 33))
+    sc.read(CNT_MEASURED)
+    read_top(sc)
+
+    # configured: a new RESULT_LO alone leaves the word as it was
+    sc.write(result_lo(2 * 33), rng.getrandbits(31))
+    sc.beam(33, make_beam(rng, 12.0, seed))
+    sc.drain()
+    sc.read(result_lo(2 * 33))
+
+    # RESULT_HI takes the RESULT_LO written last, whichever word it named
+    seed = rng.getrandbits(31)
+    sc.write(result_lo(2 * 35), seed)
+    sc.write(result_hi(2 * 33), 0x1)
+    sc.beam(33, make_beam(rng, 12.0, seed))
+    sc.drain()
+    sc.read(result_lo(2 * 33))
+    sc.read(result_hi(2 * 33))
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_DROPPED)
+    read_top(sc)
+
+
+HAZARD_PARTS = [("rescan_power_up", part_rescan_power_up), ("rescan_after_reset", part_rescan_after_reset),
+                ("fabric_release", part_fabric_release), ("fabric_reset", part_fabric_reset),
+                ("core_reset", part_core_reset), ("silent_chain", part_silent_chain),
+                ("zero_chains", part_zero_chains), ("scratch_stall", part_scratch_stall),
+                ("scratch_idle", part_scratch_idle), ("half_config", part_half_config)]
+
+
+def run_hazards():
+    whole = Scenario("hazards", 1212)
+    for n, (name, part) in enumerate(HAZARD_PARTS):
+        if n:
+            restart(whole)
+        whole.step(n + 1)
+        part(whole)
+    whole.save()
+    for n, (name, part) in enumerate(HAZARD_PARTS):
+        alone = Scenario("hazards_" + name, 1213 + n)
+        part(alone)
+        alone.save()
+
+
 RUNS = [run_workload, run_latency, run_idle, run_registers, run_backpressure, run_errors, run_failure,
-        run_ranking, run_reset_core, run_reset_fabric, run_reset_both]
+        run_ranking, run_reset_core, run_reset_fabric, run_reset_both, run_hazards]
 
 
 def main():

@@ -20,6 +20,7 @@ module lory_bfd_tb;
   localparam logic [7:0] OP_RESET = 8'h0C;
   localparam logic [7:0] OP_LANES = 8'h0D;
   localparam logic [7:0] OP_SCAN_MODE = 8'h0E;
+  localparam logic [7:0] OP_BUS = 8'h0F;
 
   localparam logic [7:0] F_ERROR = 8'h01;
   localparam logic [7:0] F_COMPARE = 8'h02;
@@ -33,6 +34,8 @@ module lory_bfd_tb;
   localparam logic [7:0] F_LAST = 8'h01;
   localparam logic [7:0] F_ABORT = 8'h02;
   localparam logic [7:0] F_OPTIONAL = 8'h04;
+  localparam logic [7:0] F_WINDOW = 8'h08;
+  localparam logic [7:0] F_LOWEST = 8'h10;
 
   localparam logic [7:0] F_DRAIN = 8'h01;
   localparam logic [7:0] F_AHB_ONLY = 8'h02;
@@ -45,6 +48,12 @@ module lory_bfd_tb;
   // NONSEQ presented in the cycle in which fab_rst_n rises, while the slave is
   // still in reset: OKAY without a wait state, and no effect
   localparam int KIND_EARLY = 5;
+  // NONSEQ presented aux[15:8] cycles after the cycle in which fab_rst_n rises;
+  // it must be performed with OKAY or refused with ERROR, and never lost
+  localparam int KIND_AFTER_FABRIC = 6;
+  // read whose value depends on the response of the last KIND_AFTER_FABRIC
+  // transfer: data[31:0] after ERROR, data[63:32] after OKAY
+  localparam int KIND_BY_OUTCOME = 7;
 
   localparam int HOOK_SWEEP_START = 1;
   localparam int HOOK_BEAM_CYCLES = 2;
@@ -67,7 +76,7 @@ module lory_bfd_tb;
   // clocks never race the bench in zero-delay simulation
   localparam realtime DRIVE_DELAY = 0.1;
 
-  localparam int MAX_LINES = 16384;
+  localparam int MAX_LINES = 65536;
   localparam int WATCHDOG_CYCLES = 600000;
   localparam int SYNC_TIMEOUT = 20000;
 
@@ -104,7 +113,12 @@ module lory_bfd_tb;
   // this one or a second slave modelled by the bench
   logic         foreign_ready;
 
-  assign ahb_ready = ahb_readyout & foreign_ready;
+  // On a shared bus the ready outside this slave's data phases comes from
+  // another slave, so it can be high while this slave is not ready
+  logic         slave_owns_ready;
+  bit           bus_shared;
+
+  assign ahb_ready = slave_owns_ready ? ahb_readyout & foreign_ready : foreign_ready;
 
   lory_bfd dut (
     .core_clk     (core_clk),
@@ -151,8 +165,9 @@ module lory_bfd_tb;
   // queues also build in simulators without queues of structures
   typedef logic [239:0] entry_t;
 
-  // {epoch[31:0], flags[7:0], word[63:0]}
-  typedef logic [103:0] expect_t;
+  // {epoch[31:0], window[31:0], flags[7:0], word[63:0]}, with the SINR_EFF
+  // window as {high[15:0], low[15:0]}
+  typedef logic [135:0] expect_t;
 
   entry_t  beat_queue[$];
   entry_t  ahb_queue[$];
@@ -186,6 +201,7 @@ module lory_bfd_tb;
   int  trigger_kind;
   int  trigger_delay;
   int  trigger_length;
+  int  trigger_core_delay;
   int  trigger_left;
   bit  trigger_counting;
   bit  initial_reset_done;
@@ -220,6 +236,9 @@ module lory_bfd_tb;
   longint      last_measurement_cycle;
   int          optional_aborts;
   int          optional_received;
+  bit          sinr_seen;
+  logic signed [15:0] sinr_lowest;
+  logic signed [15:0] silent_sinrs[$];
 
   // AHB master
   int          foreign_wait;
@@ -230,6 +249,9 @@ module lory_bfd_tb;
   int          ahb_done;
   logic [31:0] captured;
   int          lanes;
+  bit          outcome_error;
+  logic        last_readyout;
+  logic        last_resp;
 
   // Figures
   longint      latency_max;
@@ -250,7 +272,11 @@ module lory_bfd_tb;
   endfunction
 
   function automatic int expect_epoch(expect_t e);
-    return int'(e[103:72]);
+    return int'(e[135:104]);
+  endfunction
+
+  function automatic logic [31:0] expect_window(expect_t e);
+    return e[103:72];
   endfunction
 
   function automatic logic [7:0] expect_flags(expect_t e);
@@ -406,6 +432,7 @@ module lory_bfd_tb;
     trigger_kind = 0;
     trigger_delay = 0;
     trigger_length = 0;
+    trigger_core_delay = 0;
     trigger_left = 0;
     trigger_counting = 0;
     initial_reset_done = 0;
@@ -416,6 +443,13 @@ module lory_bfd_tb;
     s_ready = 1;
     foreign_ready = 1;
     foreign_wait = 0;
+    slave_owns_ready = 1;
+    bus_shared = 0;
+    outcome_error = 0;
+    last_readyout = 1;
+    last_resp = 0;
+    sinr_seen = 0;
+    sinr_lowest = '0;
     s_resp = 0;
     s_rdata = '0;
     beat_driving = 0;
@@ -617,6 +651,7 @@ module lory_bfd_tb;
       if (ctrl_expect.size() == 0)
         fail($sformatf("unexpected report %016h", word));
       front = ctrl_expect.pop_front();
+      physical_checks(front, word);
       if (expect_word(front) !== word)
         fail($sformatf("report %0d: expected %016h, got %016h (%s)", reports_received, expect_word(front), word,
                        describe(expect_word(front), word)));
@@ -628,6 +663,38 @@ module lory_bfd_tb;
       end
     end
   endtask
+
+  // Checks against the physical SINR, made before the comparison with the
+  // model so that both outcomes are seen
+  function automatic void physical_checks(expect_t front, logic [63:0] word);
+    logic signed [15:0] sinr;
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    string model_note;
+    if (word[63:60] != 4'd1)
+      return;
+    sinr = word[39:24];
+    if (!sinr_seen || sinr < sinr_lowest)
+      sinr_lowest = sinr;
+    sinr_seen = 1;
+    model_note = expect_word(front) === word ? "matches the model" : "differs from the model too";
+    if ((expect_flags(front) & F_WINDOW) != 0) begin
+      low = expect_window(front)[15:0];
+      high = expect_window(front)[31:16];
+      $display("beam %0d: SINR_EFF %0d, physical window %0d to %0d", word[59:54], sinr, low, high);
+      if (sinr < low || sinr > high)
+        fail($sformatf("beam %0d: SINR_EFF %0d outside the physical window %0d to %0d (report %016h %s)",
+                       word[59:54], sinr, low, high, word, model_note));
+    end
+    if ((expect_flags(front) & F_LOWEST) != 0) begin
+      $display("beam %0d without signal: SINR_EFF %0d, in_sync %b, out_of_sync %b", word[59:54], sinr, word[51],
+               word[50]);
+      if (word[50] !== 1'b1)
+        fail($sformatf("beam %0d without signal is not out_of_sync: SINR_EFF %0d (report %016h %s)", word[59:54],
+                       sinr, word, model_note));
+      silent_sinrs.push_back(sinr);
+    end
+  endfunction
 
   function automatic string describe(logic [63:0] expected, logic [63:0] got);
     if (expected[63:60] != got[63:60])
@@ -656,7 +723,7 @@ module lory_bfd_tb;
     if (trigger_counting) begin
       if (trigger_left == 0) begin
         trigger_counting = 0;
-        request_reset(trigger_kind, 0, 0, trigger_length);
+        request_reset(trigger_kind, trigger_core_delay, 0, trigger_length);
       end else begin
         trigger_left = trigger_left - 1;
       end
@@ -669,12 +736,19 @@ module lory_bfd_tb;
       fab_reset_requested = 0;
       fab_in_reset = 1;
       fab_rst_n <= #DRIVE_DELAY 0;
+      // The slave sees the reset only after its synchronizer, so an address
+      // phase taken on this edge still gets its write data
+      if (addr_active && s_ready === 1'b1)
+        ahb_wdata <= #DRIVE_DELAY wdata_of(command_of(addr_op));
       ahb_sel <= #DRIVE_DELAY 0;
       ahb_trans <= #DRIVE_DELAY 2'b00;
       addr_active = 0;
       data_active = 0;
       foreign_wait = 0;
       foreign_ready <= #DRIVE_DELAY 1;
+      slave_owns_ready <= #DRIVE_DELAY !bus_shared;
+      last_readyout = 1;
+      last_resp = 0;
       while (ahb_queue.size() > 0 && epoch_of(ahb_queue[0]) < fab_reset_epoch)
         void'(ahb_queue.pop_front());
     end else if (fab_reset_left > 0) begin
@@ -708,7 +782,7 @@ module lory_bfd_tb;
 
     // the slave inserts wait states only in the data phase of its own transfer
     if (initial_reset_done && s_readyout !== 1'b1
-        && !(data_active && kind_of(command_of(data_op)) <= KIND_SEQ))
+        && !(data_active && waits_allowed(kind_of(command_of(data_op)))))
       fail("ahb_readyout low outside a data phase of the slave's own transfer");
 
     // second slave's wait states
@@ -718,11 +792,17 @@ module lory_bfd_tb;
         foreign_ready <= #DRIVE_DELAY 1;
     end
 
-    // data phase
+    // data phase, with ERROR in its two-cycle form
     if (data_active && s_ready === 1'b1) begin
+      if (kind_of(command_of(data_op)) != KIND_FOREIGN && s_resp === 1'b1
+          && !(last_readyout === 1'b0 && last_resp === 1'b1))
+        fail($sformatf("ERROR response to 0x%04h without its first cycle (ahb_readyout low, ahb_resp high)",
+                       addr_of(command_of(data_op))));
       complete(data_op, s_resp, s_rdata);
       data_active = 0;
     end
+    last_readyout = s_readyout;
+    last_resp = s_resp;
 
     // address phase taken when ready is high
     if (addr_active && s_ready === 1'b1) begin
@@ -738,6 +818,7 @@ module lory_bfd_tb;
           foreign_ready <= #DRIVE_DELAY 0;
       end
     end
+    slave_owns_ready <= #DRIVE_DELAY !bus_shared || (data_active && kind_of(command_of(data_op)) != KIND_FOREIGN);
 
     if (addr_active || ahb_queue.size() == 0)
       return;
@@ -749,6 +830,11 @@ module lory_bfd_tb;
       ready_to_issue = fab_since_release == 0 && last_reset_kind != 1;
       if (!ready_to_issue && !fab_reset_requested && !fab_release_pending && !trigger_armed && !trigger_counting)
         fail("an AHB access meant for the cycle in which fab_rst_n rises found no fabric reset");
+    end else if (kind_of(command_of(head)) == KIND_AFTER_FABRIC) begin
+      ready_to_issue = fab_since_release == int'(re_of(command_of(head))) && last_reset_kind != 1;
+      if (!ready_to_issue && !fab_reset_requested && !fab_release_pending && !trigger_armed && !trigger_counting
+          && !(fab_in_reset || fab_since_release < int'(re_of(command_of(head)))))
+        fail("an AHB access meant for a cycle after fab_rst_n rises found no fabric reset");
     end else if ((flags & F_AFTER_RESET) != 0) begin
       if (last_reset_kind == 1)
         ready_to_issue = core_release_seen;
@@ -790,6 +876,10 @@ module lory_bfd_tb;
     end
   endtask
 
+  function automatic bit waits_allowed(int kind);
+    return kind <= KIND_SEQ || kind == KIND_AFTER_FABRIC || kind == KIND_BY_OUTCOME;
+  endfunction
+
   function automatic void complete(entry_t op, logic resp, logic [31:0] rdata);
     logic [7:0]   flags;
     logic [127:0] data;
@@ -809,12 +899,25 @@ module lory_bfd_tb;
     if ((flags & F_ANY_RESPONSE) == 0 && resp != ((flags & F_ERROR) != 0))
       fail($sformatf("%s: expected %s, got %s", name, (flags & F_ERROR) != 0 ? "ERROR" : "OKAY",
                      resp ? "ERROR" : "OKAY"));
+    if (kind_of(command_of(op)) == KIND_AFTER_FABRIC) begin
+      outcome_error = resp;
+      $display("%s, %0d cycles after the cycle in which fab_rst_n rose: %s", name, re_of(command_of(op)),
+               resp ? "ERROR" : "OKAY");
+    end
+    if ((flags & F_RESET_TRIGGER) != 0)
+      $display("%s, cut by a reset: %s%s", name, resp ? "ERROR" : "OKAY",
+               op_of(command_of(op)) == OP_READ && !resp ? $sformatf(" %08h", rdata) : "");
     if (op_of(command_of(op)) != OP_READ || resp || (flags & F_COMPARE) == 0) begin
       captured = rdata;
       return;
     end
     captured = rdata;
-    if ((flags & F_ALTERNATIVES) != 0) begin
+    if (kind_of(command_of(op)) == KIND_BY_OUTCOME) begin
+      value = outcome_error ? data[31:0] : data[63:32];
+      if (rdata !== value)
+        fail($sformatf("%s: got %08h, expected %08h after %s (a transfer answered OKAY must take effect)", name,
+                       rdata, value, outcome_error ? "ERROR" : "OKAY"));
+    end else if ((flags & F_ALTERNATIVES) != 0) begin
       matched = 0;
       for (int i = 0; i < int'(re_of(command_of(op))); i++)
         if (rdata === data[32 * i +: 32])
@@ -964,7 +1067,7 @@ module lory_bfd_tb;
           beat_queue.push_back(entry);
         end
         OP_EXPECT: begin
-          expectation = {32'(core_epoch), flags, data[63:0]};
+          expectation = {32'(core_epoch), data[95:64], flags, data[63:0]};
           if ((flags & F_OPTIONAL) != 0)
             optional_aborts++;
           if ((flags & F_ABORT) != 0)
@@ -1026,6 +1129,7 @@ module lory_bfd_tb;
             trigger_kind = int'(aux);
             trigger_delay = int'(arg);
             trigger_length = int'(data[15:0]);
+            trigger_core_delay = int'(data[23:16]);
           end else begin
             repeat (int'(arg)) @(posedge core_clk);
             request_reset(int'(aux), int'(data[23:16]), int'(data[31:24]), int'(data[15:0]));
@@ -1041,6 +1145,10 @@ module lory_bfd_tb;
         end
         OP_SCAN_MODE: begin
           scan_mode <= #DRIVE_DELAY flags[0];
+        end
+        OP_BUS: begin
+          wait_ahb();
+          bus_shared = flags[0];
         end
         default: begin
           fail($sformatf("unknown command %02h at line %0d", op, pc - 1));
@@ -1206,6 +1314,12 @@ module lory_bfd_tb;
     repeat (200) @(posedge core_clk);
     if (ctrl_expect.size() != 0 || abort_expect.size() != 0)
       fail("reports still expected at the end");
+    foreach (silent_sinrs[i])
+      if (silent_sinrs[i] > sinr_lowest)
+        fail($sformatf("a beam without signal gave SINR_EFF %0d, above the lowest of the run, %0d", silent_sinrs[i],
+                       sinr_lowest));
+    if (failed)
+      return;
     if (beam_cycles_seen) begin
       if (beam_cycles == real'(longint'(beam_cycles)))
         $display("FIGURE beam_cycles %0d", longint'(beam_cycles));

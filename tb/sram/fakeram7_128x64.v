@@ -11,6 +11,17 @@ module fakeram7_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Power-up contents on request (+results_fill=HEX), so that a run can show
+  // that the block never uses a word that was not written since reset
+  reg [63:0] fill;
+  integer    word;
+
+  initial begin
+    if ($value$plusargs("results_fill=%h", fill))
+      for (word = 0; word < 128; word = word + 1)
+        mem[word] = fill;
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)
