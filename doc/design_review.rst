@@ -5,8 +5,14 @@ Lory-BFD design review
 The plan was reviewed before any design work by reviewers who had no part in
 writing it, working from the customer's requirements and the plan alone. They
 worked concrete cases through it and recomputed its budgets, and reported only
-faults they could show with a failing case. Every finding was fixed in the plan
-before the RTL was started, and each has a test or run that covers it.
+faults they could show with a failing case. Findings R1 to R12 were fixed in the
+plan before the RTL was started, and each has a test or run that covers it.
+
+A second review of the plan, made while the RTL already existed, gave R13 to
+R18. Each has a part of the ``hazards`` run, which we wrote from the
+specification and ran on the design as it stood. Where the design fails that
+part, the fix column says "fix pending", and the part stays in the run as a
+miss until the fix lands.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -121,3 +127,75 @@ before the RTL was started, and each has a test or run that covers it.
      - MX and R180 in the south row.
      - orientation check of ``make check-floorplan`` in CI, and global route
        congestion
+   * - R13
+     - Beams 0 to 5 are candidates and 0 to 4 are measured, with 0 to 3 in the
+       top four. Beam 0 worsens and the results memory is rescanned. Beam 5
+       was never measured, but its result word holds what looks like a strong
+       in-sync result, from power-up or from before a core reset, and the
+       rescan ranks it.
+     - high
+     - A beam enters the ranking only when its result word has been written
+       since the last core reset and since its last configuration write.
+     - ``hazards``, parts ``rescan_power_up`` (results memory filled at
+       power-up by ``+results_fill``) and ``rescan_after_reset``. A result
+       written before a later configuration write is not covered yet.
+   * - R14
+     - A master that leaves reset with the fabric starts a write one to three
+       cycles after ``fab_rst_n`` rises, while ``ahb_ready`` is held high by
+       the bus. The slave is still in reset, answers OKAY and drops the
+       write, so software believes a register was set.
+     - high
+     - Every transfer after a fabric reset is either performed with OKAY or
+       refused with the two-cycle ERROR response and has no effect. OKAY
+       without effect is never given. Fix pending.
+     - ``hazards``, part ``fabric_release``, a write in each of the eight
+       cycles after the cycle in which ``fab_rst_n`` rises, checked by reading
+       the register back
+   * - R15
+     - A fabric reset in the middle of a write, or a core reset in the middle
+       of a read, lets the other domain finish the access with an address or
+       data that no longer belong to it, so another register changes or a
+       read returns OKAY with wrong data.
+     - high
+     - Each reset outlasts the bridge handshake in flight (17 ``core_clk`` and
+       7 ``fab_clk`` cycles). After a fabric reset the target holds its old
+       or its new value and nothing else has changed. A read cut by a core
+       reset ends with ERROR, or with OKAY and the correct data.
+     - ``hazards``, parts ``fabric_reset`` (every cycle of a register, a
+       ``RESULT_HI`` and a ``RESULT_LO`` write, all registers and the
+       neighbouring words checked afterwards) and ``core_reset`` (48 start
+       cycles of a read)
+   * - R16
+     - Chain 1 delivers exact zeros while chain 0 alone would give an
+       effective SINR of 9.9 dB. R is singular, N and D are both clamped to 1,
+       and the beam reports -25 dB. With both chains silent the same clamps
+       give +24 dB in sync, so a dead receiver looks like a good beam.
+     - high
+     - A silent chain leaves the SINR of the live chain, within 1 dB of the
+       EESM of its own ``|h|^2 / r``. A beam without signal on either chain is
+       out of sync and reports the lowest ``SINR_EFF`` of any beam. Fix
+       pending.
+     - ``hazards``, parts ``silent_chain`` (window from a floating-point EESM
+       in the case generator, apart from the model) and ``zero_chains``
+   * - R17
+     - Beam A waits for the EESM with its estimates in one scratch memory.
+       Beam B starts cut-through and is aborted at its second beat, and
+       beam C then takes the scratch memory that B would have used next,
+       which is A's, before the EESM has read it.
+     - high
+     - An aborted cut-through beam hands its scratch memory back, and no beam
+       writes a scratch memory whose estimates the EESM has not yet read.
+     - ``hazards``, parts ``scratch_idle`` (B starting at 14 points between
+       the end of A's pass two and the end of its EESM) and ``scratch_stall``
+       (the report stream stalled behind one to twelve beams)
+   * - R18
+     - Software writes ``RESULT_LO`` of a configuration word and is
+       interrupted before ``RESULT_HI``. If the low half reached the memory
+       or set the configured flag, the beam would be measured with a new seed
+       and an old kind and candidate bit.
+     - medium
+     - ``RESULT_LO`` only loads the staging register. The word and the
+       configured flag change at the ``RESULT_HI`` write, which writes the
+       whole word, so a beam with only its low half written is dropped.
+     - ``hazards``, part ``half_config`` (a beam never configured, one
+       configured before a core reset, and one configured now)

@@ -809,6 +809,41 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
+   ``hazards``       ten parts, with both resets between them, each also written to its own
+                     command file ``hazards_PART`` so that it can be run alone. Given
+                     ``+results_fill=00000001853f0d4a``, every results word powers up as a
+                     valid, in-sync candidate result at 40 dB.
+
+                     ``rescan_power_up`` and ``rescan_after_reset``: a rescan with a
+                     configured candidate that was never measured, its result word at
+                     power-up contents or from before a core reset, must not rank it.
+
+                     ``fabric_release``: a write in each of the eight cycles after the
+                     cycle in which ``fab_rst_n`` rises, with ``ahb_ready`` high from the
+                     bus, must take effect with OKAY or get ERROR and have no effect.
+
+                     ``fabric_reset``: a fabric reset from each of 16 cycles of a register,
+                     ``RESULT_HI`` and ``RESULT_LO`` write while beams flow leaves the old or
+                     the new value, and every other register and the neighbouring words
+                     unchanged. ``core_reset``: a core reset from each of 48 core cycles of
+                     a read gives ERROR, or OKAY with the value held before the reset.
+
+                     ``silent_chain``: with one chain at exact zeros, ``SINR_EFF`` must lie
+                     within 1 dB (85 units) of the EESM of the live chain's own SINR
+                     ``|h|^2 / r``, computed in floating point from H/16 and R/2^16.
+                     ``zero_chains``: a beam of zeros on both chains must be out of sync
+                     and give the lowest ``SINR_EFF`` of the run.
+
+                     ``scratch_stall`` and ``scratch_idle``: beam A waits for the EESM while
+                     beam B starts, is aborted by its second beat and is followed by beam
+                     C. In ``scratch_stall`` the report stream is stalled with 1 to 12
+                     beams ahead of B, and in ``scratch_idle`` B starts at 14 points
+                     between the end of A's pass two and the end of its EESM. Every report
+                     must match the model.
+
+                     ``half_config``: a beam with only ``RESULT_LO`` of its configuration
+                     word written is dropped, or keeps its old word, until ``RESULT_HI``
+                     writes the whole word with the last staged low half.
    ================  ========================================================================
 
 All eleven runs pass at one lane, with ``beam_cycles`` 512 in the workload run

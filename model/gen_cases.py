@@ -1648,26 +1648,22 @@ def part_fabric_reset(sc):
         sc.beam(beam, words, gap=rng.choice([500, 2000, 4000]))
     sc.concurrent = True
 
-    targets = [IRQ_MASK, PRESCALE, TIMER_LOAD] + [rs_cfg(i) for i in range(8)]
+    # RS_CFG keeps its enable at 0, so that no slot follows the beams
+    targets = [(IRQ_MASK, 0xFF), (PRESCALE, 0xFFFF), (TIMER_LOAD, 0xFFFF)] + [(rs_cfg(i), 0x3F) for i in range(8)]
     for form in ("register", "high", "low"):
         for cycle in range(16):
             word = 96 + rng.randrange(32)
+            others = CHECKED_REGISTERS
             if form == "register":
-                addr = targets[cycle % len(targets)]
+                addr, mask = targets[cycle % len(targets)]
                 old = blk.read(addr)[1]
-                new = blk.read(addr)[1]
+                new = old
                 while new == old:
-                    value = rng.getrandbits(31)
-                    saved = blk.read(addr)[1]
-                    blk.write(addr, value)
-                    new = blk.read(addr)[1]
-                    blk.write(addr, saved)
+                    new = rng.getrandbits(32) & mask
                 reset(sc, RESET_FABRIC, trigger=cycle)
                 sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=addr, data=new)
                 sc.read_one_of(addr, [old, new], flags=F_AFTER_RESET)
-                blk.write(addr, old)
-                others = [a for a in CHECKED_REGISTERS if a != addr]
-                words = neighbours(word)
+                others = [other for other in CHECKED_REGISTERS if other != addr]
             elif form == "high":
                 old = blk.memory_results[word]
                 low = rng.getrandbits(32)
@@ -1677,8 +1673,6 @@ def part_fabric_reset(sc):
                 sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=result_hi(word), data=high)
                 sc.read_one_of(result_lo(word), [old & model.MASK32, low], flags=F_AFTER_RESET)
                 sc.read_one_of(result_hi(word), [old >> 32, high])
-                others = CHECKED_REGISTERS
-                words = neighbours(word)
             else:
                 staged = blk.staging
                 low = rng.getrandbits(32)
@@ -1688,11 +1682,9 @@ def part_fabric_reset(sc):
                 sc.write(result_hi(word), high, flags=F_AFTER_RESET)
                 sc.read_one_of(result_lo(word), [staged, low])
                 sc.read(result_hi(word))
-                others = CHECKED_REGISTERS
-                words = neighbours(word)
-            for addr_other in others:
-                sc.read(addr_other)
-            for other in words:
+            for other in others:
+                sc.read(other)
+            for other in neighbours(word):
                 sc.read(result_lo(other))
                 sc.read(result_hi(other))
             sc.emit(OP_SYNC, flags=F_AHB_ONLY)
@@ -1799,7 +1791,6 @@ def part_silent_chain(sc):
 
 def part_zero_chains(sc):
     # both chains give exact zeros: out of sync, and the lowest SINR_EFF of the run
-    rng = sc.rng
     sc.setup()
     quiet = [model.join_re([0, 0, 0, 0])] * model.RE_COUNT
     weak = sc.new_beam(26, -12.0)
@@ -1823,7 +1814,7 @@ def part_scratch_stall(sc):
     sc.setup()
     for beam in range(12):
         sc.new_beam(beam, 10.0)
-    b_words = sc.new_beam(50, 12.0)
+    sc.new_beam(50, 12.0)
     sc.new_beam(51, 12.0)
     for count in range(1, 13):
         sc.rpt_ready(0)
@@ -1837,7 +1828,6 @@ def part_scratch_stall(sc):
         sc.sync(settle=1500)
         sc.rpt_ready(1)
         sc.drain()
-    assert b_words
     sc.read(CNT_MEASURED)
     sc.read(CNT_ABORTED)
     sc.read(CNT_DROPPED)

@@ -48,8 +48,8 @@ module lory_bfd_tb;
   // NONSEQ presented in the cycle in which fab_rst_n rises, while the slave is
   // still in reset: OKAY without a wait state, and no effect
   localparam int KIND_EARLY = 5;
-  // NONSEQ presented aux[15:8] cycles after the cycle in which fab_rst_n rises;
-  // it must be performed with OKAY or refused with ERROR, and never lost
+  // NONSEQ presented aux[15:8] cycles after the cycle in which fab_rst_n rises.
+  // It must be performed with OKAY or refused with ERROR, and never lost
   localparam int KIND_AFTER_FABRIC = 6;
   // read whose value depends on the response of the last KIND_AFTER_FABRIC
   // transfer: data[31:0] after ERROR, data[63:32] after OKAY
