@@ -140,17 +140,18 @@ miss until the fix lands.
        power-up by ``+results_fill``) and ``rescan_after_reset``. A result
        written before a later configuration write is not covered yet.
    * - R14
-     - A master that leaves reset with the fabric starts a write one to three
-       cycles after ``fab_rst_n`` rises, while ``ahb_ready`` is held high by
-       the bus. The slave is still in reset, answers OKAY and drops the
-       write, so software believes a register was set.
+     - A master that leaves reset with the fabric starts a write one or two
+       cycles after the cycle in which ``fab_rst_n`` rises, while ``ahb_ready``
+       is held high by the bus. The slave is still in reset, answers OKAY and
+       drops the write, so software believes a register was set. A read in
+       those cycles returns OKAY with 0.
      - high
      - Every transfer after a fabric reset is either performed with OKAY or
        refused with the two-cycle ERROR response and has no effect. OKAY
        without effect is never given. Fix pending.
      - ``hazards``, part ``fabric_release``, a write in each of the eight
        cycles after the cycle in which ``fab_rst_n`` rises, checked by reading
-       the register back
+       the register back, and a read in each of those cycles
    * - R15
      - A fabric reset in the middle of a write, or a core reset in the middle
        of a read, lets the other domain finish the access with an address or
@@ -169,14 +170,17 @@ miss until the fix lands.
      - Chain 1 delivers exact zeros while chain 0 alone would give an
        effective SINR of 9.9 dB. R is singular, N and D are both clamped to 1,
        and the beam reports -25 dB. With both chains silent the same clamps
-       give +24 dB in sync, so a dead receiver looks like a good beam.
+       give +24 dB in sync, so a dead receiver looks like a good beam. One unit
+       of noise on the silent chain is no better (1.2 dB reported against
+       9.3 dB), because r11 is shifted to nearly nothing.
      - high
      - A silent chain leaves the SINR of the live chain, within 1 dB of the
        EESM of its own ``|h|^2 / r``. A beam without signal on either chain is
        out of sync and reports the lowest ``SINR_EFF`` of any beam. Fix
        pending.
      - ``hazards``, parts ``silent_chain`` (window from a floating-point EESM
-       in the case generator, apart from the model) and ``zero_chains``
+       in the case generator, apart from the model), ``zero_chains`` and
+       ``weak_chain``
    * - R17
      - Beam A waits for the EESM with its estimates in one scratch memory.
        Beam B starts cut-through and is aborted at its second beat, and

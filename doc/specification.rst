@@ -809,7 +809,7 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
-   ``hazards``       ten parts, with both resets between them, each also written to its own
+   ``hazards``       eleven parts, with both resets between them, each also written to its own
                      command file ``hazards_PART`` so that it can be run alone. Given
                      ``+results_fill=00000001853f0d4a``, every results word powers up as a
                      valid, in-sync candidate result at 40 dB.
@@ -820,7 +820,8 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
 
                      ``fabric_release``: a write in each of the eight cycles after the
                      cycle in which ``fab_rst_n`` rises, with ``ahb_ready`` high from the
-                     bus, must take effect with OKAY or get ERROR and have no effect.
+                     bus, must take effect with OKAY or get ERROR and have no effect. A
+                     read in the same cycles must get ERROR, or OKAY with the right value.
 
                      ``fabric_reset``: a fabric reset from each of 16 cycles of a register,
                      ``RESULT_HI`` and ``RESULT_LO`` write while beams flow leaves the old or
@@ -832,7 +833,9 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      within 1 dB (85 units) of the EESM of the live chain's own SINR
                      ``|h|^2 / r``, computed in floating point from H/16 and R/2^16.
                      ``zero_chains``: a beam of zeros on both chains must be out of sync
-                     and give the lowest ``SINR_EFF`` of the run.
+                     and give the lowest ``SINR_EFF`` of the run. ``weak_chain``: with one
+                     unit of noise and no beam on the second chain, ``SINR_EFF`` must lie
+                     within 1 dB of the floating-point EESM of h^H R^-1 h.
 
                      ``scratch_stall`` and ``scratch_idle``: beam A waits for the EESM while
                      beam B starts, is aborted by its second beat and is followed by beam

@@ -1618,6 +1618,17 @@ def part_fabric_release(sc):
             sc.last = "ahb"
             sc.write(addr, rng.getrandbits(16) & mask)
             sc.read(addr)
+    # reads in the same cycles: ERROR, or OKAY with the register's value
+    for offset in range(1, 9):
+        for addr in (0x00, IRQ_MASK):
+            sc.sync()
+            sc.concurrent = True
+            reset(sc, RESET_FABRIC)
+            sc.emit(OP_READ, flags=F_ANY_RESPONSE | F_COMPARE, aux=(offset << 8) | (KIND_AFTER_FABRIC << 4) | 2,
+                    arg=addr, data=blk.read(addr)[1] | (model.MASK32 << 32))
+            sc.emit(OP_SYNC, flags=F_AHB_ONLY)
+            sc.concurrent = False
+            sc.last = "ahb"
     sc.emit(OP_BUS, flags=0)
     for addr in CHECKED_REGISTERS:
         sc.read(addr)
@@ -1772,6 +1783,31 @@ def physical_sinr(descrambled, chain, beta=BETA):
     return 256 * math.log2(weakest - beta * math.log(mean))
 
 
+def physical_sinr_two_chains(descrambled, beta=BETA):
+    """SINR_EFF (Q8.8 log2) of h^H R^-1 h in floating point, with the same h, R and EESM."""
+    samples = [[], []]
+    for word in descrambled:
+        values = [(word >> (16 * n) & 0xFFFF) - ((word >> (16 * n) & 0x8000) << 1) for n in range(4)]
+        samples[0].append(complex(values[0], values[1]))
+        samples[1].append(complex(values[2], values[3]))
+    sums = [[sum(samples[c][16 * k:16 * k + 16]) for k in range(model.SUBBANDS)] for c in range(2)]
+    covariance = [[0j, 0j], [0j, 0j]]
+    for r in range(model.RE_COUNT):
+        residual = [16 * samples[c][r] - sums[c][r // 16] for c in range(2)]
+        for a in range(2):
+            for b in range(2):
+                covariance[a][b] += residual[a] * residual[b].conjugate() / 2 ** 16
+    det = (covariance[0][0] * covariance[1][1] - covariance[0][1] * covariance[1][0]).real
+    inverse = [[covariance[1][1] / det, -covariance[0][1] / det], [-covariance[1][0] / det, covariance[0][0] / det]]
+    sinr = []
+    for k in range(model.SUBBANDS):
+        h = [sums[0][k] / 16, sums[1][k] / 16]
+        sinr.append(sum(h[a].conjugate() * inverse[a][b] * h[b] for a in range(2) for b in range(2)).real)
+    weakest = min(sinr)
+    mean = sum(math.exp(-(s - weakest) / beta) for s in sinr) / len(sinr)
+    return 256 * math.log2(weakest - beta * math.log(mean))
+
+
 def part_silent_chain(sc):
     # One receive chain gives exact zeros: the report must follow the model
     # and lie within 1 dB of the other chain's own SINR
@@ -1909,11 +1945,35 @@ def part_half_config(sc):
     read_top(sc)
 
 
+def part_weak_chain(sc):
+    # The second chain carries no beam and only one unit of noise, so R is
+    # regular but its second row is tiny. The window comes from the
+    # floating-point two-chain SINR.
+    rng = sc.rng
+    sc.setup()
+    for n, sinr in enumerate((12.0, 20.0, 28.0)):
+        beam = 30 + n
+        c_init = rng.getrandbits(31)
+        sc.configure(beam, c_init, 0, 0)
+        sc.beams[beam] = c_init
+        descrambled = []
+        for word in one_chain(rng, sinr, 0):
+            values = model.split_re(word)
+            values[2] = rng.choice((-1, 0, 1))
+            values[3] = rng.choice((-1, 0, 1))
+            descrambled.append(model.join_re(values))
+        expected = round(physical_sinr_two_chains(descrambled))
+        beam_checked(sc, beam, scrambled(descrambled, c_init), window=(expected - ONE_DB, expected + ONE_DB))
+    sc.drain()
+    sc.read(CNT_MEASURED)
+
+
 HAZARD_PARTS = [("rescan_power_up", part_rescan_power_up), ("rescan_after_reset", part_rescan_after_reset),
                 ("fabric_release", part_fabric_release), ("fabric_reset", part_fabric_reset),
                 ("core_reset", part_core_reset), ("silent_chain", part_silent_chain),
                 ("zero_chains", part_zero_chains), ("scratch_stall", part_scratch_stall),
-                ("scratch_idle", part_scratch_idle), ("half_config", part_half_config)]
+                ("scratch_idle", part_scratch_idle), ("half_config", part_half_config),
+                ("weak_chain", part_weak_chain)]
 
 
 def run_hazards():
