@@ -172,7 +172,7 @@ miss until the fix lands.
        and the beam reports -25 dB. With both chains silent the same clamps
        give +24 dB in sync, so a dead receiver looks like a good beam. One unit
        of noise on the silent chain is no better (1.2 dB reported against
-       9.3 dB), because r11 is shifted to nearly nothing.
+       9.0 dB), because r11 is shifted to nearly nothing.
      - high
      - A silent chain leaves the SINR of the live chain, within 1 dB of the
        EESM of its own ``|h|^2 / r``. A beam without signal on either chain is
@@ -191,7 +191,9 @@ miss until the fix lands.
        writes a scratch memory whose estimates the EESM has not yet read.
      - ``hazards``, parts ``scratch_idle`` (B starting at 14 points between
        the end of A's pass two and the end of its EESM) and ``scratch_stall``
-       (the report stream stalled behind one to twelve beams)
+       (the report stream stalled behind one to twelve beams). In the present
+       design a stalled EESM holds the estimator busy, so B runs cut-through
+       in ``scratch_stall`` only while the EESM is idle.
    * - R18
      - Software writes ``RESULT_LO`` of a configuration word and is
        interrupted before ``RESULT_HI``. If the low half reached the memory
