@@ -148,7 +148,9 @@ miss until the fix lands.
      - high
      - Every transfer after a fabric reset is either performed with OKAY or
        refused with the two-cycle ERROR response and has no effect. OKAY
-       without effect is never given. Fix pending.
+       without effect is never given. The slave samples the synchronized pin
+       with each address phase and holds a transfer taken in its own reset
+       with ``ahb_readyout`` low, then refuses it with ERROR.
      - ``hazards``, part ``fabric_release``, a write in each of the eight
        cycles after the cycle in which ``fab_rst_n`` rises, checked by reading
        the register back, and a read in each of those cycles
@@ -176,8 +178,9 @@ miss until the fix lands.
      - high
      - A silent chain leaves the SINR of the live chain, within 1 dB of the
        EESM of its own ``|h|^2 / r``. A beam without signal on either chain is
-       out of sync and reports the lowest ``SINR_EFF`` of any beam. Fix
-       pending.
+       out of sync and reports the lowest ``SINR_EFF`` of any beam. R00 and
+       R11 are normalized to 15 bits and loaded by 1 before the adjugate and
+       the determinant, and a subband with no numerator takes EXP index 0.
      - ``hazards``, parts ``silent_chain`` (window from a floating-point EESM
        in the case generator, apart from the model), ``zero_chains`` and
        ``weak_chain``

@@ -905,11 +905,8 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      writes the whole word with the last staged low half.
    ================  ========================================================================
 
-Ten of the eleven runs pass at one lane, with ``beam_cycles`` 512 in the
-workload run and ``latency_cycles`` 365 in the latency run. The
-``reset_fabric`` run still expects OKAY without a wait state for the transfer
-presented as ``fab_rst_n`` rises, which the slave now answers with ERROR, and
-fails at that check until the testbench follows the interface specification.
+All twelve runs pass at one lane, with ``beam_cycles`` 512 in the workload run
+and ``latency_cycles`` 365 in the latency run.
 
 Other lane counts
 -----------------

@@ -1334,7 +1334,7 @@ def run_reset_fabric():
     sc.concurrent = True
     sc.step(1)
     # fabric reset in each cycle of a write, then of a read, each followed by a
-    # transfer presented as fab_rst_n rises (OKAY, no wait state, no effect)
+    # transfer presented as fab_rst_n rises (ERROR after wait states, no effect)
     # and an access in the first cycle after the slave leaves reset
     previous = 0x11
     for direction in ("write", "read"):
@@ -1344,7 +1344,7 @@ def run_reset_fabric():
             if direction == "write":
                 sc.emit(OP_WRITE, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=IRQ_MASK, data=value)
                 ignored = sc.rng.choice([v for v in range(256) if v not in (previous, value)])
-                sc.emit(OP_WRITE, aux=(KIND_EARLY << 4) | 2, arg=IRQ_MASK, data=ignored)
+                sc.emit(OP_WRITE, flags=F_ERROR, aux=(KIND_EARLY << 4) | 2, arg=IRQ_MASK, data=ignored)
                 sc.emit(OP_READ, flags=F_ALTERNATIVES | F_COMPARE | F_AFTER_RESET, aux=(2 << 8) | 2,
                         arg=IRQ_MASK, data=previous | (value << 32))
                 final = sc.rng.getrandbits(8)
@@ -1354,9 +1354,9 @@ def run_reset_fabric():
             else:
                 sc.emit(OP_READ, flags=F_RESET_TRIGGER | F_ANY_RESPONSE, aux=2, arg=0)
                 if cycle % 2:
-                    sc.emit(OP_READ, aux=(KIND_EARLY << 4) | 2, arg=0)
+                    sc.emit(OP_READ, flags=F_ERROR, aux=(KIND_EARLY << 4) | 2, arg=0)
                 else:
-                    sc.emit(OP_WRITE, aux=(KIND_EARLY << 4) | 2, arg=BFI_MAX, data=sc.rng.getrandbits(32) | 0x80)
+                    sc.emit(OP_WRITE, flags=F_ERROR, aux=(KIND_EARLY << 4) | 2, arg=BFI_MAX, data=sc.rng.getrandbits(32) | 0x80)
                 sc.emit(OP_WRITE, flags=F_AFTER_RESET, aux=2, arg=IRQ_MASK, data=value)
                 blk.write(IRQ_MASK, value)
                 sc.read(IRQ_MASK)
