@@ -1968,12 +1968,93 @@ def part_weak_chain(sc):
     sc.read(CNT_MEASURED)
 
 
+def ranked(block):
+    return [entry[0] for entry in block.top]
+
+
+def part_rescan_reconfigured(sc):
+    # Beam 5 ranks first, then its configuration word is written again. It stays
+    # in the top four through an insertion, leaves it at the next rescan although
+    # its old result word would still rank there, and returns when measured.
+    blk = sc.block
+    rng = sc.rng
+    sc.setup()
+    levels = {0: 22.0, 1: 18.0, 2: 14.0, 3: 10.0, 4: 6.0, 5: 30.0}
+    data = {beam: sc.new_beam(beam, sinr, candidate=1) for beam, sinr in levels.items()}
+    for beam in range(6):
+        sc.beam(beam, data[beam])
+    sc.drain()
+    assert ranked(blk) == [5, 0, 1, 2], blk.top
+    read_top(sc)
+
+    # new seed, same kind, candidate enable kept
+    old_result = blk.memory_results[11]
+    seed = rng.getrandbits(31)
+    sc.configure(5, seed, sc.config[5] >> 32 & 1, 1)
+    sc.beams[5] = seed
+    assert not blk.written[5] and ranked(blk)[0] == 5
+    read_top(sc)
+    for word in (10, 11):
+        sc.read(result_lo(word))
+        sc.read(result_hi(word))
+
+    # an insertion is no rescan, so beam 5 keeps its place
+    reports = sc.beam(3, sc.data_for(3, 26.0))
+    sc.drain()
+    assert reports[-1].word >> 60 == model.REPORT_TOP_FOUR, reports
+    assert 5 in ranked(blk) and 3 in ranked(blk), blk.top
+    read_top(sc)
+
+    # RESULT_LO alone clears no flag, so beam 1 stays in the rescan
+    sc.write(result_lo(2), rng.getrandbits(32))
+
+    # beam 0 worsens and the rescan skips beam 5
+    rescans = blk.stats["rescan"]
+    sc.beam(0, sc.data_for(0, 4.0))
+    sc.drain()
+    assert blk.stats["rescan"] == rescans + 1
+    assert len(blk.top) == 4 and 5 not in ranked(blk) and 1 in ranked(blk), blk.top
+
+    # with its flag still set, the old word would have ranked
+    assert blk.memory_results[11] == old_result
+    kept = blk.top
+    blk.written[5] = 1
+    blk.rescan()
+    assert 5 in ranked(blk), blk.top
+    blk.written[5] = 0
+    blk.top = kept
+    blk.stats["rescan"] -= 1
+    read_top(sc)
+    sc.read(STATUS)
+
+    # measured again with the new seed, beam 5 is ranked once more
+    sc.beam(5, sc.data_for(5, 30.0))
+    sc.drain()
+    assert 5 in ranked(blk), blk.top
+    read_top(sc)
+    sc.read(result_lo(11))
+    sc.read(result_hi(11))
+
+    # reconfigured while ranked and then measured lower: the rescan that
+    # follows takes the new word
+    seed = rng.getrandbits(31)
+    sc.configure(5, seed, sc.config[5] >> 32 & 1, 1)
+    sc.beams[5] = seed
+    rescans = blk.stats["rescan"]
+    sc.beam(5, sc.data_for(5, 20.0))
+    sc.drain()
+    assert blk.stats["rescan"] == rescans + 1 and 5 in ranked(blk), blk.top
+    read_top(sc)
+    sc.read(CNT_MEASURED)
+
+
 HAZARD_PARTS = [("rescan_power_up", part_rescan_power_up), ("rescan_after_reset", part_rescan_after_reset),
                 ("fabric_release", part_fabric_release), ("fabric_reset", part_fabric_reset),
                 ("core_reset", part_core_reset), ("silent_chain", part_silent_chain),
                 ("zero_chains", part_zero_chains), ("scratch_stall", part_scratch_stall),
                 ("scratch_idle", part_scratch_idle), ("half_config", part_half_config),
-                ("weak_chain", part_weak_chain)]
+                ("weak_chain", part_weak_chain),
+                ("rescan_reconfigured", part_rescan_reconfigured)]
 
 
 def run_hazards():
