@@ -137,8 +137,11 @@ miss until the fix lands.
      - A beam enters the ranking only when its result word has been written
        since the last core reset and since its last configuration write.
      - ``hazards``, parts ``rescan_power_up`` (results memory filled at
-       power-up by ``+results_fill``) and ``rescan_after_reset``. A result
-       written before a later configuration write is not covered yet.
+       power-up by ``+results_fill``), ``rescan_after_reset`` and
+       ``rescan_reconfigured`` (a ranked beam configured again, which must
+       stay ranked until the next rescan, be left out of it and return when
+       measured). Control whose flags only a result write changes fails
+       ``rescan_reconfigured`` at the top-four report of that rescan.
    * - R14
      - A master that leaves reset with the fabric starts a write one or two
        cycles after the cycle in which ``fab_rst_n`` rises, while ``ahb_ready``

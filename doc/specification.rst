@@ -865,7 +865,7 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      in the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
-   ``hazards``       eleven parts, with both resets between them, each also written to its own
+   ``hazards``       twelve parts, with both resets between them, each also written to its own
                      command file ``hazards_PART`` so that it can be run alone. Given
                      ``+results_fill=00000001853f0d4a``, every results word powers up as a
                      valid, in-sync candidate result at 40 dB.
@@ -873,6 +873,12 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      ``rescan_power_up`` and ``rescan_after_reset``: a rescan with a
                      configured candidate that was never measured, its result word at
                      power-up contents or from before a core reset, must not rank it.
+                     ``rescan_reconfigured``: beam 5 is measured into the top four and
+                     its configuration word is written again. It must stay in the top
+                     four through an insertion, be left out of the next rescan although
+                     its old result word would rank, and return when measured again. A
+                     ``RESULT_LO`` write alone must not keep another beam out of that
+                     rescan.
 
                      ``fabric_release``: a write in each of the eight cycles after the
                      cycle in which ``fab_rst_n`` rises, with ``ahb_ready`` high from the
