@@ -125,7 +125,7 @@ early: $(FLOW_OUT)/3_place.odb
 
 # Whole sign-off from the committed files, then our own checks on the final database
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/handoff/lory_bfd.lef
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/lory_bfd; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 --record --out build/signoff/lory_bfd; \
 	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
 	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 

@@ -1,10 +1,14 @@
 include = "signoff/lory_bfd.limits.toml"
 design = "design.json"
 
+# The flow's output folder, as FLOW_OUT in the Makefile
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
