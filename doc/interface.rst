@@ -364,8 +364,11 @@ both.
    Core reset during an AHB           The transfer completes with ERROR, or with OKAY if the acknowledge had
    transfer                           already returned, either. A memory write may or may not have been done,
                                       and memory contents are undefined after the reset in any case.
-   Fabric reset during an AHB         The slave returns to idle at once and the transfer is abandoned. The core
-   transfer                           may still perform the access, either, and a register write may take effect.
+   Fabric reset during an AHB         The slave returns to idle once it sees the reset, and the transfer is
+   transfer                           abandoned. The core may still perform the access, either, and a register
+                                      write may take effect. A write whose data phase falls in the cycles before
+                                      the slave sees the reset takes whatever ``ahb_wdata`` then holds, because a
+                                      master in reset no longer drives its write data.
    =================================  ===========================================================================
 
 
