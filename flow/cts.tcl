@@ -20,7 +20,7 @@ set micron [$block getDbUnitsPerMicron]
 set entry [[$block findBTerm $clock_port] getBBox]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
 set port_net [$block findNet $clock_port]
-set root_master [$db findMaster $clock_root_buffer]
+set root_master [$db findMaster $root_buffer_cell]
 set root [odb::dbInst_create $block $root_master $clock_root_name]
 set root_net [odb::dbNet_create $block ${clock_port}_root]
 set ungated [odb::dbInst_create $block $root_master $clock_ungated_name]
@@ -96,71 +96,211 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] SRAM clock pins detached"
 
 # One run through every root and leaf gate
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffers \
   -apply_ndr $clock_ndr -repair_clock_nets
 global_connect
 detailed_placement
 
-# Measured arrivals, late at the slow corner
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# The builder gives the seven-sink root net an H-tree of its own, two buffer
+# levels for sinks a few um apart. Its loads go back onto the root buffer, and
+# the delay buffers that balance the branches stay.
+set root_levels {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_${clock_port}_root [$inst getName]]} {
+    lappend root_levels $inst
+  }
 }
-
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
-  set total [expr {$total + [clock_arrival $pin]}]
-  incr count
+foreach inst $root_levels {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      if {$load ni $root_levels} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+  }
 }
-set flop_mean [expr {$total / $count}]
-puts [format "cts: mean flop clock arrival %.1f ps over %d flops" $flop_mean $count]
+foreach inst $root_levels {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "cts: [llength $root_levels] root-net buffers removed"
 
-# SRAM clocks back on the tree of their own gate. Each macro takes the net, from
-# the gate's net down through the tree buffers, whose driver arrives closest to
-# the flops' mean less the macro's internal clock path.
-set buffer_master_pattern {BUF*}
-foreach entry $detached {
-  lassign $entry inst gated_net advance
-  set target [expr {$flop_mean - $advance}]
-  lassign [inst_pin_location [$inst findITerm clk]] pin_x pin_y
-  set best ""
-  set best_cost 1e9
-  set nets [list $gated_net]
+# Tree nets below a gated net, through buffers only, so that a sink moved among
+# them stays behind its own gate
+proc branch_nets {net} {
+  set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
-    set net [lindex $nets $i]
-    set driver [$net getFirstOutput]
-    lassign [inst_pin_location $driver] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival [clock_arrival $driver_pin]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$distance > $sram_tap_reach} {
-      set cost [expr {$cost + 1000 + $distance}]
-    }
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance]
-    }
-    foreach iterm [$net getITerms] {
+    foreach iterm [[lindex $nets $i] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match $buffer_master_pattern [[$load getMaster] getName]]} {
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
+      if {[string match clock_sram_* [$load getName]] || ![string match BUF* [[$load getMaster] getName]]} {
+        continue
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
       }
     }
   }
-  lassign $best net arrival distance
+  return $nets
+}
+
+proc net_driver_pin {net} {
+  set driver [$net getFirstOutput]
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+# Arrivals are read late at the slow corner. Every cell and net carries the same
+# 5% late derate, so the midpoint that the clock report uses is late / 1.05.
+proc clock_mid {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
+}
+
+proc flop_mean {} {
+  global clock_port
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set total [expr {$total + [clock_mid $pin]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [flop_mean]
+puts [format "cts: mean flop clock arrival %.1f ps" $mean]
+
+# One buffer beside each SRAM clock pin, outside the halo on the pin side
+set sram_buffer_master [$db findMaster $sram_buffer_cell]
+set halo [expr {round($macro_halo * $micron)}]
+set index 0
+set srams {}
+foreach entry $detached {
+  lassign $entry inst gated_net advance
+  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_$index]
+  set net [odb::dbNet_create $block clock_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  puts [format "cts: %s clk on %s, driver at %.1f ps for %.1f, %.1f um" \
-    [$inst getName] [$net getName] $arrival $target $distance]
+  lassign [inst_pin_location [$inst findITerm clk]] pin_x pin_y
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$sram_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend srams [list $inst $buffer [branch_nets $gated_net] $advance]
+  incr index
+}
+detailed_placement
+
+# Each buffer takes the tree net whose driver arrives at the SRAM's target less
+# the buffer and its wires. That offset is first guessed from distance, then
+# measured after connection, and the choice is made again until it holds.
+proc sram_candidate {buffer nets target offset skip} {
+  global micron
+  lassign [inst_pin_location [$buffer findITerm A]] x y
+  set best ""
+  set best_cost 1e9
+  foreach net $nets {
+    if {$net in $skip} {
+      continue
+    }
+    lassign [inst_pin_location [$net getFirstOutput]] driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
+    set arrival [expr {[clock_mid [net_driver_pin $net]] + [dict get $offset base] + [dict get $offset slope] * $distance}]
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $distance]
+    }
+  }
+  return $best
+}
+
+set offsets {}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  dict set offsets [$inst getName] [dict create base 25.0 slope 0.3 tried {}]
+}
+for {set round 0} {$round < $sram_rounds} {incr round} {
+  set mean [flop_mean]
+  set moved 0
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    set name [$inst getName]
+    set offset [dict get $offsets $name]
+    set target [expr {$mean - $advance}]
+    set input [[$buffer findITerm A] getNet]
+    if {$input ne "NULL"} {
+      set arrival [clock_mid [get_pins $name/clk]]
+      if {abs($arrival - $target) <= $sram_tolerance} {
+        continue
+      }
+      # Measured offset of the present net, with its distance taken out
+      lassign [inst_pin_location [$input getFirstOutput]] driver_x driver_y
+      lassign [inst_pin_location [$buffer findITerm A]] x y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
+      set measured [expr {$arrival - [clock_mid [net_driver_pin $input]] - [dict get $offset slope] * $distance}]
+      dict set offset base $measured
+      dict lappend offset tried $input
+    }
+    lassign [sram_candidate $buffer $nets $target $offset [dict get $offset tried]] net distance
+    if {$net eq ""} {
+      continue
+    }
+    if {$input ne "NULL"} {
+      [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $net
+    dict set offsets $name $offset
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: SRAM round $round, $moved buffers moved"
+  if {!$moved} {
+    break
+  }
+}
+
+# Remaining error taken up by the buffer's flavour and size
+proc sram_error {inst advance mean} {
+  return [expr {[clock_mid [get_pins [$inst getName]/clk]] - ($mean - $advance)}]
+}
+set mean [flop_mean]
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  set best_master [$buffer getMaster]
+  set best_error [sram_error $inst $advance $mean]
+  foreach cell $sram_buffer_trims {
+    $buffer swapMaster [$db findMaster $cell]
+    set error [sram_error $inst $advance $mean]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_master [$buffer getMaster]
+    }
+  }
+  $buffer swapMaster $best_master
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [flop_mean]
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  set input [[$buffer findITerm A] getNet]
+  puts [format "cts: %s clk %+.1f ps from target, %s on %s" [$inst getName] \
+    [sram_error $inst $advance $mean] [[$buffer getMaster] getName] [$input getName]]
 }
 
 # Tree as built
@@ -174,8 +314,20 @@ report_clock_latency -digits 1 >> $skew_report
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Repair would otherwise resize and swap tree cells that lie on timed paths and
+# undo the balance measured above.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch [get_cells $tree_cells]
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_cells $tree_cells]
 global_connect
 detailed_placement
 check_placement -verbose

@@ -13,8 +13,11 @@ set root_gates {
   u_report_gate.u_icg
 }
 
-set root_gate_cell ICGx5_ASAP7_75t_L
-set leaf_gate_cell ICGx2_ASAP7_75t_L
+# The whole tree is SLVT. It is about 2% of the cells, and every buffer level
+# and gate is some 20% faster than in LVT.
+set root_buffer_cell BUFx24_ASAP7_75t_SL
+set root_gate_cell ICGx5_ASAP7_75t_SL
+set leaf_gate_cell ICGx2_ASAP7_75t_SL
 
 # The gates stand in one row just above the root buffer, centred on the pin, um.
 set root_gate_pitch 2.4
@@ -24,7 +27,7 @@ set root_gate_rise 1.08
 set clock_wire_layer M5
 set clock_layers M5-M6
 set clock_ndr half
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Internal clock path of each SRAM shape, ps, until the memory figures arrive.
 # The macro's clock pin is hung on the tree early by this amount.
@@ -36,5 +39,14 @@ set sram_advance {
   fakeram7_128x64 30
 }
 
-# A tree net farther than this from the macro's clock pin is not used for it, um.
-set sram_tap_reach 40
+# Each SRAM clock pin has a buffer of its own beside the pin. Its tree net is
+# chosen again until the pin lies within the tolerance of its target (ps), and
+# the flavour and size of the buffer then take up what is left.
+set sram_buffer_cell BUFx4_ASAP7_75t_SL
+set sram_rounds 6
+set sram_tolerance 3.0
+set sram_buffer_trims {
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
