@@ -205,66 +205,87 @@ foreach entry $detached {
 }
 detailed_placement
 
-# Each buffer takes the tree net whose driver arrives at the SRAM's target less
-# the buffer and its wires. That offset is first guessed from distance, then
-# measured after connection, and the choice is made again until it holds.
-proc sram_candidate {buffer nets target offset skip} {
+proc pin_distance {iterm other} {
   global micron
-  lassign [inst_pin_location [$buffer findITerm A]] x y
-  set best ""
-  set best_cost 1e9
-  foreach net $nets {
-    if {$net in $skip} {
-      continue
-    }
-    lassign [inst_pin_location [$net getFirstOutput]] driver_x driver_y
-    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
-    set arrival [expr {[clock_mid [net_driver_pin $net]] + [dict get $offset base] + [dict get $offset slope] * $distance}]
-    set cost [expr {abs($arrival - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $distance]
-    }
-  }
-  return $best
+  lassign [inst_pin_location $iterm] x y
+  lassign [inst_pin_location $other] other_x other_y
+  return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($micron)}]
 }
 
-set offsets {}
-foreach entry $srams {
-  lassign $entry inst buffer nets advance
-  dict set offsets [$inst getName] [dict create base 25.0 slope 0.3 tried {}]
+# Arrival that a sink would get on a tree net: the driver's arrival plus the
+# sink's own offset, which is measured on its present net with the wire taken
+# out at a fixed slope (ps/um)
+proc sink_offset {iterm pin} {
+  global wire_slope
+  set net [$iterm getNet]
+  return [expr {[clock_mid $pin] - [clock_mid [net_driver_pin $net]] - $wire_slope * [pin_distance $iterm [$net getFirstOutput]]}]
 }
+
+proc best_net {iterm nets target offset skip reach} {
+  global wire_slope
+  set best ""
+  set best_error 1e9
+  foreach net $nets {
+    if {[$net getName] in $skip} {
+      continue
+    }
+    set distance [pin_distance $iterm [$net getFirstOutput]]
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {[clock_mid [net_driver_pin $net]] + $offset + $wire_slope * $distance - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best $net
+    }
+  }
+  return [list $best $best_error]
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Each SRAM buffer takes the tree net whose driver arrives at the SRAM's target
+# less the buffer and its wire. Every net tried is measured after connection,
+# and the buffer ends on the best of them.
+set sram_offset_guess 25.0
+set sram_reach 1e9
+set measured {}
 for {set round 0} {$round < $sram_rounds} {incr round} {
   set mean [flop_mean]
   set moved 0
   foreach entry $srams {
     lassign $entry inst buffer nets advance
     set name [$inst getName]
-    set offset [dict get $offsets $name]
+    set input_pin [$buffer findITerm A]
     set target [expr {$mean - $advance}]
-    set input [[$buffer findITerm A] getNet]
-    if {$input ne "NULL"} {
-      set arrival [clock_mid [get_pins $name/clk]]
-      if {abs($arrival - $target) <= $sram_tolerance} {
+    set offset $sram_offset_guess
+    if {[$input_pin getNet] ne "NULL"} {
+      set clock_pin [get_pins [get_full_name [get_cells $name]]/clk]
+      set error [expr {[clock_mid $clock_pin] - $target}]
+      dict set measured $name [[$input_pin getNet] getName] [list [$input_pin getNet] $error]
+      if {abs($error) <= $sram_tolerance} {
         continue
       }
-      # Measured offset of the present net, with its distance taken out
-      lassign [inst_pin_location [$input getFirstOutput]] driver_x driver_y
-      lassign [inst_pin_location [$buffer findITerm A]] x y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($micron)}]
-      set measured [expr {$arrival - [clock_mid [net_driver_pin $input]] - [dict get $offset slope] * $distance}]
-      dict set offset base $measured
-      dict lappend offset tried $input
+      set offset [sink_offset $input_pin $clock_pin]
     }
-    lassign [sram_candidate $buffer $nets $target $offset [dict get $offset tried]] net distance
+    set tried [expr {[dict exists $measured $name] ? [dict keys [dict get $measured $name]] : {}}]
+    lassign [best_net $input_pin $nets $target $offset $tried $sram_reach] net predicted
     if {$net eq ""} {
       continue
     }
-    if {$input ne "NULL"} {
-      [$buffer findITerm A] disconnect
+    if {[dict exists $measured $name]} {
+      set best_measured 1e9
+      foreach {key value} [dict get $measured $name] {
+        set best_measured [expr {min($best_measured, abs([lindex $value 1]))}]
+      }
+      if {abs($predicted) >= $best_measured} {
+        continue
+      }
     }
-    [$buffer findITerm A] connect $net
-    dict set offsets $name $offset
+    move_sink $input_pin $net
     incr moved
   }
   estimate_parasitics -placement
@@ -273,34 +294,120 @@ for {set round 0} {$round < $sram_rounds} {incr round} {
     break
   }
 }
-
-# Remaining error taken up by the buffer's flavour and size
-proc sram_error {inst advance mean} {
-  return [expr {[clock_mid [get_pins [$inst getName]/clk]] - ($mean - $advance)}]
-}
-set mean [flop_mean]
 foreach entry $srams {
   lassign $entry inst buffer nets advance
-  set best_master [$buffer getMaster]
-  set best_error [sram_error $inst $advance $mean]
-  foreach cell $sram_buffer_trims {
-    $buffer swapMaster [$db findMaster $cell]
-    set error [sram_error $inst $advance $mean]
+  set best ""
+  set best_error 1e9
+  foreach {key value} [dict get $measured [$inst getName]] {
+    lassign $value net error
     if {abs($error) < abs($best_error)} {
       set best_error $error
-      set best_master [$buffer getMaster]
+      set best $net
     }
   }
-  $buffer swapMaster $best_master
+  if {$best ne [[$buffer findITerm A] getNet]} {
+    move_sink [$buffer findITerm A] $best
+  }
+}
+estimate_parasitics -placement
+
+# Flops far from the mean, and port registers outside a tighter band, move to
+# a tree net behind the same gate that brings them nearer the mean.
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports $west_port_names] -path_delay max \
+  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_registers [get_full_name [[$path_end pin] instance]]
+}
+foreach path_end [find_timing_paths -to [get_ports $east_port_names] -path_delay max \
+  -group_path_count 10000 -endpoint_path_count 1000] {
+  lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
+}
+set port_registers [lsort -unique $port_registers]
+
+# Gated or ungated net that heads the sink's branch
+proc branch_root {net} {
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(clkbuf|delaybuf|wire)} [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+for {set round 0} {$round < $flop_rounds} {incr round} {
+  set mean [flop_mean]
+  set branches {}
+  set moves {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set cell [get_full_name [$pin instance]]
+    set limit [expr {$cell in $port_registers ? $port_tolerance : $flop_tolerance}]
+    set error [expr {[clock_mid $pin] - $mean}]
+    if {abs($error) <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [branch_root [$iterm getNet]]
+    if {![dict exists $branches [$root getName]]} {
+      dict set branches [$root getName] [branch_nets $root]
+    }
+    set offset [sink_offset $iterm $pin]
+    lassign [best_net $iterm [dict get $branches [$root getName]] $mean $offset {} $flop_reach] net predicted
+    if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+      lappend moves [list $iterm $net]
+    }
+  }
+  foreach move $moves {
+    move_sink {*}$move
+  }
+  estimate_parasitics -placement
+  puts "cts: flop round $round, [llength $moves] clock pins moved"
+  if {![llength $moves]} {
+    break
+  }
+}
+
+# Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
+# the estimated wires of the nets on it stale, so every buffer takes one trial
+# cell at a time and the parasitics are estimated again for each.
+proc sram_error {inst advance mean} {
+  return [expr {[clock_mid [get_pins [get_full_name [get_cells [$inst getName]]]/clk]] - ($mean - $advance)}]
+}
+set mean [flop_mean]
+set trims {}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  dict set trims [$inst getName] [list [$buffer getMaster] [sram_error $inst $advance $mean]]
+}
+set untrimmed $trims
+foreach cell $sram_buffer_trims {
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    $buffer swapMaster [$db findMaster $cell]
+  }
+  estimate_parasitics -placement
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    set error [sram_error $inst $advance $mean]
+    if {abs($error) < abs([lindex [dict get $trims [$inst getName]] 1])} {
+      dict set trims [$inst getName] [list [$buffer getMaster] $error]
+    }
+  }
+}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  $buffer swapMaster [lindex [dict get $trims [$inst getName]] 0]
 }
 detailed_placement
 estimate_parasitics -placement
 set mean [flop_mean]
+puts [format "cts: mean flop clock arrival %.1f ps" $mean]
 foreach entry $srams {
   lassign $entry inst buffer nets advance
   set input [[$buffer findITerm A] getNet]
-  puts [format "cts: %s clk %+.1f ps from target, %s on %s" [$inst getName] \
-    [sram_error $inst $advance $mean] [[$buffer getMaster] getName] [$input getName]]
+  puts [format "cts: %s clk %+.1f ps from target (%+.1f before the trim), %s on %s" [$inst getName] \
+    [sram_error $inst $advance $mean] [lindex [dict get $untrimmed [$inst getName]] 1] \
+    [[$buffer getMaster] getName] [$input getName]]
 }
 
 # Tree as built

@@ -178,8 +178,8 @@ if {$insertion <= $insertion_limit} {
 
 # Registers on the pilot and report port paths, about their own mean
 set port_pins {}
-set west [get_ports {pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}]
-set east [get_ports {pil_ready rpt_valid rpt_data[*] rpt_irq}]
+set west [get_ports $west_port_names]
+set east [get_ports $east_port_names]
 foreach path_end [find_timing_paths -from $west -path_delay max -group_path_count 10000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint] {
   lappend port_pins [get_full_name [$path_end pin]]

@@ -39,14 +39,27 @@ set sram_advance {
   fakeram7_128x64 30
 }
 
-# Each SRAM clock pin has a buffer of its own beside the pin. Its tree net is
-# chosen again until the pin lies within the tolerance of its target (ps), and
-# the flavour and size of the buffer then take up what is left.
-set sram_buffer_cell BUFx4_ASAP7_75t_SL
+# Each SRAM clock pin has a buffer of its own beside the pin, strong enough for
+# the pin's 25 fF. Its tree net is chosen again until the pin lies within the
+# tolerance of its target (ps), and the flavour and size of the buffer then take
+# up what is left.
+set sram_buffer_cell BUFx12f_ASAP7_75t_SL
 set sram_rounds 6
 set sram_tolerance 3.0
 set sram_buffer_trims {
-  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 }
+
+# Sink moves after the tree: flops further than the tolerance from the flop mean
+# (ps), and port registers further than theirs, go to a tree net of their own
+# branch within reach (um) if that gains at least the given amount.
+set west_port_names {pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}
+set east_port_names {pil_ready rpt_valid rpt_data[*] rpt_irq}
+set flop_rounds 3
+set flop_tolerance 25.0
+set port_tolerance 10.0
+set flop_reach 30.0
+set flop_gain 5.0
+set wire_slope 0.3
