@@ -93,10 +93,14 @@ proc clock_arrival {pin} {
   return [list $early $late [expr {($late + $early) / 2.0}]]
 }
 
-# Core flops
+# Core flops. The SRAM views are sequential too, so their clock pins are left
+# to the SRAM group below, which adds their internal path.
 set flop_arrivals {}
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
   set arrival [clock_arrival $pin]
   if {$arrival eq ""} {
     incr unclocked
