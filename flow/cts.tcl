@@ -352,9 +352,12 @@ for {set round 0} {$round < $flop_rounds} {incr round} {
       dict set branches [$root getName] [branch_nets $root]
     }
     set offset [sink_offset $iterm $pin]
-    lassign [best_net $iterm [dict get $branches [$root getName]] $mean $offset {} $flop_reach] net predicted
-    if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-      lappend moves [list $iterm $net]
+    foreach reach [list $flop_reach $flop_far_reach] {
+      lassign [best_net $iterm [dict get $branches [$root getName]] $mean $offset {} $reach] net predicted
+      if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+        lappend moves [list $iterm $net]
+        break
+      }
     }
   }
   foreach move $moves {

@@ -54,12 +54,14 @@ set sram_buffer_trims {
 
 # Sink moves after the tree: flops further than the tolerance from the flop mean
 # (ps), and port registers further than theirs, go to a tree net of their own
-# branch within reach (um) if that gains at least the given amount.
+# branch within reach (um) if that gains at least the given amount. A few flops
+# were placed far from the rest of their branch, and only they reach further.
 set west_port_names {pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}
 set east_port_names {pil_ready rpt_valid rpt_data[*] rpt_irq}
 set flop_rounds 3
 set flop_tolerance 25.0
 set port_tolerance 10.0
 set flop_reach 30.0
+set flop_far_reach 150.0
 set flop_gain 5.0
 set wire_slope 0.3
