@@ -273,7 +273,8 @@ puts [format "INFO utilization: %.1f%% (%.0f um2 cells, %.0f um2 SRAMs, %.0f um2
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # Per-pin arrivals at the macros and root gates, for integration
-set report [file join $report_dir clock_arrival_$corner.txt]
+# A planted fault must not overwrite the hand-off file of the real database.
+set report [file join $report_dir clock_arrival_$corner[expr {[info exists ::env(CLOCK_EDIT)] ? "_edited" : ""}].txt]
 set handle [open $report w]
 puts $handle "# $clock_port arrival, ps, at $corner with $parasitics parasitics: early late mid internal effective"
 dict for {pin arrival} $sram_arrivals {
