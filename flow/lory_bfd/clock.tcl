@@ -14,7 +14,7 @@ set root_gates {
 }
 
 # The whole tree is SLVT. It is about 2% of the cells, and every buffer level
-# and gate is some 20% faster than in LVT.
+# and gate is faster than in LVT.
 set root_buffer_cell BUFx24_ASAP7_75t_SL
 set root_gate_cell ICGx5_ASAP7_75t_SL
 set leaf_gate_cell ICGx2_ASAP7_75t_SL
