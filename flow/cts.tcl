@@ -20,7 +20,7 @@ set micron [$block getDbUnitsPerMicron]
 set entry [[$block findBTerm $clock_port] getBBox]
 set entry_x [expr {([$entry xMin] + [$entry xMax]) / 2}]
 set port_net [$block findNet $clock_port]
-set root_master [$db findMaster $clock_root_buffer]
+set root_master [$db findMaster $root_buffer_cell]
 set root [odb::dbInst_create $block $root_master $clock_root_name]
 set root_net [odb::dbNet_create $block ${clock_port}_root]
 set ungated [odb::dbInst_create $block $root_master $clock_ungated_name]
@@ -96,71 +96,321 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $detached] SRAM clock pins detached"
 
 # One run through every root and leaf gate
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffers \
   -apply_ndr $clock_ndr -repair_clock_nets
 global_connect
 detailed_placement
 
-# Measured arrivals, late at the slow corner
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# The builder gives the seven-sink root net an H-tree of its own, two buffer
+# levels for sinks a few um apart. Its loads go back onto the root buffer, and
+# the delay buffers that balance the branches stay.
+set root_levels {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_${clock_port}_root [$inst getName]]} {
+    lappend root_levels $inst
+  }
 }
-
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
-  set total [expr {$total + [clock_arrival $pin]}]
-  incr count
+foreach inst $root_levels {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      if {$load ni $root_levels} {
+        $iterm disconnect
+        $iterm connect $root_net
+      }
+    }
+  }
 }
-set flop_mean [expr {$total / $count}]
-puts [format "cts: mean flop clock arrival %.1f ps over %d flops" $flop_mean $count]
+foreach inst $root_levels {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "cts: [llength $root_levels] root-net buffers removed"
 
-# SRAM clocks back on the tree of their own gate. Each macro takes the net, from
-# the gate's net down through the tree buffers, whose driver arrives closest to
-# the flops' mean less the macro's internal clock path.
-set buffer_master_pattern {BUF*}
-foreach entry $detached {
-  lassign $entry inst gated_net advance
-  set target [expr {$flop_mean - $advance}]
-  lassign [inst_pin_location [$inst findITerm clk]] pin_x pin_y
-  set best ""
-  set best_cost 1e9
-  set nets [list $gated_net]
+# Tree nets below a gated net, through buffers only, so that a sink moved among
+# them stays behind its own gate
+proc branch_nets {net} {
+  set nets [list $net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
-    set net [lindex $nets $i]
-    set driver [$net getFirstOutput]
-    lassign [inst_pin_location $driver] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival [clock_arrival $driver_pin]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-    if {$distance > $sram_tap_reach} {
-      set cost [expr {$cost + 1000 + $distance}]
-    }
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $distance]
-    }
-    foreach iterm [$net getITerms] {
+    foreach iterm [[lindex $nets $i] getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set load [$iterm getInst]
-      if {[string match $buffer_master_pattern [[$load getMaster] getName]]} {
-        set output [[$load findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
+      if {[string match clock_sram_* [$load getName]] || ![string match BUF* [[$load getMaster] getName]]} {
+        continue
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
       }
     }
   }
-  lassign $best net arrival distance
+  return $nets
+}
+
+proc net_driver_pin {net} {
+  set driver [$net getFirstOutput]
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+# Arrivals are read late at the slow corner. Every cell and net carries the same
+# 5% late derate, so the midpoint that the clock report uses is late / 1.05.
+proc clock_mid {pin} {
+  return [expr {[get_property $pin arrival_max_rise] / 1.05}]
+}
+
+proc flop_mean {} {
+  global clock_port
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set total [expr {$total + [clock_mid $pin]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [flop_mean]
+puts [format "cts: mean flop clock arrival %.1f ps" $mean]
+
+# One buffer beside each SRAM clock pin, outside the halo on the pin side
+set sram_buffer_master [$db findMaster $sram_buffer_cell]
+set halo [expr {round($macro_halo * $micron)}]
+set index 0
+set srams {}
+foreach entry $detached {
+  lassign $entry inst gated_net advance
+  set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_$index]
+  set net [odb::dbNet_create $block clock_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  puts [format "cts: %s clk on %s, driver at %.1f ps for %.1f, %.1f um" \
-    [$inst getName] [$net getName] $arrival $target $distance]
+  lassign [inst_pin_location [$inst findITerm clk]] pin_x pin_y
+  set box [$inst getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo - [$sram_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$sram_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend srams [list $inst $buffer [branch_nets $gated_net] $advance]
+  incr index
+}
+detailed_placement
+
+proc pin_distance {iterm other} {
+  global micron
+  lassign [inst_pin_location $iterm] x y
+  lassign [inst_pin_location $other] other_x other_y
+  return [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($micron)}]
+}
+
+# Arrival that a sink would get on a tree net: the driver's arrival plus the
+# sink's own offset, which is measured on its present net with the wire taken
+# out at a fixed slope (ps/um)
+proc sink_offset {iterm pin} {
+  global wire_slope
+  set net [$iterm getNet]
+  return [expr {[clock_mid $pin] - [clock_mid [net_driver_pin $net]] - $wire_slope * [pin_distance $iterm [$net getFirstOutput]]}]
+}
+
+proc best_net {iterm nets target offset skip reach} {
+  global wire_slope
+  set best ""
+  set best_error 1e9
+  foreach net $nets {
+    if {[$net getName] in $skip} {
+      continue
+    }
+    set distance [pin_distance $iterm [$net getFirstOutput]]
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {[clock_mid [net_driver_pin $net]] + $offset + $wire_slope * $distance - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best $net
+    }
+  }
+  return [list $best $best_error]
+}
+
+proc move_sink {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Each SRAM buffer takes the tree net whose driver arrives at the SRAM's target
+# less the buffer and its wire. Every net tried is measured after connection,
+# and the buffer ends on the best of them.
+set sram_offset_guess 25.0
+set sram_reach 1e9
+set measured {}
+for {set round 0} {$round < $sram_rounds} {incr round} {
+  set mean [flop_mean]
+  set moved 0
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    set name [$inst getName]
+    set input_pin [$buffer findITerm A]
+    set target [expr {$mean - $advance}]
+    set offset $sram_offset_guess
+    if {[$input_pin getNet] ne "NULL"} {
+      set clock_pin [get_pins [get_full_name [get_cells $name]]/clk]
+      set error [expr {[clock_mid $clock_pin] - $target}]
+      dict set measured $name [[$input_pin getNet] getName] [list [$input_pin getNet] $error]
+      if {abs($error) <= $sram_tolerance} {
+        continue
+      }
+      set offset [sink_offset $input_pin $clock_pin]
+    }
+    set tried [expr {[dict exists $measured $name] ? [dict keys [dict get $measured $name]] : {}}]
+    lassign [best_net $input_pin $nets $target $offset $tried $sram_reach] net predicted
+    if {$net eq ""} {
+      continue
+    }
+    if {[dict exists $measured $name]} {
+      set best_measured 1e9
+      foreach {key value} [dict get $measured $name] {
+        set best_measured [expr {min($best_measured, abs([lindex $value 1]))}]
+      }
+      if {abs($predicted) >= $best_measured} {
+        continue
+      }
+    }
+    move_sink $input_pin $net
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "cts: SRAM round $round, $moved buffers moved"
+  if {!$moved} {
+    break
+  }
+}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  set best ""
+  set best_error 1e9
+  foreach {key value} [dict get $measured [$inst getName]] {
+    lassign $value net error
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best $net
+    }
+  }
+  if {$best ne [[$buffer findITerm A] getNet]} {
+    move_sink [$buffer findITerm A] $best
+  }
+}
+estimate_parasitics -placement
+
+# Flops far from the mean, and port registers outside a tighter band, move to
+# a tree net behind the same gate that brings them nearer the mean.
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports $west_port_names] -path_delay max \
+  -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  lappend port_registers [get_full_name [[$path_end pin] instance]]
+}
+foreach path_end [find_timing_paths -to [get_ports $east_port_names] -path_delay max \
+  -group_path_count 10000 -endpoint_path_count 1000] {
+  lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
+}
+set port_registers [lsort -unique $port_registers]
+
+# Gated or ungated net that heads the sink's branch
+proc branch_root {net} {
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(clkbuf|delaybuf|wire)} [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+for {set round 0} {$round < $flop_rounds} {incr round} {
+  set mean [flop_mean]
+  set branches {}
+  set moves {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set cell [get_full_name [$pin instance]]
+    set limit [expr {$cell in $port_registers ? $port_tolerance : $flop_tolerance}]
+    set error [expr {[clock_mid $pin] - $mean}]
+    if {abs($error) <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [branch_root [$iterm getNet]]
+    if {![dict exists $branches [$root getName]]} {
+      dict set branches [$root getName] [branch_nets $root]
+    }
+    set offset [sink_offset $iterm $pin]
+    foreach reach [list $flop_reach $flop_far_reach] {
+      lassign [best_net $iterm [dict get $branches [$root getName]] $mean $offset {} $reach] net predicted
+      if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+        lappend moves [list $iterm $net]
+        break
+      }
+    }
+  }
+  foreach move $moves {
+    move_sink {*}$move
+  }
+  estimate_parasitics -placement
+  puts "cts: flop round $round, [llength $moves] clock pins moved"
+  if {![llength $moves]} {
+    break
+  }
+}
+
+# Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
+# the estimated wires of the nets on it stale, so every buffer takes one trial
+# cell at a time and the parasitics are estimated again for each.
+proc sram_error {inst advance mean} {
+  return [expr {[clock_mid [get_pins [get_full_name [get_cells [$inst getName]]]/clk]] - ($mean - $advance)}]
+}
+set mean [flop_mean]
+set trims {}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  dict set trims [$inst getName] [list [$buffer getMaster] [sram_error $inst $advance $mean]]
+}
+set untrimmed $trims
+foreach cell $sram_buffer_trims {
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    $buffer swapMaster [$db findMaster $cell]
+  }
+  estimate_parasitics -placement
+  foreach entry $srams {
+    lassign $entry inst buffer nets advance
+    set error [sram_error $inst $advance $mean]
+    if {abs($error) < abs([lindex [dict get $trims [$inst getName]] 1])} {
+      dict set trims [$inst getName] [list [$buffer getMaster] $error]
+    }
+  }
+}
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  $buffer swapMaster [lindex [dict get $trims [$inst getName]] 0]
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [flop_mean]
+puts [format "cts: mean flop clock arrival %.1f ps" $mean]
+foreach entry $srams {
+  lassign $entry inst buffer nets advance
+  set input [[$buffer findITerm A] getNet]
+  puts [format "cts: %s clk %+.1f ps from target (%+.1f before the trim), %s on %s" [$inst getName] \
+    [sram_error $inst $advance $mean] [lindex [dict get $untrimmed [$inst getName]] 1] \
+    [[$buffer getMaster] getName] [$input getName]]
 }
 
 # Tree as built
@@ -174,8 +424,20 @@ report_clock_latency -digits 1 >> $skew_report
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Repair would otherwise resize and swap tree cells that lie on timed paths and
+# undo the balance measured above.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch [get_cells $tree_cells]
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_cells $tree_cells]
 global_connect
 detailed_placement
 check_placement -verbose

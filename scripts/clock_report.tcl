@@ -93,10 +93,14 @@ proc clock_arrival {pin} {
   return [list $early $late [expr {($late + $early) / 2.0}]]
 }
 
-# Core flops
+# Core flops. The SRAM views are sequential too, so their clock pins are left
+# to the SRAM group below, which adds their internal path.
 set flop_arrivals {}
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
   set arrival [clock_arrival $pin]
   if {$arrival eq ""} {
     incr unclocked
@@ -178,8 +182,8 @@ if {$insertion <= $insertion_limit} {
 
 # Registers on the pilot and report port paths, about their own mean
 set port_pins {}
-set west [get_ports {pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}]
-set east [get_ports {pil_ready rpt_valid rpt_data[*] rpt_irq}]
+set west [get_ports $west_port_names]
+set east [get_ports $east_port_names]
 foreach path_end [find_timing_paths -from $west -path_delay max -group_path_count 10000 \
   -endpoint_path_count 1 -unique_paths_to_endpoint] {
   lappend port_pins [get_full_name [$path_end pin]]
@@ -269,7 +273,8 @@ puts [format "INFO utilization: %.1f%% (%.0f um2 cells, %.0f um2 SRAMs, %.0f um2
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
 # Per-pin arrivals at the macros and root gates, for integration
-set report [file join $report_dir clock_arrival_$corner.txt]
+# A planted fault must not overwrite the hand-off file of the real database.
+set report [file join $report_dir clock_arrival_$corner[expr {[info exists ::env(CLOCK_EDIT)] ? "_edited" : ""}].txt]
 set handle [open $report w]
 puts $handle "# $clock_port arrival, ps, at $corner with $parasitics parasitics: early late mid internal effective"
 dict for {pin arrival} $sram_arrivals {
