@@ -187,10 +187,12 @@ CLOCK_DB ?= $(FLOW_OUT)/4_cts.odb
 CLOCK_SPEF ?=
 clock_env = CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF)
 
+# Both corners run, whatever the first one gives.
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
-	$(clock_env) CLOCK_CORNER=SS $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_SS.log
-	$(clock_env) CLOCK_CORNER=FF $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_FF.log
+	@status=0; for corner in SS FF; do \
+	  $(clock_env) CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$$corner.log \
+	    || status=1; done; exit $$status
 
 clock-report-fails: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
