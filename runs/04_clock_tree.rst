@@ -120,6 +120,103 @@ WNS is the setup slack after repair at SS and hold the worst hold slack after
 repair at FF, both the stage's own figures with both corners loaded. Run c3
 stopped on a script error before it saved a database and is not counted.
 
+Runs on the current placement
+-----------------------------
+
+Runs c9 to c13 took the placed database of the current RTL (that of
+``7601791``) through the same stage, on 4 threads. Run c9 is the flow of c5
+unchanged. At SS it gave exactly the figures of the main build's own report,
+so the tree builder is deterministic here::
+
+   FAIL skew: 85.1 ps (limit 80), earliest 264.7 at u_front.u_estimator.square_operand[23]_reg/CLK,
+        latest 349.8 at u_front.u_pilot_buffer.wb_tail[2]_reg/CLK, flop mean 318.6
+   FAIL insertion: 374.4 ps late arrival at the latest core sink (limit 350)
+
+We traced every flop's clock path back to the root at SS and summed each
+stage into its kind. Of the 318.6 ps mean, the root buffer takes 29.1, the root
+gates 30.2, the builder's balancing delay buffers 69.0, the tree's buffer
+levels 162.9, the leaf gates 23.1 and the last wire 2.3. The delay buffers are
+the part that follows the builder's own estimate rather than the tree. Measured,
+the flops of one leaf gate lie within a few ps of each other, but the means of
+the 190 subtrees spread from 297 to 337 ps. The control branch has four delay
+buffers ahead of its root gate and a mean of 334.9 ps, the report branch 325.9,
+and the estimator, which has the slowest subtrees without any delay, 311.1.
+The latest sinks are the 76 flops that the banks gate clocks directly. The
+builder splits them from the leaf gates, pads them with seven delay buffers,
+and drives them from one buffer 30 um away::
+
+   ^ delaybuf_81_core_clk/Y (BUFx24_ASAP7_75t_SL)       +24.1   267.1
+   ^ clkbuf_regs_1_core_clk/Y (BUFx24_ASAP7_75t_SL)     +27.5   294.6
+   ^ clkbuf_0_banks_clk_regs/Y (BUFx24_ASAP7_75t_SL)    +34.3   328.9
+   ^ u_front.u_pilot_buffer.wb_tail[2]_reg/CLK           +21.0   349.8
+
+The earliest are estimator flops behind ``clock_gate_154``, which has no delay
+buffer. The c5 database was not kept, so the rise of 18 ps in the mean since
+c5 could not be split by stage. The placement has changed with the RTL, and
+because every branch is padded to the builder's estimate of its slowest
+subtree, the whole mean follows that one subtree.
+
+Run c10 (first form of ``c067214``) takes balancing delay out by measurement.
+Before the SRAM taps, each delay buffer is scored by the mean arrival of the
+flops below it, and it is removed where that brings the mean nearer the
+specification's target of 290 ps. The largest gain goes first, at most one
+buffer on any path in a round. Four rounds removed 31 of the 84 delay
+buffers, and the mean fell from 323.8 to 294.1 ps before the sink moves::
+
+   cts: balance round 0, 12 delay buffers removed, mean flop clock arrival 306.9 ps
+   cts: balance round 1, 14 delay buffers removed, mean flop clock arrival 294.5 ps
+
+The port registers then failed. The pilot port gate's subtree has no delay
+buffer and stayed at about 311 ps, so the flop moves pulled its registers
+toward the new mean of 288 ps. They went onto the gate's own nets with stubs
+of up to 70 um, the gate's stage rose from 57 to 115 ps, and the pilot data
+registers ended at 421 ps.
+
+Run c11 (``c067214``) holds the port registers about their own mean, which
+is what the port budgets and the report's spread measure. It meets every item
+at SS and all but the port spread at FF::
+
+   PASS skew: 57.5 ps (limit 80), earliest 265.6 at u_front.u_estimator.g_lane[0].u_lane.chain0_i[6]_reg/CLK,
+        latest 323.1 at u_front.u_ingress.port_valid_reg/CLK, flop mean 287.9
+   PASS insertion: 344.7 ps late arrival at the latest core sink (limit 350)
+   PASS port_spread: 22.1 ps about the mean 302.9 over 216 port registers (target 25)
+   FAIL port_spread (FF): 29.7 ps about the mean 218.9 over 216 port registers (target 25),
+        worst u_front.u_ingress.port_beam[0]_reg/CLK
+
+The remaining late sinks are the pilot port subtree, which sits about 21 ps
+after the flop mean. Its gate is fed over 135 um from the far side of the
+ungated branch. The pilot banks also end 11 to 27 ps after their target,
+because all six share one delay net.
+
+Run c12 moved the clock pin of each leaf gate whose flops were more than 10 ps
+late to an earlier net of its own branch, measuring every net tried. The six
+gates moved ended within 10 ps of the mean (the pilot port gate from +27.7 to
+-5.6 ps), but the flop moves that follow did not converge (258, 459 and 587
+pins), and the last round left a skew of 107.3 ps at SS. Run c13 undid a round
+of flop moves once the next round found more to move. That undid the only
+round, and the skew at SS was 76.5 ps with 365.9 ps of insertion and a port
+spread of 58.0 ps at ``port_valid_reg``. Neither was kept, so the flow stays
+at c11.
+
+.. table:: Clock figures on the current placement, SS with FF in parentheses (ps)
+
+   ===  =========  ==============  ==============  ==============  ===========  =========  =====  ======  ======  ==========
+   run  commit     flop mean       skew            insertion       port spread  hold buf.  SLVT   WNS     hold    stage time
+   ===  =========  ==============  ==============  ==============  ===========  =========  =====  ======  ======  ==========
+   c9   7601791    318.6 (n/r)     85.1 (n/r)      374.4 (n/r)     11.3 (n/r)   4.9%       9.4%   -1.7    +6.9    7 min 37 s
+   c10  see text   288.5 (199.0)   155.6 (107.2)   456.8 (311.1)   89.0 (53.8)  5.4%       9.2%   -10.0   +6.3    8 min 20 s
+   c11  c067214    287.9 (198.7)   57.5 (67.5)     344.7 (267.1)   22.1 (29.7)  5.1%       9.3%   -0.8    +6.3    8 min 20 s
+   c12  see text   288.5 (199.3)   107.3 (79.5)    355.5 (256.9)   33.4 (31.3)  5.2%       9.3%   0.0     +7.1    10 min 25 s
+   c13  see text   288.8 (199.0)   76.5 (75.4)     365.9 (272.2)   58.0 (54.8)  4.8%       9.4%   -1.3    +7.1    10 min 18 s
+   ===  =========  ==============  ==============  ==============  ===========  =========  =====  ======  ======  ==========
+
+The c9 figures at SS are those of the main build's report, which c9 matched to
+0.1 ps. The clock report was not run on c9 at FF (n/r), and the main build's
+report gave 74.6 ps of skew, 271.7 ps of insertion and 19.5 ps of port spread
+there. Insertion is the late arrival, about 1.07 times the midpoint that the
+flop mean uses, so the 335 ps sought for routing margin needs every sink's
+midpoint at or below about 313 ps.
+
 Not checked
 -----------
 
@@ -129,3 +226,7 @@ extracted, and the SRAMs have a typical view only. The margins in c5 are thin
 ``make clock-report`` stops after SS when SS fails, so for the failing runs
 the FF figures come from running the script by hand at FF on the same
 database. Idle power was not measured again after the change to an SLVT tree.
+On the current placement, c11 misses the FF port spread (29.7 ps against 25)
+and leaves 5.3 ps of insertion and 22.5 ps of skew at SS, short of the 335 ps
+and 70 ps sought for routing. Its setup WNS after repair is -0.8 ps. Idle
+power and the trimmed tree's hold after routing were not checked.
