@@ -198,6 +198,12 @@ round, and the skew at SS was 76.5 ps with 365.9 ps of insertion and a port
 spread of 58.0 ps at ``port_valid_reg``. Neither was kept, so the flow stays
 at c11.
 
+Run c14 moved only the pilot port gate, from +27.7 to -5.6 ps, and its flop
+moves converged (372, 251 and 210 pins). It then stopped on a Tcl error
+(``dict get`` with wrong arguments) in the summary of the SRAM buffers, before
+repair and before it saved a database, so it has no figures and is not
+counted. The error was not found in the time of these runs.
+
 .. table:: Clock figures on the current placement, SS with FF in parentheses (ps)
 
    ===  =========  ==============  ==============  ==============  ===========  =========  =====  ======  ======  ==========
