@@ -29,12 +29,6 @@ set clock_layers M5-M6
 set clock_ndr half
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Balancing delay buffers that the builder placed are taken out where the flops
-# below them arrive late. The target is the specification's arrival for core
-# flops at SS (ps).
-set balance_target 290.0
-set balance_rounds 6
-
 # Internal clock path of each SRAM shape, ps, until the memory figures arrive.
 # The macro's clock pin is hung on the tree early by this amount.
 set sram_advance {
