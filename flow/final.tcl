@@ -6,8 +6,14 @@ set ::clock_tree_built 1
 read_constraints
 source flow/eco.tcl
 
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of every flavour, since each gap takes the implant of its neighbours
+set fillers {}
+foreach vt $vt_list {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 stop_on_faults final [concat [check_macros] [check_supplies]]
