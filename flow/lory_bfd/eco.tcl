@@ -1,4 +1,14 @@
 # Lory-BFD engineering changes on the routed database
-#
-# None so far. Each change goes here as database edits, followed by the
-# incremental routing in flow/eco.tcl.
+
+# Net names
+# The clock stage gives each SRAM clock buffer and its output net one name,
+# which Yosys and the SPEF reader refuse, so the net takes a suffix. Only the
+# name changes, so no wire is touched.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "eco: net $name renamed ${name}_net"
+  }
+}
