@@ -449,7 +449,12 @@ def run_registers():
     sc.read(STATUS)
 
     sc.step(4)
-    # errors: size, alignment, unmapped; the failed write changes nothing
+    # errors: size, alignment, unmapped; the failed write changes nothing.
+    # Table and results words are undefined after power-up, so the two read
+    # back at the end get known contents first.
+    sc.write(0x1000, 0x5A5A_0F0F)
+    sc.write(result_lo(0), 0x1234_5678)
+    sc.write(result_hi(0), 0x0000_0001)
     sc.write(IRQ_MASK, 0x3C)
     for size in (0, 1, 3, 4):
         sc.write(IRQ_MASK, 0xFF, size=size)

@@ -1052,8 +1052,11 @@ module lory_bfd_tb;
       if ($isunknown(command))
         fail($sformatf("command %0d is unknown", pc - 1));
       case (op)
+        // $finish ends the run only after this time step, so the loop stops here
+        // rather than read past the script's end.
         OP_END: begin
           finish_run();
+          break;
         end
         OP_WRITE, OP_READ: begin
           entry = {16'(step), 32'(fab_epoch), command};
