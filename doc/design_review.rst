@@ -100,8 +100,9 @@ miss until the fix lands.
      - medium
      - One tree run through all gates, SRAM clock pins detached and hung back
        with their advance, and a target arrival per branch.
-     - a clock report on the routed database at every corner, not yet
-       written
+     - ``scripts/clock_report.tcl`` on the routed database at SS and FF
+       (run f2, record "First route"). It still fails there, with 105.4 ps of
+       skew at SS and 95.8 ps at FF.
    * - R10
      - Pilot port registers (west) at A and report port registers (east) at
        A + 70 ps meet the 80 ps skew, but the fewer report registers sit 48 ps
@@ -110,8 +111,9 @@ miss until the fix lands.
      - medium
      - Port registers hang on leaf branches balanced to one arrival, with a
        25 ps spread target.
-     - the port checks of sign-off, and a clock report on the routed database,
-       not yet written
+     - the port checks of sign-off and ``scripts/clock_report.tcl`` on the
+       routed database (run f2: a spread of 11.3 ps at SS and 9.9 ps at FF,
+       and a port skew of 32 ps in sign-off's clocks check, both within limit)
    * - R11
      - (6,760 + 6,993) um2 over the first outline of 234 x 117 um is 50.2%,
        not the 53% starting utilization.

@@ -813,6 +813,9 @@ mesh.
 Verification
 ============
 
+The RTL is frozen at commit ``70446ed``. Any later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit.
+
 The reference model implements the arithmetic and control rules above bit for
 bit, and ``make cases`` runs its self-check and writes the command files of the
 testbench runs into ``tests/cases`` from it, deterministically. The

@@ -3,9 +3,9 @@ Runs
 
 One row for each run that reached a stage. Setup is read at SS with 5% late
 derate and 28 ps uncertainty, hold at FF, both with ideal clocks and placement
-estimates until a clock tree exists. Overflow and DRC need global and detailed
-routing, which no run has reached yet. Records of the runs that decided
-something are beside this file.
+estimates until a clock tree exists, with global-route estimates at global
+route, and by ``signoff run`` on extracted parasitics for a final database.
+Records of the runs that decided something are beside this file.
 
 .. table:: Runs
 
@@ -22,6 +22,10 @@ something are beside this file.
    p6    33bf8db    place      -4.2        -0.006    -9.7      n/a       n/a       1      16,286 / 29,406            Placement timing
    p7    e7c595d    place      -5.9        -0.011    -12.1     n/a       n/a       1      16,381 / 29,873            Placement timing
    c1    a4be8c6    clock      -1.0        -0.002    +4.6      n/a       n/a       1      10,919 cells / n/a         First clock tree
+   c5    5ba4db2    clock      -1.0        -0.001    +4.8      n/a       n/a       1      n/a                        Clock tree
+   c11   c067214    clock      -0.8        -0.001    +6.3      n/a       n/a       1      n/a                        Clock tree
+   f1    f898f3f    global rt  -2.6        -0.003    +7.1      0         n/a       1      18,055 / 29,847            First route
+   f2    be2b0a7    final      +10.3       0         -2.6      0         0         1      17,484 / 29,847            First route
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -32,3 +36,13 @@ kept. Runs p6 and p7 are ``make ci`` on clean checkouts of ``33bf8db`` and
 the area is the placed standard-cell and macro area (``Design area`` in the
 placement log) over the core area. Hold is the fast-corner worst slack before
 any hold repair, which the flow leaves to the clock tree stage.
+
+Runs c5 and c11 are clock-stage runs on placement estimates, described in the
+clock tree record; c5 ran on the placement of ``59da8dd`` and c11 on that of
+f1. Run f1 is the current RTL (``70446ed``) placed at ``f898f3f``, with the
+clock stage of c1's method; its detailed route was stopped. Run f2 takes f1's
+placement through the clock stage of c5 (``7601791``), global and detailed
+routing and the final stage with its ECO (``be2b0a7``). Its figures are those
+of the whole ``signoff run``: setup at SS in the function mode, hold at FF, 0
+router and DRC markers, and the standard-cell (10,491 um2) and macro
+(6,993 um2) area over the core.

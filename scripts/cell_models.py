@@ -51,7 +51,10 @@ def main():
             primitives.setdefault(match.group(1), match.group(0))
         for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
             modules[match.group(1)] = match.group(0)
-    modules["TAPCELL"] = "module TAPCELL_ASAP7_75t_R;\nendmodule"
+
+    # Tap, fill and decap cells of the final netlist have no function
+    for name in ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"):
+        modules.setdefault(name, f"module {name}_ASAP7_75t_R;\nendmodule")
 
     # Timing checks out, delayed pins tied
     for name, body in modules.items():

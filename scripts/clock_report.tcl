@@ -243,6 +243,12 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+
+  # Taps, fill and decap are no logic, as sign-off counts cells
+  if {[string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]
+      || [string match {DECAP*} [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cells
   if {[string match *_SL [$master getName]]} {

@@ -17,11 +17,7 @@ listed() {
 verdict() {
   local key=$1 result=$2 detail=$3
   if [ "$result" = PASS ]; then
-    if listed "$key"; then
-      echo "PASS $key (listed in signoff/pending: remove the row) $detail" | tee -a "$out/summary.txt"
-    else
-      echo "PASS $key $detail" | tee -a "$out/summary.txt"
-    fi
+    echo "PASS $key $detail" | tee -a "$out/summary.txt"
   elif listed "$key"; then
     echo "OPEN $key $detail" | tee -a "$out/summary.txt"
   else
@@ -34,7 +30,7 @@ run_check() {
   local key=$1
   shift
   if "$@" > "$out/$key.log" 2>&1; then
-    verdict "$key" PASS "$(tail -1 "$out/$key.log")"
+    verdict "$key" PASS "$(grep -m1 "PASS" "$out/$key.log" || tail -1 "$out/$key.log")"
   else
     verdict "$key" FAIL "$(grep -m1 FAIL "$out/$key.log" || tail -1 "$out/$key.log")"
   fi
@@ -66,6 +62,13 @@ for corner in SS FF; do
   fi
 done
 run_check clock_report_fails make --no-print-directory CLOCK_DB="$flow/6_final.odb" CLOCK_SPEF="$flow/6_final.spef" clock-report-fails
+
+# A listed key with no open item is reported, so that its row can go
+for key in $(awk '$1 !~ /:/ && NF {print $1}' signoff/pending); do
+  if grep -q " $key " "$out/summary.txt" && ! grep -q "^OPEN $key " "$out/summary.txt"; then
+    echo "PASS $key is listed in signoff/pending but no longer fails: remove the row" | tee -a "$out/summary.txt"
+  fi
+done
 
 echo "own checks: $(grep -c '^PASS' "$out/summary.txt") passed, $(grep -c '^OPEN' "$out/summary.txt") open, $(grep -c '^FAIL' "$out/summary.txt") failed"
 exit $status

@@ -82,3 +82,13 @@ load_ff = 5
 what = "unread_input"
 names = ["ahb_trans[0]"]
 reason = "the slave takes one transfer at a time, so SEQ is handled like NONSEQ and BUSY like IDLE"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on the fabric clock after the fabric-domain flops at the head of a scan chain, so that the chain crosses to the core clock without a hold race"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[63]"]
+reason = "report types are 1 to 4, so the top bit of the type field is always 0"

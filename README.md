@@ -12,74 +12,98 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Placed layout, run p7 at commit e7c595d](runs/img/placed_e7c595d.png)
+![Routed layout, run f2 at commit be2b0a7](runs/img/routed_f2_be2b0a7.png)
 
-Placed layout of run p7 (commit `e7c595d`): eight pilot banks in facing pairs
-on the west, estimator in the middle band, EESM tables and control to the east.
+Routed and filled layout of run f2 (final stage at commit `be2b0a7`, RTL frozen
+at `70446ed`): eight pilot banks in facing pairs on the west, estimator in the
+middle band, EESM tables and control to the east, the M8/M9 supply mesh
+hatched.
 
-**Status: not signed off.** The design is placed, with setup within the stage
-target at the slow corner. A first clock tree exists but misses its skew,
-insertion and port-spread targets; routing, GDS and a whole sign-off run are
-still to come.
+**Status: not signed off.** The full design is routed with no router or DRC
+marker, LVS is clean and GDS exists, and a whole `signoff run` has been made on
+it. It ends SIGNOFF FAIL on rows that `signoff/pending` lists (hold in the
+shift mode and a few ps at FF, clock and signal slew, port buffers) plus stale
+rows that have since been removed. Clock skew, insertion and idle power miss
+their limits in our own checks. Figures below are from run f2 unless named
+otherwise; the record is `runs/05_first_route.rst`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| testbench, coverage, mutants | signoff `design,bench,coverage,mutants` | PASS: 11 runs, 98.0% of lines and 97.8% of branches, 29 of 30 and 20 of 20 mutants | `make ci`, `e7c595d` |
-| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | bench workload, `e7c595d` |
-| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | bench latency, `e7c595d` |
-| size | about 52,000 cells planned | 56,529 logic cells at `LANES` = 1 (62,808 at the first synthesis) | p7, `e7c595d` |
-| starting utilization | 53% | 52.99%, core 244.8 x 122.0 um | p7, `e7c595d` |
-| setup at SS, placed | no worse than -47 ps before the tree (sign-off: 0) | -5.9 ps, TNS -10.8 ps | p7, `e7c595d` |
-| hold at FF | 0 | -12.1 ps before hold repair; +4.6 ps after the first tree | p7; c1 |
-| SLVT share | at most 35% of cells | 5.6% of the placed cells; 6.1% after the first tree | p7; c1 |
-| idle power | at most 15% of full load | 9.1% (placed netlist, no clock tree, estimated wires: an estimate) | `make check-idle-power` on p6 |
-| clock skew, flops and SRAM pins | 80 ps | 153 ps at SS (missed) | c1 |
-| insertion delay | 350 ps | 489 ps at SS (missed) | c1 |
-| port-register spread | 25 ps | 63 ps at SS (missed) | c1 |
-| hold buffers | under 10% of cell area | 7.9% | c1 |
-| static IR drop | 2.5% per rail | not measured, no routed database | |
-| DRC, LVS, antennas | signoff | not run | |
+| testbench, coverage, mutants | signoff `bench,coverage,mutants` | PASS: 12 runs, 98.2% of lines and 98.1% of branches, 29 of 30 and 20 of 20 mutants | `--only lock,design,bench,coverage,mutants` at `f898f3f`; `make ci` green on a clean clone of `7601791` |
+| gate-level runs | signoff `gatesim` | PASS: 12 runs on the synthesized and on the final netlist | `--only bench,gatesim` on f2, `cce9bfa` |
+| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | bench workload |
+| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | bench latency |
+| size | about 52,000 cells planned | 56,372 logic cells (60,630 synthesized) at `LANES` = 1 | f2 |
+| starting utilization | 53% | 53.0%, core 244.6 x 122.0 um; 59.1% routed | f1 floorplan; f2 |
+| setup, func, SS | 0 | +10.3 ps (extracted, OCV 5%) | f2, signoff |
+| hold, func, FF | 0 | -2.6 ps on 4 scan-input endpoints (missed) | f2, signoff |
+| hold, shift | 0 | -173 ps at SS on 53 fabric-to-core D pins (missed) | f2, signoff |
+| clock skew, flops and SRAM pins | 80 ps | 105.4 ps at SS, 95.8 ps at FF (missed) | f2, `scripts/clock_report.tcl` on SPEF |
+| insertion delay | 350 ps | 362.2 ps at SS (missed), 271.6 ps at FF | f2, same |
+| port-register spread | 25 ps | 11.3 ps at SS, 9.9 ps at FF | f2, same |
+| hold buffers | under 10% of cell area | 5.4% | f2, same |
+| SLVT share | at most 35% of cells | 10.1% | f2, same |
+| idle power | at most 15% of full load | 15.6% (2.66 of 17.0 mW, TT, routed netlist and SPEF) (missed) | f2, `make check-idle-power` |
+| static IR drop | 2.5% per rail | 1.97% (13.8 mV) | f2, signoff |
+| clock slew | 60 ps (signoff) | 172.7 ps, 314 of 9,730 clock pins over (missed) | f2, signoff |
+| routing, DRC, LVS | no marker | 0 router markers, 0 DRC markers, LVS clean | f2, signoff |
+| scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes | f2, `make check-scan` |
+| four-state after reset | no unknown control output | passes | f2, `make check-four-state` |
 
-All timing figures so far use ideal clocks and wires estimated from placement,
-so they are estimates. The SRAMs have typical-only Liberty views, which the
-constraints derate by 10%.
+The SRAMs have typical-only Liberty views, which the constraints derate by 10%,
+so every timing figure that involves them is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design-review table, the
-bit-exact reference model and its vectors, the full RTL at every `LANES` value
-from 1 to 4, the self-checking testbench (eleven runs, sign-off's bench,
-coverage and mutant checks pass), the constraints for both modes, and the flow
-through placement with the floorplan, power grid, scan stitching and setup
-repair. CI runs all of that on every landing.
+Closed: the specification and interface (`doc/`), the design-review table with
+the six cases of the second review (R13 to R18, each with a part of the
+`hazards` run), the bit-exact reference model and its vectors, the RTL (frozen
+at `70446ed`; a later RTL change needs a reason from a report, a review or a
+failing test), the self-checking testbench, the constraints for both modes,
+and the flow from synthesis to GDS with the hand-off views (`make handoff`:
+abstract, timing models at SS and FF, netlist, SPEF, SDC). A whole sign-off
+run and our own checks have been made on the routed database.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The clock tree (run c1, record "First clock tree") misses skew (153 ps),
-  insertion (489 ps) and port-register spread (63 ps): the SRAMs arrive late
-  instead of early, and the port registers are not yet on balanced leaf
-  branches. `make clock-report` measures them and fails, as it should.
-- Routing, GDS, the hand-off views and a whole `signoff run`. The later stage
-  scripts are written but have not been run. Every check that a whole run
-  would fail today is listed in `signoff/pending`.
-- The scan shift, four-state and idle-power checks (`make checks`) pass on the
-  placed netlist of run p6 (8 chains of 1,109 flops; no unknown port flag after
-  reset; idle 0.69 mW against 7.6 mW of full load) but have not run on a final
-  netlist.
+- Hold in the shift mode (-173 ps, 53 paths from fabric flops into core D
+  pins): the tester drives both clocks in phase, and the flow repairs hold
+  only in the function view, where they are asynchronous.
+- Hold at FF in the function mode (-2.6 ps on 4 paths) and six signal slews up
+  to 5 ps over: a hold and slew ECO on the routed database is the fix; the first
+  attempt overflowed the incremental global route and was dropped.
+- Clock skew (105 ps), insertion (362 ps at SS) and clock slew (173 ps): the
+  clock stage met 77 ps and 348 ps on placement estimates of an earlier
+  placement, but its far flop moves leave long stubs that the routed wires
+  show. Run c11 (`runs/04_clock_tree.rst`) meets SS on the current placement
+  but misses the FF port spread and has not been routed.
+- Idle power 15.6% against 15%, not yet broken down by branch.
+- Ten input ports reach logic without a buffer; the flow does not buffer its
+  ports.
+- `make signoff` from a clean checkout has not been run end to end; run f2 was
+  built stage by stage from the commits named in its record.
 - The locked size limit reads `cells = 104000`, twice the 52,000 cells that the
   requirements estimate. The design is held to the requirements' estimate when
   choosing `LANES`; the difference is noted here because the limit itself
-  cannot be edited.
+  cannot be edited. The die outline is not in the locked limits.
 
 Known weaknesses:
 
-- The AHB slave leaves its reset up to four `fab_clk` cycles after `fab_rst_n`
-  rises, because the reset is synchronized. A transfer in that window gets OKAY
-  with no effect, so the master must start no transfer in the first four cycles
-  (stated in the interface and integration notes, and tested in
-  `reset_fabric`).
+- A transfer presented while `fab_rst_n` is still low makes the slave hold
+  `ahb_readyout` low for two cycles, because a synchronous slave cannot see the
+  pin at once. A master that shares the reset presents none.
+- A write whose data phase falls in the cycles before the slave sees a fabric
+  reset takes whatever `ahb_wdata` then holds.
+- The EESM normalizes R00 and R11 to 15 bits before the diagonal load, which
+  costs one bit of determinant precision and moves the SINR slightly when the
+  interference is small (about 0.03 dB at R00 = 128).
+- The exact stalled state of review case R17 (EESM stalled, estimator idle)
+  cannot be reached in this design, so its test covers the reachable cases.
+- The clock stage names each SRAM clock buffer and its net alike; the ECO stage
+  renames the nets. The clock stage itself is unchanged, so that it still
+  builds run f2.
 - One mutant survives in the current draw: the write buffer's enqueue guard
   when one held beat and the arriving beat drain together
   (`lory_pilot_buffer`, `d_enqueue`), a case that no run reaches at one lane.
@@ -112,8 +136,10 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make signoff` (to GDS and the whole
-sign-off run; not yet complete).
+(reference model self-check and vectors), `make gds`, `make handoff`, and
+`make signoff` (to GDS, the whole sign-off run with `--record`, then our own
+checks on the final database through `scripts/own_checks.sh`, where a miss
+passes only if `signoff/pending` lists its key).
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
