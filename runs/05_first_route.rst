@@ -90,6 +90,11 @@ cause of the clock-slew misses. The own idle-power check gives 15.6% of full
 load (2.66 mW against 17.0 mW at TT), over its limit of 15%, and the scan
 shift (8 chains), four-state and floorplan checks pass.
 
+A second whole run at ``29527de``, with the pending rows brought up to date
+and the two structure entries listed, ended ``SIGNOFF OPEN lory_bfd (not
+signed off): 25 passed; open: slack, clocks, electrical``, and its figures are
+the ones in ``runs/signoff.csv``.
+
 Not run or not checked: hold repair after routing (dropped, see above), a
 clock tree rebuilt for the routed wires, and the hand-off views' use at a top
 level.

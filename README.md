@@ -21,10 +21,11 @@ hatched.
 
 **Status: not signed off.** The full design is routed with no router or DRC
 marker, LVS is clean and GDS exists, and a whole `signoff run` has been made on
-it. It ends SIGNOFF FAIL on rows that `signoff/pending` lists (hold in the
-shift mode and a few ps at FF, clock and signal slew, port buffers) plus stale
-rows that have since been removed. Clock skew, insertion and idle power miss
-their limits in our own checks. Figures below are from run f2 unless named
+it. The second whole run, with `signoff/pending` brought up to date, ends
+SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical fail only on
+listed rows (hold in the shift mode and 2.6 ps at FF, clock and signal slew,
+port buffers). Clock skew, insertion and idle power miss their limits in our
+own checks. CI (`make ci`) passed on a clean clone of `29527de`. Figures below are from run f2 unless named
 otherwise; the record is `runs/05_first_route.rst`.
 
 ## Targets and results
