@@ -58,3 +58,9 @@ max = 512
 figure = "latency_after_second_pass"
 value = "bench_latency_cycles - 256 / bench_lanes"
 max = 112
+
+# Outline at RTL freeze: 53% starting utilization over a 2:1 core of
+# 244.6 x 122.0 um with its margin gives a die of 31,449 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 31500
