@@ -2053,13 +2053,38 @@ def part_rescan_reconfigured(sc):
     sc.read(CNT_MEASURED)
 
 
+def part_write_buffer(sc):
+    # Slots 0 and 4 share bank pair 0. Beams 0 to 4 arrive back to back and
+    # take slots 0, 1, 2, 3 and 0, and beam 5 takes slot 4. Its last beat is
+    # held back by 1,300 cycles, so it arrives while the estimator reads beam 4
+    # and waits in the write buffer. The first beat of beam 6 is swept across
+    # the end of that read, so that beam 5's last beat leaves the buffer in one
+    # cycle with one of beam 6's held beats or, at a gap of 364 cycles at one
+    # lane, with the beat arriving in that cycle.
+    rng = sc.rng
+    sc.setup()
+    for beam in range(7):
+        sc.new_beam(beam, 12.0)
+    for first_gap in range(358, 367):
+        for beam in range(5):
+            sc.beam(beam, sc.data_for(beam, rng.uniform(-5, 25), spread_db=6.0))
+        beats = beats_of(sc.data_for(5, rng.uniform(-5, 25), spread_db=6.0))
+        for n, (re, word) in enumerate(beats):
+            sc.beat(5, re, word, gap=1300 if n == 127 else 0)
+        beats = beats_of(sc.data_for(6, rng.uniform(-5, 25), spread_db=6.0))
+        for n, (re, word) in enumerate(beats):
+            sc.beat(6, re, word, gap=first_gap if n == 0 else 0)
+        sc.drain()
+    sc.read(CNT_MEASURED)
+
+
 HAZARD_PARTS = [("rescan_power_up", part_rescan_power_up), ("rescan_after_reset", part_rescan_after_reset),
                 ("fabric_release", part_fabric_release), ("fabric_reset", part_fabric_reset),
                 ("core_reset", part_core_reset), ("silent_chain", part_silent_chain),
                 ("zero_chains", part_zero_chains), ("scratch_stall", part_scratch_stall),
                 ("scratch_idle", part_scratch_idle), ("half_config", part_half_config),
                 ("weak_chain", part_weak_chain),
-                ("rescan_reconfigured", part_rescan_reconfigured)]
+                ("rescan_reconfigured", part_rescan_reconfigured), ("write_buffer", part_write_buffer)]
 
 
 def run_hazards():
