@@ -868,7 +868,7 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      in the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
-   ``hazards``       twelve parts, with both resets between them, each also written to its own
+   ``hazards``       thirteen parts, with both resets between them, each also written to its own
                      command file ``hazards_PART`` so that it can be run alone. Given
                      ``+results_fill=00000001853f0d4a``, every results word powers up as a
                      valid, in-sync candidate result at 40 dB.
@@ -912,10 +912,52 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      ``half_config``: a beam with only ``RESULT_LO`` of its configuration
                      word written is dropped, or keeps its old word, until ``RESULT_HI``
                      writes the whole word with the last staged low half.
+
+                     ``write_buffer``: a beam's last beat waits in the write buffer behind
+                     a read of its bank pair, and the next beam's first beat is swept
+                     across the end of that read in nine steps. Every report must match
+                     the model.
    ================  ========================================================================
 
 All twelve runs pass at one lane, with ``beam_cycles`` 512 in the workload run
 and ``latency_cycles`` 365 in the latency run.
+
+Write buffer at one lane
+------------------------
+
+At one or two lanes every beat of a slot goes to the same bank pair, so the
+write buffer can drain two beats in one cycle only at a beam boundary. The last
+beat of one beam must still be held when the next beam's first beat arrives,
+and the read that holds it must end while both are waiting. No other run does
+this. Their conflicts begin at a beam's first beat, when the allocator has no
+free slot away from the beam being read, and the buffer is empty again long
+before that beam ends.
+
+Part ``write_buffer`` of the ``hazards`` run builds the case. Slots 0 and 4
+share pair 0. Beams 0 to 4 take slots 0, 1, 2, 3 and 0, beam 5 takes slot 4,
+and beam 5's last beat is held back until the estimator reads beam 4, so it
+waits in the buffer. The first beat of beam 6 follows after 358 to 366 idle
+cycles. At one lane the first six steps find two to seven beats held when the
+read ends, and two of them leave together. After 364 idle cycles beam 5's last
+beat is the only one held, and it leaves with beam 6's first beat as that beat
+arrives, which is the case that the last term of ``d_enqueue`` covers. The
+last two steps find the buffer empty.
+
+The mutant that holds that term at 1 is reached by this part and still
+survives. The arriving beat is then written and also kept in the buffer, and
+the copy writes the same data to the same word a cycle later. The buffer holds
+one beat more than it should until the stream pauses. By the RTL, that delays
+later writes by a cycle and, if the buffer fills again before the pause, lowers
+``pil_ready`` a cycle earlier. No report or register value changes, and the
+testbench checks the order and contents of what leaves the block, not its
+cycle timing.
+
+At one or two lanes a beam's last beat never leaves as the second of two, so
+that retire stays uncovered. The second beat lies in another pair than the
+first, so it belongs to another slot and is the first beat written for its
+beam, and a last beat is never a beam's first. At three and four lanes the
+beats of one slot alternate between two pairs, so a last beat can leave second
+behind its beam's second-to-last beat.
 
 Other lane counts
 -----------------
