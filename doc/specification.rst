@@ -941,7 +941,10 @@ cycles. At one lane the first six steps find two to seven beats held when the
 read ends, and two of them leave together. After 364 idle cycles beam 5's last
 beat is the only one held, and it leaves with beam 6's first beat as that beat
 arrives, which is the case that the last term of ``d_enqueue`` covers. The
-last two steps find the buffer empty.
+last two steps find the buffer empty. These counts were read in a simulation
+with a probe on the buffer, which the repository does not keep. Sign-off's
+bench, coverage and mutants checks at ``dc96d54`` pass, with the pop of two held
+beats covered and 98.5% of lines and 98.4% of branches in all.
 
 The mutant that holds that term at 1 is reached by this part and still
 survives. The arriving beat is then written and also kept in the buffer, and
