@@ -87,13 +87,26 @@ $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha256
 $(FLOW_OUT)/6_final.gds: $(STAMPS)/gds.sha256
 	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(LOGS)/6_gds.log
 
-# Hand-off views: GDS, abstract, timing models at SS and FF, netlist, parasitics, constraints
-handoff_inputs := $(FLOW_OUT)/6_final.gds $(openroad_common) flow/handoff.tcl
-handoff: $(FLOW_OUT)/handoff/lory_bfd.lef
+# Hand-off views: GDS, abstract, netlist, parasitics and timing models at SS and FF,
+# constraints by mode, clock arrival at each corner and the scan chain order
+HANDOFF := $(FLOW_OUT)/handoff
+handoff_inputs := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/reports/scan_chains.txt \
+  $(openroad_common) constraints/lory_bfd_shift.sdc flow/lory_bfd/clock.tcl flow/handoff.tcl flow/abstract_lef.tcl \
+  flow/handoff_sdc.tcl scripts/clock_arrival.tcl scripts/scan_table.py scripts/handoff_manifest.py
+handoff: $(HANDOFF)/MANIFEST.txt
 
-$(FLOW_OUT)/handoff/lory_bfd.lef: $(STAMPS)/handoff.sha256
+# The SDC and clock arrival sessions read the parasitics that the corner sessions extract.
+$(HANDOFF)/MANIFEST.txt: $(STAMPS)/handoff.sha256
+	rm -rf $(HANDOFF)
+	@mkdir -p $(LOGS) $(HANDOFF)
 	HANDOFF_CORNER=FF $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_FF.log
 	HANDOFF_CORNER=SS $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/7_handoff_SS.log
+	HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/7_handoff_func.log
+	HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/7_handoff_shift.log
+	HANDOFF_CORNER=SS $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(LOGS)/7_clock_arrival_SS.log
+	HANDOFF_CORNER=FF $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(LOGS)/7_clock_arrival_FF.log
+	python3 scripts/scan_table.py $(FLOW_OUT)/reports/scan_chains.txt $(HANDOFF)/scan_chains.txt
+	python3 scripts/handoff_manifest.py $(FLOW_OUT)
 
 # Reports on the placed design
 image: $(FLOW_OUT)/reports/3_place.png
@@ -124,7 +137,7 @@ early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
 # Whole sign-off from the committed files, then our own checks on the final database
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/handoff/lory_bfd.lef
+signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 --record --out build/signoff/lory_bfd; \
 	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
 	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]

@@ -5,34 +5,66 @@ Lory-BFD integration notes
 Lory-BFD is delivered as one flat hard macro with its own clock tree. It sits
 between the OFDM demodulator, which abuts its west edge, and the L1 controller
 to the east, with the AHB-Lite fabric on its north edge. These notes give what
-chip integration needs to place, clock, reset and time it. Ports, registers and
-their behavior are in the interface specification.
+chip integration needs to place, clock, reset, power and time it. Ports,
+registers and their behavior are in the interface specification.
+
+The block is not signed off. Figures marked run f2 come from the first routed
+database and its whole sign-off run, which ended open (the run record "First
+route and first whole sign-off run" gives the misses). They will be replaced by
+the figures of the release run, so they are kept in tables with the run named.
 
 
 Views
 =====
 
-The hand-off views come from the routed database of a full run. The table gives
-the view, where it comes from, and whether the Makefile builds it yet.
+``make handoff`` builds every view from the final database (``make final`` and
+``make gds``) into ``$(FLOW_OUT)/handoff``. It lists them with their digests in
+``MANIFEST.txt``, together with the abstract's pins by edge and layer, its
+supply shapes and obstructed layers, and one clock-to-output arc of each timing
+model. The parasitics, timing model and clock report of each corner come from
+an OpenROAD session with only that corner's libraries loaded, so that the fast
+model never carries a slow arc.
 
 .. table:: Hand-off views
 
-   ============  ==========================================================  =============================
-   View          Contents                                                    Source
-   ============  ==========================================================  =============================
-   GDS           routed layout, with the SRAMs as empty abstract cells       ``make gds``
-                 because the fakeram models have no layout
-   netlist       scan-inserted, routed Verilog netlist                       ``make final`` (``6_final.v``)
-   SDC           functional and shift constraints as signed off              ``constraints/``
-   LEF           abstract with the signal pins on the outline,               no target yet
-                 obstructions on M1 to M7, and the M8 and M9 supply straps
-                 as pins
-   Liberty       timing model of the block at SS and FF, from the routed     no target yet
-                 netlist and its parasitics
-   SPEF          extracted parasitics at each corner                         no target yet
-   clock report  clock arrival at every SRAM clock pin and root gate, and    no target yet
-                 the spread of the port registers, at each corner
-   ============  ==========================================================  =============================
+   ============  ==========================  ==========================  ==========================================
+   View          File                        Written by                  Contents
+   ============  ==========================  ==========================  ==========================================
+   GDS           ``lory_bfd.gds``            ``make gds``, copied        routed and filled layout, with the SRAMs
+                                                                         as empty abstract cells because the
+                                                                         fakeram models have no layout
+   LEF           ``lory_bfd.lef``            ``flow/handoff.tcl`` and    abstract with the signal pins on their
+                                             ``flow/abstract_lef.tcl``   edges, the M8 and M9 supply straps as
+                                                                         ``VDD`` and ``VSS`` pins, and M1 to M7
+                                                                         obstructed over the whole block
+   netlist       ``lory_bfd.v``              ``flow/handoff.tcl``        scan-inserted routed Verilog netlist
+   Liberty       ``lory_bfd_SS.lib``,        ``flow/handoff.tcl``        timing model of the block at each corner,
+                 ``lory_bfd_FF.lib``                                     from the routed netlist and its extracted
+                                                                         parasitics
+   SPEF          ``lory_bfd_SS.spef``,       ``flow/handoff.tcl``        parasitics extracted from the routed
+                 ``lory_bfd_FF.spef``                                    database for each corner
+   SDC           ``lory_bfd_func.sdc``,      ``flow/handoff_sdc.tcl``    function and shift constraints as
+                 ``lory_bfd_shift.sdc``                                  sign-off reads them, written out on the
+                                                                         routed database
+   clock report  ``clock_arrival_SS.txt``,   ``scripts/``                early and late clock arrival at every
+                 ``clock_arrival_FF.txt``    ``clock_arrival.tcl``       SRAM clock pin and root gate, and the
+                                                                         mean register arrival of each clock
+   scan chains   ``scan_chains.txt``         ``scripts/scan_table.py``   chain order: ports, flop count, first
+                                                                         and last flop, lockup latch
+   manifest      ``MANIFEST.txt``            ``scripts/``                every file with its size and digest, and
+                                             ``handoff_manifest.py``     the summary above
+   ============  ==========================  ==========================  ==========================================
+
+ASAP7 has one set of extraction rules, so the SS and FF parasitics are the same
+extraction, as in sign-off. The timing models are written without the SDC's
+port drivers, because ``write_timing_model`` would add the driver's delay to
+every arc, so the top's own drivers and loads count in them. The SDC files are
+the committed constraints (``constraints/lory_bfd_func.sdc`` and
+``constraints/lory_bfd_shift.sdc``) read on the routed database with both
+corners and their parasitics, and written out by ``write_sdc``. The port
+budgets in them are resolved to a reference register inside the block (see
+port timing below), so they serve block-level timing with the netlist and the
+SPEF. At the top, the Liberty models carry the port timing.
 
 
 Clocks
@@ -50,22 +82,85 @@ Clocks
                  pins
    ============  ==============  =========================  ======================================
 
-In shift mode both clock ports are driven in phase by the tester at 100 MHz.
-The block owns its tree, so the chip delivers each clock to its pin only. The
-core insertion delay is at most 350 ps, including the root gates, with a target
-of 290 ps at the flops. The clock report is to give the measured arrival at
-every SRAM clock pin and root gate and the mean arrival at the port registers,
-which is the figure to balance the neighbors' clocks against. No clock tree of
-the block has been signed off yet, so no measured arrival is given here.
+The block owns its tree, so the chip delivers each clock to its pin only, with
+a driver at least as strong as ``BUFx4_ASAP7_75t_L``, which the constraints
+assume at every input. In shift mode both clock pins are driven in phase by the
+tester at 100 MHz. The core insertion delay is at most 350 ps, including the
+root gates, with a target of 290 ps at the flops.
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The table gives that latency, which is the
+arrival that a neighbor's registers are balanced against at the top. The
+clock report gives it for each build, with the register nearest the mean.
+
+.. table:: Mean register arrival from the clock pin, run f2 (ps)
+
+   ============  ======  ======
+   Clock         SS      FF
+   ============  ======  ======
+   ``core_clk``  294.0   202.5
+   ``fab_clk``   107.9   71.3
+   ============  ======  ======
+
+Clock arrival at the macros and root gates
+------------------------------------------
+
+The table gives the rising ``core_clk`` arrival at every SRAM clock pin and at
+the clock input of every root gate, early (min) and late (max) with 5% OCV and
+extracted parasitics, from the clock pin with the constraints' driver. The tree
+clocks each SRAM early by the internal clock path budgeted for its shape, 45 ps
+for the 256-word memories and 30 ps for the others, because the fakeram models
+have none. When the memory team's figure for a shape differs from its budget,
+the arrival of that shape's clock edge inside the memory moves by the
+difference, and so do the skew and the hold from its outputs. For example, a
+256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
+budgeted. The clock reports also give each root gate's gated output.
+
+.. table:: ``core_clk`` rise arrival from the clock pin, run f2 (ps)
+
+   ========================================================  ======================  ========  =====  =====  =====  =====
+   Pin                                                       Cell                    Internal  SS     SS     FF     FF
+                                                                                     budget    early  late   early  late
+   ========================================================  ======================  ========  =====  =====  =====  =====
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.8  257.9  156.2  179.1
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  233.8  270.5  164.1  189.5
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  226.5  259.8  158.0  181.2
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  233.3  269.9  163.6  188.9
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  240.8  277.9  167.2  192.6
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  260.4  158.9  183.8
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  227.5  261.9  156.6  179.9
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  260.4  158.9  183.8
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  251.5  291.6  175.7  203.8
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  248.7  287.8  170.7  196.9
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  244.8  279.8  171.3  195.3
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  241.9  276.3  163.3  186.3
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  247.4  283.9  172.4  197.4
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  245.8  282.9  168.9  193.9
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  243.8  278.4  166.7  190.2
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0   67.7   78.8   45.9   53.1
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   47.9   56.4   32.3   37.7
+   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_SL``         0   26.5   31.7   17.6   20.8
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_SL``         0   26.9   32.3   18.1   21.4
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0  106.5  122.2   72.3   82.7
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0  106.3  121.9   72.1   82.4
+   ========================================================  ======================  ========  =====  =====  =====  =====
+
+The specification's targets at SS are 245 ps at the clock pins of the ten
+256-word memories and 260 ps at the other five, which with their budgets meet
+the 290 ps of the flops. On run f2 the skew over all core flops and SRAM clock
+pins, with the budgets added, is 105.4 ps at SS and 95.8 ps at FF, and the
+latest core sink arrives at 362.2 ps at SS. Both miss their limits (80 ps and
+350 ps) and are open.
 
 
 Resets
 ======
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronized inside the block in its own clock domain. They may be asserted and
-released in any order and independently, with the effects given in the
-specification.
+synchronized inside the block in its own clock domain by two flops and then
+registered into its in-reset flag. Every flop is reset synchronously on that
+flag or not at all. The resets may be asserted and released in any order and
+independently, with the effects given in the specification.
 
 .. table:: Reset minimum lengths
 
@@ -76,67 +171,203 @@ specification.
    ``fab_rst_n``   7 ``fab_clk`` cycles       17.5 ns
    ==============  =========================  ==================
 
-Both clocks must run while either reset is low, because every flop is reset
-synchronously and each reset is cleared partly by the other domain's logic.
-The AHB slave leaves its reset up to 4 ``fab_clk`` edges after ``fab_rst_n``
-rises. A transfer that a master starts in that time waits and gets ERROR, so
-the master may start as soon as its own reset ends, and software that wants
-the access done retries it.
+Both clocks must run while either reset is low, because the synchronous resets
+need clock edges and each reset is cleared partly by the other domain's logic.
+A core reset must outlast a register-bridge handshake in flight, and a fabric
+reset must outlast the core's answer to the withdrawn request, which sets the
+lengths above. When both are low together, each must still meet its own
+minimum, and neither needs more. Shorter pulses are outside the specification.
+
+In scan mode the synchronizers are bypassed and each in-reset flag follows its
+pin, so the tester controls the resets directly.
+
+What the neighbors see
+----------------------
+
+While the core is in reset, ``pil_ready``, ``rpt_valid`` and ``rpt_irq`` are 0,
+so a report word on offer is withdrawn, and every AHB transfer gets ERROR.
+``pil_ready`` rises within 5 ``core_clk`` edges after ``core_rst_n`` rises. An
+AHB transfer whose address phase starts at least 6 ``core_clk`` cycles plus 4
+``fab_clk`` cycles after ``core_rst_n`` rises is performed normally, and one
+that starts earlier gets ERROR or is performed. Memory contents are undefined
+after a core reset, so software reloads the tables and configuration before it
+sets ``MONITOR_EN``.
+
+The AHB slave enters its own reset up to 3 ``fab_clk`` edges after
+``fab_rst_n`` falls and leaves it up to 4 edges after the pin rises. From the
+third edge after the pin falls until it rises, ``ahb_readyout`` is high and
+``ahb_resp`` OKAY, and a transfer presented while the pin is low has no effect.
+A transfer whose address phase is sampled at the first to third edge after the
+pin rises waits with ``ahb_readyout`` low until the slave is out of reset and
+then gets ERROR. At the fourth edge it gets ERROR or is performed, and from the
+fifth edge on it is performed normally, unless the core is in reset. So a
+master that shares ``fab_rst_n`` may start as soon as its own reset ends, and
+software that wants the access done retries it. The interface specification
+(Resets at the ports) gives the outcome at each edge.
+
+Fabric crossing
+---------------
+
+The only crossing between ``fab_clk`` and ``core_clk`` is the register bridge
+inside the block: a four-phase request and acknowledge through two-flop
+synchronizers, with the address, write data and read data held while they are
+sampled, and each domain's in-reset flag. In the data phase ``ahb_readyout``
+stays low while the access crosses to the core and back, so the number of wait
+states is not fixed, and a table or results access can also wait for the
+datapath. No port path crosses between the clocks, so the top declares the two
+clocks asynchronous at the block and needs no constraint of its own on the
+bridge.
 
 
 Port timing
 ===========
 
-The budgets count from the mean clock arrival at the port registers, so the
-external delays below are relative to the block's own clock at those
-registers, not to the clock at the pin. Every port is registered beside its
-pins, and no path runs through the block from an input to an output.
+Every port is registered beside its pins, all outputs come straight from
+flops, and no path runs through the block from an input to an output. The
+external delays are relative to the mean register arrival of the port's clock
+(above), and their minimum of 0 means that hold at each port register counts
+from that arrival too. The last column is the period less the external delay
+and the setup uncertainty, which the path between the pin and its register must
+fit in.
 
-.. table:: Port budgets
+.. table:: Port budgets, function mode
 
-   ==============  =====  ===============  ===================  ==========================
-   Interface       Edge   Clock            External delay       Left inside the block
-   ==============  =====  ===============  ===================  ==========================
-   pilot stream    west   ``core_clk``     376 ps in and out    941 - 376 - 28 = 537 ps
-   report stream   east   ``core_clk``     470 ps in and out    941 - 470 - 28 = 443 ps
-   AHB-Lite        north  ``fab_clk``      1.375 ns in and out  2500 - 1375 - 75 = 1050 ps
-   test            south  ``core_clk``     280 ps in and out    941 - 280 - 28 = 633 ps
-   ==============  =====  ===============  ===================  ==========================
+   ========================================  =====  ============  ==============  ==========================
+   Ports                                     Edge   Clock         External delay  Left inside the block
+                                                                  min / max (ps)  (ps)
+   ========================================  =====  ============  ==============  ==========================
+   ``pil_valid``, ``pil_data``,              west   ``core_clk``  0 / 376 in      941 - 376 - 28 = 537
+   ``pil_beam``, ``pil_re``
+   ``pil_ready``                             west   ``core_clk``  0 / 376 out     537
+   ``rpt_ready``                             east   ``core_clk``  0 / 470 in      941 - 470 - 28 = 443
+   ``rpt_valid``, ``rpt_data``, ``rpt_irq``  east   ``core_clk``  0 / 470 out     443
+   ``ahb_sel``, ``ahb_addr``,                north  ``fab_clk``   0 / 1375 in     2500 - 1375 - 75 = 1050
+   ``ahb_trans``, ``ahb_write``,
+   ``ahb_size``, ``ahb_wdata``,
+   ``ahb_ready``
+   ``ahb_readyout``, ``ahb_resp``,           north  ``fab_clk``   0 / 1375 out    1050
+   ``ahb_rdata``
+   ``scan_in``                               south  ``core_clk``  0 / 280 in      941 - 280 - 28 = 633
+   ``scan_out``                              south  ``core_clk``  0 / 280 out     633
+   ``scan_en``, ``scan_mode``                south  held at 0     n/a             n/a
+   ``core_rst_n``                            south  asynchronous  n/a             941 from the pin to its
+                                                                                  synchronizer, no hold check
+   ``fab_rst_n``                             north  asynchronous  n/a             as ``core_rst_n``
+   ========================================  =====  ============  ==============  ==========================
 
-The last column is the period less the external delay and the setup
-uncertainty, which the path between the pin and its register must fit in. The
-demodulator abuts, so its 376 ps also covers ``pil_ready``. The L1 controller is
-farther away, and its 470 ps also covers ``rpt_ready``. The pilot and report
-port registers are held within 25 ps of their mean arrival. In shift mode every
-port has 2 ns in and out against the 10 ns tester clock. The reset pins are
-asynchronous, and each is held to one core period from its pin to its
-synchronizer.
+The demodulator abuts, so its 376 ps also covers ``pil_ready``. The L1
+controller is farther away, and its 470 ps also covers ``rpt_ready``. The test
+ports have 280 ps, which the sign-off configuration applies to every port that
+the specification does not budget. The pilot and report port registers are
+held within 25 ps of their mean arrival (11.3 ps at SS and 9.9 ps at FF on run
+f2).
+
+.. table:: Port budgets, shift mode (both clocks 10 ns, in phase, setup uncertainty 28 ps)
+
+   ==============================================  ============  ==============  ====================
+   Ports                                           Clock         External delay  Left inside the
+                                                                 min / max (ps)  block (ps)
+   ==============================================  ============  ==============  ====================
+   ``scan_in``, ``core_rst_n``, ``pil_*`` inputs,  ``core_clk``  0 / 2000 in     10000 - 2000 - 28
+   ``rpt_ready``                                                                 = 7972
+   ``scan_out``, ``pil_ready``, ``rpt_valid``,     ``core_clk``  0 / 2000 out    7972
+   ``rpt_data``, ``rpt_irq``
+   ``fab_rst_n``, AHB inputs                       ``fab_clk``   0 / 2000 in     7972
+   AHB outputs                                     ``fab_clk``   0 / 2000 out    7972
+   ``scan_en``, ``scan_mode``                      held at 1     n/a             n/a
+   ==============================================  ============  ==============  ====================
+
+The constraints drive every input from ``BUFx4_ASAP7_75t_L`` and load every
+output with 5 fF. The timing models give each output's delay over loads from
+0.72 to 46 fF. As an example of the two models, the rising ``core_clk`` to
+``rpt_valid`` delay at 5.76 fF is 431.5 ps at SS and 276.3 ps at FF (run f2).
+
+
+Shift mode
+==========
+
+The tester drives ``core_clk`` and ``fab_clk`` in phase from one 100 MHz
+clock and holds ``scan_mode`` and ``scan_en`` high during shift, which opens
+every clock gate through its test enable. The design is full scan with eight
+chains, stitched in placement order, with ``scan_in`` and ``scan_out`` on the
+south edge. ASAP7's scan flops have only an inverting output, so a chain of odd
+length returns its input inverted.
+
+The 99 fabric-domain flops head chain 7, followed by a lockup latch
+(``scan_lockup_7``, a ``DLLx1`` on ``fab_clk``) before the first core flop,
+because the two trees have different insertion delays even on one tester
+clock. The latch takes no shift cycle. ``make handoff`` writes the full table
+with the first and last flop of each chain.
+
+.. table:: Scan chains, run f2
+
+   =====  ===========================  =====  =========  ========================
+   Chain  Ports                        Flops  Output     Lockup latch
+   =====  ===========================  =====  =========  ========================
+   0      ``scan_in[0]`` to             1217  inverted   none
+          ``scan_out[0]``
+   1 - 6  ``scan_in[k]`` to             1216  as input   none
+          ``scan_out[k]``
+   7      ``scan_in[7]`` to             1216  as input   ``scan_lockup_7`` after
+          ``scan_out[7]``                                the 99 fabric flops
+   =====  ===========================  =====  =========  ========================
+
+The chains hold 9,729 flops in all. Shift-mode hold from the fabric flops to
+core flops misses by 173 ps at SS and 146 ps at FF on run f2, because the
+fabric tree arrives about 250 ps before the core tree and hold is repaired in
+the function view only. Until that is fixed, shift with both clocks exactly in
+phase has hold misses at both corners.
 
 
 Physical
 ========
 
-The core is a 2:1 rectangle of 245.0 x 122.0 um with a 2.16 um margin to the
-die edge, derived in the specification from the one-lane netlist at 53% starting
+The die is 248.886 x 126.36 um, a core of 244.6 x 122.0 um with a 2.16 um
+margin, sized in the specification from the one-lane netlist at 53% starting
 utilization. The block is built with one estimator lane (``LANES`` = 1), and
-the ``LANES`` register reads 1. Signals
-use M1 to M7, and M8 and M9 carry only power. The supply pins are the M8 and M9
-straps of the block's mesh. The static drop limit of 2.5% per rail is measured
-from those pins and is the block's own. At chip level the drop of the chip grid
-adds to it, so the chip must budget its own share on top.
+the ``LANES`` register reads 1. Signals use M1 to M7, and M8 and M9 carry only
+power.
 
-.. table:: Pin sides
+.. table:: Pins, from the abstract of run f2
 
-   ======  ===========================================================  ====================================
-   Edge    Pins                                                         Span (um from the core's west edge)
-   ======  ===========================================================  ====================================
-   west    ``pil_valid``, ``pil_ready``, ``pil_data``, ``pil_beam``,    whole edge, M4
+   ======  ===========================================================  =====  =====  ====================================
+   Edge    Pins                                                         Layer  Count  Span (um from the core's west edge)
+   ======  ===========================================================  =====  =====  ====================================
+   west    ``pil_valid``, ``pil_ready``, ``pil_data``, ``pil_beam``,    M4     144    whole edge
            ``pil_re``
-   east    ``rpt_valid``, ``rpt_ready``, ``rpt_data``, ``rpt_irq``      below the results memory, M4
-   north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``                        122 to 174, M5
-   south   ``core_clk``, ``core_rst_n``                                 4 um at the centre of 122 to 174, M5
-   south   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``        122 to 174, M5
-   ======  ===========================================================  ====================================
+   east    ``rpt_valid``, ``rpt_ready``, ``rpt_data``, ``rpt_irq``      M4     67     below the results memory
+   north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``                        M5     92     122 to 174
+   south   ``core_clk``, ``core_rst_n``                                 M5     2      4 um at the centre of 122 to 174
+   south   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``        M5     18     122 to 174
+   ======  ===========================================================  =====  =====  ====================================
+
+Power
+-----
+
+The supply pins are the straps of the block's M8 and M9 mesh, 1.6 um wide at
+a pitch of 21.6 um for each net, with ``VDD`` 3.2 um after ``VSS``. Positions
+are from the die's lower-left corner. The M9 straps run north to south from
+y = 2.15 to 124.21 um, ``VSS`` at x = 5.36 + 21.6 k um (12 straps) and ``VDD``
+at x = 8.56 + 21.6 k um (11). The M8 straps run west to east, ``VSS`` at
+y = 5.36 + 21.6 k um and ``VDD`` at y = 8.56 + 21.6 k um (6 each). The abstract does not obstruct M8 and M9, so the
+chip grid connects to these straps from above or continues them on the same
+tracks. Any other chip shape on M8 or M9 over the block must keep clear of them.
+
+The block's static drop limit is 2.5% per rail, VDD and VSS each, measured
+with the block fed at its M9 straps and the SRAMs at 1.2 mW for each 256 x 64
+bank and 0.4 mW for each smaller memory. That 2.5% is the block's share of the
+chip's budget. The drop of the chip grid up to the block's pins adds to it, so
+the chip must hold its own grid to the rest of its budget.
+
+.. table:: Power figures, run f2 (whole sign-off run, typical corner)
+
+   ==================================  ================================
+   Figure                              Value
+   ==================================  ================================
+   static drop, worst rail             1.97% (13.8 mV), limit 2.5%
+   power on the sustained workload     44.1 mW (clock 6.5 mW, leakage
+                                       2.2 mW)
+   ==================================  ================================
 
 
 Estimates
@@ -147,7 +378,7 @@ The SRAMs are ASAP7 fakeram models, characterized at the typical corner only
 derate of 10% in place of the 5% OCV as a margin for the missing corners. Every
 figure that rests on them is an estimate:
 
-* SRAM timing at SS and FF,
+* SRAM timing at SS and FF, and the timing models' arcs through the SRAMs,
 * the SRAM internal clock paths (45 ps for the 256-word memories and 30 ps for
   the others, as budgeted) and the skew that counts them,
 * hold from SRAM outputs to their capture flops,

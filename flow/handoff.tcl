@@ -1,5 +1,5 @@
-# Hand-off views: timing model of one corner (HANDOFF_CORNER), and with SS also
-# the abstract, netlist, parasitics and constraints
+# Hand-off views of one corner (HANDOFF_CORNER): parasitics and timing model,
+# and with SS also the abstract, netlist and GDS
 source flow/common.tcl
 set_thread_count $threads
 
@@ -23,18 +23,27 @@ foreach macro $macros {
 }
 read_db [file join $out_dir 6_final.odb]
 
+set target [file join $out_dir handoff]
+file mkdir $target
+
+# Abstract, netlist and layout, before extraction touches the wires
+if {$corner eq $corner_slow} {
+  write_abstract_lef -bloat_occupied_layers [file join $target $design.raw.lef]
+  source flow/abstract_lef.tcl
+  write_verilog [file join $target $design.v]
+  exec cp --dereference [file join $out_dir 6_final.gds] [file join $target $design.gds]
+}
+
+# Parasitics of this corner. ASAP7 has one set of extraction rules, so both
+# corners' files come from the same model, as in sign-off.
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $target ${design}_$corner.spef]
+write_spef $spef
+
+# Timing model
 set ::clock_tree_built 1
 set ::handoff_view 1
 read_sdc $sdc_func
-read_spef [file join $out_dir 6_final.spef]
-
-set target [file join $out_dir handoff]
-file mkdir $target
+read_spef $spef
 write_timing_model -library_name ${design}_$corner [file join $target ${design}_$corner.lib]
-if {$corner eq $corner_slow} {
-  write_abstract_lef -bloat_occupied_layers [file join $target $design.lef]
-  write_verilog [file join $target $design.v]
-  write_sdc -no_timestamp [file join $target $design.sdc]
-  file copy -force [file join $out_dir 6_final.spef] [file join $target $design.spef]
-  file copy -force [file join $out_dir 6_final.gds] [file join $target $design.gds]
-}

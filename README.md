@@ -64,7 +64,9 @@ the six cases of the second review (R13 to R18, each with a part of the
 at `70446ed`; a later RTL change needs a reason from a report, a review or a
 failing test), the self-checking testbench, the constraints for both modes,
 and the flow from synthesis to GDS with the hand-off views (`make handoff`:
-abstract, timing models at SS and FF, netlist, SPEF, SDC). A whole sign-off
+GDS, abstract with M8/M9 supply pins, timing models and SPEF at SS and FF,
+netlist, SDC of both modes, clock arrival at the SRAMs and root gates, scan
+chain table; see `doc/integration.rst`). A whole sign-off
 run and our own checks have been made on the routed database.
 
 Open, each with its figure in `signoff/pending`:
