@@ -28,10 +28,11 @@ place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/p
 cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
-final_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/eco.tcl flow/lory_bfd/eco.tcl flow/final.tcl
+eco_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl
+final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 
-.PHONY: all synth floorplan pdn global place cts global_route route final gds signoff early \
+.PHONY: all synth floorplan pdn global place cts global_route route eco final gds signoff early \
   handoff check-floorplan check-floorplan-fails image congestion ci clean FORCE
 
 all: place
@@ -44,6 +45,7 @@ place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_global.odb
 route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
@@ -80,6 +82,10 @@ $(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
 
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha256
+	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_route_extract.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha256
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

@@ -1,11 +1,302 @@
 # Engineering changes on the routed database, rerouted incrementally
-proc eco_reroute {nets} {
-  global_route -start_incremental
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+source flow/openroad.tcl
+
+# Extracted parasitics, read once for each corner. A corner that gets no SPEF of
+# its own falls back to estimated wires, and estimate_parasitics would replace
+# the SPEF of both, so neither is used here.
+proc read_extracted {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-  global_route -end_incremental
-  detailed_route
 }
 
+# Violating endpoints of one corner: count, worst and total slack in ps
+proc violations {delay corner} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0 -format end -no_line_splits -digits 3
+  }
+  set count 0
+  set worst 0.0
+  set total 0.0
+  foreach line [split $text "\n"] {
+    if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+      incr count
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+    }
+  }
+  return [list $count $worst $total]
+}
+
+proc check_violations {corner} {
+  with_output_to_variable text {
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+  }
+  set counts {slew 0 capacitance 0 fanout 0}
+  set check ""
+  foreach line [split $text "\n"] {
+    regexp {^max (slew|capacitance|fanout)} $line -> check
+    if {$check ne "" && [string match *VIOLATED* $line]} {
+      dict incr counts $check
+    }
+  }
+  return $counts
+}
+
+proc eco_figures {} {
+  lassign [violations max slow] setup_count setup_worst setup_total
+  lassign [violations min fast] hold_count hold_worst hold_total
+  lassign [violations min slow] slow_hold_count slow_hold_worst slow_hold_total
+  set figures [dict create \
+    "setup WNS at SS (ps)" [format %.1f $setup_worst] \
+    "setup TNS at SS (ps)" [format %.1f $setup_total] \
+    "setup endpoints failing at SS" $setup_count \
+    "hold WNS at FF (ps)" [format %.1f $hold_worst] \
+    "hold TNS at FF (ps)" [format %.1f $hold_total] \
+    "hold endpoints failing at FF" $hold_count \
+    "hold endpoints failing at SS" $slow_hold_count]
+  foreach corner {slow fast} name {SS FF} {
+    dict for {check count} [check_violations $corner] {
+      dict set figures "max $check violations at $name" $count
+    }
+  }
+  dict set figures "standard cells" [llength [[ord::get_db_block] getInsts]]
+  return $figures
+}
+
+# Master, origin and orientation of every cell, and the pins of every signal net
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+# Hold endpoints that repair_timing left (RSZ-0064) get a delay cell before the
+# pin, where the slow corner leaves setup room for it.
+proc mend_hold {cell setup_room limit} {
+  set block [ord::get_db_block]
+  set added 0
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes fast -group_path_count $limit -endpoint_path_count 1 \
+      -slack_max 0 -format end -no_line_splits
+  }
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \(\S+\)\s.*\(VIOLATED\)} $line -> endpoint]} {
+      continue
+    }
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_room} {
+      puts "eco: $endpoint left, setup slack [format %.1f $setup_slack] ps"
+      continue
+    }
+    set name eco_hold_$added
+    while {[$block findInst $name] ne "NULL"} {
+      set name eco_hold_[incr added]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+    puts "eco: $name before $endpoint"
+    incr added
+  }
+  return $added
+}
+
+# Nets named in the router's DRT-1231 lines, by net name or by instance pin
+proc nets_without_access {log} {
+  set block [ord::get_db_block]
+  set nets {}
+  set handle [open $log]
+  foreach line [split [read $handle] "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s,;()'"]+} $line] {
+      set word [string trimright $word .:]
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set slash [string last / $word]
+        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+        if {$slash > 0 && $inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net ne "NULL" && $net ne "" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+
+proc route_once {options} {
+  set ::route_status [catch {detailed_route {*}$options} ::route_message]
+}
+
+# Detailed route. A stop on a pin without access point (DRT-1231) names nets
+# that the changes did not touch, so their wires go as well and the route runs again.
+proc eco_detailed_route {options log attempts} {
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    tee -file $log.$attempt [list route_once $options]
+    if {!$::route_status} {
+      return
+    }
+    set nets [nets_without_access $log.$attempt]
+    if {![llength $nets]} {
+      error "eco: detailed route failed: $::route_message"
+    }
+    foreach net $nets {
+      destroy_wire $net
+      puts "eco: wire of [$net getName] destroyed after DRT-1231"
+    }
+  }
+  error "eco: detailed route failed $attempts times: $::route_message"
+}
+
+load_stage 5_route
+source flow/lory_bfd/clock.tcl
 source flow/lory_bfd/eco.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
+
+# Timing before, on the SPEF that flow/extract.tcl wrote in its own session.
+# The SDC sets the port budgets from the clock arrivals that it finds, so it is
+# read after the parasitics.
+set_parasitics_estimate
+read_extracted [file join $out_dir 5_route.spef]
+set ::clock_tree_built 1
+read_constraints
+set before [eco_figures]
+report_stage_timing 5_eco_before
+report_checks -path_delay min -scenes fast -group_path_count 4 -fields {net cap slew} -digits 1
+
+# Repair
+set cells_before [cell_states]
+set pins_before [net_pins]
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set mended [mend_hold $eco_delay_cell $eco_mend_setup_room $eco_mend_limit]
+puts "eco: $mended delay cells after hold repair"
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of nets whose pins changed or moved
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set pins_after [net_pins]
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [dict get $pins_after $name]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $moved [string range $pin 0 [string last / $pin]-1]]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
+    destroy_wire $net
+    incr rerouted
+  }
+}
+puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to reroute"
+global_route -end_incremental
+global_connect
+
+# Detailed route of the changed nets
+set route_start [clock seconds]
+eco_detailed_route [list -output_drc [file join $report_dir 5_eco_drc.rpt] -droute_end_iter 64 -verbose 1] \
+  [file join $report_dir 5_eco_route.log] 3
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+set markers [drt::detailed_route_num_drvs]
+check_antennas -report_file [file join $report_dir 5_eco_antennas.txt]
+
+set faults [concat [check_macros] [check_supplies]]
+if {$markers} {
+  lappend faults "detailed route left $markers violations"
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend faults "net [$net getName] has no wire"
+  }
+}
+stop_on_faults eco $faults
+save_stage 5_eco
+
+# Timing after, on a new extraction. It drops the router's patches, so the
+# database is saved first.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $out_dir 5_eco.spef]
+read_extracted [file join $out_dir 5_eco.spef]
+set after [eco_figures]
+report_stage_timing 5_eco
+set report [open [file join $report_dir 5_eco.txt] w]
+puts $report [format "%-34s %10s %10s" figure before after]
+dict for {figure value} $before {
+  puts $report [format "%-34s %10s %10s" $figure $value [dict get $after $figure]]
+}
+puts $report [format "%-34s %21s" "cells added" [expr {[dict get $after "standard cells"] - [dict get $before "standard cells"]}]]
+puts $report [format "%-34s %21s" "nets rerouted" $rerouted]
+puts $report [format "%-34s %21.1f" "detailed route (min)" $route_minutes]
+puts $report [format "%-34s %21s" "router violations" $markers]
+close $report
+puts [exec cat [file join $report_dir 5_eco.txt]]

@@ -1,10 +1,7 @@
-# Final database: changes, fill, supplies, extraction and the final timing view
+# Final database: fill, supplies, extraction and the final timing view
 source flow/openroad.tcl
 
-load_stage 5_route
-set ::clock_tree_built 1
-read_constraints
-source flow/eco.tcl
+load_stage 5_eco
 
 # Fill of every flavour, since each gap takes the implant of its neighbours
 set fillers {}
@@ -29,6 +26,10 @@ write_spef [file join $out_dir 6_final.spef]
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $out_dir 6_final.spef]
 }
-set_propagated_clock [all_clocks]
+
+# The SDC sets the port budgets from the clock arrivals that it finds, so it
+# follows the parasitics.
+set ::clock_tree_built 1
+read_constraints
 report_stage_timing 6_final
 report_design_area

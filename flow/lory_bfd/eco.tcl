@@ -12,3 +12,11 @@ foreach net [$block getNets] {
     puts "eco: net $name renamed ${name}_net"
   }
 }
+
+# Timing repair
+# Hold endpoints that repair_timing leaves get a hold buffer, which is slower
+# than the BUFx2 that the repair itself inserts. One goes in only where the slow
+# corner keeps this much setup slack (ps).
+set eco_delay_cell HB1xp67_ASAP7_75t_R
+set eco_mend_setup_room 50
+set eco_mend_limit 50
