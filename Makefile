@@ -25,7 +25,8 @@ floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/
 pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
 place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
-cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl
+cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl \
+  flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
 eco_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl
@@ -76,6 +77,7 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
 
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_shift_hold.log
 
 $(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_global.log

@@ -716,20 +716,30 @@ flow from the pilot port on the west edge to the report port on the east.
    total                   15                       6,993.1
    ======================  =====  ================  ===========
 
-The core is sized from the synthesized netlist after the scan swap, at 53%
-starting utilization counted as cells, taps and macros over the core. The
-floorplan stage (``make floorplan``) measured 8,688 um2 of standard cells on the
-one-lane netlist, with the synthesis buffers removed and the scan flops in
-place. The taps take 0.55% of the core, so the core needs
-(8,688 + 6,993) / (0.53 - 0.0055) = 29,900 um2. At 2:1 the height is
-sqrt(29,900 / 2) = 122.3 um, rounded to an even number of 0.27 um rows, which
-gives 122.04 um, and the width follows on the 0.054 um site grid as 245.0 um.
-The core is therefore 245.0 x 122.0 um, with a 2.16 um margin to the die edge
-(Placement timing: from -823 ps to met at the slow corner). The planned
-outline of 228 x 114 um rested on the estimate of 52,000 cells at 0.13 um2 and
-is replaced by this one.
+The core was sized once, from the synthesized netlist after the scan swap, at
+53% starting utilization counted as cells, taps and macros over the core. The
+floorplan stage measured 8,661 um2 of standard cells on the one-lane netlist of
+the frozen RTL, with the synthesis buffers removed and the scan flops in place.
+The taps take 0.55% of the core, so the core needs
+(8,661 + 6,993) / (0.53 - 0.0055) = 29,846 um2. At 2:1 the height is
+sqrt(29,846 / 2) = 122.2 um, rounded to an even number of 0.27 um rows, which
+gives 122.04 um, and the width follows on the 0.054 um site grid as 244.566 um.
+With a 2.16 um margin to the die edge the die is 248.886 x 126.360 um, or
+31,449 um2. That outline is fixed in the settings (``core_width`` and
+``core_height``) from the RTL freeze on, so a change of synthesized area changes
+the utilization and not the outline. The planned outline of 228 x 114 um rested
+on the estimate of 52,000 cells at 0.13 um2 and is replaced by this one.
 
-The floorplan script (``flow/floorplan.tcl``) derives the outline, places taps
+Every signal port has a buffer of its own (``BUFx4`` LVT), put in by the
+floorplan stage and moved onto its pin by the placement stage before
+legalization. The net between a pin and its buffer is held, so that no repair
+removes the buffer or puts logic in front of it, and the block's port timing
+does not depend on the wire that the top brings to the pin. The scan ports get
+their buffers once the chains are stitched. The clock ports are left to the
+tree, and ``rpt_data[63]``, which is tied low, and the unread ``ahb_trans[0]``
+have none.
+
+The floorplan script (``flow/floorplan.tcl``) draws the outline, places taps
 and pins, and sources the block's own placement (``flow/lory_bfd/floorplan.tcl``).
 That file keeps the regions of the plan, drawn on a 228 um core, and scales
 their x positions by the core width over 228 (1.075 here). Macros are found by
@@ -781,6 +791,16 @@ the north and south edges, at least two tracks apart, within the regions below.
 The north and south spans lie between the east end of the banks and the
 tables, where no macro blocks the way in.
 
+The core clock enters where the reach to the farthest sinks is balanced. Those
+are the pilot port registers and the ingress at the west edge and the report
+registers and results memory at the east edge, so the best entry is the die's
+centre, x = 124.4 um. That is exactly the west end of the free span, beside the
+south-east bank, so the pin stands 8 um east of it, far enough for the row of
+six root gates centred on it (2.4 um apart) to clear the bank's halo. The entry
+was at the middle of the span (x = 148.5 um) up to run f2, where the west
+sinks were reached over 146 um and the east ones over 100 um, and the latest
+sinks were the ingress flops at the west edge.
+
 .. table:: Pin sides
 
    ======  ===========================================  ==========================================
@@ -789,7 +809,7 @@ tables, where no macro blocks the way in.
    west    ``pil_*``                                    whole edge
    east    ``rpt_*``                                    below the results memory
    north   ``ahb_*``, ``fab_clk``, ``fab_rst_n``        x 122 to 174
-   south   ``core_clk``, ``core_rst_n``                 4 um at the centre of x 122 to 174
+   south   ``core_clk``, ``core_rst_n``                 4 um about x 132.5, the west end of the span
    south   ``scan_en``, ``scan_mode``, ``scan_in``,     x 122 to 174
            ``scan_out``
    ======  ===========================================  ==========================================

@@ -178,6 +178,109 @@ estimate_parasitics -placement
 set mean [flop_mean]
 puts [format "cts: mean flop clock arrival %.1f ps" $mean]
 
+# Flop clock pins below a tree net, through buffers and gates
+proc tree_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[string match ICG* [$master getName]]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $loads
+}
+
+# The builder pads each subtree to its own estimate of the slowest one, and
+# measured here its subtrees land up to 30 ps either side of the mean. A
+# balancing delay buffer is taken out wherever that brings the mean arrival of
+# the flops below it nearer the target, largest gain first and at most one
+# buffer on any path in a round.
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late ne "" && abs($late) < 1e6} {
+      dict set arrivals [sta::sta_to_db_pin $pin] [expr {$late / 1.05}]
+    }
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set sum 0.0
+    set loads {}
+    foreach iterm [tree_loads [[$inst findITerm Y] getNet]] {
+      if {[dict exists $arrivals $iterm]} {
+        set sum [expr {$sum + [dict get $arrivals $iterm]}]
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set count [llength $loads]
+    set subtree_mean [expr {$sum / $count}]
+    set stage [expr {[clock_mid [get_pins [$inst getName]/Y]] - [clock_mid [net_driver_pin [[$inst findITerm A] getNet]]]}]
+    set gain [expr {$count * (($subtree_mean - $balance_target) ** 2 - ($subtree_mean - $stage - $balance_target) ** 2)}]
+    if {$gain > 0} {
+      lappend candidates [list $gain $inst $loads]
+    }
+  }
+  set taken {}
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate gain inst loads
+    set free 1
+    foreach iterm $loads {
+      if {[dict exists $taken $iterm]} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    foreach iterm $loads {
+      dict set taken $iterm 1
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  estimate_parasitics -placement
+  puts [format "cts: balance round %d, %d delay buffers removed, mean flop clock arrival %.1f ps" $round $removed [flop_mean]]
+  if {!$removed} {
+    break
+  }
+}
+
 # One buffer beside each SRAM clock pin, outside the halo on the pin side
 set sram_buffer_master [$db findMaster $sram_buffer_cell]
 set halo [expr {round($macro_halo * $micron)}]
@@ -186,7 +289,7 @@ set srams {}
 foreach entry $detached {
   lassign $entry inst gated_net advance
   set buffer [odb::dbInst_create $block $sram_buffer_master clock_sram_$index]
-  set net [odb::dbNet_create $block clock_sram_$index]
+  set net [odb::dbNet_create $block clock_sram_${index}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
@@ -335,14 +438,29 @@ proc branch_root {net} {
   }
 }
 
+# Port registers are held about their own mean, which is what their budgets
+# need. Pulled toward the flop mean instead, the pilot registers at the west
+# edge took stubs of up to 70 um on the port gate's nets and ended later.
+set port_pins [get_pins -quiet [lmap cell $port_registers {string cat $cell /CLK}]]
 for {set round 0} {$round < $flop_rounds} {incr round} {
   set mean [flop_mean]
+  set port_sum 0.0
+  foreach pin $port_pins {
+    set port_sum [expr {$port_sum + [clock_mid $pin]}]
+  }
+  set port_mean [expr {$port_sum / [llength $port_pins]}]
   set branches {}
   set moves {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
     set cell [get_full_name [$pin instance]]
-    set limit [expr {$cell in $port_registers ? $port_tolerance : $flop_tolerance}]
-    set error [expr {[clock_mid $pin] - $mean}]
+    if {$cell in $port_registers} {
+      set limit $port_tolerance
+      set target $port_mean
+    } else {
+      set limit $flop_tolerance
+      set target $mean
+    }
+    set error [expr {[clock_mid $pin] - $target}]
     if {abs($error) <= $limit} {
       continue
     }
@@ -352,12 +470,9 @@ for {set round 0} {$round < $flop_rounds} {incr round} {
       dict set branches [$root getName] [branch_nets $root]
     }
     set offset [sink_offset $iterm $pin]
-    foreach reach [list $flop_reach $flop_far_reach] {
-      lassign [best_net $iterm [dict get $branches [$root getName]] $mean $offset {} $reach] net predicted
-      if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-        lappend moves [list $iterm $net]
-        break
-      }
+    lassign [best_net $iterm [dict get $branches [$root getName]] $target $offset {} $flop_reach] net predicted
+    if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+      lappend moves [list $iterm $net]
     }
   }
   foreach move $moves {
@@ -369,6 +484,65 @@ for {set round 0} {$round < $flop_rounds} {incr round} {
     break
   }
 }
+
+# A flop that is still outside its band and finds its net only further away
+# gets a buffer of its own beside it, driven from that net, so that it never
+# hangs on a long stub. The buffer's own delay counts in the choice.
+set far_master [$db findMaster $far_buffer_cell]
+set mean [flop_mean]
+set port_sum 0.0
+foreach pin $port_pins {
+  set port_sum [expr {$port_sum + [clock_mid $pin]}]
+}
+set port_mean [expr {$port_sum / [llength $port_pins]}]
+set branches {}
+set far {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+  set cell [get_full_name [$pin instance]]
+  if {$cell in $port_registers} {
+    set limit $port_tolerance
+    set target $port_mean
+  } else {
+    set limit $flop_tolerance
+    set target $mean
+  }
+  set error [expr {[clock_mid $pin] - $target}]
+  if {abs($error) <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set root [branch_root [$iterm getNet]]
+  if {![dict exists $branches [$root getName]]} {
+    dict set branches [$root getName] [branch_nets $root]
+  }
+  lassign [best_net $iterm [dict get $branches [$root getName]] $target $far_buffer_delay {} $flop_far_reach] \
+    net predicted
+  if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+    lappend far [list $iterm $net]
+  }
+}
+set index 0
+foreach entry $far {
+  lassign $entry iterm net
+  set buffer [odb::dbInst_create $block $far_master clock_far_$index]
+  set buffer_net [odb::dbNet_create $block clock_far_${index}_net]
+  $buffer_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  [$buffer findITerm A] connect $net
+  lassign [inst_pin_location $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $index far flops buffered"
 
 # Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
 # the estimated wires of the nets on it stale, so every buffer takes one trial
@@ -412,6 +586,11 @@ foreach entry $srams {
     [sram_error $inst $advance $mean] [lindex [dict get $untrimmed [$inst getName]] 1] \
     [[$buffer getMaster] getName] [$input getName]]
 }
+
+# Early subtrees slowed by the flavour of their tree cells
+source flow/clock_balance.tcl
+balance_clock_flavours $clock_port $sram_advance $balance_window $balance_guard $flavour_rounds \
+  {estimate_parasitics -placement}
 
 # Tree as built
 set skew_report [file join $report_dir 4_cts.skew.txt]

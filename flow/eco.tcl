@@ -203,6 +203,30 @@ set before [eco_figures]
 report_stage_timing 5_eco_before
 report_checks -path_delay min -scenes fast -group_path_count 4 -fields {net cap slew} -digits 1
 
+# A routed database with nothing to repair is saved as it is, so that no
+# reroute disturbs it.
+set to_repair 0
+foreach figure {"hold endpoints failing at FF" "hold endpoints failing at SS" "max slew violations at SS"
+  "max slew violations at FF" "max capacitance violations at SS" "max capacitance violations at FF"} {
+  if {![dict exists $before $figure]} {
+    error "eco: no figure '$figure' in the timing before repair"
+  }
+  incr to_repair [dict get $before $figure]
+}
+if {!$to_repair} {
+  save_stage 5_eco
+  file copy -force [file join $out_dir 5_route.spef] [file join $out_dir 5_eco.spef]
+  set report [open [file join $report_dir 5_eco.txt] w]
+  puts $report [format "%-34s %10s" figure before]
+  dict for {figure value} $before {
+    puts $report [format "%-34s %10s" $figure $value]
+  }
+  puts $report "no hold, slew or capacitance violation, so nothing was changed or rerouted"
+  close $report
+  puts [exec cat [file join $report_dir 5_eco.txt]]
+  exit 0
+}
+
 # Repair
 set cells_before [cell_states]
 set pins_before [net_pins]

@@ -78,28 +78,14 @@ proc is_tap {master} {
   return [expr {[$master getType] eq "CORE_WELLTAP"}]
 }
 
-# Outline of the given core area, 2:1 with the long side west to east
-proc build_floorplan {area} {
-  global core_x0 core_y0 core_width core_height core_margin aspect_ratio platform_dir
+# Outline, 2:1 with the long side west to east
+proc build_floorplan {} {
+  global core_x0 core_y0 core_width core_height core_margin platform_dir
   global tap_cell tap_distance macro_halo
-  set site_width 0.054
-  set row_height 0.270
-  set core_height [expr {$row_height * 2 * round(sqrt($area * $aspect_ratio) / $row_height / 2)}]
-  set core_width [expr {$site_width * round($area / $core_height / $site_width)}]
   set core_x0 $core_margin
   set core_y0 $core_margin
   set die [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
   set core [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
-
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_tap [$inst getMaster]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    odb::dbBlockage_destroy $blockage
-  }
-  clear_io_pin_constraints
   initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
   source [file join $platform_dir openRoad make_tracks.tcl]
 
@@ -110,17 +96,16 @@ proc build_floorplan {area} {
   return [expr {[cell_area is_tap] / ($core_width * $core_height)}]
 }
 
-# Outline
-# Utilization counts cells, taps and macros over the core, on the scan netlist.
-# Taps follow the outline, so the first pass measures them and the second
-# resizes the core to include them.
 set standard_area [cell_area is_standard_cell]
 set macro_area [cell_area is_macro]
-set area [expr {($standard_area + $macro_area) / $core_utilization}]
-set tap_share [build_floorplan $area]
-set area [expr {($standard_area + $macro_area) / ($core_utilization - $tap_share)}]
-set tap_share [build_floorplan $area]
+set tap_share [build_floorplan]
 set utilization [expr {($standard_area + $macro_area) / ($core_width * $core_height) + $tap_share}]
+
+# Port buffers
+# Every port gets a buffer of its own, kept beside its pin by the placement
+# stage, so that the block's port timing does not depend on the top's wiring.
+# Clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks

@@ -8,6 +8,9 @@ set_parasitics_estimate
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_dont_use $dont_use
 
+global_connect
+puts "global place: [hold_port_buffers] port buffers held"
+
 # One timing-driven pass, late enough that wire lengths are meaningful. Each pass
 # repairs and rebuffers the whole netlist, about six minutes at 85,000 cells.
 global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {35}

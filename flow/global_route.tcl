@@ -20,10 +20,22 @@ global_route -verbose -congestion_report_file [file join $report_dir 5_congestio
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing 5_global_before_repair
+
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+# Timing repair would otherwise resize and swap tree cells and undo the balance.
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch [get_cells $tree_cells]
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
+unset_dont_touch [get_cells $tree_cells]
 detailed_placement
 global_route -end_incremental
 global_connect

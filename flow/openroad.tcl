@@ -186,6 +186,36 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 >> $report
 }
 
+# Buffers that take or drive a port's net alone. The port's net is held, so that
+# no repair removes the buffer or puts logic between it and the pin, while the
+# buffer itself may be resized and the net on its far side buffered.
+proc port_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [list $bterm $inst]
+    }
+  }
+  return $found
+}
+
+proc hold_port_buffers {} {
+  set buffers [port_buffers]
+  foreach pair $buffers {
+    [[lindex $pair 0] getNet] setDoNotTouch 1
+  }
+  return [llength $buffers]
+}
+
 proc inst_pin_location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

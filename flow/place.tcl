@@ -22,6 +22,49 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The scan ports had no logic at the floorplan, so their buffers come now. The
+# last flop of a chain also feeds logic, so the buffer takes the port alone.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach {port kind} [list scan_in\[$chain\] in scan_out\[$chain\] out] {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master scan_${kind}_buffer_$chain]
+    set net [odb::dbNet_create $block scan_${kind}_port_$chain]
+    if {$kind eq "in"} {
+      foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    } else {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+}
+global_connect
+hold_port_buffers
+
+# Port buffers onto their pins, inside the core edge. Detailed placement then
+# puts each on the nearest free site.
+set core [$block getCoreArea]
+set moved 0
+foreach pair [port_buffers] {
+  lassign $pair bterm inst
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved port buffers moved to their pins"
+
 # Electrical and setup repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -40,9 +40,6 @@ set units [$block getDbUnitsPerMicron]
 if {abs($core_utilization - $target_utilization) > 1e-6} {
   fail utilization "the flow starts at $core_utilization, not $target_utilization"
 }
-if {abs($aspect_ratio - 0.5) > 1e-6} {
-  fail outline "aspect ratio $aspect_ratio, not 2:1"
-}
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set signal_top [lsearch $layer_order $signal_layer_max]
 set signal_bottom [lsearch $layer_order $signal_layer_min]

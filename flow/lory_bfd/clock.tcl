@@ -29,6 +29,20 @@ set clock_layers M5-M6
 set clock_ndr half
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# After the tree, and again on routed wires, tree cells above early sinks go
+# from SLVT to LVT where no sink below them then passes the latest one less
+# the guard. The window is the skew sought, below the specification's 80 ps
+# to leave room for routing (ps).
+set balance_window 70.0
+set balance_guard 3.0
+set flavour_rounds 6
+
+# Balancing delay buffers that the builder placed are taken out where the flops
+# below them arrive late. The target is the specification's arrival for core
+# flops at SS (ps).
+set balance_target 290.0
+set balance_rounds 6
+
 # Internal clock path of each SRAM shape, ps, until the memory figures arrive.
 # The macro's clock pin is hung on the tree early by this amount.
 set sram_advance {
@@ -63,5 +77,7 @@ set flop_tolerance 25.0
 set port_tolerance 10.0
 set flop_reach 30.0
 set flop_far_reach 150.0
+set far_buffer_cell BUFx4_ASAP7_75t_SL
+set far_buffer_delay 20.0
 set flop_gain 5.0
 set wire_slope 0.3

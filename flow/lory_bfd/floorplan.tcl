@@ -93,10 +93,14 @@ set die_top [expr {$core_height + 2 * $core_margin}]
 set die_right [expr {$core_width + 2 * $core_margin}]
 set free_x0 [expr {$core_margin + $banks_east + 4.0}]
 set free_x1 [expr {$core_margin + $table_x - 4.0}]
-set free_middle [expr {($free_x0 + $free_x1) / 2}]
+
+# The core clock enters where the reach to the west and east edges is balanced.
+# The die's centre lies at the west end of the free span, beside the south-east
+# bank, so the pin stands just far enough east of it for the root gates' row.
+set clock_entry [expr {max($die_right / 2, $free_x0 + 8.0)}]
 
 set_io_pin_constraint -pin_names [get_ports pil_*] -region left:*
 set_io_pin_constraint -pin_names [get_ports rpt_*] -region right:0-[expr {$die_top - $results_height - 4.0}]
 set_io_pin_constraint -pin_names [get_ports {ahb_* fab_clk fab_rst_n}] -region top:$free_x0-$free_x1
-set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] -region bottom:[expr {$free_middle - 2.0}]-[expr {$free_middle + 2.0}]
+set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] -region bottom:[expr {$clock_entry - 2.0}]-[expr {$clock_entry + 2.0}]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region bottom:$free_x0-$free_x1

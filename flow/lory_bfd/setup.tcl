@@ -8,6 +8,7 @@ set threads 8
 set rtl_dir rtl
 set rtl_files [lsort [glob $rtl_dir/*.sv]]
 set sdc_func constraints/lory_bfd_func.sdc
+set sdc_shift constraints/lory_bfd_shift.sdc
 
 # Clocks, in ps as in the SDC
 set core_period 941.18
@@ -30,14 +31,18 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Floorplan
+# The outline was fixed at RTL freeze: 53% starting utilization of the
+# synthesized scan netlist over a 2:1 core, in whole sites and row pairs (um).
 set core_utilization 0.53
-set aspect_ratio 0.5
+set core_width 244.566
+set core_height 122.040
 set core_margin 2.16
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # Power grid
 set rail_width 0.018
@@ -59,5 +64,11 @@ set power_layers {M8 M9}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 
 # Timing repair margins, ps
+# The routed wires came out a little faster than the global route's estimate
+# (hold -2.6 ps at FF on a 10 ps margin in run f2), so the global-route stage
+# holds a wider margin, and slew keeps the placement stage's margin.
 set hold_margin 10
+set route_hold_margin 20
+set route_slew_margin 10
+set shift_hold_margin 30
 set setup_margin 0

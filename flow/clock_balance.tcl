@@ -1,0 +1,215 @@
+# Clock balance by cell flavour
+#
+# Every tree cell is SLVT, so a tree cell can only be slowed. Cells whose sinks
+# all arrive early enough go to the next slower flavour, the cell nearest the
+# root first, and each swap is measured at the earliest and latest sink below
+# it. A flavour swap keeps the footprint and the pins, so it needs no placement
+# or routing and serves on a routed database too.
+
+proc clock_sta_pin {inst pin} {
+  return [get_pins [get_full_name [get_cells [$inst getName]]]/$pin]
+}
+
+# Midpoint of the slow corner's arrival, as the clock report reads it
+proc clock_balance_mid {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {$late / 1.05}]
+}
+
+proc clock_output_pin {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return GCLK
+  }
+  if {[regexp {^(BUF|INV|CKINV)} $master]} {
+    return Y
+  }
+  return ""
+}
+
+proc clock_input_pin {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return CLK
+  }
+  return A
+}
+
+# Tree cells below the port, each with its level and the cell that drives it
+proc clock_tree_levels {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue [list [list [$block findNet $port] 0 ""]]
+  for {set i 0} {$i < [llength $queue]} {incr i} {
+    lassign [lindex $queue $i] net level parent
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set output [clock_output_pin $inst]
+      if {$output eq "" || [dict exists $cells $inst]} {
+        continue
+      }
+      dict set cells $inst [list [expr {$level + 1}] $parent]
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend queue [list $next [expr {$level + 1}] $inst]
+      }
+    }
+  }
+  return $cells
+}
+
+# The next slower flavour of a tree cell, or "" at the slowest that is allowed
+proc clock_slower_master {master steps} {
+  set name [$master getName]
+  foreach {from to} $steps {
+    if {[string match *_$from $name]} {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      return [expr {$slower eq "NULL" ? "" : $slower}]
+    }
+  }
+  return ""
+}
+
+# Effective arrival of every sink (SRAM clock pins with their internal path),
+# and for each tree cell the earliest and latest sink below it
+proc clock_sink_spans {port sram_advance cells} {
+  set spans {}
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $port]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set mid [clock_balance_mid $pin]
+    if {$mid eq ""} {
+      continue
+    }
+    if {[dict exists $sram_advance $master]} {
+      set mid [expr {$mid + [dict get $sram_advance $master]}]
+    }
+    lappend sinks [list $mid $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set cell [$driver getInst]
+      if {![dict exists $cells $cell]} {
+        break
+      }
+      if {[dict exists $spans $cell]} {
+        lassign [dict get $spans $cell] early early_pin late late_pin
+        if {$mid < $early} {
+          set early $mid
+          set early_pin $pin
+        }
+        if {$mid > $late} {
+          set late $mid
+          set late_pin $pin
+        }
+        dict set spans $cell [list $early $early_pin $late $late_pin]
+      } else {
+        dict set spans $cell [list $mid $pin $mid $pin]
+      }
+      set input [[$cell findITerm [clock_input_pin $cell]] getNet]
+      if {$input eq "NULL"} {
+        break
+      }
+      set driver [$input getFirstOutput]
+    }
+  }
+  return [list [lsort -real -index 0 $sinks] $spans]
+}
+
+proc clock_sink_mid {pin sram_advance} {
+  set mid [clock_balance_mid $pin]
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {[dict exists $sram_advance [$master getName]]} {
+    set mid [expr {$mid + [dict get $sram_advance [$master getName]]}]
+  }
+  return $mid
+}
+
+# A swap drops the estimated wires of the nets on the cell, so the swaps of a
+# round are chosen from the cells' measured delays and a flavour ratio, the
+# parasitics are refreshed once, and the next round measures again. A round
+# that moves the latest sink later by more than the guard is undone.
+proc balance_clock_flavours {port sram_advance window guard rounds refresh {steps {SL L}} {ratio 1.3}} {
+  set previous_latest ""
+  set last_swaps {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set cells [clock_tree_levels $port]
+    lassign [clock_sink_spans $port $sram_advance $cells] sinks spans
+    set earliest [lindex $sinks 0 0]
+    set latest [lindex $sinks end 0]
+    puts [format "clock balance: round %d, sinks %.1f to %.1f ps, skew %.1f" $round $earliest $latest \
+      [expr {$latest - $earliest}]]
+    if {$previous_latest ne "" && $latest > $previous_latest + $guard} {
+      foreach {cell master} $last_swaps {
+        $cell swapMaster $master
+      }
+      eval $refresh
+      puts "clock balance: round [expr {$round - 1}] undone, it moved the latest sink [lindex $sinks end 1]"
+      break
+    }
+    set floor [expr {$latest - $window}]
+    set ceiling [expr {$latest - $guard}]
+    if {$earliest >= $floor || $round == $rounds} {
+      break
+    }
+
+    # Root first, one swap on any path in a round
+    set order [lsort -integer -index 1 [lmap {cell info} $cells {list $cell [lindex $info 0]}]]
+    set swapped {}
+    set last_swaps {}
+    foreach entry $order {
+      set cell [lindex $entry 0]
+      if {![dict exists $spans $cell]} {
+        continue
+      }
+      lassign [dict get $spans $cell] early early_pin late late_pin
+      if {$early >= $floor} {
+        continue
+      }
+      set parent [lindex [dict get $cells $cell] 1]
+      set blocked 0
+      while {$parent ne ""} {
+        if {[dict exists $swapped $parent]} {
+          set blocked 1
+          break
+        }
+        set parent [lindex [dict get $cells $parent] 1]
+      }
+      if {$blocked} {
+        continue
+      }
+      set master [$cell getMaster]
+      set slower [clock_slower_master $master $steps]
+      if {$slower eq ""} {
+        continue
+      }
+      set input [clock_balance_mid [clock_sta_pin $cell [clock_input_pin $cell]]]
+      set output [clock_balance_mid [clock_sta_pin $cell [clock_output_pin $cell]]]
+      if {$input eq "" || $output eq ""} {
+        continue
+      }
+      set delta [expr {($output - $input) * ($ratio - 1.0)}]
+      if {$late + $delta > $ceiling} {
+        continue
+      }
+      $cell swapMaster $slower
+      dict set swapped $cell 1
+      lappend last_swaps $cell $master
+    }
+    eval $refresh
+    puts "clock balance: round $round, [dict size $swapped] tree cells slowed"
+    if {![dict size $swapped]} {
+      break
+    }
+    set previous_latest $latest
+  }
+}

@@ -1,0 +1,37 @@
+# Hold in the shift view, on the tree as built
+#
+# The tester drives both clock pins in phase during shift, so paths from the
+# fabric flops into core flops are timed there, and the fabric tree arrives well
+# before the core tree. The function view treats the two clocks as
+# asynchronous, so its repair never sees these paths.
+source flow/openroad.tcl
+
+load_stage 4_cts
+set ::clock_tree_built 1
+read_sdc $sdc_shift
+set_parasitics_estimate
+source flow/lory_bfd/clock.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+estimate_parasitics -placement
+report_stage_timing 4_shift_before
+
+# Tree cells stay as they are
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_cells $name
+  }
+}
+set_dont_touch [get_cells $tree_cells]
+repair_timing -hold -hold_margin $shift_hold_margin
+unset_dont_touch [get_cells $tree_cells]
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_timing 4_shift
+stop_on_faults shift_hold [concat [check_macros] [check_supplies]]
+save_stage 4_cts
