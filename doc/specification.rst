@@ -567,6 +567,42 @@ internal budget, hold from an SRAM output to its capture flop is set by our tree
 and the hold repair that follows is limited to under 10% of the standard-cell
 area.
 
+Clock tree build
+----------------
+
+The clock stage (``flow/cts.tcl``, settings in ``flow/lory_bfd/clock.tcl``)
+places the root buffer (``BUFx24``) at the core clock pin with the six root
+gates (``ICGx5``) in a row just above it, detaches the 15 SRAM clock pins and
+runs the tree builder once through every root and leaf gate. The whole tree
+is SLVT, since every level is then faster and the tree is only about 3.5% of
+the cells. The builder pads every subtree to its own estimate of the slowest
+one, so we take out each balancing delay buffer whose flops then come nearer
+the 290 ps target, as measured on placement estimates. Each SRAM clock pin
+then gets a buffer of its own beside the pin, hung on the tree net that
+brings the pin nearest its target, and the buffer's flavour and size take up
+what is left.
+
+Flops more than 25 ps from the flop mean, and port registers more than 10 ps
+from their own mean, move to another tree net of their own branch within
+30 um where that gains at least 5 ps. A flop that finds a better net only
+further away (up to 150 um) gets a ``BUFx4`` of its own beside it, driven from
+that net, so that no sink hangs on a long unbuffered wire. Early subtrees can
+then be slowed by flavour: a tree cell whose sinks all arrive more than 70 ps
+before the latest goes from SLVT to LVT, nearest the root first, wherever no
+sink below it then comes within 3 ps of the latest. The tree cells are kept
+out of the timing repair that follows.
+
+In shift mode the tester drives both clock pins in phase, and the fabric tree
+arrives well before the core tree, so paths from fabric flops into core flops
+are timed there and fail hold on the tree as built. The function mode treats
+the clocks as asynchronous and never sees them. They are therefore repaired
+in a session of their own on the shift constraints right after the tree, with
+a 30 ps margin (``flow/shift_hold.tcl``). No exception is taken between the
+clocks, because one would also hide the path from the lockup latch into the
+core chain. The global-route stage repairs function-mode hold with a 20 ps
+margin and slew with 10%, since the routed wires came out a little faster and
+a little slower respectively than its estimates in run f2.
+
 ``fab_clk`` enters at the north edge beside the AHB pins and drives only the
 AHB slave, its synchronizers and the fabric reset synchronizer, so its tree is
 small and has no gates.

@@ -26,6 +26,11 @@ Records of the runs that decided something are beside this file.
    c11   c067214    clock      -0.8        -0.001    +6.3      n/a       n/a       1      n/a                        Clock tree
    f1    f898f3f    global rt  -2.6        -0.003    +7.1      0         n/a       1      18,055 / 29,847            First route
    f2    be2b0a7    final      +10.3       0         -2.6      0         0         1      17,484 / 29,847            First route
+   c15   (flow)     clock      -48.5       n/a       -17.2     n/a       n/a       1      n/a                        Clock without stubs
+   c16   (flow)     clock      -1.5        n/a       +4.6      n/a       n/a       1      n/a                        Clock without stubs
+   c17   (flow)     clock      -1.4        n/a       +4.7      n/a       n/a       1      n/a                        Clock without stubs
+   c19   d83ae7d    clock      -1.5        n/a       +4.6      n/a       n/a       1      n/a                        Clock without stubs
+   c19   d83ae7d    global rt  -0.6        n/a       +4.9      0         n/a       1      n/a                        Clock without stubs
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -46,3 +51,12 @@ routing and the final stage with its ECO (``be2b0a7``). Its figures are those
 of the whole ``signoff run``: setup at SS in the function mode, hold at FF, 0
 router and DRC markers, and the standard-cell (10,491 um2) and macro
 (6,993 um2) area over the core.
+
+Runs c15 to c21 are clock-stage runs on one placement of the floorplan of
+``d83ae7d``, described in the record of the clock tree without long stubs.
+c15 to c17 ran on flow scripts between commits and name no commit, and c18,
+c20 and c21 were stopped before repair, so they have no row. c19 is the clock
+stage of ``d83ae7d``; its second row is its global route with a 10 ps hold
+margin, before the margin was raised to 20 ps in the same commit. Their TNS
+was not kept.
+
