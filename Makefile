@@ -179,6 +179,18 @@ check-idle-power-fails:
 
 checks: check-scan check-four-state check-idle-power check-scan-fails check-four-state-fails check-idle-power-fails
 
+# Idle power by clock branch, kind and Vt flavour, on the two dumps that
+# check-idle-power leaves for the same netlist
+.PHONY: idle-breakdown
+POWER_WORK = $(CHECK_OUT)/power/$(subst /,_,$(patsubst %/,%,$(dir $(CHECK_NETLIST))))
+
+idle-breakdown:
+	@mkdir -p $(LOGS)
+	@POWER_DB=$(CHECK_DB) POWER_SPEF=$(CHECK_SPEF) POWER_IDLE_VCD=$(POWER_WORK)/idle.vcd \
+	  POWER_LOAD_VCD=$(POWER_WORK)/workload.vcd $(OPENROAD) scripts/idle_breakdown.tcl > $(LOGS)/idle_breakdown.log 2>&1 || \
+	  { tail -3 $(LOGS)/idle_breakdown.log; exit 1; }
+	@sed -n '/^Idle power by clock branch/,$$p' $(LOGS)/idle_breakdown.log | grep -v '^\(Annotated\|vcd\|unannotated\) '
+
 # Clock-tree figures of our own at each corner, and the same check on a tree
 # with one SRAM clock pin detached, which must fail
 .PHONY: clock-report clock-report-fails

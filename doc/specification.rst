@@ -984,7 +984,10 @@ for that reason, so a check that stops measuring is noticed.
    ============================  ===============================================  ===============================================
 
 The netlist checks take ``build/flow/3_place.v`` (``CHECK_NETLIST``) until the
-final netlist exists. The clock targets (skew, insertion, port-register spread,
+final netlist exists. ``make idle-breakdown`` reads the two dumps that
+``check-idle-power`` leaves for the same netlist and splits the idle power by
+clock branch, by kind and by Vt flavour. It is a report with no limit of its
+own. The clock targets (skew, insertion, port-register spread,
 hold-buffer area) and the SLVT share are measured by ``make clock-report``
 (``scripts/clock_report.tcl``) on the database after the clock tree, one
 corner per session at SS and FF. It also writes the clock arrival at every SRAM

@@ -46,3 +46,6 @@ routing and the final stage with its ECO (``be2b0a7``). Its figures are those
 of the whole ``signoff run``: setup at SS in the function mode, hold at FF, 0
 router and DRC markers, and the standard-cell (10,491 um2) and macro
 (6,993 um2) area over the core.
+
+The idle power record breaks the idle power of f2 down by clock branch and
+weighs Vt swaps on its database in scratch sessions, so it adds no row.

@@ -80,7 +80,10 @@ Open, each with its figure in `signoff/pending`:
   placement, but its far flop moves leave long stubs that the routed wires
   show. Run c11 (`runs/04_clock_tree.rst`) meets SS on the current placement
   but misses the FF port spread and has not been routed.
-- Idle power 15.6% against 15%, not yet broken down by branch.
+- Idle power 15.6% against 15%. The tree's 1,587 BUFx24 buffers switch 1.70 mW
+  of the 2.66 mW, most of it in the ungated branch. A Vt swap of the last tree
+  level and of SLVT logic with setup slack reaches 14.4% on the f2 database in a
+  scratch session (see the idle power record in runs/) and has not been applied.
 - Ten input ports reach logic without a buffer; the flow does not buffer its
   ports.
 - `make signoff` from a clean checkout has not been run end to end; run f2 was
