@@ -60,16 +60,17 @@ LVT and RVT cells. The rest of the design leaks 80.4 uW in 4,921 SLVT cells,
 and decap cells leak nothing in the library views.
 
 The largest share is the switching of the ungated branch, 1.82 mW or 68% of
-the idle power. The tree builder used the root buffer's cell for every tree
-buffer, as its log says::
+the idle power. The tree builder took ``BUFx24`` as its root, sink and
+characterization buffer, as its log says::
 
    [INFO CTS-0050] Root buffer is BUFx24_ASAP7_75t_SL.
    [INFO CTS-0051] Sink buffer is BUFx24_ASAP7_75t_SL.
    [INFO CTS-0049] Characterization buffer is BUFx24_ASAP7_75t_SL.
 
 The tree therefore holds 1,587 ``BUFx24_ASAP7_75t_SL``, which switch 1.70 mW
-and leak 0.22 mW at idle. The ungated branch reaches 742 flops through 163 of
-them in up to 13 levels, because its flops and leaf gates lie all over the die.
+and leak 0.22 mW at idle. The ungated branch reaches 742 flops through 163
+buffers, 153 of them ``BUFx24``, in up to 13 levels, because its flops and leaf
+gates lie all over the die.
 Of those flops, 305 hang on the ungated tree without a leaf gate, most of them
 ``u_regs`` registers and counters. The five branches that are off at idle cost
 only their tree's leakage, 204 uW together.
@@ -112,8 +113,9 @@ The clock report at SS before and after the swap of the last tree level::
 
 The last tree level is the cells that drive flops, latches and SRAM clock pins
 directly, with the dummy loads beside them. Its swap lowers the SLVT share from
-10.1% to 7.9% of cells. Logic swaps leave the clock
-unchanged, so their clock columns are those of the tree they go with. The logic
+10.1% to 7.9% of cells. The last two levels were not timed for setup and hold.
+Logic swaps leave the clock unchanged, so their clock columns are those of the
+tree they go with. The logic
 swap takes every SLVT cell outside the tree whose worst setup slack at SS is at
 least 50 ps (3,743 cells) and then returns the swapped cells on any path that
 fails its floor to SLVT, 337 of them in two rounds for a floor of 0 ps. With
@@ -138,8 +140,42 @@ old placement and SPEF:
    ``BUFx12f``, whole tree LVT      1,645    13,197    12.5%  359.5      293.4  87.9
    ===============================  =======  ========  =====  =========  =====  =====
 
-The smaller buffers are also faster here, because each ``BUFx24`` input loads
-its driver with several times the pin capacitance of a ``BUFx12f``.
+The smaller buffers are also faster here. Both cells present 2.5 fF at their
+input in the TT library, so the gain lies in the cells themselves, and on the
+light loads of this tree (about six sinks a buffer) the ``BUFx12f`` is the
+faster one. The library's leakage of a ``BUFx24`` is 144 nW in SLVT against
+14 nW in LVT and 82 nW for a ``BUFx12f`` in SLVT.
+
+Scratch clock stages
+--------------------
+
+To see whether the clock stage can simply be given smaller buffers, we ran
+``flow/cts.tcl`` in scratch copies on the placement of f2 (its
+``3_place.odb``), on 2 threads in about 11 minutes each, with only the
+``clock_tree_synthesis`` call changed, and read each result and f2's own
+``4_cts.odb`` with the clock report at SS and the breakdown, both on
+parasitics estimated from placement. The builder uses its ``-root_buf`` cell
+for most tree buffers (1,193 of 1,491 here) and its sink buffer, by default
+the largest cell of ``-buf_list``, for the rest, so ``BUFx24`` stays in the
+tree unless both are changed.
+
+.. table:: Clock stage with smaller buffers, placement of f2, estimated parasitics
+
+   ==================================================  ============  =====  =========  =====  =====
+   ``clock_tree_synthesis`` options                    BUFx24, x12f  idle   insertion  mean   skew
+   ==================================================  ============  =====  =========  =====  =====
+   as in f2: root ``BUFx24``, list ``x4`` to ``x24``   1,587, 6      15.4%  374.4      318.6  85.1
+   list ``x4`` to ``x12f``, tree and sink ``BUFx12f``  1,287, 304    16.2%  451.5      316.6  177.1
+   ``-root_buf BUFx12f``                               301, 1,338    14.4%  449.4      299.8  188.3
+   ==================================================  ============  =====  =========  =====  =====
+
+The idle figures reuse the f2 dumps on the new trees by net name. Delay-buffer
+nets are named without their branch, so a few nets of gated-off branches pick
+up activity (about 0.14 mW in the last row), and these figures are rough. The
+smaller root buffer takes the ungated branch from 1.69 to 1.25 mW, but both
+trials lose the balance that the later steps of the clock stage (SRAM taps,
+flop moves and the delay buffers) reach with the ``BUFx24`` tree, and the skew
+more than doubles.
 
 Recommendation
 --------------
@@ -152,13 +188,15 @@ less hold slack at FF. The whole tree in LVT leaves a wider margin but adds
 margin of the recommended swap is 0.6 points on one pair of windows, so it
 should be read again by ``make check-idle-power`` on the changed database.
 
-The lasting fix belongs in the clock stage. Giving ``clock_tree_synthesis`` a
-smaller tree and sink buffer (``-tree_buf`` and ``-sink_clustering_buffer``, for
-example ``BUFx12f_ASAP7_75t_SL`` or ``BUFx8_ASAP7_75t_SL``) and keeping
-``BUFx24`` for the root buffer alone attacks the 1.70 mW that the ``BUFx24``
-tree switches at idle. The in-place what-if suggests 13.6% with less insertion
-and skew than f2, but a rebuilt tree will place and wire its buffers
-differently, so this rests on a new clock stage and route. We did not change
+The larger saving lies in the clock stage, in the 1.70 mW that the ``BUFx24``
+tree switches at idle. ``flow/cts.tcl`` passes ``$root_buffer_cell`` both to
+the two buffers it places at the clock entry and to the builder, so a setting
+of its own for the builder's ``-root_buf`` (``BUFx12f_ASAP7_75t_SL``), with
+``-sink_clustering_buffer`` set to match, is the change we would make there.
+The in-place what-if gives 13.6% with less insertion and skew than f2. The
+scratch clock stages show that the change alone does not hold the skew, so the
+SRAM taps and flop moves of the clock stage must be tuned again with it, and
+the result routed, before it can replace the swap. We did not change
 ``flow/cts.tcl`` or ``flow/lory_bfd/clock.tcl``.
 
 The swaps can be applied in the final stage, before fill, where
@@ -182,6 +220,6 @@ or signed off. The idle power of each candidate reuses the f2 dumps, which
 hold, because a flavour swap does not change the function. Setup and hold were
 timed in the function mode only, the scan shift mode not at all. The clock
 figures at FF were read only for f2 and the last tree level, where the swap
-takes skew from 95.8 to 96.0 ps and insertion from 271.6 to 273.4 ps. No clock stage was
-run with smaller tree buffers, and the 305 flops on the ungated tree without a
-leaf gate were not looked at further, since the RTL is frozen.
+takes skew from 95.8 to 96.0 ps and insertion from 271.6 to 273.4 ps. No
+scratch clock stage was routed, and the 305 flops on the ungated tree without
+a leaf gate were not looked at further, since the RTL is frozen.
