@@ -155,27 +155,32 @@ To see whether the clock stage can simply be given smaller buffers, we ran
 ``clock_tree_synthesis`` call changed, and read each result and f2's own
 ``4_cts.odb`` with the clock report at SS and the breakdown, both on
 parasitics estimated from placement. The builder uses its ``-root_buf`` cell
-for most tree buffers (1,193 of 1,491 here) and its sink buffer, by default
-the largest cell of ``-buf_list``, for the rest, so ``BUFx24`` stays in the
-tree unless both are changed.
+for most tree buffers (1,193 of 1,491 here) and the largest cell of
+``-buf_list`` for the rest, so ``BUFx24`` stays in the tree unless both are
+changed. ``-sink_clustering_buffer`` changes neither: with it and ``-root_buf
+BUFx12f`` the tree held the same cells as with ``-root_buf BUFx12f`` alone.
 
 .. table:: Clock stage with smaller buffers, placement of f2, estimated parasitics
 
-   ==================================================  ============  =====  =========  =====  =====
-   ``clock_tree_synthesis`` options                    BUFx24, x12f  idle   insertion  mean   skew
-   ==================================================  ============  =====  =========  =====  =====
-   as in f2: root ``BUFx24``, list ``x4`` to ``x24``   1,587, 6      15.4%  374.4      318.6  85.1
-   list ``x4`` to ``x12f``, tree and sink ``BUFx12f``  1,287, 304    16.2%  451.5      316.6  177.1
-   ``-root_buf BUFx12f``                               301, 1,338    14.4%  449.4      299.8  188.3
-   ==================================================  ============  =====  =========  =====  =====
+   ==================================================  ============  =======  =======  =====  =========  =====  =====
+   ``clock_tree_synthesis`` options                    BUFx24, x12f  idle uW  load uW  idle   insertion  mean   skew
+   ==================================================  ============  =======  =======  =====  =========  =====  =====
+   as in f2: root ``BUFx24``, list ``x4`` to ``x24``   1,587, 6      2,517    16,329   15.4%  374.4      318.6  85.1
+   list ``x4`` to ``x12f``, tree and sink ``BUFx12f``  1,287, 304    2,430    15,014   16.2%  451.5      316.6  177.1
+   ``-root_buf BUFx12f``                               301, 1,338    2,089    14,513   14.4%  449.4      299.8  188.3
+   ``-root_buf BUFx12f``, list ``x4`` to ``x12f``      2, 1,628      1,968    13,138   15.0%  391.7      290.6  119.0
+   ==================================================  ============  =======  =======  =====  =========  =====  =====
 
 The idle figures reuse the f2 dumps on the new trees by net name. Delay-buffer
 nets are named without their branch, so a few nets of gated-off branches pick
-up activity (about 0.14 mW in the last row), and these figures are rough. The
-smaller root buffer takes the ungated branch from 1.69 to 1.25 mW, but both
-trials lose the balance that the later steps of the clock stage (SRAM taps,
-flop moves and the delay buffers) reach with the ``BUFx24`` tree, and the skew
-more than doubles.
+up activity (0.12 to 0.14 mW in the last two rows), and these figures are
+rough. With ``BUFx12f`` throughout, the ungated branch falls from 1.69 to
+1.17 mW and the idle power by a fifth, but the full load falls with it, so the
+share drops only from 15.4% to 15.0%. None of the trials keeps the balance
+that the later steps of the clock stage (SRAM taps, flop moves and delay
+buffers) reach with the ``BUFx24`` tree: the uniform tree ends at 119 ps of
+skew and 392 ps of insertion, and the mixed ones near 180 ps. The in-place
+what-if above therefore overstates what a rebuilt tree gives.
 
 Recommendation
 --------------
@@ -188,15 +193,15 @@ less hold slack at FF. The whole tree in LVT leaves a wider margin but adds
 margin of the recommended swap is 0.6 points on one pair of windows, so it
 should be read again by ``make check-idle-power`` on the changed database.
 
-The larger saving lies in the clock stage, in the 1.70 mW that the ``BUFx24``
-tree switches at idle. ``flow/cts.tcl`` passes ``$root_buffer_cell`` both to
-the two buffers it places at the clock entry and to the builder, so a setting
-of its own for the builder's ``-root_buf`` (``BUFx12f_ASAP7_75t_SL``), with
-``-sink_clustering_buffer`` set to match, is the change we would make there.
-The in-place what-if gives 13.6% with less insertion and skew than f2. The
-scratch clock stages show that the change alone does not hold the skew, so the
-SRAM taps and flop moves of the clock stage must be tuned again with it, and
-the result routed, before it can replace the swap. We did not change
+The larger absolute saving lies in the clock stage, in the 1.70 mW that the
+``BUFx24`` tree switches at idle. ``flow/cts.tcl`` passes ``$root_buffer_cell``
+both to the two buffers it places at the clock entry and to the builder, so
+the change would be a setting of its own for the builder's ``-root_buf``
+(``BUFx12f_ASAP7_75t_SL``) and ``tree_buffers`` without ``BUFx16f`` and
+``BUFx24`` in ``flow/lory_bfd/clock.tcl``. It saves a fifth of the idle power
+and 3 mW of full load, but on its own it moves the share by less than half a
+point and loses 34 ps of skew, so the clock stage's taps and moves must be
+tuned again with it before it is worth a route. We did not change
 ``flow/cts.tcl`` or ``flow/lory_bfd/clock.tcl``.
 
 The swaps can be applied in the final stage, before fill, where
