@@ -60,3 +60,5 @@ stage of ``d83ae7d``; its second row is its global route with a 10 ps hold
 margin, before the margin was raised to 20 ps in the same commit. Their TNS
 was not kept.
 
+The idle power record breaks the idle power of f2 down by clock branch and
+weighs Vt swaps on its database in scratch sessions, so it adds no row.
