@@ -26,6 +26,7 @@ Records of the runs that decided something are beside this file.
    c11   c067214    clock      -0.8        -0.001    +6.3      n/a       n/a       1      n/a                        Clock tree
    f1    f898f3f    global rt  -2.6        -0.003    +7.1      0         n/a       1      18,055 / 29,847            First route
    f2    be2b0a7    final      +10.3       0         -2.6      0         0         1      17,484 / 29,847            First route
+   e1    8bff8e9    eco        n/a         n/a       n/a       n/a       1,798     1      n/a                        Routed ECO
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -46,3 +47,8 @@ routing and the final stage with its ECO (``be2b0a7``). Its figures are those
 of the whole ``signoff run``: setup at SS in the function mode, hold at FF, 0
 router and DRC markers, and the standard-cell (10,491 um2) and macro
 (6,993 um2) area over the core.
+
+Run e1 is the ``eco`` stage of ``8bff8e9`` on f2's routed database. Its
+detailed route was ended in its 2nd iteration without converging, so the DRC
+column holds the router's count after the 1st, and no timing after the change
+exists.

@@ -73,8 +73,11 @@ Open, each with its figure in `signoff/pending`:
   pins): the tester drives both clocks in phase, and the flow repairs hold
   only in the function view, where they are asynchronous.
 - Hold at FF in the function mode (-2.6 ps on 4 paths) and six signal slews up
-  to 5 ps over: a hold and slew ECO on the routed database is the fix; the first
-  attempt overflowed the incremental global route and was dropped.
+  to 5 ps over: the `eco` stage repairs both on the routed database, with the
+  SPEF read for each corner. Its run e1 on f2 added 322 cells, but its
+  detailed route had 1,798 violations (mostly M1 and M2 spacing) after two
+  iterations and was ended (`runs/06_routed_eco.rst`), so `make final` stops
+  at that stage on this database until the reroute converges.
 - Clock skew (105 ps), insertion (362 ps at SS) and clock slew (173 ps): the
   clock stage met 77 ps and 348 ps on placement estimates of an earlier
   placement, but its far flop moves leave long stubs that the routed wires
@@ -137,7 +140,9 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make gds`, `make handoff`, and
+(reference model self-check and vectors), `make eco` (hold and slew repair on
+the routed database, rerouted incrementally, before fill), `make gds`,
+`make handoff`, and
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
 passes only if `signoff/pending` lists its key).
