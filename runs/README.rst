@@ -31,6 +31,7 @@ Records of the runs that decided something are beside this file.
    c17   (flow)     clock      -1.4        n/a       +4.7      n/a       n/a       1      n/a                        Clock without stubs
    c19   d83ae7d    clock      -1.5        n/a       +4.6      n/a       n/a       1      n/a                        Clock without stubs
    c19   d83ae7d    global rt  -0.6        n/a       +4.9      0         n/a       1      n/a                        Clock without stubs
+   e1    8bff8e9    eco        n/a         n/a       n/a       n/a       1,798     1      n/a                        Routed ECO
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -62,3 +63,8 @@ was not kept.
 
 The idle power record breaks the idle power of f2 down by clock branch and
 weighs Vt swaps on its database in scratch sessions, so it adds no row.
+
+Run e1 is the ``eco`` stage of ``8bff8e9`` on f2's routed database. Its
+detailed route was ended in its 2nd iteration without converging, so the DRC
+column holds the router's count after the 1st, and no timing after the change
+exists.
