@@ -29,7 +29,8 @@ cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_
   flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
-eco_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl
+eco_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl \
+  flow/clock_balance.tcl
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 

@@ -138,7 +138,7 @@ proc clock_sink_mid {pin sram_advance} {
 # round are chosen from the cells' measured delays and a flavour ratio, the
 # parasitics are refreshed once, and the next round measures again. A round
 # that moves the latest sink later by more than the guard is undone.
-proc balance_clock_flavours {port sram_advance window guard rounds refresh {steps {SL L}} {ratio 1.3}} {
+proc balance_clock_flavours {port sram_advance window guard rounds refresh {steps {SL L}} {ratio 1.3} {check {}}} {
   set previous_latest ""
   set last_swaps {}
   for {set round 0} {$round <= $rounds} {incr round} {
@@ -153,7 +153,15 @@ proc balance_clock_flavours {port sram_advance window guard rounds refresh {step
         $cell swapMaster $master
       }
       eval $refresh
-      puts "clock balance: round [expr {$round - 1}] undone, it moved the latest sink [lindex $sinks end 1]"
+      puts "clock balance: round [expr {$round - 1}] undone, it moved the latest sink [get_full_name [lindex $sinks end 1]]"
+      break
+    }
+    if {$previous_latest ne "" && $check ne "" && ![uplevel #0 $check]} {
+      foreach {cell master} $last_swaps {
+        $cell swapMaster $master
+      }
+      eval $refresh
+      puts "clock balance: round [expr {$round - 1}] undone, it failed the check"
       break
     }
     set floor [expr {$latest - $window}]

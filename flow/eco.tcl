@@ -10,29 +10,47 @@ proc read_extracted {spef} {
   }
 }
 
-# Violating endpoints of one corner: count, worst and total slack in ps
-proc violations {delay corner} {
-  with_output_to_variable text {
-    report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0 -format end -no_line_splits -digits 3
+# Report text of a command run in the caller's scope. with_output_to_variable
+# runs its body in a scope of its own and hides its errors, so inside a
+# procedure it returns nothing.
+proc report_text {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error "eco: report failed: $message"
   }
+  return $text
+}
+
+# Violating endpoints of one corner: count, worst and total slack in ps
+proc violations {delay corner {below 0}} {
+  set text [report_text {
+    report_checks -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $below -format end -no_line_splits -digits 3
+  }]
   set count 0
   set worst 0.0
   set total 0.0
   foreach line [split $text "\n"] {
-    if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> slack]} {
+      if {$slack >= $below} {
+        continue
+      }
       incr count
-      set worst [expr {min($worst, $slack)}]
-      set total [expr {$total + $slack}]
+      if {$slack < 0} {
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+      }
     }
   }
   return [list $count $worst $total]
 }
 
 proc check_violations {corner} {
-  with_output_to_variable text {
+  set text [report_text {
     report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -no_line_splits
-  }
+  }]
   set counts {slew 0 capacitance 0 fanout 0}
   set check ""
   foreach line [split $text "\n"] {
@@ -103,10 +121,10 @@ proc destroy_wire {net} {
 proc mend_hold {cell setup_room limit} {
   set block [ord::get_db_block]
   set added 0
-  with_output_to_variable text {
+  set text [report_text {
     report_checks -path_delay min -scenes fast -group_path_count $limit -endpoint_path_count 1 \
       -slack_max 0 -format end -no_line_splits
-  }
+  }]
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+) \(\S+\)\s.*\(VIOLATED\)} $line -> endpoint]} {
       continue
@@ -129,6 +147,110 @@ proc mend_hold {cell setup_room limit} {
     incr added
   }
   return $added
+}
+
+# Hold misses mended by flavour. The launch flop and the cells of each failing
+# path at FF or SS go to the next slower flavour wherever the setup slack through
+# them keeps the given room at SS. Flavours share footprints and pins, so no
+# cell moves and no wire changes, and the parasitics stay valid.
+proc repair_hold_by_flavour {steps setup_room rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set chosen {}
+    # Path objects last only until the next search, so each corner's paths are
+    # read before the next corner is searched.
+    foreach scene {fast slow} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max 0 -group_path_count 10000 \
+        -endpoint_path_count 1] {
+        set path [$path_end path]
+        set start [get_full_name [[$path start_path] pin]]
+        set endpoint [get_full_name [$path_end pin]]
+        foreach pin [$path pins] {
+          set name [get_full_name $pin]
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$name ne $endpoint && $iterm ne "NULL"} {
+            dict set chosen [$iterm getInst] 1
+          }
+          if {$name eq $start} {
+            break
+          }
+        }
+      }
+    }
+    set swapped 0
+    dict for {inst unused} $chosen {
+      set master [$inst getMaster]
+      set slower [clock_slower_master $master $steps]
+      if {$slower eq ""} {
+        continue
+      }
+      set room 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set slack [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]] slack_max]
+          if {$slack ne "" && abs($slack) < 1e6} {
+            set room [expr {min($room, $slack)}]
+          }
+        }
+      }
+      if {$room < $setup_room} {
+        continue
+      }
+      $inst swapMaster $slower
+      incr swapped
+    }
+    puts "eco: hold round $round, [dict size $chosen] cells on failing paths, $swapped slowed"
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
+}
+
+# Slew misses mended by flavour: the driver of each net with a pin over its
+# limit goes to the next faster flavour, which drives harder on the same
+# footprint and pins.
+proc repair_slew_by_flavour {steps corner rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set text [report_text {
+      report_check_types -scenes $corner -max_slew -violators -no_line_splits
+    }]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      dict set drivers [[$net getFirstOutput] getInst] 1
+    }
+    set swapped 0
+    dict for {inst unused} $drivers {
+      set faster [clock_slower_master [$inst getMaster] $steps]
+      if {$faster ne ""} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+    puts "eco: slew round $round, [dict size $drivers] drivers of nets over the limit, $swapped made faster"
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
 }
 
 # Nets named in the router's DRT-1231 lines, by net name or by instance pin
@@ -203,25 +325,49 @@ set before [eco_figures]
 report_stage_timing 5_eco_before
 report_checks -path_delay min -scenes fast -group_path_count 4 -fields {net cap slew} -digits 1
 
-# A routed database with nothing to repair is saved as it is, so that no
-# reroute disturbs it.
-set to_repair 0
-foreach figure {"hold endpoints failing at FF" "hold endpoints failing at SS" "max slew violations at SS"
-  "max slew violations at FF" "max capacitance violations at SS" "max capacitance violations at FF"} {
-  if {![dict exists $before $figure]} {
-    error "eco: no figure '$figure' in the timing before repair"
+# Changes that keep every footprint and wire: early clock subtrees slowed by
+# flavour on the routed wires, then hold misses mended by flavour
+source flow/clock_balance.tcl
+balance_clock_flavours $clock_port $sram_advance $balance_window $balance_guard $flavour_rounds {}
+
+# Then every tree cell that the insertion leaves room for goes to LVT, which
+# leaks and switches less, as long as no setup endpoint at SS that kept the
+# margin loses it.
+set setup_short [lindex [violations max slow $eco_setup_margin] 0]
+balance_clock_flavours $clock_port $sram_advance 0.0 $balance_guard $flavour_rounds {} {SL L} 1.3 \
+  [list expr "\[lindex \[violations max slow $eco_setup_margin\] 0\] <= $setup_short"]
+
+set slowed [repair_hold_by_flavour $eco_hold_steps $eco_flavour_setup_room $eco_flavour_rounds]
+set hastened [repair_slew_by_flavour $eco_slew_steps slow $eco_flavour_rounds]
+incr hastened [repair_slew_by_flavour $eco_slew_steps fast $eco_flavour_rounds]
+set flavoured [eco_figures]
+
+# A database with nothing left to repair is saved without a reroute, and so is
+# one with items left while the reroute is off.
+proc open_items {figures} {
+  set count 0
+  foreach figure {"hold endpoints failing at FF" "hold endpoints failing at SS" "max slew violations at SS"
+    "max slew violations at FF" "max capacitance violations at SS" "max capacitance violations at FF"} {
+    if {![dict exists $figures $figure]} {
+      error "eco: no figure '$figure' in the timing report"
+    }
+    incr count [dict get $figures $figure]
   }
-  incr to_repair [dict get $before $figure]
+  return $count
 }
-if {!$to_repair} {
+if {![open_items $flavoured] || !$eco_reroute} {
   save_stage 5_eco
   file copy -force [file join $out_dir 5_route.spef] [file join $out_dir 5_eco.spef]
+  report_stage_timing 5_eco
   set report [open [file join $report_dir 5_eco.txt] w]
-  puts $report [format "%-34s %10s" figure before]
+  puts $report [format "%-34s %10s %10s" figure before after]
   dict for {figure value} $before {
-    puts $report [format "%-34s %10s" $figure $value]
+    puts $report [format "%-34s %10s %10s" $figure $value [dict get $flavoured $figure]]
   }
-  puts $report "no hold, slew or capacitance violation, so nothing was changed or rerouted"
+  puts $report "$slowed cells slowed for hold and $hastened drivers made faster for slew by flavour; no cell moved and no net was rerouted"
+  if {[open_items $flavoured]} {
+    puts $report "[open_items $flavoured] hold, slew or capacitance items are left, and buffer repair with a reroute is off (eco_reroute)"
+  }
   close $report
   puts [exec cat [file join $report_dir 5_eco.txt]]
   exit 0

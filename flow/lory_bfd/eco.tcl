@@ -20,3 +20,20 @@ foreach net [$block getNets] {
 set eco_delay_cell HB1xp67_ASAP7_75t_R
 set eco_mend_setup_room 50
 set eco_mend_limit 50
+
+# Hold by flavour: SLVT to LVT and LVT to RVT, where the setup slack through
+# the cell keeps this much room at SS (ps)
+set eco_hold_steps {SL L L R}
+set eco_slew_steps {R L L SL}
+set eco_flavour_setup_room 25
+set eco_flavour_rounds 4
+
+# Setup slack at SS that the flavour changes of the clock tree must leave on
+# every endpoint that had it (ps)
+set eco_setup_margin 8
+
+# Buffer repair and its reroute stay off. In run e1 the reroute of 638 nets
+# around 322 new cells still had 1,798 M1 and M2 spacing markers after two
+# router passes over the whole die (80 minutes at 4 threads).
+set eco_reroute 0
+
