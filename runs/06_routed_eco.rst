@@ -92,8 +92,8 @@ The detailed route did not converge. Each iteration covers the whole die at
 The M1 spacing count went from 931 to 927, where f2's full route cleared its
 own 223 in three iterations. The wire length grew from 414,956 um to
 415,264 um, so the nets that kept their wires were not rerouted. The process
-was ended by a SIGTERM from outside the run 95 minutes in, during the 2nd
-iteration, at 25.6 GB peak, so no ``5_eco.odb`` and no timing after the
+was stopped 95 minutes in, during the 2nd iteration, at 25.6 GB peak, to free
+the memory for the detailed route of the sign-off run f3, so no ``5_eco.odb`` and no timing after the
 change exist. The router writes its marker report only at the end, so the
 markers were not seen. Our reading, not yet checked, is that the new cells'
 pins stand against the vias and M2 wires of neighbouring nets that kept their
@@ -128,3 +128,61 @@ the result, the shift-mode hold misses (which this ECO does not address), and
 the two fallbacks of the stage (a delay cell for an endpoint that the repair
 leaves, and a second route after DRT-1231), which e1 did not need. Until the
 route converges, ``make final`` stops at the ``eco`` stage on this database.
+
+ECO by flavour (run e2)
+-----------------------
+
+Two faults of e1 decided the next form of the stage. Its violation counts were
+read through ``with_output_to_variable``, which runs its body in a scope of its
+own and hides the error, so inside a procedure it returned no report at all.
+Run on ``d83ae7d``, the stage therefore counts no violation on any database
+and saves it unchanged. And a reroute around new cells did not converge. The
+stage of ``1afa0b5`` captures reports in the caller's scope, stops on an error,
+and makes only changes that keep every footprint and wire: early clock subtrees
+are slowed by flavour on the routed wires (the clock stage's own balance), hold
+misses are mended by a slower flavour of the launch flop and the cells on the
+failing path where the setup slack through them keeps 25 ps, and a net over
+its slew limit gets a faster flavour of its driver. A pass that would put the
+rest of the tree in LVT for power, as far as the insertion allows, is undone
+whenever an endpoint at SS loses its 8 ps of setup slack. Buffer repair with a
+reroute is kept in the script but off.
+
+Run e2 is that stage on the same copy of f2's routed database, started
+directly on 8 threads. Its report::
+
+   clock balance: round 0, sinks 238.1 to 344.9 ps, skew 106.8
+   clock balance: round 4, sinks 259.3 to 344.9 ps, skew 85.6
+   clock balance: round 0 undone, it failed the check
+   eco: hold round 0, 1 cells on failing paths, 1 slowed
+   eco: slew round 0, 1 drivers of nets over the limit, 1 made faster
+
+.. table:: Run e2, before (f2) and after the ECO
+
+   ==============================  ===========  ===========
+   figure                          before       after
+   ==============================  ===========  ===========
+   hold WNS at FF                  -2.6 ps      0 failing
+   hold endpoints failing at FF    4            0
+   max slew violations at SS       6            0
+   max slew violations at FF       4            0
+   setup endpoints failing at SS   0            0
+   clock skew at SS (report)       105.4 ps     84.8 ps
+   clock skew at FF (report)       95.8 ps      88.0 ps
+   insertion at SS (report)        362.2 ps     362.1 ps
+   port spread at SS / FF          11.3 / 9.9   11.3 / 9.9
+   cells changed                                9 tree cells, 1 hold, 1 slew
+   ==============================  ===========  ===========
+
+The timing rows are the stage's own, on the SPEF of ``flow/extract.tcl`` read
+for each corner, and the clock rows are ``scripts/clock_report.tcl`` at each
+corner on the saved database with the same SPEF. The power pass was undone in
+its first round, so e2 saves no power. An earlier trial of the same stage with
+the check on failing endpoints only, in place of the 8 ps margin, kept four
+rounds (440 tree cells to LVT) and read 15.3% of idle power in
+``make check-idle-power`` against f2's 15.6%, with setup at SS left at
++0.02 ps, which is why the margin was added.
+
+Not run on e2: fill, final extraction, GDS and a ``signoff run``. A flavour
+swap changes the implant of the cell, and fill, which follows the ECO, takes
+its implant from its neighbours, so no sliver is expected, but only the
+sign-off DRC on a later run shows it.

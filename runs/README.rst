@@ -32,6 +32,7 @@ Records of the runs that decided something are beside this file.
    c19   d83ae7d    clock      -1.5        n/a       +4.6      n/a       n/a       1      n/a                        Clock without stubs
    c19   d83ae7d    global rt  -0.6        n/a       +4.9      0         n/a       1      n/a                        Clock without stubs
    e1    8bff8e9    eco        n/a         n/a       n/a       n/a       1,798     1      n/a                        Routed ECO
+   e2    1afa0b5    eco        met         0         met       n/a       n/a       1      n/a                        Routed ECO
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -68,3 +69,7 @@ Run e1 is the ``eco`` stage of ``8bff8e9`` on f2's routed database. Its
 detailed route was ended in its 2nd iteration without converging, so the DRC
 column holds the router's count after the 1st, and no timing after the change
 exists.
+
+Run e2 is the ``eco`` stage of ``1afa0b5`` on the same database. It changes
+flavours only, so it moves no wire, and its setup and hold were read by the
+stage itself on extracted parasitics (every endpoint met at SS and FF).
