@@ -14,6 +14,10 @@ specification and ran on the design as it stood. Where the design fails that
 part, the fix column says "fix pending", and the part stays in the run as a
 miss until the fix lands.
 
+A third review read the implementation as it had landed after the first
+routed run (f2), without running anything, and gave R19 to R25. Each is
+answered by a run or a test named in its row.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 5 32 8 30 25
@@ -213,3 +217,73 @@ miss until the fix lands.
        whole word, so a beam with only its low half written is dropped.
      - ``hazards``, part ``half_config`` (a beam never configured, one
        configured before a core reset, and one configured now)
+   * - R19
+     - The clock stage moves flops onto tree nets up to 150 um away and
+       balances on placement estimates with a fixed wire slope. Routed, f2
+       reads 172.7 ps of clock slew with 314 of 9,730 clock pins over 60 ps,
+       105.4 ps of skew at SS and 362.2 ps of insertion.
+     - high
+     - A flop moves only within 30 um. One that needs a net further away gets
+       a ``BUFx4`` of its own beside it, so no sink hangs on a long stub. The
+       ECO stage slows early subtrees by flavour on the routed wires.
+     - clock-stage runs c15 to c21 (record "Clock tree without long stubs"),
+       the clocks check of sign-off and ``scripts/clock_report.tcl`` on the
+       routed database of the sign-off run
+   * - R20
+     - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
+       so the west sinks are reached over 146 um and the latest sink of f2 is
+       an ingress flop at the west edge.
+     - medium
+     - The pin stands at x = 132.5 um, at the west end of the free span and
+       8 um east of the centre, which leaves room for the root gates' row
+       beside the bank halo (specification, Floorplan).
+     - ``make check-floorplan`` (pin sides) and the clock report of the
+       sign-off run
+   * - R21
+     - The post-route ECO saw no wire delay at FF on most nets, reported
+       -46.7 ps of hold on 1,508 endpoints and overflowed the incremental
+       route.
+     - high
+     - The SPEF is read once per corner and before the SDC. The ECO changes
+       flavours only, so it moves no wire. Its reports are captured in the
+       caller's scope, since ``with_output_to_variable`` returned nothing
+       inside a procedure.
+     - runs e1 and e2 (record "Hold and slew ECO on the routed database") and
+       the ``eco`` stage of the sign-off run
+   * - R22
+     - In shift mode the tester drives both clocks in phase, and the fabric
+       tree arrives about 250 ps before the core tree, so 53 to 59 paths from
+       fabric flops into core D pins miss hold by up to 173 ps at SS.
+     - high
+     - Hold is repaired in a session of its own on the shift constraints
+       after the tree, with a 30 ps margin. No exception is taken between
+       the clocks, since it would also hide the lockup latch's path.
+     - slack check of sign-off in the shift mode on the sign-off run, and
+       ``make check-scan`` through all 8 chains
+   * - R23
+     - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
+       drive logic without a buffer, so the block's input timing depends on
+       the top's wire.
+     - medium
+     - Every signal port gets a ``BUFx4`` at the floorplan (the scan ports
+       after stitching), moved onto its pin, with the net to the pin held.
+     - electrical check of sign-off (port buffers) on the sign-off run
+   * - R24
+     - Idle power is 15.6% of full load against 15%, and the tree is SLVT,
+       whose leakage counts at idle.
+     - medium
+     - Broken down by branch and kind (record "Idle power of run f2 and Vt
+       swaps on its database"): the ungated branch's ``BUFx24`` buffers
+       switch most of it. The ECO's power pass moves tree cells to LVT as far
+       as insertion and setup allow. Fix pending.
+     - ``make check-idle-power`` on the routed netlist of the sign-off run
+   * - R25
+     - The write buffer's two-beats-a-cycle drain is not reached at one lane,
+       and the mutant on its enqueue guard (``d_enqueue``) survives.
+     - low
+     - The ``hazards`` part ``write_buffer`` reaches the drain at one lane
+       (specification, Verification). The mutant changes only the timing of
+       a repeated write, which no report shows, so it stays a listed
+       survivor.
+     - ``hazards`` run, coverage and mutants of sign-off
+
