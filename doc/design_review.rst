@@ -105,8 +105,9 @@ answered by a run or a test named in its row.
      - One tree run through all gates, SRAM clock pins detached and hung back
        with their advance, and a target arrival per branch.
      - ``scripts/clock_report.tcl`` on the routed database at SS and FF
-       (run f2, record "First route"). It still fails there, with 105.4 ps of
-       skew at SS and 95.8 ps at FF.
+       (run f5, record "Whole sign-off run f5 from a clean checkout"): 58.3 ps
+       of skew at SS and 58.7 ps at FF, within limit. Run f2 had failed with
+       105.4 ps and 95.8 ps.
    * - R10
      - Pilot port registers (west) at A and report port registers (east) at
        A + 70 ps meet the 80 ps skew, but the fewer report registers sit 48 ps
@@ -116,8 +117,9 @@ answered by a run or a test named in its row.
      - Port registers hang on leaf branches balanced to one arrival, with a
        25 ps spread target.
      - the port checks of sign-off and ``scripts/clock_report.tcl`` on the
-       routed database (run f2: a spread of 11.3 ps at SS and 9.9 ps at FF,
-       and a port skew of 32 ps in sign-off's clocks check, both within limit)
+       routed database. Run f5 passes sign-off's port check, but its spread is
+       27.8 ps at SS against the 25 ps target (22.2 ps at FF), which stays
+       open.
    * - R11
      - (6,760 + 6,993) um2 over the first outline of 234 x 117 um is 50.2%,
        not the 53% starting utilization.
@@ -227,8 +229,10 @@ answered by a run or a test named in its row.
        a ``BUFx4`` of its own beside it, so no sink hangs on a long stub. The
        ECO stage slows early subtrees by flavour on the routed wires.
      - clock-stage runs c15 to c21 (record "Clock tree without long stubs"),
-       the clocks check of sign-off and ``scripts/clock_report.tcl`` on the
-       routed database of the sign-off run
+       and run f5: skew 58.3 ps and insertion 323.8 ps at SS on the routed
+       database. Sign-off's clock slew still fails on 34 of 9,730 pins
+       (86.8 ps at TT) behind five leaf nets whose sinks spread 45 to 88 um,
+       so the finding stays open for those leaves. Fix pending.
    * - R20
      - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
        so the west sinks are reached over 146 um and the latest sink of f2 is
@@ -237,8 +241,8 @@ answered by a run or a test named in its row.
      - The pin stands at x = 132.5 um, at the west end of the free span and
        8 um east of the centre, which leaves room for the root gates' row
        beside the bank halo (specification, Floorplan).
-     - ``make check-floorplan`` (pin sides) and the clock report of the
-       sign-off run
+     - ``make check-floorplan`` (pin sides) and the clock report of run f5,
+       whose insertion is 323.8 ps at SS against 362.2 ps in f2
    * - R21
      - The post-route ECO saw no wire delay at FF on most nets, reported
        -46.7 ps of hold on 1,508 endpoints and overflowed the incremental
@@ -249,7 +253,8 @@ answered by a run or a test named in its row.
        caller's scope, since ``with_output_to_variable`` returned nothing
        inside a procedure.
      - runs e1 and e2 (record "Hold and slew ECO on the routed database") and
-       the ``eco`` stage of the sign-off run
+       the ``eco`` stage of run f5, which found setup, hold, slew and
+       capacitance met at SS and FF on the routed wires
    * - R22
      - In shift mode the tester drives both clocks in phase, and the fabric
        tree arrives about 250 ps before the core tree, so 53 to 59 paths from
@@ -258,8 +263,11 @@ answered by a run or a test named in its row.
      - Hold is repaired in a session of its own on the shift constraints
        after the tree, with a 30 ps margin. No exception is taken between
        the clocks, since it would also hide the lockup latch's path.
-     - slack check of sign-off in the shift mode on the sign-off run, and
-       ``make check-scan`` through all 8 chains
+     - slack check of sign-off in the shift mode on run f5, and
+       ``make check-scan`` through all 8 chains. The chains pass, but shift
+       hold still fails by 131.8 ps at SS on 49 D pins of the bridge's core
+       registers. The repair session held ``scan_en`` at 1, and so did not see
+       the D checks that sign-off times. Fix pending.
    * - R23
      - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
        drive logic without a buffer, so the block's input timing depends on
@@ -267,7 +275,7 @@ answered by a run or a test named in its row.
      - medium
      - Every signal port gets a ``BUFx4`` at the floorplan (the scan ports
        after stitching), moved onto its pin, with the net to the pin held.
-     - electrical check of sign-off (port buffers) on the sign-off run
+     - electrical check of sign-off (port buffers), passed on run f5
    * - R24
      - Idle power is 15.6% of full load against 15%, and the tree is SLVT,
        whose leakage counts at idle.
@@ -275,8 +283,9 @@ answered by a run or a test named in its row.
      - Broken down by branch and kind (record "Idle power of run f2 and Vt
        swaps on its database"): the ungated branch's ``BUFx24`` buffers
        switch most of it. The ECO's power pass moves tree cells to LVT as far
-       as insertion and setup allow. Fix pending.
-     - ``make check-idle-power`` on the routed netlist of the sign-off run
+       as insertion and setup allow.
+     - ``make check-idle-power`` on the routed netlist of run f5: 14.6% of
+       full load (2.44 of 16.7 mW), within limit
    * - R25
      - The write buffer's two-beats-a-cycle drain is not reached at one lane,
        and the mutant on its enqueue guard (``d_enqueue``) survives.

@@ -8,10 +8,11 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-The block is not signed off. Figures marked run f2 come from the first routed
-database and its whole sign-off run, which ended open (the run record "First
-route and first whole sign-off run" gives the misses). They will be replaced by
-the figures of the release run, so they are kept in tables with the run named.
+The block is not signed off. Its figures come from run f5, a whole
+``make signoff`` from a clean checkout, whose record is the run record
+"Whole sign-off run f5 from a clean checkout". That run fails two sign-off
+items, hold in the shift mode and clock slew at TT, and our own port-register
+spread target at SS. Each is described where it concerns integration.
 
 
 Views
@@ -93,13 +94,13 @@ registers, not from the clock pin. The table gives that latency, which is the
 arrival that a neighbor's registers are balanced against at the top. The
 clock report gives it for each build, with the register nearest the mean.
 
-.. table:: Mean register arrival from the clock pin, run f2 (ps)
+.. table:: Mean register arrival from the clock pin, run f5 (ps)
 
    ============  ======  ======
    Clock         SS      FF
    ============  ======  ======
-   ``core_clk``  294.0   202.5
-   ``fab_clk``   107.9   71.3
+   ``core_clk``  270.8   183.5
+   ``fab_clk``   119.0   78.5
    ============  ======  ======
 
 Clock arrival at the macros and root gates
@@ -116,41 +117,42 @@ difference, and so do the skew and the hold from its outputs. For example, a
 256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
 budgeted. The clock reports also give each root gate's gated output.
 
-.. table:: ``core_clk`` rise arrival from the clock pin, run f2 (ps)
+.. table:: ``core_clk`` rise arrival from the clock pin, run f5 (ps)
 
    ========================================================  ======================  ========  =====  =====  =====  =====
    Pin                                                       Cell                    Internal  SS     SS     FF     FF
                                                                                      budget    early  late   early  late
    ========================================================  ======================  ========  =====  =====  =====  =====
-   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.8  257.9  156.2  179.1
-   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  233.8  270.5  164.1  189.5
-   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  226.5  259.8  158.0  181.2
-   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  233.3  269.9  163.6  188.9
-   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  240.8  277.9  167.2  192.6
-   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  260.4  158.9  183.8
-   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  227.5  261.9  156.6  179.9
-   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  260.4  158.9  183.8
-   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  251.5  291.6  175.7  203.8
-   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  248.7  287.8  170.7  196.9
-   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  244.8  279.8  171.3  195.3
-   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  241.9  276.3  163.3  186.3
-   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  247.4  283.9  172.4  197.4
-   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  245.8  282.9  168.9  193.9
-   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  243.8  278.4  166.7  190.2
-   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0   67.7   78.8   45.9   53.1
-   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   47.9   56.4   32.3   37.7
-   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_SL``         0   26.5   31.7   17.6   20.8
-   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_SL``         0   26.9   32.3   18.1   21.4
-   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0  106.5  122.2   72.3   82.7
-   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0  106.3  121.9   72.1   82.4
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.8  246.5  146.9  168.5
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.2  246.6  147.0  169.1
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  220.7  256.6  150.1  174.0
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.2  246.5  146.9  169.0
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  216.9  252.5  154.0  178.7
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  217.4  253.0  154.4  179.1
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  216.9  252.6  154.1  178.8
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  217.7  253.4  154.7  179.5
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  228.3  266.0  156.2  182.0
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.3  263.5  153.2  175.7
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  215.7  249.3  145.8  168.1
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  212.9  245.1  144.9  166.4
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  226.4  261.4  156.6  180.2
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  221.3  257.1  151.6  175.7
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  222.4  257.1  149.8  172.9
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   27.9   34.0   19.1   23.1
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   27.9   33.9   19.1   23.0
+   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   27.3   33.0   18.4   22.0
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.6   32.0   17.6   20.9
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0   71.1   82.9   46.6   54.1
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0   70.9   82.6   46.4   53.8
    ========================================================  ======================  ========  =====  =====  =====  =====
 
 The specification's targets at SS are 245 ps at the clock pins of the ten
 256-word memories and 260 ps at the other five, which with their budgets meet
-the 290 ps of the flops. On run f2 the skew over all core flops and SRAM clock
-pins, with the budgets added, is 105.4 ps at SS and 95.8 ps at FF, and the
-latest core sink arrives at 362.2 ps at SS. Both miss their limits (80 ps and
-350 ps) and are open.
+the 290 ps of the flops. On run f5 the skew over all core flops and SRAM clock
+pins, with the budgets added, is 58.3 ps at SS and 58.7 ps at FF, and the
+latest core sink arrives at 323.8 ps at SS. Both are within their limits
+(80 ps and 350 ps). The ECO stage moved three root gates to LVT, which the
+table shows.
 
 
 Resets
@@ -259,8 +261,9 @@ The demodulator abuts, so its 376 ps also covers ``pil_ready``. The L1
 controller is farther away, and its 470 ps also covers ``rpt_ready``. The test
 ports have 280 ps, which the sign-off configuration applies to every port that
 the specification does not budget. The pilot and report port registers are
-held within 25 ps of their mean arrival (11.3 ps at SS and 9.9 ps at FF on run
-f2).
+held within 25 ps of their mean arrival as a target. Run f5 misses it at SS
+with 27.8 ps (``u_front.u_ingress.pil_ready_reg``) and meets it at FF with
+22.2 ps. Sign-off's own port check, which allows 47 ps, passes.
 
 .. table:: Port budgets, shift mode (both clocks 10 ns, in phase, setup uncertainty 28 ps)
 
@@ -280,7 +283,7 @@ f2).
 The constraints drive every input from ``BUFx4_ASAP7_75t_L`` and load every
 output with 5 fF. The timing models give each output's delay over loads from
 0.72 to 46 fF. As an example of the two models, the rising ``core_clk`` to
-``rpt_valid`` delay at 5.76 fF is 431.5 ps at SS and 276.3 ps at FF (run f2).
+``rpt_valid`` delay at 5.76 fF is 469.1 ps at SS and 293.6 ps at FF (run f5).
 
 
 Shift mode
@@ -299,7 +302,7 @@ because the two trees have different insertion delays even on one tester
 clock. The latch takes no shift cycle. ``make handoff`` writes the full table
 with the first and last flop of each chain.
 
-.. table:: Scan chains, run f2
+.. table:: Scan chains, run f5
 
    =====  ===========================  =====  =========  ========================
    Chain  Ports                        Flops  Output     Lockup latch
@@ -312,11 +315,13 @@ with the first and last flop of each chain.
           ``scan_out[7]``                                the 99 fabric flops
    =====  ===========================  =====  =========  ========================
 
-The chains hold 9,729 flops in all. Shift-mode hold from the fabric flops to
-core flops misses by 173 ps at SS and 146 ps at FF on run f2, because the
-fabric tree arrives about 250 ps before the core tree and hold is repaired in
-the function view only. Until that is fixed, shift with both clocks exactly in
-phase has hold misses at both corners.
+The chains hold 9,729 flops in all. Shift itself passes the flush
+simulation of ``make check-scan`` through all eight chains. Sign-off's
+shift-mode hold still misses on run f5, by 131.8 ps at SS and 108.0 ps at FF,
+on 49 D pins of the register bridge's core-side registers, which are fed from
+fabric flops through one inverter. With ``scan_en`` high those D pins are not
+loaded, so the miss does not disturb shift, but it must be repaired before the
+block is signed off.
 
 
 Physical
@@ -328,7 +333,7 @@ utilization. The block is built with one estimator lane (``LANES`` = 1), and
 the ``LANES`` register reads 1. Signals use M1 to M7, and M8 and M9 carry only
 power.
 
-.. table:: Pins, from the abstract of run f2
+.. table:: Pins, from the abstract of run f5
 
    ======  ===========================================================  =====  =====  ====================================
    Edge    Pins                                                         Layer  Count  Span (um from the core's west edge)
@@ -359,14 +364,13 @@ bank and 0.4 mW for each smaller memory. That 2.5% is the block's share of the
 chip's budget. The drop of the chip grid up to the block's pins adds to it, so
 the chip must hold its own grid to the rest of its budget.
 
-.. table:: Power figures, run f2 (whole sign-off run, typical corner)
+.. table:: Power figures, run f5 (whole sign-off run, typical corner)
 
    ==================================  ================================
    Figure                              Value
    ==================================  ================================
    static drop, worst rail             1.97% (13.8 mV), limit 2.5%
-   power on the sustained workload     44.1 mW (clock 6.5 mW, leakage
-                                       2.2 mW)
+   power on the sustained workload     43.7 mW (cell leakage 2.2 mW)
    ==================================  ================================
 
 

@@ -107,7 +107,9 @@ What c19 leaves
 The FF port spread is 25.3 ps, just over its 25 ps target, and the SS insertion
 leaves 13.5 ps for routing, which added 14.5 ps in run f2. Both are read again
 on the routed database of the sign-off run. c19 is the clock stage of
-``d83ae7d``, whose whole run (f3) is recorded in the run table.
+``d83ae7d``, and run f5 at ``3dc423a`` builds the same tree (skew 50.0 ps on
+its own reading). Routed, f5 reads 27.8 ps of port spread at SS and 22.2 ps at
+FF, 323.8 ps of insertion and 58.3 ps of skew.
 
 Not checked
 -----------

@@ -33,6 +33,8 @@ Records of the runs that decided something are beside this file.
    c19   d83ae7d    global rt  -0.6        n/a       +4.9      0         n/a       1      n/a                        Clock without stubs
    e1    8bff8e9    eco        n/a         n/a       n/a       n/a       1,798     1      n/a                        Routed ECO
    e2    1afa0b5    eco        met         0         met       n/a       n/a       1      n/a                        Routed ECO
+   f5    3dc423a    global rt  -1.6        -0.004    +9.5      0         n/a       1      17,878 / 29,847            Sign-off run f5
+   f5    3dc423a    final      +5.6        0         -108.0    0         0         1      10,721 / 29,847            Sign-off run f5
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -73,3 +75,12 @@ exists.
 Run e2 is the ``eco`` stage of ``1afa0b5`` on the same database. It changes
 flavours only, so it moves no wire, and its setup and hold were read by the
 stage itself on extracted parasitics (every endpoint met at SS and FF).
+
+Run f5 is ``make signoff`` on a clean checkout of ``3dc423a``, every stage
+built in one go. Its final row gives the whole ``signoff run``: setup at SS in
+the function mode, and as hold the worst at FF in any mode, which is the shift
+mode's -108.0 ps (-131.8 ps at SS); the function mode's hold is met. Its global
+route row gives the design area over the core as the flow reports it, and the
+final row the standard-cell area that sign-off counts. Runs f3 (``d83ae7d``)
+and f4 (``1afa0b5``) were the same kind of run and were cut off in detailed
+routing when the machine stopped, so they have no row.

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Writes a copy of a netlist in which one port flag's flop has lost its reset.
 
-The flop that drives the port through an inverter takes the port itself as its
-data input, so it holds its power-up value. With the report port not ready and
+The flop that drives the port through an inverter, and any output buffers,
+takes the port itself as its data input, so it holds its power-up value. With the report port not ready and
 nothing to report, that is what the flop does once its reset is gone.
 """
 
@@ -13,7 +13,14 @@ source, target = sys.argv[1:3]
 port = sys.argv[3] if len(sys.argv) > 3 else "rpt_valid"
 text = open(source).read()
 
-inverter = re.search(rf"INVx\w+ \S+ \(\.A\(([^()]+)\),\s*\.Y\({port}\)\);", text)
+# The port may sit behind the output buffers that the floorplan adds.
+net = port
+for _ in range(4):
+    buffer = re.search(rf"BUFx\w+ \S+ \(\.A\(([^()]+)\),\s*\.Y\({re.escape(net)}\)\);", text)
+    if not buffer:
+        break
+    net = buffer.group(1).strip()
+inverter = re.search(rf"INVx\w+ \S+ \(\.A\(([^()]+)\),\s*\.Y\({re.escape(net)}\)\);", text)
 if not inverter:
     sys.exit(f"no inverter drives {port}")
 state = inverter.group(1).strip()

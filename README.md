@@ -12,91 +12,93 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run f2 at commit be2b0a7](runs/img/routed_f2_be2b0a7.png)
+![Routed layout, run f5 at commit 3dc423a](runs/img/routed_f5_3dc423a.png)
 
-Routed and filled layout of run f2 (final stage at commit `be2b0a7`, RTL frozen
-at `70446ed`): eight pilot banks in facing pairs on the west, estimator in the
+Routed and filled layout of run f5 (`make signoff` on a clean checkout of
+`3dc423a`): eight pilot banks in facing pairs on the west, estimator in the
 middle band, EESM tables and control to the east, the M8/M9 supply mesh
 hatched.
 
-**Status: not signed off.** The full design is routed with no router or DRC
-marker, LVS is clean and GDS exists, and a whole `signoff run` has been made on
-it. The second whole run, with `signoff/pending` brought up to date, ends
-SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical fail only on
-listed rows (hold in the shift mode and 2.6 ps at FF, clock and signal slew,
-port buffers). Clock skew, insertion and idle power miss their limits in our
-own checks. CI (`make ci`) passed on a clean clone of `29527de`. Figures below are from run f2 unless named
-otherwise; the record is `runs/05_first_route.rst`.
+**Status: not signed off.** Release 1.0 is the database of run f5, the first
+`make signoff` from a clean checkout with every stage built in one go. The
+block is routed with no router or DRC marker, LVS is clean, setup meets at SS
+and hold in the function mode at FF, and skew, insertion and idle power now
+meet their limits. Two sign-off items fail: hold in the scan shift mode
+(-131.8 ps at SS on 49 D pins of the register bridge) and clock slew at TT
+(86.8 ps on 34 of 9,730 clock pins). Our own port-register spread target is
+missed at SS (27.8 ps against 25). Each is listed in `signoff/pending` with its
+cause. Figures below are from run f5 unless named otherwise; the record is
+"Whole sign-off run f5 from a clean checkout" in `runs/`.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| testbench, coverage, mutants | signoff `bench,coverage,mutants` | PASS: 12 runs, 98.2% of lines and 98.1% of branches, 29 of 30 and 20 of 20 mutants | `--only lock,design,bench,coverage,mutants` at `f898f3f`; `make ci` green on a clean clone of `7601791` |
-| gate-level runs | signoff `gatesim` | PASS: 12 runs on the synthesized and on the final netlist | `--only bench,gatesim` on f2, `cce9bfa` |
-| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | bench workload |
-| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | bench latency |
-| size | about 52,000 cells planned | 56,372 logic cells (60,630 synthesized) at `LANES` = 1 | f2 |
-| starting utilization | 53% | 53.0%, core 244.6 x 122.0 um; 59.1% routed | f1 floorplan; f2 |
-| setup, func, SS | 0 | +10.3 ps (extracted, OCV 5%) | f2, signoff |
-| hold, func, FF | 0 | -2.6 ps on 4 scan-input endpoints (missed) | f2, signoff |
-| hold, shift | 0 | -173 ps at SS on 53 fabric-to-core D pins (missed) | f2, signoff |
-| clock skew, flops and SRAM pins | 80 ps | 105.4 ps at SS, 95.8 ps at FF (missed) | f2, `scripts/clock_report.tcl` on SPEF |
-| insertion delay | 350 ps | 362.2 ps at SS (missed), 271.6 ps at FF | f2, same |
-| port-register spread | 25 ps | 11.3 ps at SS, 9.9 ps at FF | f2, same |
-| hold buffers | under 10% of cell area | 5.4% | f2, same |
-| SLVT share | at most 35% of cells | 10.1% | f2, same |
-| idle power | at most 15% of full load | 15.6% (2.66 of 17.0 mW, TT, routed netlist and SPEF) (missed) | f2, `make check-idle-power` |
-| static IR drop | 2.5% per rail | 1.97% (13.8 mV) | f2, signoff |
-| clock slew | 60 ps (signoff) | 172.7 ps, 314 of 9,730 clock pins over (missed) | f2, signoff |
-| routing, DRC, LVS | no marker | 0 router markers, 0 DRC markers, LVS clean | f2, signoff |
-| scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes | f2, `make check-scan` |
-| four-state after reset | no unknown control output | passes | f2, `make check-four-state` |
+| testbench | signoff `bench` | PASS, 16 items | f5, `3dc423a` |
+| coverage, mutants | signoff `coverage,mutants` | PASS; 49 of 54 mutants caught, 4 equivalent, 1 survivor (`d_enqueue`, listed below) | f5, `3dc423a` |
+| gate-level runs, equivalence | signoff `gatesim`, `equiv`, `rtl` | PASS on the synthesized and the final netlist | f5, `3dc423a` |
+| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | f5, bench workload |
+| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | f5, bench latency |
+| size | about 52,000 cells planned | 60,630 cells synthesized; 75,248 placed cells with tree, repair and hold buffers | f5 |
+| die area (goal) | at most 31,500 um2 | 31,449 um2, core 244.6 x 122.0 um, 53% at the floorplan, 60% routed | f5 |
+| setup, func, SS | 0 | +5.6 ps (extracted, OCV 5%) | f5, signoff |
+| hold, func, FF | 0 | met | f5, signoff |
+| hold, shift | 0 | -131.8 ps at SS, -108.0 ps at FF on 49 endpoints (missed) | f5, signoff |
+| clock slew | 60 ps (signoff) | 86.8 ps at TT, 34 of 9,730 clock pins over (missed) | f5, signoff |
+| clock skew, flops and SRAM pins | 80 ps | 58.3 ps at SS, 58.7 ps at FF | f5, `scripts/clock_report.tcl` on SPEF |
+| insertion delay | 350 ps | 323.8 ps at SS, 232.1 ps at FF | f5, same |
+| port-register spread | 25 ps | 27.8 ps at SS (missed), 22.2 ps at FF | f5, same |
+| hold buffers | under 10% of cell area | 8.0% | f5, same |
+| SLVT share | at most 35% of cells | 9.4% | f5, same |
+| idle power | at most 15% of full load | 14.6% (2.44 of 16.7 mW, TT, routed netlist and SPEF) | f5, `make check-idle-power` |
+| static IR drop | 2.5% per rail | 1.97% (13.8 mV) | f5, signoff |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | f5, signoff |
+| port buffers, signal slew | signoff `electrical` | every port buffered, no slew or capacitance over | f5, signoff |
+| scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes | f5, `make check-scan` |
+| four-state after reset | no unknown control output | passes | f5, `make check-four-state` |
 
 The SRAMs have typical-only Liberty views, which the constraints derate by 10%,
 so every timing figure that involves them is an estimate.
 
+`signoff run` on f5 ended `SIGNOFF FAIL` with 25 items passed, because three
+rows of `signoff/pending` that run f2 needed (hold at FF, signal slew, port
+buffers) no longer failed and the tool asks for them to be removed. They are
+removed in the release commit. Our own
+checks on f5 passed 16 and failed 2: the port-register spread, and the planted
+fault of the four-state check, whose case script did not follow the new port
+buffers. The script is mended in the release commit; the check itself passed.
+
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design-review table with
-the six cases of the second review (R13 to R18, each with a part of the
-`hazards` run), the bit-exact reference model and its vectors, the RTL (frozen
-at `70446ed`; a later RTL change needs a reason from a report, a review or a
-failing test), the self-checking testbench, the constraints for both modes,
-and the flow from synthesis to GDS with the hand-off views (`make handoff`:
-GDS, abstract with M8/M9 supply pins, timing models and SPEF at SS and FF,
-netlist, SDC of both modes, clock arrival at the SRAMs and root gates, scan
-chain table; see `doc/integration.rst`). A whole sign-off
-run and our own checks have been made on the routed database.
+Closed: the specification and interface (`doc/`), the design-review table
+(R1 to R25, each with its test or run), the bit-exact reference model and its
+vectors, the RTL (frozen at `70446ed`), the self-checking testbench, the
+constraints for both modes, and the flow from synthesis through the ECO stage
+to GDS and the hand-off views (`make handoff`: GDS, abstract with M8/M9 supply
+pins, timing models and SPEF at SS and FF, netlist, SDC of both modes, clock
+arrival at the SRAMs and root gates, scan chain table; see the integration
+notes). Of the closure targets, clock skew, insertion, idle power, function-mode
+hold, signal slew, port buffers and the die outline are met on run f5.
 
 Open, each with its figure in `signoff/pending`:
 
-- Hold in the shift mode (-173 ps, 53 paths from fabric flops into core D
-  pins): the tester drives both clocks in phase, and the flow repairs hold
-  only in the function view, where they are asynchronous.
-- Hold at FF in the function mode (-2.6 ps on 4 paths) and six signal slews up
-  to 5 ps over: the `eco` stage repairs both on the routed database, with the
-  SPEF read for each corner. Its run e1 on f2 added 322 cells, but its
-  detailed route had 1,798 violations (mostly M1 and M2 spacing) after two
-  iterations and was ended (`runs/06_routed_eco.rst`), so `make final` stops
-  at that stage on this database until the reroute converges.
-- Clock skew (105 ps), insertion (362 ps at SS) and clock slew (173 ps): the
-  clock stage met 77 ps and 348 ps on placement estimates of an earlier
-  placement, but its far flop moves leave long stubs that the routed wires
-  show. Run c11 (`runs/04_clock_tree.rst`) meets SS on the current placement
-  but misses the FF port spread and has not been routed.
-- Idle power 15.6% against 15%. The tree's 1,587 BUFx24 buffers switch 1.70 mW
-  of the 2.66 mW, most of it in the ungated branch. A Vt swap of the last tree
-  level and of SLVT logic with setup slack reaches 14.4% on the f2 database in a
-  scratch session (see the idle power record in runs/) and has not been applied.
-- Ten input ports reach logic without a buffer; the flow does not buffer its
-  ports.
-- `make signoff` from a clean checkout has not been run end to end; run f2 was
-  built stage by stage from the commits named in its record.
+- Hold in the shift mode (-131.8 ps at SS, 49 D pins of `u_regs` fed from the
+  fabric side of the register bridge through one inverter). The clock stage's
+  shift repair holds `scan_en` at 1, so the scan cells' D checks that sign-off
+  times are not in its view. A repair with `scan_en` free on the paths between
+  the two clocks took 701 hold buffers and ended at +31.7 ps in a clock-stage
+  trial (run c23); it has not been routed and is not in this release. A delay
+  at the fabric clock's entry cannot serve, because the mirror crossing into
+  the fabric leaves a window of only 19 ps at FF.
+- Clock slew at TT (86.8 ps, 34 pins) behind five leaf nets whose sinks spread
+  45 to 88 um. A second driver for each leaf wider than 40 um was tried in the
+  same clock-stage trial and has not been routed.
+- Port-register spread at SS (27.8 ps against the 25 ps target); sign-off's
+  port check passes. Its cause on the routed tree was not traced.
 - The locked size limit reads `cells = 104000`, twice the 52,000 cells that the
   requirements estimate. The design is held to the requirements' estimate when
   choosing `LANES`; the difference is noted here because the limit itself
-  cannot be edited. The die outline is not in the locked limits.
+  cannot be edited.
 
 Known weaknesses:
 
@@ -111,23 +113,40 @@ Known weaknesses:
 - The exact stalled state of review case R17 (EESM stalled, estimator idle)
   cannot be reached in this design, so its test covers the reachable cases.
 - The clock stage names each SRAM clock buffer and its net alike; the ECO stage
-  renames the nets. The clock stage itself is unchanged, so that it still
-  builds run f2.
-- One mutant survives in the current draw: the write buffer's enqueue guard
-  when one held beat and the arriving beat drain together
-  (`lory_pilot_buffer`, `d_enqueue`), a case that no run reaches at one lane.
-  By reading the RTL, the mutant only rewrites a beat twice and can shift a
-  slot's readiness or `pil_ready` by a cycle, which the bench, comparing
-  reports in order, cannot see; a targeted test was tried and did not reach the
-  case. The mutant check still passes (29 of 30).
+  renames the nets.
+- One mutant survives: the last term of the write buffer's enqueue guard
+  (`lory_pilot_buffer`, `d_enqueue`) held at 1. The `write_buffer` part of the
+  `hazards` run reaches the case at one lane (specification, Verification),
+  but the mutant only writes a repeated beat a cycle later and can lower
+  `pil_ready` a cycle early, which no report or register value shows.
 - One mutant, the reset value of the ingress bank-write strobe, changes no
   output (the stale write is always overwritten before it is read); the tool
   cannot prove that within its time, so it survives whenever it is drawn.
-- The write buffer's two-beats-a-cycle drain is not reached by any sign-off run
-  at one lane (the coverage report lists it as uncovered). Whether the runs at
-  other lane counts (`make lanes`) reach it was not checked.
 - The EESM's final sum wraps at 32 bits in the model and saturates in the RTL;
   they agree over the stated beta range only.
+- The ECO stage's buffer repair with an incremental reroute (`eco_reroute`)
+  is off: in run e1 on f2 the reroute of 638 nets did not converge in two
+  router passes. On f5 the stage had nothing to repair.
+- The ECO stage at `d83ae7d` counted no violations, because its reports were
+  captured in a procedure's own scope, and saved the database unchanged; it
+  was mended at `1afa0b5` before run f5.
+- The idle power meets its limit with 0.4 points to spare. The ungated branch's
+  `BUFx24` tree buffers are most of it (record "Idle power of run f2 and Vt
+  swaps on its database").
+
+## Release 1.0
+
+Version 1.0 is the release commit that carries this section, with the
+database of run f5 (`make signoff` on a clean checkout of `3dc423a`). The
+release commit changes no input of any flow stage or hand-off view, only the
+pending rows, the records, the docs and one planted-fault case script. The block is **not signed off**: shift-mode
+hold, clock slew and the port-register spread are open as listed above.
+`make handoff` gives the views that chip integration takes, listed with their
+digests in `MANIFEST.txt`: the routed and filled GDS, the scan-inserted routed
+netlist, the LEF abstract, Liberty timing models and SPEF at SS and FF, the
+function and shift SDC, the clock arrival at every SRAM clock pin and root
+gate at SS and FF, and the scan chain table. The integration notes
+(`doc/integration.rst`) give their use and the run f5 figures.
 
 ## Building and testing
 
@@ -145,8 +164,10 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make eco` (hold and slew repair on
-the routed database, rerouted incrementally, before fill), `make gds`,
+(reference model self-check and vectors), `make eco` (flavour changes on the
+routed database that move no cell or wire: early clock subtrees slowed, tree
+cells moved to LVT where insertion and setup allow, hold and slew mended; its
+buffer repair with an incremental reroute is written but off), `make gds`,
 `make handoff`, and
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
