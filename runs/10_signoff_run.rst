@@ -98,8 +98,12 @@ Run c23 left the paths within one clock to the function view's repair and
 repaired only those between the two clocks: 51 endpoints, 701 hold buffers,
 +31.7 ps on placement estimates. Both trials also gave each of the seven
 leaf nets wider than 40 um a second driver of the same cell for its far half
-of sinks, the fix that the clock slew below asks for. Neither is routed, and
-the flow of this release does not contain either change.
+of sinks, the fix that the clock slew below asks for. Run c23 was taken on
+to global route, whose repair at a 20 ps hold margin added 5,335 hold buffers
+(f5 had 5,062) and whose incremental route then stopped with
+``GRT-0116 Global routing finished with congestion``. Its congestion was not
+examined, neither trial reached detailed routing, and the flow of this release
+contains neither change.
 
 Clock slew
 ~~~~~~~~~~
@@ -154,6 +158,17 @@ routed run to do so; f2 read 105.4 ps and 362.2 ps at SS.
    SLVT share                    10.1%              9.4%               35%
    idle power                    15.6%              14.6%              15%
    ============================  =================  =================  ========
+
+At the release commit
+---------------------
+
+The release commit ``40b9db5`` removes the pending rows that f5 no longer
+needs, adds the port-register spread row and mends the four-state case
+script. ``make signoff`` on a clean checkout of it, with f5's build folder,
+rebuilt no stage and ran the checks again::
+
+   SIGNOFF OPEN lory_bfd (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: 14 passed, 1 open, 0 failed
 
 Not checked
 -----------

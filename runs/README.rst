@@ -84,3 +84,9 @@ route row gives the design area over the core as the flow reports it, and the
 final row the standard-cell area that sign-off counts. Runs f3 (``d83ae7d``)
 and f4 (``1afa0b5``) were the same kind of run and were cut off in detailed
 routing when the machine stopped, so they have no row.
+
+``make signoff`` on a clean checkout of the release commit ``40b9db5`` reused
+every stage of f5, since no stage input had changed, and ran ``signoff run``
+and the own checks again on the same database: ``SIGNOFF OPEN`` with 26 items
+passed and slack and clocks open on their listed rows, and own checks 14
+passed, 1 open, 0 failed. Its recorded figures equal f5's.

@@ -63,10 +63,16 @@ so every timing figure that involves them is an estimate.
 `signoff run` on f5 ended `SIGNOFF FAIL` with 25 items passed, because three
 rows of `signoff/pending` that run f2 needed (hold at FF, signal slew, port
 buffers) no longer failed and the tool asks for them to be removed. They are
-removed in the release commit. Our own
-checks on f5 passed 16 and failed 2: the port-register spread, and the planted
+removed in the release commit. Our own checks on f5 passed 16 and failed 2: the port-register spread, and the planted
 fault of the four-state check, whose case script did not follow the new port
 buffers. The script is mended in the release commit; the check itself passed.
+`make signoff` on a clean checkout of the release commit `40b9db5`, with the
+build folder of f5, found every stage and hand-off view up to date and ran the
+sign-off and our own checks again on the same database. The sign-off ended
+`SIGNOFF OPEN lory_bfd (not signed off): 26 passed; open: slack, clocks`, and
+our own checks with 14 passed, 1 open (the port-register spread) and 0
+failed, so `make signoff` itself ended without error, as it does when every
+miss is listed.
 
 ## What is closed and what is open
 
@@ -87,7 +93,8 @@ Open, each with its figure in `signoff/pending`:
   shift repair holds `scan_en` at 1, so the scan cells' D checks that sign-off
   times are not in its view. A repair with `scan_en` free on the paths between
   the two clocks took 701 hold buffers and ended at +31.7 ps in a clock-stage
-  trial (run c23); it has not been routed and is not in this release. A delay
+  trial (run c23), but its global route then stopped on congestion, which was
+  not examined; it is not in this release. A delay
   at the fabric clock's entry cannot serve, because the mirror crossing into
   the fabric leaves a window of only 19 ps at FF.
 - Clock slew at TT (86.8 ps, 34 pins) behind five leaf nets whose sinks spread
@@ -136,8 +143,7 @@ Known weaknesses:
 
 ## Release 1.0
 
-Version 1.0 is the release commit that carries this section, with the
-database of run f5 (`make signoff` on a clean checkout of `3dc423a`). The
+Version 1.0 is commit `40b9db5`, with the database of run f5 (`make signoff` on a clean checkout of `3dc423a`). The
 release commit changes no input of any flow stage or hand-off view, only the
 pending rows, the records, the docs and one planted-fault case script. The block is **not signed off**: shift-mode
 hold, clock slew and the port-register spread are open as listed above.
@@ -147,6 +153,9 @@ netlist, the LEF abstract, Liberty timing models and SPEF at SS and FF, the
 function and shift SDC, the clock arrival at every SRAM clock pin and root
 gate at SS and FF, and the scan chain table. The integration notes
 (`doc/integration.rst`) give their use and the run f5 figures.
+CI (`make ci`, through `.ci/run` with an empty HOME) passed on a clean clone
+of `40b9db5`. The commits after it add only this record of the release run and
+the note of the clock-stage trial's global route.
 
 ## Building and testing
 
