@@ -37,3 +37,22 @@ set eco_setup_margin 8
 # router passes over the whole die (80 minutes at 4 threads).
 set eco_reroute 0
 
+
+# Shift-mode hold between the clocks
+# Endpoints under this slack (ps) at either corner are listed by flow/eco_shift.tcl.
+set shift_list_bound 30.0
+# Each listed endpoint gets delay cells before its pin until its arrival has
+# grown by the shift miss plus this margin at both corners (ps). The margin
+# covers the wires that the new cells bring, which the estimate leaves out.
+set shift_eco_margin 25.0
+# HB4xp67 in RVT adds about 68 ps at SS and 34 ps at FF before a scan flop's D
+# pin (zero wire, u_regs.address[14], run f5), three times a BUFx2's delay.
+set shift_delay_cell HB4xp67_ASAP7_75t_R
+set shift_chain_limit 8
+
+# Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
+# port register further than leaf_far (um) from its driver, gets a second driver for its
+# sinks further than leaf_near (um) from the driver.
+set leaf_slew_limit 50.0
+set leaf_far 50.0
+set leaf_near 20.0
