@@ -7,6 +7,15 @@ source flow/eco_common.tcl
 load_stage 5_route
 source flow/lory_bfd/clock.tcl
 source flow/lory_bfd/eco.tcl
+if {!$eco_edits} {
+  file copy -force [file join $out_dir 5_route.odb] [file join $out_dir 5_edit.odb]
+  file copy -force [file join $out_dir 5_route.v] [file join $out_dir 5_edit.v]
+  set report [open [file join $report_dir 5_edit.txt] w]
+  puts $report "5_edit: edits off (eco_edits), the routed database of 5_route passed on unchanged"
+  close $report
+  puts "eco_edit: edits off, 5_route passed on unchanged"
+  exit 0
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
 set_parasitics_estimate
