@@ -39,9 +39,10 @@ set eco_reroute 0
 
 
 # Edits that add cells (flow/eco_edit.tcl) stay off. In run f7 their detailed
-# route worked over the whole die at 19 minutes an iteration and stopped three
-# times on a pin without access point (DRT-1231) away from the edits, each time
-# before it converged. Off, the stage passes the routed database on unchanged.
+# route worked over the whole die at 19 minutes an iteration, and in its first
+# two attempts stopped on a pin without access point (DRT-1231) away from the
+# edits, so that each retry began again at the first iteration. Off, the stage
+# passes the routed database on unchanged.
 set eco_edits 0
 
 # Shift-mode hold between the clocks
