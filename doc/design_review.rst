@@ -231,8 +231,10 @@ answered by a run or a test named in its row.
      - clock-stage runs c15 to c21 (record "Clock tree without long stubs"),
        and run f5: skew 58.3 ps and insertion 323.8 ps at SS on the routed
        database. Sign-off's clock slew still fails on 34 of 9,730 pins
-       (86.8 ps at TT) behind five leaf nets whose sinks spread 45 to 88 um,
-       so the finding stays open for those leaves. Fix pending.
+       (86.8 ps at TT) behind five leaf nets whose sinks lie 40 to 95 um
+       from their driver, so the finding stays open for those leaves. The
+       ECO stage's second driver for such leaves did not finish routing in
+       run f7 (record "Routed ECO run f7") and is off. Fix pending.
    * - R20
      - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
        so the west sinks are reached over 146 um and the latest sink of f2 is
@@ -267,7 +269,9 @@ answered by a run or a test named in its row.
        ``make check-scan`` through all 8 chains. The chains pass, but shift
        hold still fails by 131.8 ps at SS on 49 D pins of the bridge's core
        registers. The repair session held ``scan_en`` at 1, and so did not see
-       the D checks that sign-off times. Fix pending.
+       the D checks that sign-off times. The ECO stage now lists those
+       crossings with ``scan_en`` free on every build; its delay cells for
+       them did not finish routing in run f7 and are off. Fix pending.
    * - R23
      - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
        drive logic without a buffer, so the block's input timing depends on

@@ -35,6 +35,8 @@ Records of the runs that decided something are beside this file.
    e2    1afa0b5    eco        met         0         met       n/a       n/a       1      n/a                        Routed ECO
    f5    3dc423a    global rt  -1.6        -0.004    +9.5      0         n/a       1      17,878 / 29,847            Sign-off run f5
    f5    3dc423a    final      +5.6        0         -108.0    0         0         1      10,721 / 29,847            Sign-off run f5
+   f7    74e6d99    eco        n/a         n/a       n/a       0         3,525     1      n/a                        Routed ECO run f7
+   f8    f3a5032    eco        +5.6        0         -108.0    n/a       0         1      10,721 / 29,847            Routed ECO run f7
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -90,3 +92,18 @@ every stage of f5, since no stage input had changed, and ran ``signoff run``
 and the own checks again on the same database: ``SIGNOFF OPEN`` with 26 items
 passed and slack and clocks open on their listed rows, and own checks 14
 passed, 1 open, 0 failed. Its recorded figures equal f5's.
+
+Run f7 is ``make eco`` on a checkout of ``74e6d99`` with a copy of f5's build
+folder: the ECO stage with its edits that add cells (196 delay cells on the
+shift-mode crossings, nine clock leaves with a second driver). Its overflow
+column is the incremental global route's; its DRC column is the router's
+count after the last iteration that completed (the 0th of the third attempt),
+since the detailed route did not converge and was stopped, and no timing
+after the change exists.
+
+Run f8 is ``make gds`` on checkouts of ``54c2cc2`` and ``f3a5032`` with another copy of f5's build
+folder: the ECO stage with those edits off. It wrote a ``5_eco.odb`` equal byte
+for byte to f5's, so the final stage, the GDS and the hand-off views were not
+rebuilt, and its row repeats f5's final figures. Its shift-mode list on the
+result (``reports/5_eco_shift_hold.txt``) reads -131.8 ps at SS and -108.0 ps
+at FF on the same 49 endpoints, as sign-off did on f5.

@@ -28,7 +28,11 @@ meet their limits. Two sign-off items fail: hold in the scan shift mode
 (86.8 ps on 34 of 9,730 clock pins). Our own port-register spread target is
 missed at SS (27.8 ps against 25). Each is listed in `signoff/pending` with its
 cause. Figures below are from run f5 unless named otherwise; the record is
-"Whole sign-off run f5 from a clean checkout" in `runs/`.
+"Whole sign-off run f5 from a clean checkout" in `runs/`. Since the release,
+the ECO stage can add cells on the routed database for all three misses, but
+in run f7 (commit `74e6d99`) the detailed route of those edits did not
+converge, so they are off (`eco_edits`) and the database is still f5's; the
+record is "Routed ECO run f7" in `runs/`.
 
 ## Targets and results
 
@@ -91,17 +95,26 @@ Open, each with its figure in `signoff/pending`:
 - Hold in the shift mode (-131.8 ps at SS, 49 D pins of `u_regs` fed from the
   fabric side of the register bridge through one inverter). The clock stage's
   shift repair holds `scan_en` at 1, so the scan cells' D checks that sign-off
-  times are not in its view. A repair with `scan_en` free on the paths between
-  the two clocks took 701 hold buffers and ended at +31.7 ps in a clock-stage
-  trial (run c23), but its global route then stopped on congestion, which was
-  not examined; it is not in this release. A delay
-  at the fabric clock's entry cannot serve, because the mirror crossing into
-  the fabric leaves a window of only 19 ps at FF.
-- Clock slew at TT (86.8 ps, 34 pins) behind five leaf nets whose sinks spread
-  45 to 88 um. A second driver for each leaf wider than 40 um was tried in the
-  same clock-stage trial and has not been routed.
+  times are not in its view. Three attempts, each recorded: a delay at the
+  fabric clock's entry cannot serve, because the mirror crossing into the
+  fabric leaves a window of only 19 ps at FF; a repair with `scan_en` free on
+  the paths between the two clocks took 701 hold buffers and ended at
+  +31.7 ps in a clock-stage trial (run c23, branch `clockfix`), but its global
+  route then stopped on congestion, which was not examined; and the ECO stage
+  now lists the 49 crossings with `scan_en` free (`flow/eco_shift.tcl`, which
+  every build runs) and can delay each pin by four `HB4xp67` cells
+  (`flow/eco_edit.tcl`), but in run f7 that edit's detailed route worked over
+  the whole die at 19 minutes an iteration, stopped twice on pins without
+  access points away from the edits (DRT-1231), began each retry with more
+  markers, and was stopped without converging, so it is off.
+- Clock slew at TT (86.8 ps, 34 pins) behind five leaf nets whose sinks lie 40
+  to 95 um from their `BUFx24` driver, where the clock stage moved them. The
+  same ECO edit gives such leaves a second driver beside the far sinks (nine
+  leaves); it is off with the delay cells.
 - Port-register spread at SS (27.8 ps against the 25 ps target); sign-off's
-  port check passes. Its cause on the routed tree was not traced.
+  port check passes. Cause: `u_front.u_ingress.pil_ready_reg` hangs 65.3 um
+  from its leaf driver; the same ECO edit gives it a driver of its own, and is
+  off.
 - The locked size limit reads `cells = 104000`, twice the 52,000 cells that the
   requirements estimate. The design is held to the requirements' estimate when
   choosing `LANES`; the difference is noted here because the limit itself
@@ -133,7 +146,10 @@ Known weaknesses:
   they agree over the stated beta range only.
 - The ECO stage's buffer repair with an incremental reroute (`eco_reroute`)
   is off: in run e1 on f2 the reroute of 638 nets did not converge in two
-  router passes. On f5 the stage had nothing to repair.
+  router passes. On f5 the stage had nothing to repair. Its edits that add
+  cells (`eco_edits`) are off for the same kind of reason (run f7): the
+  incremental detailed route on this database worked over the whole die, at
+  19 minutes an iteration, and did not converge.
 - The ECO stage at `d83ae7d` counted no violations, because its reports were
   captured in a procedure's own scope, and saved the database unchanged; it
   was mended at `1afa0b5` before run f5.
@@ -154,8 +170,11 @@ function and shift SDC, the clock arrival at every SRAM clock pin and root
 gate at SS and FF, and the scan chain table. The integration notes
 (`doc/integration.rst`) give their use and the run f5 figures.
 CI (`make ci`, through `.ci/run` with an empty HOME) passed on a clean clone
-of `40b9db5`. The commits after it add only this record of the release run and
-the note of the clock-stage trial's global route.
+of `40b9db5`. The commits after it add the record of the release run, the
+note of the clock-stage trial's global route, and the ECO stage's shift-mode
+list and its edits that add cells (off), with the record of run f7. With the
+edits off, the ECO stage rebuilt on f5's routed database gives f5's final
+database again (run f8, see the run table).
 
 ## Building and testing
 
@@ -173,10 +192,11 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make eco` (flavour changes on the
-routed database that move no cell or wire: early clock subtrees slowed, tree
-cells moved to LVT where insertion and setup allow, hold and slew mended; its
-buffer repair with an incremental reroute is written but off), `make gds`,
+(reference model self-check and vectors), `make eco` (the shift-mode
+crossings listed with `scan_en` free, before and after; edits that add cells and reroute, written but off; then flavour changes
+on the routed database that move no cell or wire: early clock subtrees slowed,
+tree cells moved to LVT where insertion and setup allow, hold and slew mended;
+its buffer repair with an incremental reroute is written but off), `make gds`,
 `make handoff`, and
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
