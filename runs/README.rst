@@ -107,3 +107,9 @@ for byte to f5's, so the final stage, the GDS and the hand-off views were not
 rebuilt, and its row repeats f5's final figures. Its shift-mode list on the
 result (``reports/5_eco_shift_hold.txt``) reads -131.8 ps at SS and -108.0 ps
 at FF on the same 49 endpoints, as sign-off did on f5.
+
+``make signoff`` on a clean checkout of ``b5cd78a``, with f8's build folder,
+rebuilt nothing and ran ``signoff run`` and the own checks again on that
+database: ``SIGNOFF OPEN`` with 26 items passed and slack and clocks open on
+their listed rows, and own checks 14 passed, 1 open, 0 failed. Its recorded figures equal
+f5's.

@@ -174,7 +174,12 @@ of `40b9db5`. The commits after it add the record of the release run, the
 note of the clock-stage trial's global route, and the ECO stage's shift-mode
 list and its edits that add cells (off), with the record of run f7. With the
 edits off, the ECO stage rebuilt on f5's routed database gives f5's final
-database again (run f8, see the run table).
+database again (run f8, see the run table). `make signoff` on a clean checkout
+of `b5cd78a`, with f8's build folder, rebuilt no stage and ran
+the checks again: `SIGNOFF OPEN lory_bfd (not signed off): 26 passed; open:
+slack, clocks`, and our own checks with 14 passed, 1 open (the port-register spread) and 0 failed; `runs/signoff.csv` did not
+change. CI passed on a clean clone of `b5cd78a` (`.ci/run`, empty HOME).
+The commit after it adds only this note.
 
 ## Building and testing
 
