@@ -1,7 +1,8 @@
 # Engineering changes on the routed database that add cells, rerouted
-# incrementally: delay cells on the shift-mode hold misses between the clocks,
-# and a second driver for clock leaf nets whose far sinks see a slow edge.
-# The flavour changes follow in flow/eco.tcl on this stage's extraction.
+# incrementally: delay on the fabric clock and on the crossing D pins for the
+# shift-mode hold misses between the clocks, and a second driver for clock leaf
+# nets whose far sinks see a slow edge. Only cells that the platform allows are
+# used. The flavour changes follow in flow/eco.tcl on this stage's extraction.
 source flow/eco_common.tcl
 
 load_stage 5_route
@@ -20,36 +21,34 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
 set_parasitics_estimate
 read_extracted [file join $out_dir 5_route.spef]
+
+# The shift view of flow/eco_shift.tcl: scan_en free, so that the scan cells' D
+# checks that sign-off times in shift are seen, and hold within one clock left
+# to the function view, where the earlier stages repaired it. The clock leaves
+# below need only edges and the port paths, which this view times as well.
 set ::clock_tree_built 1
-read_constraints
+read_sdc $sdc_shift
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks fab_clk]
 set block [ord::get_db_block]
 
-# Earliest arrival at a pin at one corner (ps), whatever constrains it. In the
-# function view the paths between the clocks have no hold check, so the
-# unconstrained search still gives their arrival.
-proc min_arrival {pin corner} {
-  set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin -unconstrained] 0]
+# Worst hold slack between two clocks at one corner (ps)
+proc worst_hold {from to corner} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -from [get_clocks $from] \
+    -to [get_clocks $to] -group_path_count 1] 0]
   if {$path_end eq ""} {
-    error "eco_edit: no path to [get_full_name $pin] at $corner"
+    error "eco_edit: no hold path from $from to $to at $corner"
   }
-  return [sta::time_sta_ui [[$path_end path] arrival]]
+  return [sta::time_sta_ui [$path_end slack]]
 }
 
-# Shift-mode hold list of flow/eco_shift.tcl: endpoint, slack at SS, at FF
-proc read_shift_list {file} {
-  set list {}
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
-      error "eco_edit: unparsed line in $file: $line"
-    }
-    lappend list $line
+proc pin_hold {pin corner} {
+  set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $pin] 0]
+  if {$path_end eq ""} {
+    error "eco_edit: no hold path to [get_full_name $pin] at $corner"
   }
-  close $handle
-  return $list
+  return [sta::time_sta_ui [$path_end slack]]
 }
 
 # Clock sinks of a net: its input pins other than the tree's dummy loads
@@ -88,32 +87,96 @@ set pins_before [net_pins]
 global_route -start_incremental
 
 # Shift-mode hold
-# Each endpoint that misses, or keeps less than the margin, gets delay cells
-# next to its pin, one at a time, until its earliest arrival has grown by what
-# it lacks at both corners.
-set shift_list [read_shift_list [file join $report_dir 5_route_shift_hold.txt]]
+# In shift both clock pins come from one tester clock. The fabric tree arrives
+# about 190 ps before the core tree, so the fabric-to-core D pins miss hold and
+# the core-to-fabric ones have it to spare. Both directions have paths of one
+# register and one inverter (bridge_addr to u_regs.address, bridge_rdata to
+# ahb_rdata), so a delay on the fabric clock alone moves slack from one side to
+# the other: in run f5 the two worst add up to 51 ps at SS and 18 ps at FF, and
+# derating on the added cells takes part of that. So the fabric clock is
+# delayed, at its pin, as far as the core-to-fabric side keeps its margin, and
+# each fabric-to-core D pin that still lacks its margin gets delay cells of its
+# own.
+set fabric_net [get_nets $fabric_clock_net]
+if {$fabric_net eq ""} {
+  error "eco_edit: no net $fabric_clock_net"
+}
+set fabric_x 0
+set fabric_y 0
+set fabric_loads [[$block findNet $fabric_clock_net] getITerms]
+if {![llength $fabric_loads]} {
+  error "eco_edit: $fabric_clock_net drives no cell"
+}
+foreach iterm $fabric_loads {
+  lassign [inst_pin_location $iterm] x y
+  incr fabric_x $x
+  incr fabric_y $y
+}
+set fabric_x [expr {$fabric_x / [llength $fabric_loads]}]
+set fabric_y [expr {$fabric_y / [llength $fabric_loads]}]
+
+set shift_before {}
+foreach corner {slow fast} {
+  dict set shift_before $corner [list [worst_hold fab_clk core_clk $corner] [worst_hold core_clk fab_clk $corner]]
+}
+set fabric_cells 0
+set step_slow 0.0
+set step_fast 0.0
+set back [list [worst_hold core_clk fab_clk slow] [worst_hold core_clk fab_clk fast]]
+while {$fabric_cells < $fabric_delay_limit} {
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $fabric_delay_cell -net $fabric_net \
+    -buffer_name fabric_delay_ -net_name fabric_delay_net_]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "eco_edit: no delay cell was created on $fabric_clock_net"
+  }
+  $inst setLocation $fabric_x $fabric_y
+  $inst setPlacementStatus PLACED
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  incr fabric_cells
+  set now [list [worst_hold core_clk fab_clk slow] [worst_hold core_clk fab_clk fast]]
+  # Stop where one more cell, taking as much as the most that one has taken,
+  # would leave the core-to-fabric side under its margin at either corner.
+  set step_slow [expr {max($step_slow, [lindex $back 0] - [lindex $now 0])}]
+  set step_fast [expr {max($step_fast, [lindex $back 1] - [lindex $now 1])}]
+  set next_slow [expr {[lindex $now 0] - $step_slow}]
+  set next_fast [expr {[lindex $now 1] - $step_fast}]
+  if {[lindex $now 0] < $fabric_keep || [lindex $now 1] < $fabric_keep} {
+    error "eco_edit: fabric clock delay left [format "%.1f %.1f" {*}$now] ps core-to-fabric hold (margin $fabric_keep)"
+  }
+  set back $now
+  if {$next_slow < $fabric_keep || $next_fast < $fabric_keep} {
+    break
+  }
+}
+set shift_middle {}
+foreach corner {slow fast} {
+  dict set shift_middle $corner [list [worst_hold fab_clk core_clk $corner] [worst_hold core_clk fab_clk $corner]]
+}
+puts "eco_edit: $fabric_cells delay cells on $fabric_clock_net"
+
+set shift_ends {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -from [get_clocks fab_clk] \
+    -to [get_clocks core_clk] -slack_max $shift_eco_margin -group_path_count 100000 -endpoint_path_count 1] {
+    dict set shift_ends [get_full_name [$path_end pin]] 1
+  }
+}
 set shift_cells 0
 set shift_report {}
-foreach entry $shift_list {
-  lassign $entry endpoint slow_slack fast_slack
-  set need_slow [expr {$shift_eco_margin - $slow_slack}]
-  set need_fast [expr {$shift_eco_margin - $fast_slack}]
-  if {$need_slow <= 0 && $need_fast <= 0} {
-    continue
-  }
+foreach endpoint [lsort [dict keys $shift_ends]] {
   set pin [get_pins $endpoint]
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL"} {
     error "eco_edit: $endpoint is not a cell pin"
   }
   lassign [inst_pin_location $iterm] pin_x pin_y
-  set base_slow [min_arrival $pin slow]
-  set base_fast [min_arrival $pin fast]
+  set slow_slack [pin_hold $pin slow]
+  set fast_slack [pin_hold $pin fast]
   set count 0
   while {1} {
-    set gain_slow [expr {[min_arrival $pin slow] - $base_slow}]
-    set gain_fast [expr {[min_arrival $pin fast] - $base_fast}]
-    if {$gain_slow >= $need_slow && $gain_fast >= $need_fast} {
+    set slow_now [pin_hold $pin slow]
+    set fast_now [pin_hold $pin fast]
+    if {$slow_now >= $shift_eco_margin && $fast_now >= $shift_eco_margin} {
       break
     }
     if {$count == $shift_chain_limit} {
@@ -131,9 +194,13 @@ foreach entry $shift_list {
     incr shift_cells
   }
   lappend shift_report [format "%-40s %7.1f %7.1f %2d %7.1f %7.1f" $endpoint $slow_slack $fast_slack $count \
-    $gain_slow $gain_fast]
+    $slow_now $fast_now]
 }
-puts "eco_edit: $shift_cells delay cells on [llength $shift_report] shift-mode hold endpoints"
+set shift_after {}
+foreach corner {slow fast} {
+  dict set shift_after $corner [list [worst_hold fab_clk core_clk $corner] [worst_hold core_clk fab_clk $corner]]
+}
+puts "eco_edit: $shift_cells delay cells on [llength $shift_report] fabric-to-core D pins"
 
 # Far clock sinks
 # A leaf net (one that drives registers only) with a sink edge slower than the
@@ -261,7 +328,107 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco_edit: [dict size $moved_cells] cells new or moved, $rerouted nets to reroute"
+
+# Around each new or moved cell
+# The cells beside it have their pins reached anew, and wires of other nets may
+# pass over its pins on the layers of pin access. In run f7 only the nets of the
+# changed cells were rerouted: the router kept 323 M1 and 762 M2 spacing
+# violations through two iterations and stopped on a pin without access point
+# (DRT-1231) of a register that no change touched. Here the nets of every cell
+# within reroute_halo of a changed cell, and every net with a wire on
+# reroute_layers inside that halo, are rerouted too.
+set halo [expr {round($reroute_halo * 1000)}]
+set bin 10000
+set halo_bins {}
+foreach name [dict keys $moved_cells] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend halo_bins $bx,$by [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+proc in_halo {x0 y0 x1 y1} {
+  upvar 1 halo_bins halo_bins bin bin
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $halo_bins $bx,$by]} {
+        continue
+      }
+      foreach box [dict get $halo_bins $bx,$by] {
+        lassign $box hx0 hy0 hx1 hy1
+        if {$x0 < $hx1 && $x1 > $hx0 && $y0 < $hy1 && $y1 > $hy0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set neighbours 0
+set near_nets 0
+foreach inst [$block getInsts] {
+  if {[dict exists $moved_cells [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![in_halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [destroy_wire $net]} {
+      incr near_nets
+    }
+  }
+}
+set over_nets 0
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set on 0
+      foreach layer $layers {
+        if {$layer in $reroute_layers} {
+          set on 1
+        }
+      }
+      if {$on && [in_halo [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit && [destroy_wire $net]} {
+    incr over_nets
+  }
+}
+incr rerouted [expr {$near_nets + $over_nets}]
+puts "eco_edit: [dict size $moved_cells] cells new or moved, $neighbours cells beside them; nets to reroute:\
+  [expr {$rerouted - $near_nets - $over_nets}] changed, $near_nets of neighbours, $over_nets over the changes"
 global_route -end_incremental
 global_connect
 
@@ -288,11 +455,18 @@ set report [open [file join $report_dir 5_edit.txt] w]
 puts $report "5_edit: changes on the routed database of 5_route (timing figures on the SPEF of 5_route,"
 puts $report "before the reroute; flow/eco.tcl reports them again on the new extraction)"
 puts $report ""
-puts $report "Shift-mode hold: endpoint, slack at SS and FF before (ps), delay cells, arrival gained at SS and FF (ps)"
+puts $report "Shift-mode hold between the clocks, scan_en free (worst fabric-to-core, core-to-fabric; ps)"
+foreach {label figures} [list before $shift_before "after the fabric clock delay" $shift_middle \
+  "after the D pin delay" $shift_after] {
+  puts $report [format "  %-30s SS %7.1f %7.1f   FF %7.1f %7.1f" $label {*}[dict get $figures slow] \
+    {*}[dict get $figures fast]]
+}
+puts $report "$fabric_cells delay cells ($fabric_delay_cell) on $fabric_clock_net, core-to-fabric margin $fabric_keep ps"
+puts $report "D pins: endpoint, slack at SS and FF before (ps), delay cells, slack at SS and FF after (ps)"
 foreach line $shift_report {
   puts $report "  $line"
 }
-puts $report "$shift_cells delay cells ($shift_delay_cell) on [llength $shift_report] endpoints, margin $shift_eco_margin ps"
+puts $report "$shift_cells delay cells ($shift_delay_cell) on [llength $shift_report] D pins, margin $shift_eco_margin ps"
 puts $report ""
 puts $report "Clock leaves with a second driver (edge over $leaf_slew_limit ps at SS or a port register beyond $leaf_far um;"
 puts $report "sinks beyond $leaf_near um move)"
@@ -302,7 +476,10 @@ foreach line $split_report {
 puts $report "$split leaves split"
 puts $report ""
 puts $report [format "%-34s %21s" "cells new or moved" [dict size $moved_cells]]
+puts $report [format "%-34s %21s" "cells beside them" $neighbours]
 puts $report [format "%-34s %21s" "nets rerouted" $rerouted]
+puts $report [format "%-34s %21s" "  of which of neighbours" $near_nets]
+puts $report [format "%-34s %21s" "  of which over the changes" $over_nets]
 puts $report [format "%-34s %21.1f" "detailed route (min)" $route_minutes]
 puts $report [format "%-34s %21s" "router violations" $markers]
 close $report

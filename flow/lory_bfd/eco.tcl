@@ -38,24 +38,35 @@ set eco_setup_margin 8
 set eco_reroute 0
 
 
-# Edits that add cells (flow/eco_edit.tcl) stay off. In run f7 their detailed
-# route worked over the whole die at 19 minutes an iteration, and in its first
-# two attempts stopped on a pin without access point (DRT-1231) away from the
-# edits, so that each retry began again at the first iteration. Off, the stage
-# passes the routed database on unchanged.
-set eco_edits 0
+# Edits that add cells (flow/eco_edit.tcl). Run f7 used HB4xp67 delay cells,
+# which the platform's and this flow's dont_use bar, and rerouted only the nets
+# of the changed cells; its detailed route did not converge. The edits now use
+# allowed cells and reroute the nets around the changes as well.
+set eco_edits 1
 
 # Shift-mode hold between the clocks
 # Endpoints under this slack (ps) at either corner are listed by flow/eco_shift.tcl.
 set shift_list_bound 30.0
-# Each listed endpoint gets delay cells before its pin until its arrival has
-# grown by the shift miss plus this margin at both corners (ps). The margin
-# covers the wires that the new cells bring, which the estimate leaves out.
-set shift_eco_margin 25.0
-# HB4xp67 in RVT adds about 68 ps at SS and 34 ps at FF before a scan flop's D
-# pin (zero wire, u_regs.address[14], run f5), three times a BUFx2's delay.
-set shift_delay_cell HB4xp67_ASAP7_75t_R
+# The fabric clock pin's net gets delay cells, placed by its loads, as long as
+# the worst core-to-fabric hold in shift keeps this margin (ps) at both corners
+# after the next cell. On run f5's database seven BUFx4 (SLVT) gave the
+# fabric-to-core side 130 ps at SS and 84 ps at FF (estimated wires).
+set fabric_clock_net fab_clk
+set fabric_delay_cell BUFx4_ASAP7_75t_SL
+set fabric_delay_limit 12
+set fabric_keep 25.0
+# Each fabric-to-core D pin still under this slack (ps) at either corner then
+# gets BUFx2 (RVT) delay cells before it, about 10 ps each at FF, until it has
+# the margin at both. The margin covers the wires that the new cells bring,
+# which the estimate leaves out.
+set shift_eco_margin 20.0
+set shift_delay_cell BUFx2_ASAP7_75t_R
 set shift_chain_limit 8
+
+# Reroute around the changes: nets of cells within this distance (um) of a new
+# or moved cell, and nets with a wire on these layers inside it
+set reroute_halo 0.3
+set reroute_layers {M1 V1 M2 V2}
 
 # Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
 # port register further than leaf_far (um) from its driver, gets a second driver for its
