@@ -329,112 +329,34 @@ foreach net [$block getNets] {
   }
 }
 
-# Around each new or moved cell
-# The cells beside it have their pins reached anew, and wires of other nets may
-# pass over its pins on the layers of pin access. In run f7 only the nets of the
-# changed cells were rerouted: the router kept 323 M1 and 762 M2 spacing
-# violations through two iterations and stopped on a pin without access point
-# (DRT-1231) of a register that no change touched. Here the nets of every cell
-# within reroute_halo of a changed cell, and every net with a wire on
-# reroute_layers inside that halo, are rerouted too.
-set halo [expr {round($reroute_halo * 1000)}]
-set bin 10000
-set halo_bins {}
-foreach name [dict keys $moved_cells] {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend halo_bins $bx,$by [list $x0 $y0 $x1 $y1]
-    }
-  }
-}
-proc in_halo {x0 y0 x1 y1} {
-  upvar 1 halo_bins halo_bins bin bin
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $halo_bins $bx,$by]} {
-        continue
-      }
-      foreach box [dict get $halo_bins $bx,$by] {
-        lassign $box hx0 hy0 hx1 hy1
-        if {$x0 < $hx1 && $x1 > $hx0 && $y0 < $hy1 && $y1 > $hy0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set neighbours 0
-set near_nets 0
-foreach inst [$block getInsts] {
-  if {[dict exists $moved_cells [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![in_halo [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [destroy_wire $net]} {
-      incr near_nets
-    }
-  }
-}
-set over_nets 0
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set hit 0
-  $path_itr begin $wire
-  while {!$hit && [$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      set on 0
-      foreach layer $layers {
-        if {$layer in $reroute_layers} {
-          set on 1
-        }
-      }
-      if {$on && [in_halo [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set hit 1
-        break
-      }
-    }
-  }
-  if {$hit && [destroy_wire $net]} {
-    incr over_nets
-  }
-}
-incr rerouted [expr {$near_nets + $over_nets}]
-puts "eco_edit: [dict size $moved_cells] cells new or moved, $neighbours cells beside them; nets to reroute:\
-  [expr {$rerouted - $near_nets - $over_nets}] changed, $near_nets of neighbours, $over_nets over the changes"
+# Guides for the changed nets come from the incremental global route below.
+# The detailed route then starts from the guides of every net, with no wire
+# kept. Three incremental routes on this flow's routed databases kept over a
+# thousand M1 and M2 spacing violations: run e1 (1,798 after two passes, 638
+# nets around 322 buffers), run f7 (323 M1 and 767 M2 after its first
+# iteration, 196 HB4xp67 cells) and run f9, this stage with only allowed cells
+# and the nets of the 404 cells beside the changes rerouted as well (318 M1 and
+# 773 M2 after iteration 0, 2,560 in all; stopped in its first iteration). So
+# alike a count with other cells and other nets points to the routes read back
+# from the database rather than to the edits; that cause is inferred, not
+# shown. The route stage's detailed route from guides ended with none on the
+# same placement, in about the time that each incremental route took.
+set moved_count [dict size $moved_cells]
+puts "eco_edit: $moved_count cells new or moved, $rerouted nets with changed pins"
 global_route -end_incremental
 global_connect
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [destroy_wire $net]} {
+    incr unwired
+  }
+}
+puts "eco_edit: wires of $unwired more nets removed, every net routed from its guides"
 
 set route_start [clock seconds]
-eco_detailed_route [list -output_drc [file join $report_dir 5_edit_drc.rpt] -droute_end_iter 64 -verbose 1] \
-  [file join $report_dir 5_edit_route.log] 3
+eco_detailed_route [list -output_drc [file join $report_dir 5_edit_drc.rpt] -droute_end_iter 64 \
+  -drc_report_iter_step 8 -verbose 1] \
+  [file join $report_dir 5_edit_route.log] 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 set markers [drt::detailed_route_num_drvs]
 check_antennas -report_file [file join $report_dir 5_edit_antennas.txt]
@@ -476,10 +398,8 @@ foreach line $split_report {
 puts $report "$split leaves split"
 puts $report ""
 puts $report [format "%-34s %21s" "cells new or moved" [dict size $moved_cells]]
-puts $report [format "%-34s %21s" "cells beside them" $neighbours]
-puts $report [format "%-34s %21s" "nets rerouted" $rerouted]
-puts $report [format "%-34s %21s" "  of which of neighbours" $near_nets]
-puts $report [format "%-34s %21s" "  of which over the changes" $over_nets]
+puts $report [format "%-34s %21s" "nets with changed pins" $rerouted]
+puts $report [format "%-34s %21s" "other nets routed from guides" $unwired]
 puts $report [format "%-34s %21.1f" "detailed route (min)" $route_minutes]
 puts $report [format "%-34s %21s" "router violations" $markers]
 close $report

@@ -39,9 +39,9 @@ set eco_reroute 0
 
 
 # Edits that add cells (flow/eco_edit.tcl). Run f7 used HB4xp67 delay cells,
-# which the platform's and this flow's dont_use bar, and rerouted only the nets
-# of the changed cells; its detailed route did not converge. The edits now use
-# allowed cells and reroute the nets around the changes as well.
+# which the platform's and this flow's dont_use bar, and routed incrementally;
+# its detailed route did not converge. The edits now use allowed cells, and
+# every net is routed again from its guides.
 set eco_edits 1
 
 # Shift-mode hold between the clocks
@@ -62,11 +62,6 @@ set fabric_keep 25.0
 set shift_eco_margin 20.0
 set shift_delay_cell BUFx2_ASAP7_75t_R
 set shift_chain_limit 8
-
-# Reroute around the changes: nets of cells within this distance (um) of a new
-# or moved cell, and nets with a wire on these layers inside it
-set reroute_halo 0.3
-set reroute_layers {M1 V1 M2 V2}
 
 # Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
 # port register further than leaf_far (um) from its driver, gets a second driver for its
