@@ -29,8 +29,10 @@ cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_
   flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
-eco_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
-  flow/eco_edit.tcl flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc
+edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
+  flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc
+eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
+  flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 
@@ -86,11 +88,15 @@ $(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-$(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha256
+# The edits that add cells, with their route, and the flavour pass are stages
+# of their own, so that a change to the second keeps the first's database.
+$(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_route_extract.log
 	SHIFT_STAGE=5_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_route_shift.log
 	$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $(LOGS)/5_edit.log
 	EXTRACT_STAGE=5_edit $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_edit_extract.log
+
+$(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 	SHIFT_STAGE=5_eco $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_eco_shift.log
 

@@ -31,6 +31,60 @@ set setup_short [lindex [violations max slow $eco_setup_margin] 0]
 balance_clock_flavours $clock_port $sram_advance 0.0 $balance_guard $flavour_rounds {} {SL L} 1.3 \
   [list expr "\[lindex \[violations max slow $eco_setup_margin\] 0\] <= $setup_short"]
 
+# Setup misses at SS mended by flavour: each cell of a failing path goes to the
+# next faster flavour where the hold slack at its outputs keeps this room (ps).
+# Run f10's full reroute of the edited database left one clock-gate enable at
+# -1.7 ps after the step above; nothing else in this pass speeds a path up.
+set eco_setup_hold_room 15.0
+proc repair_setup_by_flavour {steps hold_room rounds} {
+  set total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set chosen {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+      -endpoint_path_count 1] {
+      set path [$path_end path]
+      set start [get_full_name [[$path start_path] pin]]
+      set endpoint [get_full_name [$path_end pin]]
+      foreach pin [$path pins] {
+        set name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$name ne $endpoint && $iterm ne "NULL" && [$iterm isOutputSignal]} {
+          dict lappend chosen [$iterm getInst] $pin
+        }
+        if {$name eq $start} {
+          break
+        }
+      }
+    }
+    set swapped 0
+    dict for {inst pins} $chosen {
+      set faster [clock_slower_master [$inst getMaster] $steps]
+      if {$faster eq ""} {
+        continue
+      }
+      set room 1e9
+      foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && abs($slack) < 1e6} {
+          set room [expr {min($room, $slack)}]
+        }
+      }
+      if {$room < $hold_room} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr swapped
+    }
+    puts "eco: setup round $round, [dict size $chosen] cells on failing paths, $swapped made faster"
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  return $total
+}
+set quickened [repair_setup_by_flavour $eco_slew_steps $eco_setup_hold_room $eco_flavour_rounds]
+
 set slowed [repair_hold_by_flavour $eco_hold_steps $eco_flavour_setup_room $eco_flavour_rounds]
 set hastened [repair_slew_by_flavour $eco_slew_steps slow $eco_flavour_rounds]
 incr hastened [repair_slew_by_flavour $eco_slew_steps fast $eco_flavour_rounds]
@@ -58,7 +112,7 @@ if {![open_items $flavoured] || !$eco_reroute} {
   dict for {figure value} $before {
     puts $report [format "%-34s %10s %10s" $figure $value [dict get $flavoured $figure]]
   }
-  puts $report "$slowed cells slowed for hold and $hastened drivers made faster for slew by flavour; no cell moved and no net was rerouted"
+  puts $report "$quickened cells made faster for setup, $slowed slowed for hold and $hastened drivers made faster for slew by flavour; no cell moved and no net was rerouted"
   if {[open_items $flavoured]} {
     puts $report "[open_items $flavoured] hold, slew or capacitance items are left, and buffer repair with a reroute is off (eco_reroute)"
   }
