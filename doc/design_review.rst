@@ -106,8 +106,8 @@ answered by a run or a test named in its row.
        with their advance, and a target arrival per branch.
      - ``scripts/clock_report.tcl`` on the routed database at SS and FF
        (run f5, record "Whole sign-off run f5 from a clean checkout"): 58.3 ps
-       of skew at SS and 58.7 ps at FF, within limit. Run f2 had failed with
-       105.4 ps and 95.8 ps.
+       of skew at SS and 58.7 ps at FF, within limit; run f10: 36.3 ps and
+       50.6 ps. Run f2 had failed with 105.4 ps and 95.8 ps.
    * - R10
      - Pilot port registers (west) at A and report port registers (east) at
        A + 70 ps meet the 80 ps skew, but the fewer report registers sit 48 ps
@@ -117,9 +117,11 @@ answered by a run or a test named in its row.
      - Port registers hang on leaf branches balanced to one arrival, with a
        25 ps spread target.
      - the port checks of sign-off and ``scripts/clock_report.tcl`` on the
-       routed database. Run f5 passes sign-off's port check, but its spread is
-       27.8 ps at SS against the 25 ps target (22.2 ps at FF), which stays
-       open.
+       routed database. Run f5 passed sign-off's port check, but its spread
+       was 27.8 ps at SS against the 25 ps target, from one register hung
+       65 um from its leaf driver. Run f10, whose ECO gives that register a
+       driver of its own (record "Routed ECO runs f9 and f10"): 15.5 ps at SS
+       and 18.2 ps at FF.
    * - R11
      - (6,760 + 6,993) um2 over the first outline of 234 x 117 um is 50.2%,
        not the 53% starting utilization.
@@ -230,11 +232,13 @@ answered by a run or a test named in its row.
        ECO stage slows early subtrees by flavour on the routed wires.
      - clock-stage runs c15 to c21 (record "Clock tree without long stubs"),
        and run f5: skew 58.3 ps and insertion 323.8 ps at SS on the routed
-       database. Sign-off's clock slew still fails on 34 of 9,730 pins
-       (86.8 ps at TT) behind five leaf nets whose sinks lie 40 to 95 um
-       from their driver, so the finding stays open for those leaves. The
-       ECO stage's second driver for such leaves did not finish routing in
-       run f7 (record "Routed ECO run f7") and is off. Fix pending.
+       database, but clock slew 86.8 ps at TT on 34 of 9,730 pins behind
+       five leaf nets whose sinks lay 40 to 95 um from their driver. The ECO
+       stage gives such leaves a second driver beside their far sinks (nine
+       leaves); in run f10 (record "Routed ECO runs f9 and f10") sign-off's
+       clock check passes, and the clock report reads skew 36.3 ps and
+       insertion 325.3 ps at SS, port-register spread 15.5 ps at SS and
+       18.2 ps at FF.
    * - R20
      - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
        so the west sinks are reached over 146 um and the latest sink of f2 is
@@ -265,13 +269,15 @@ answered by a run or a test named in its row.
      - Hold is repaired in a session of its own on the shift constraints
        after the tree, with a 30 ps margin. No exception is taken between
        the clocks, since it would also hide the lockup latch's path.
-     - slack check of sign-off in the shift mode on run f5, and
-       ``make check-scan`` through all 8 chains. The chains pass, but shift
-       hold still fails by 131.8 ps at SS on 49 D pins of the bridge's core
-       registers. The repair session held ``scan_en`` at 1, and so did not see
-       the D checks that sign-off times. The ECO stage now lists those
-       crossings with ``scan_en`` free on every build; its delay cells for
-       them did not finish routing in run f7 and are off. Fix pending.
+     - ``make check-scan`` through all 8 chains, and the slack check of
+       sign-off in the shift mode. On run f5 shift hold failed by 131.8 ps at
+       SS on 49 D pins of the bridge's core registers: the repair session
+       held ``scan_en`` at 1 and so did not see the D checks that sign-off
+       times. The ECO stage now reads the crossings with ``scan_en`` free,
+       delays the fabric tree at its pin as far as the crossings back into
+       the fabric keep 25 ps, and gives the 49 D pins ``BUFx2`` delay cells
+       for the rest; on run f10 sign-off's shift-mode hold passes (worst
+       crossing +79.6 ps at SS, +15.4 ps at FF). No exception is taken.
    * - R23
      - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
        drive logic without a buffer, so the block's input timing depends on

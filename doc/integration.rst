@@ -8,11 +8,12 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-The block is not signed off. Its figures come from run f5, a whole
-``make signoff`` from a clean checkout, whose record is the run record
-"Whole sign-off run f5 from a clean checkout". That run fails two sign-off
-items, hold in the shift mode and clock slew at TT, and our own port-register
-spread target at SS. Each is described where it concerns integration.
+Its figures come from run f10, the ECO stage of commit ``8243b45`` on the
+routed database of run f5, judged by ``make signoff`` on a clean checkout of
+``bd9aeb4`` with ``SIGNOFF PASS`` (record "Routed ECO runs f9 and f10"),
+except where a figure names run f5. Run f10 closes the three items that run
+f5 left open: hold in the shift mode, clock slew at TT and the port-register
+spread.
 
 
 Views
@@ -94,14 +95,20 @@ registers, not from the clock pin. The table gives that latency, which is the
 arrival that a neighbor's registers are balanced against at the top. The
 clock report gives it for each build, with the register nearest the mean.
 
-.. table:: Mean register arrival from the clock pin, run f5 (ps)
+.. table:: Mean register arrival from the clock pin, run f10 (ps)
 
    ============  ======  ======
    Clock         SS      FF
    ============  ======  ======
-   ``core_clk``  270.8   183.5
-   ``fab_clk``   119.0   78.5
+   ``core_clk``  288.4   188.9
+   ``fab_clk``   245.2   159.3
    ============  ======  ======
+
+The ``fab_clk`` tree starts with six ``BUFx4`` cells at its pin
+(``fabric_delay_*``), which the ECO stage adds for hold in the shift mode
+(below). In run f5, without them and before the full reroute of the ECO
+stage, the figures were 270.8 / 183.5 ps for ``core_clk`` and 119.0 / 78.5 ps
+for ``fab_clk``.
 
 Clock arrival at the macros and root gates
 ------------------------------------------
@@ -117,42 +124,42 @@ difference, and so do the skew and the hold from its outputs. For example, a
 256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
 budgeted. The clock reports also give each root gate's gated output.
 
-.. table:: ``core_clk`` rise arrival from the clock pin, run f5 (ps)
+.. table:: ``core_clk`` rise arrival from the clock pin, run f10 (ps)
 
    ========================================================  ======================  ========  =====  =====  =====  =====
    Pin                                                       Cell                    Internal  SS     SS     FF     FF
                                                                                      budget    early  late   early  late
    ========================================================  ======================  ========  =====  =====  =====  =====
-   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.8  246.5  146.9  168.5
-   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.2  246.6  147.0  169.1
-   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  220.7  256.6  150.1  174.0
-   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.2  246.5  146.9  169.0
-   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  216.9  252.5  154.0  178.7
-   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  217.4  253.0  154.4  179.1
-   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  216.9  252.6  154.1  178.8
-   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  217.7  253.4  154.7  179.5
-   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  228.3  266.0  156.2  182.0
-   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.3  263.5  153.2  175.7
-   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  215.7  249.3  145.8  168.1
-   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  212.9  245.1  144.9  166.4
-   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  226.4  261.4  156.6  180.2
-   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  221.3  257.1  151.6  175.7
-   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  222.4  257.1  149.8  172.9
-   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   27.9   34.0   19.1   23.1
-   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   27.9   33.9   19.1   23.0
-   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   27.3   33.0   18.4   22.0
-   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.6   32.0   17.6   20.9
-   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0   71.1   82.9   46.6   54.1
-   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0   70.9   82.6   46.4   53.8
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.9  246.7  147.0  168.6
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.0  246.4  146.7  168.8
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  225.3  262.1  151.7  175.9
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  213.9  246.3  146.7  168.7
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.3  261.3  156.6  181.8
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  261.9  157.0  182.2
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.4  261.4  156.7  181.9
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  225.1  262.2  157.3  182.5
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  247.5  288.8  162.7  190.0
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  245.3  282.1  157.9  181.3
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  231.2  267.7  151.0  174.3
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  224.4  258.8  149.0  171.3
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  247.2  285.8  163.4  188.4
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  237.1  275.9  156.9  182.1
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  241.2  278.7  155.5  179.7
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   28.0   34.1   19.2   23.2
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   28.0   34.0   19.2   23.1
+   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   27.4   33.1   18.5   22.1
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.9   32.4   17.9   21.3
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   74.2   86.5   47.5   55.2
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_L``          0   74.0   86.2   47.3   54.8
    ========================================================  ======================  ========  =====  =====  =====  =====
 
 The specification's targets at SS are 245 ps at the clock pins of the ten
 256-word memories and 260 ps at the other five, which with their budgets meet
-the 290 ps of the flops. On run f5 the skew over all core flops and SRAM clock
-pins, with the budgets added, is 58.3 ps at SS and 58.7 ps at FF, and the
-latest core sink arrives at 323.8 ps at SS. Both are within their limits
-(80 ps and 350 ps). The ECO stage moved three root gates to LVT, which the
-table shows.
+the 290 ps of the flops. On run f10 the skew over all core flops and SRAM clock
+pins, with the budgets added, is 36.3 ps at SS and 50.6 ps at FF, and the
+latest core sink arrives at 325.3 ps at SS (clock report on the final database
+and its extraction). Both are within their limits (80 ps and 350 ps). The ECO
+stage's flavour pass sets the root gates' flavours, which the table shows.
 
 
 Resets
@@ -299,7 +306,15 @@ length returns its input inverted.
 The 99 fabric-domain flops head chain 7, followed by a lockup latch
 (``scan_lockup_7``, a ``DLLx1`` on ``fab_clk``) before the first core flop,
 because the two trees have different insertion delays even on one tester
-clock. The latch takes no shift cycle. ``make handoff`` writes the full table
+clock. The latch takes no shift cycle.
+
+The register bridge's buses cross between the clocks through one register
+and one inverter each way, and in shift the tester's edge reaches both trees
+at once. The ECO stage delays the fabric tree at its pin as far as the
+core-to-fabric crossings keep 25 ps of hold, and gives each fabric-to-core D
+pin of ``u_regs`` ``BUFx2`` delay cells (217 on 49 pins in run f10) for the
+rest, so that both directions meet hold in shift at SS and FF
+(record "Routed ECO runs f9 and f10"). ``make handoff`` writes the full table
 with the first and last flop of each chain.
 
 .. table:: Scan chains, run f5
@@ -317,11 +332,9 @@ with the first and last flop of each chain.
 
 The chains hold 9,729 flops in all. Shift itself passes the flush
 simulation of ``make check-scan`` through all eight chains. Sign-off's
-shift-mode hold still misses on run f5, by 131.8 ps at SS and 108.0 ps at FF,
-on 49 D pins of the register bridge's core-side registers, which are fed from
-fabric flops through one inverter. With ``scan_en`` high those D pins are not
-loaded, so the miss does not disturb shift, but it must be repaired before the
-block is signed off.
+shift-mode hold, which also times the scan cells' D pins, passes on run f10;
+the worst crossing into the core is +79.6 ps at SS and +15.4 ps at FF
+(``reports/5_eco_shift_hold.txt``). In run f5 it missed by 131.8 ps at SS.
 
 
 Physical
@@ -364,13 +377,13 @@ bank and 0.4 mW for each smaller memory. That 2.5% is the block's share of the
 chip's budget. The drop of the chip grid up to the block's pins adds to it, so
 the chip must hold its own grid to the rest of its budget.
 
-.. table:: Power figures, run f5 (whole sign-off run, typical corner)
+.. table:: Power figures, run f10 (whole sign-off run, typical corner)
 
    ==================================  ================================
    Figure                              Value
    ==================================  ================================
-   static drop, worst rail             1.97% (13.8 mV), limit 2.5%
-   power on the sustained workload     43.7 mW (cell leakage 2.2 mW)
+   static drop, worst rail             1.96% (13.7 mV), limit 2.5%
+   power on the sustained workload     43.4 mW (cell leakage 2.2 mW)
    ==================================  ================================
 
 

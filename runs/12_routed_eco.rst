@@ -120,3 +120,57 @@ own). On f10 (``reports/5_eco.txt``)::
 The 5_edit database of f10 was built at ``65af5e0``; the edit stage's inputs
 are the same at ``8243b45``, whose stamp for the new stage was written on the
 kept database, so only the flavour pass ran again there.
+
+Sign-off
+--------
+
+``make handoff`` on ``8243b45`` built the final database, the GDS and the
+hand-off views from f10's ECO result. ``make signoff`` on a clean checkout of
+``bd9aeb4`` (``signoff/pending`` empty), with that build folder, rebuilt no
+stage and ended::
+
+   SIGNOFF PASS lory_bfd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Before it, a timing-only run (``--only timing`` on ``8243b45``, with f5's three
+pending rows still listed) had failed only because nothing failed under those
+rows any more::
+
+   FAIL  slack   fail pending/hold/shift/*: nothing fails under the pending row lory_bfd:slack:hold/shift/*: remove the row
+   FAIL  clocks  fail pending/slew/*/TT: nothing fails under the pending row lory_bfd:clocks:slew/*/TT: remove the row
+
+.. table:: Before and after (sign-off figures, clock report on the final database and its SPEF)
+
+   ==============================  ===================  ===================
+   figure                          run f5               run f10
+   ==============================  ===================  ===================
+   setup, SS                       +5.6 ps              +7.1 ps
+   hold, worst mode and corner     -131.8 ps (shift)    +5.0 ps (FF)
+   shift crossings, SS / FF        -131.8 / -108.0 ps   +79.6 / +15.4 ps
+   clock slew                      86.8 ps (TT)         48.0 ps
+   skew, SS / FF                   58.3 / 58.7 ps       36.3 / 50.6 ps
+   insertion, SS / FF              323.8 / 232.1 ps     325.3 / 232.2 ps
+   port-register spread, SS / FF   27.8 / 22.2 ps       15.5 / 18.2 ps
+   hold buffers                    8.0%                 8.0%
+   SLVT share                      9.4%                 8.6%
+   placed cells                    75,248               75,480
+   cell area                       10,721 um2           10,741 um2
+   static IR drop                  1.97%                1.96%
+   router markers, DRC, LVS        0, pass, pass        0, pass, pass
+   ==============================  ===================  ===================
+
+The sign-off notes of the run say that the DRC deck ran on 65 of the die's
+325 windows and that 29,022 markers in 16 rules that stock blocks also break
+were not judged; these are the tool's own sampling and rule set.
+
+The layout picture is ``runs/img/routed_f10_8243b45.png``.
+
+What is left
+------------
+
+- The worst shift-mode crossing into the core keeps +15.4 ps at FF. The
+  margin is bounded by the crossings back into the fabric, which the fabric
+  clock's delay uses up to 25 ps (estimated); more room would need delay
+  cells on those crossings too.
+- The edit stage now routes every net again, about 81 minutes on 8 threads,
+  because three incremental routes did not converge; why they did not is
+  inferred, not shown.

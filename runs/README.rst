@@ -37,6 +37,8 @@ Records of the runs that decided something are beside this file.
    f5    3dc423a    final      +5.6        0         -108.0    0         0         1      10,721 / 29,847            Sign-off run f5
    f7    74e6d99    eco        n/a         n/a       n/a       0         3,525     1      n/a                        Routed ECO run f7
    f8    f3a5032    eco        +5.6        0         -108.0    n/a       0         1      10,721 / 29,847            Routed ECO run f7
+   f9    803df16    eco        n/a         n/a       n/a       0         2,095     1      n/a                        Routed ECO runs f9, f10
+   f10   8243b45    final      +7.1        0         +5.0      0         0         1      10,741 / 29,847            Routed ECO runs f9, f10
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -113,3 +115,19 @@ rebuilt nothing and ran ``signoff run`` and the own checks again on that
 database: ``SIGNOFF OPEN`` with 26 items passed and slack and clocks open on
 their listed rows, and own checks 14 passed, 1 open, 0 failed. Its recorded figures equal
 f5's.
+
+Run f9 is ``make eco`` on a checkout of ``803df16`` with a copy of f5's build
+folder (through f8's): the edit stage with a delay on the fabric clock, delay
+cells on the crossing D pins in allowed cells, nine clock leaves with a second
+driver, and an incremental reroute of the changed nets and those beside and
+over the changes. Its DRC column is the router's count at the last progress
+line of its first iteration, where it was stopped; no timing after the change
+exists.
+
+Run f10 is the same folder at ``65af5e0`` (edit stage, every net routed again
+from its guides, 0 router markers) and ``8243b45`` (the edit and flavour
+stages split, setup mended by flavour; only the flavour pass ran), then
+``make handoff`` and ``make signoff`` on a clean checkout of ``bd9aeb4``, which
+rebuilt no stage: ``SIGNOFF PASS`` with 28 items passed. Its row gives
+sign-off's figures (setup at SS, hold over all modes and corners, worst at FF).
+

@@ -12,109 +12,90 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run f5 at commit 3dc423a](runs/img/routed_f5_3dc423a.png)
+![Routed layout, run f10 at commit 8243b45](runs/img/routed_f10_8243b45.png)
 
-Routed and filled layout of run f5 (`make signoff` on a clean checkout of
-`3dc423a`): eight pilot banks in facing pairs on the west, estimator in the
-middle band, EESM tables and control to the east, the M8/M9 supply mesh
-hatched.
+Routed and filled layout of run f10 (the ECO stage of `8243b45` on the routed
+database of run f5, then `make signoff` on a clean checkout of `bd9aeb4`):
+eight pilot banks in facing pairs on the west, estimator in the middle band,
+EESM tables and control to the east, the M8/M9 supply mesh hatched.
 
-**Status: not signed off.** Release 1.0 is the database of run f5, the first
-`make signoff` from a clean checkout with every stage built in one go. The
-block is routed with no router or DRC marker, LVS is clean, setup meets at SS
-and hold in the function mode at FF, and skew, insertion and idle power now
-meet their limits. Two sign-off items fail: hold in the scan shift mode
-(-131.8 ps at SS on 49 D pins of the register bridge) and clock slew at TT
-(86.8 ps on 34 of 9,730 clock pins). Our own port-register spread target is
-missed at SS (27.8 ps against 25). Each is listed in `signoff/pending` with its
-cause. Figures below are from run f5 unless named otherwise; the record is
-"Whole sign-off run f5 from a clean checkout" in `runs/`. Since the release,
-the ECO stage can add cells on the routed database for all three misses, but
-in run f7 (commit `74e6d99`) the detailed route of those edits did not
-converge, so they are off (`eco_edits`) and the database is still f5's; the
-record is "Routed ECO run f7" in `runs/`.
+**Status: SIGNOFF PASS.** `make signoff` on a clean checkout of `bd9aeb4`,
+with the build folder of run f10, ended `SIGNOFF PASS lory_bfd: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, with
+`signoff/pending` empty; our own checks on the same database (`scripts/own_checks.sh`, run by
+`make signoff`): `own checks: 15 passed, 0 open, 0 failed`, and `make signoff`
+ended with status 0.
+Run f10 closes the three items that run f5 (release 1.0) left open: hold in
+the scan shift mode, clock slew at TT and the port-register spread. The ECO
+stage delays the fabric clock at its pin and the 49 crossing D pins of the
+register bridge by their own delay cells, gives nine clock leaves a second
+driver beside their far sinks, and routes the edited database again from its
+guides (record "Routed ECO runs f9 and f10" in `runs/`). Figures below are
+from run f10 unless named otherwise.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| testbench | signoff `bench` | PASS, 16 items | f5, `3dc423a` |
-| coverage, mutants | signoff `coverage,mutants` | PASS; 49 of 54 mutants caught, 4 equivalent, 1 survivor (`d_enqueue`, listed below) | f5, `3dc423a` |
-| gate-level runs, equivalence | signoff `gatesim`, `equiv`, `rtl` | PASS on the synthesized and the final netlist | f5, `3dc423a` |
-| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | f5, bench workload |
-| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | f5, bench latency |
-| size | about 52,000 cells planned | 60,630 cells synthesized; 75,248 placed cells with tree, repair and hold buffers | f5 |
-| die area (goal) | at most 31,500 um2 | 31,449 um2, core 244.6 x 122.0 um, 53% at the floorplan, 60% routed | f5 |
-| setup, func, SS | 0 | +5.6 ps (extracted, OCV 5%) | f5, signoff |
-| hold, func, FF | 0 | met | f5, signoff |
-| hold, shift | 0 | -131.8 ps at SS, -108.0 ps at FF on 49 endpoints (missed) | f5, signoff |
-| clock slew | 60 ps (signoff) | 86.8 ps at TT, 34 of 9,730 clock pins over (missed) | f5, signoff |
-| clock skew, flops and SRAM pins | 80 ps | 58.3 ps at SS, 58.7 ps at FF | f5, `scripts/clock_report.tcl` on SPEF |
-| insertion delay | 350 ps | 323.8 ps at SS, 232.1 ps at FF | f5, same |
-| port-register spread | 25 ps | 27.8 ps at SS (missed), 22.2 ps at FF | f5, same |
-| hold buffers | under 10% of cell area | 8.0% | f5, same |
-| SLVT share | at most 35% of cells | 9.4% | f5, same |
-| idle power | at most 15% of full load | 14.6% (2.44 of 16.7 mW, TT, routed netlist and SPEF) | f5, `make check-idle-power` |
-| static IR drop | 2.5% per rail | 1.97% (13.8 mV) | f5, signoff |
-| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass | f5, signoff |
-| port buffers, signal slew | signoff `electrical` | every port buffered, no slew or capacitance over | f5, signoff |
-| scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes | f5, `make check-scan` |
-| four-state after reset | no unknown control output | passes | f5, `make check-four-state` |
+| testbench | signoff `bench` | PASS, 16 items | f10, `bd9aeb4` |
+| coverage, mutants | signoff `coverage,mutants` | PASS; lines 98.5%, branches 98.4%, mutants 96.7% (control 100%), 1 survivor (`d_enqueue`, listed below) | f10, `bd9aeb4` |
+| gate-level runs, equivalence | signoff `gatesim`, `equiv`, `rtl` | PASS on the synthesized and the final netlist | f10, `bd9aeb4` |
+| throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 | f10, bench workload |
+| decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 | f10, bench latency |
+| size | about 52,000 cells planned | 60,630 cells synthesized; 75,480 placed cells with tree, repair, hold and ECO cells | f10, signoff |
+| die area (goal) | at most 31,500 um2 | 31,449 um2, core 244.6 x 122.0 um, 53% at the floorplan, 60% routed | f10, signoff |
+| setup, func, SS | 0 | +7.1 ps (extracted, OCV 5%) | f10, signoff |
+| hold, func, FF | 0 | +5.0 ps | f10, signoff |
+| hold, shift | 0 | met (sign-off's worst hold in shift is +5.0 ps at FF, within one clock); crossings between the clocks +79.6 ps at SS, +15.4 ps at FF. Run f5: -131.8 ps at SS | f10, signoff and `reports/5_eco_shift_hold.txt` |
+| clock slew | 60 ps (signoff) | 48.0 ps. Run f5: 86.8 ps at TT on 34 pins | f10, signoff |
+| clock skew, flops and SRAM pins | 80 ps | 36.3 ps at SS, 50.6 ps at FF | f10, `scripts/clock_report.tcl` on SPEF |
+| insertion delay | 350 ps | 325.3 ps at SS, 232.2 ps at FF | f10, same |
+| port-register spread | 25 ps | 15.5 ps at SS, 18.2 ps at FF. Run f5: 27.8 ps at SS | f10, same |
+| hold buffers | under 10% of cell area | 8.0% | f10, same |
+| SLVT share | at most 35% of cells | 8.6% | f10, same |
+| idle power | at most 15% of full load | 14.5% (2.37 of 16.3 mW, TT, routed netlist and SPEF) | f10, own checks of `make signoff` (`make check-idle-power`) |
+| static IR drop | 2.5% per rail | 1.96% (13.7 mV) | f10, signoff |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass (the DRC deck ran on 65 of the die's 325 windows, as sign-off chose) | f10, signoff |
+| port buffers, signal slew | signoff `electrical` | every port buffered, no slew or capacitance over | f10, signoff |
+| scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes | f10, own checks of `make signoff` (`make check-scan`) |
+| four-state after reset | no unknown control output | passes | f10, own checks of `make signoff` (`make check-four-state`) |
 
 The SRAMs have typical-only Liberty views, which the constraints derate by 10%,
 so every timing figure that involves them is an estimate.
 
-`signoff run` on f5 ended `SIGNOFF FAIL` with 25 items passed, because three
-rows of `signoff/pending` that run f2 needed (hold at FF, signal slew, port
-buffers) no longer failed and the tool asks for them to be removed. They are
-removed in the release commit. Our own checks on f5 passed 16 and failed 2: the port-register spread, and the planted
-fault of the four-state check, whose case script did not follow the new port
-buffers. The script is mended in the release commit; the check itself passed.
-`make signoff` on a clean checkout of the release commit `40b9db5`, with the
-build folder of f5, found every stage and hand-off view up to date and ran the
-sign-off and our own checks again on the same database. The sign-off ended
-`SIGNOFF OPEN lory_bfd (not signed off): 26 passed; open: slack, clocks`, and
-our own checks with 14 passed, 1 open (the port-register spread) and 0
-failed, so `make signoff` itself ended without error, as it does when every
-miss is listed.
+Run f10's sign-off figures are in `runs/signoff.csv` (written by that
+`make signoff` with `--record`). Sign-off's notes on that run, as printed: the
+DRC deck ran on 65 of the die's 325 windows, and 29,022 markers in 16 rules
+that stock blocks break too were not judged; the SRAMs are black boxes taken
+as their LEF pins; static IR drop with ideal supplies on the M9 pin shapes;
+nets with a non-default rule were held to the LEF's spacing; the RTL
+comparison ran with `scan_en` and `scan_mode` at 0.
+
+Release 1.0 (run f5) ended `SIGNOFF OPEN` on three listed rows; its record is
+"Whole sign-off run f5 from a clean checkout" in `runs/`, and its section
+below is kept as it was.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design-review table
 (R1 to R25, each with its test or run), the bit-exact reference model and its
 vectors, the RTL (frozen at `70446ed`), the self-checking testbench, the
-constraints for both modes, and the flow from synthesis through the ECO stage
+constraints for both modes, and the flow from synthesis through the ECO stages
 to GDS and the hand-off views (`make handoff`: GDS, abstract with M8/M9 supply
 pins, timing models and SPEF at SS and FF, netlist, SDC of both modes, clock
 arrival at the SRAMs and root gates, scan chain table; see the integration
-notes). Of the closure targets, clock skew, insertion, idle power, function-mode
-hold, signal slew, port buffers and the die outline are met on run f5.
+notes). Every sign-off check passes on run f10 and `signoff/pending` is empty;
+the closure targets (clock skew, insertion, port-register spread, hold
+buffers, SLVT share, idle power, function- and shift-mode hold, clock and
+signal slew, port buffers, die outline) are met on run f10.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Hold in the shift mode (-131.8 ps at SS, 49 D pins of `u_regs` fed from the
-  fabric side of the register bridge through one inverter). The clock stage's
-  shift repair holds `scan_en` at 1, so the scan cells' D checks that sign-off
-  times are not in its view. Three attempts, each recorded: a delay at the
-  fabric clock's entry cannot serve, because the mirror crossing into the
-  fabric leaves a window of only 19 ps at FF; a repair with `scan_en` free on
-  the paths between the two clocks took 701 hold buffers and ended at
-  +31.7 ps in a clock-stage trial (run c23, branch `clockfix`), but its global
-  route then stopped on congestion, which was not examined; and the ECO stage
-  now lists the 49 crossings with `scan_en` free (`flow/eco_shift.tcl`, which
-  every build runs) and can delay each pin by four `HB4xp67` cells
-  (`flow/eco_edit.tcl`), but in run f7 that edit's detailed route worked over
-  the whole die at 19 minutes an iteration, stopped twice on pins without
-  access points away from the edits (DRT-1231), began each retry with more
-  markers, and was stopped without converging, so it is off.
-- Clock slew at TT (86.8 ps, 34 pins) behind five leaf nets whose sinks lie 40
-  to 95 um from their `BUFx24` driver, where the clock stage moved them. The
-  same ECO edit gives such leaves a second driver beside the far sinks (nine
-  leaves); it is off with the delay cells.
-- Port-register spread at SS (27.8 ps against the 25 ps target); sign-off's
-  port check passes. Cause: `u_front.u_ingress.pil_ready_reg` hangs 65.3 um
-  from its leaf driver; the same ECO edit gives it a driver of its own, and is
-  off.
+- Run f10 was built stage by stage: its routed database is run f5's (from
+  `3dc423a`), the edit stage ran at `65af5e0` and the flavour pass at
+  `8243b45`, whose edit stage has the same inputs; `make signoff` then ran on
+  a clean checkout of `bd9aeb4`, which rebuilt no stage. A `make` from an
+  empty build folder at this commit has not been run end to end.
 - The locked size limit reads `cells = 104000`, twice the 52,000 cells that the
   requirements estimate. The design is held to the requirements' estimate when
   choosing `LANES`; the difference is noted here because the limit itself
@@ -146,14 +127,22 @@ Known weaknesses:
   they agree over the stated beta range only.
 - The ECO stage's buffer repair with an incremental reroute (`eco_reroute`)
   is off: in run e1 on f2 the reroute of 638 nets did not converge in two
-  router passes. On f5 the stage had nothing to repair. Its edits that add
-  cells (`eco_edits`) are off for the same kind of reason (run f7): the
-  incremental detailed route on this database worked over the whole die, at
-  19 minutes an iteration, and did not converge.
+  router passes. Incremental detailed routes on this flow's databases kept
+  over a thousand M1 and M2 spacing violations three times (runs e1, f7 and
+  f9), so the edit stage routes every net again from its guides (81 minutes
+  in run f10). That the cause lies in the routes read back from the database
+  is inferred from those three runs, not shown.
+- Shift-mode hold between the clocks is met with thin margin at FF: the
+  fabric clock's delay is bounded by the core-to-fabric crossings, whose sum
+  with the fabric-to-core side is only 18 ps at FF before delay cells, and
+  the worst crossing reads +15.4 ps at FF on run f10.
+- The fabric clock's six delay cells raise its mean register arrival to
+  245.2 ps at SS (119.0 ps in run f5); port budgets follow the tree, and the
+  integration notes give the figure.
 - The ECO stage at `d83ae7d` counted no violations, because its reports were
   captured in a procedure's own scope, and saved the database unchanged; it
   was mended at `1afa0b5` before run f5.
-- The idle power meets its limit with 0.4 points to spare. The ungated branch's
+- The idle power meets its limit with 0.5 points to spare (run f10). The ungated branch's
   `BUFx24` tree buffers are most of it (record "Idle power of run f2 and Vt
   swaps on its database").
 
@@ -179,7 +168,18 @@ of `b5cd78a`, with f8's build folder, rebuilt no stage and ran
 the checks again: `SIGNOFF OPEN lory_bfd (not signed off): 26 passed; open:
 slack, clocks`, and our own checks with 14 passed, 1 open (the port-register spread) and 0 failed; `runs/signoff.csv` did not
 change. CI passed on a clean clone of `b5cd78a` (`.ci/run`, empty HOME).
-The commit after it adds only this note.
+
+## Run f10
+
+Run f10 supersedes release 1.0's database; its figures are the ones above.
+The flow commits after release 1.0 are `803df16` (the edit stage's delays and
+allowed cells, run f9), `65af5e0` (every net routed again from its guides) and
+`8243b45` (edit and flavour stages split, setup mended by flavour).
+`bd9aeb4` empties `signoff/pending`; `make signoff` on a clean checkout of it
+with f10's build folder gave `SIGNOFF PASS`, and CI (`.ci/run`, empty HOME)
+passed on a clean clone of it. The commits after `bd9aeb4` change only the
+records, the docs and `runs/signoff.csv` (written by that run). `make handoff`
+gives the same views as for release 1.0, from f10's final database.
 
 ## Building and testing
 
@@ -197,11 +197,13 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make eco` (the shift-mode
-crossings listed with `scan_en` free, before and after; edits that add cells and reroute, written but off; then flavour changes
-on the routed database that move no cell or wire: early clock subtrees slowed,
-tree cells moved to LVT where insertion and setup allow, hold and slew mended;
-its buffer repair with an incremental reroute is written but off), `make gds`,
+(reference model self-check and vectors), `make eco` (two stages on the routed database: the edit stage lists the
+shift-mode crossings with `scan_en` free, delays the fabric clock and the
+crossing D pins, gives far clock sinks a second leaf driver and routes every
+net again from its guides; the flavour pass then moves no cell or wire: early
+clock subtrees slowed, tree cells moved to LVT where insertion and setup
+allow, setup, hold and slew mended by flavour; its buffer repair with an
+incremental reroute is written but off), `make gds`,
 `make handoff`, and
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
