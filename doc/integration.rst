@@ -268,9 +268,9 @@ The demodulator abuts, so its 376 ps also covers ``pil_ready``. The L1
 controller is farther away, and its 470 ps also covers ``rpt_ready``. The test
 ports have 280 ps, which the sign-off configuration applies to every port that
 the specification does not budget. The pilot and report port registers are
-held within 25 ps of their mean arrival as a target. Run f5 misses it at SS
-with 27.8 ps (``u_front.u_ingress.pil_ready_reg``) and meets it at FF with
-22.2 ps. Sign-off's own port check, which allows 47 ps, passes.
+held within 25 ps of their mean arrival as a target. Run f10 meets it with
+15.5 ps at SS and 18.2 ps at FF (run f5 had missed it at SS with 27.8 ps).
+Sign-off's own port check, which allows 47 ps, passes (26.5 ps on run f10).
 
 .. table:: Port budgets, shift mode (both clocks 10 ns, in phase, setup uncertainty 28 ps)
 

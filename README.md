@@ -180,6 +180,12 @@ with f10's build folder gave `SIGNOFF PASS`, and CI (`.ci/run`, empty HOME)
 passed on a clean clone of it. The commits after `bd9aeb4` change only the
 records, the docs and `runs/signoff.csv` (written by that run). `make handoff`
 gives the same views as for release 1.0, from f10's final database.
+A second `make signoff` on a clean checkout of `e7fe23a`, with the same build
+folder, rebuilt no stage and ended alike (`SIGNOFF PASS lory_bfd: 28 passed`,
+`own checks: 15 passed, 0 open, 0 failed`, status 0), leaving
+`runs/signoff.csv` unchanged; CI passed on a clean clone of `e7fe23a`
+(`.ci/run`, empty HOME). The commit after it changes only the integration
+notes' port-spread sentence and this note.
 
 ## Building and testing
 
