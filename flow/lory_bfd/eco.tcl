@@ -14,10 +14,11 @@ foreach net [$block getNets] {
 }
 
 # Timing repair
-# Hold endpoints that repair_timing leaves get a hold buffer, which is slower
-# than the BUFx2 that the repair itself inserts. One goes in only where the slow
-# corner keeps this much setup slack (ps).
-set eco_delay_cell HB1xp67_ASAP7_75t_R
+# Hold endpoints that repair_timing leaves get a delay cell. The platform's and
+# this flow's dont_use bar the HB*xp67 hold buffers, so it is the RVT BUFx2 that
+# the edit stage also uses. One goes in only where the slow corner keeps this
+# much setup slack (ps). Read only when eco_reroute is on.
+set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_mend_setup_room 50
 set eco_mend_limit 50
 
