@@ -36,7 +36,7 @@ eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/ec
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 
-.PHONY: all synth floorplan pdn global place cts global_route route eco final gds signoff early \
+.PHONY: all synth floorplan pdn global place cts global_route route eco final gds signoff release early \
   handoff check-floorplan check-floorplan-fails image congestion ci clean FORCE
 
 all: place
@@ -155,9 +155,15 @@ check-floorplan-fails: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
-# Whole sign-off from the committed files, then our own checks on the final database
-signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 --record --out build/signoff/lory_bfd; \
+# Whole sign-off from the committed files, then our own checks on the final
+# database. The release target applies the release bars, under which nothing may
+# be open, and keeps its reports apart.
+signoff: signoff_flags :=
+signoff: signoff_out := build/signoff/lory_bfd
+release: signoff_flags := --release
+release: signoff_out := build/signoff/release
+signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 $(signoff_flags) --record --out $(signoff_out); \
 	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
 	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 
