@@ -616,6 +616,32 @@ def subband_index(estimates, covariance, tables):
     return max(0, min(255, (ls >> 13) + 64))
 
 
+def last_slot(sc):
+    # With the report stream stalled from an empty pipeline, the block takes
+    # 22 beams of one report word each, and the 22nd takes the last free
+    # slot, which no pass two frees again until the stream moves. That beam
+    # pauses between beats up to its second-to-last beat, the latest point
+    # at which its own slot still keeps pil_ready high, and every beat must
+    # be taken while the stream is still stalled.
+    rng = random.Random(1500)
+    beams = range(32, 54)
+    for beam in beams:
+        sc.configure(beam, rng.getrandbits(31), rng.getrandbits(1), 0)
+        sc.beams[beam] = sc.config[beam] & 0x7FFFFFFF
+    pauses = {1: 1, 2: 3, 40: 2, 41: 1, 97: 5, 125: 1, 126: 2}
+    sc.sync()
+    sc.rpt_ready(0)
+    for beam in beams:
+        words = make_beam(rng, rng.uniform(-5, 25), sc.beams[beam])
+        for n, (re, data) in enumerate(beats_of(words)):
+            sc.beat(beam, re, data, gap=pauses.get(n, 0) if beam == beams[-1] else 0)
+    sc.sync()
+    sc.rpt_ready(1)
+    sc.drain()
+    sc.read(CNT_MEASURED)
+    sc.read(CNT_DROPPED)
+
+
 def run_backpressure():
     sc = Scenario("backpressure", 505)
     sc.setup()
@@ -672,6 +698,10 @@ def run_backpressure():
         sc.read(rs_state(i), mask=0xFF)
     for j in range(4):
         sc.read(top(j))
+
+    sc.step(4)
+    # a beam in progress keeps its slot while every other one is taken
+    last_slot(sc)
     sc.save()
 
 
@@ -686,6 +716,40 @@ def stall_beam(sc, beam):
         _, covariance = model.estimate(model.descramble_beam(words, sc.beams[beam]))
         if max(abs(value) for value in covariance) < 1 << 35:
             return words
+
+
+def start_in_flight(sc):
+    # Beam A starts on an idle estimator and is aborted by an out-of-order
+    # beat right behind its first beat. Beam B's first beat follows A's by
+    # two to four cycles, while A's start is still in the ingress stages.
+    # Such a start counts as estimator work, so B must not run cut-through,
+    # and its measurement comes only after pass one has read the banks. At
+    # one lane that takes 256 cycles more than cut-through, so CNT_MEASURED
+    # read 256 + 160 cycles after B's last beat must not count B yet,
+    # although a cut-through B would be counted by then.
+    blk = sc.block
+    rng = random.Random(1600)
+    sc.lanes_figure()
+    for beam in (20, 21):
+        sc.configure(beam, rng.getrandbits(31), 0, 0)
+        sc.beams[beam] = sc.config[beam] & 0x7FFFFFFF
+    for abort_gap, start_gap in ((0, 0), (0, 1), (1, 0), (0, 2)):
+        sc.drain(settle=100)
+        first = beats_of(make_beam(rng, 12.0, sc.beams[20]))
+        sc.beat(20, 0, first[0][1])
+        sc.beat(20, 6, first[3][1], gap=abort_gap)
+        before = blk.cnt_measured
+        words = make_beam(rng, rng.uniform(0, 20), sc.beams[21])
+        for n, (re, data) in enumerate(beats_of(words)):
+            sc.beat(21, re, data, gap=start_gap if n == 0 else 0)
+        sc.emit(OP_WAIT_LAST_BEAT, flags=1, arg=160)
+        sc.concurrent = True
+        sc.read_one_of(CNT_MEASURED, [before])
+        sc.concurrent = False
+        sc.drain()
+        sc.read(CNT_MEASURED)
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
 
 
 def run_errors():
@@ -867,6 +931,11 @@ def run_errors():
     sc.read(CNT_MEASURED)
     for beam in range(48, 64):
         sc.read(result_lo(2 * beam + 1))
+
+    sc.step(11)
+    # an aborted start still in the ingress stages keeps the next beam off
+    # cut-through
+    start_in_flight(sc)
     sc.save()
 
 
@@ -2078,13 +2147,114 @@ def part_write_buffer(sc):
     sc.read(CNT_MEASURED)
 
 
+# Received values at and next to -32768: -32768 itself (None), or -32768 with
+# bit n flipped, where n = 15 gives 0
+NEAR_FULL_SCALE = [None] + list(range(1, 16))
+
+
+def near_full_scale(flip):
+    """A received value near -32768 and the descrambled value of its negation."""
+    received = -32768 if flip is None else model.signed(0x8000 ^ (1 << flip), 16)
+    return received, model.negate(received)
+
+
+def full_scale_beam(rng, c_init, layout):
+    """Odd subbands hold one constant descrambled value per chain, sent so that
+    every field that the descrambler negates arrives near -32768. Even
+    subbands carry a weak tone with a third of a unit of noise, which keeps R
+    small, so that an error of one unit in any negated value moves SINR_EFF."""
+    bits = model.gold_bits(c_init, 2 * model.RE_COUNT)
+    phase = [rng.uniform(0, 2 * math.pi) for _ in range(2)]
+    words = []
+    for r in range(model.RE_COUNT):
+        k = r // 16
+        a = bits[2 * r]
+        b = bits[2 * r + 1]
+        values = []
+        for c in range(2):
+            if k % 2:
+                received, descrambled = near_full_scale(layout[k // 2][c])
+                values += [received if a else descrambled, received if b else descrambled]
+            else:
+                d = 4.0 * cmath.exp(1j * (phase[c] + 0.3 * k)) + complex(rng.gauss(0, 0.3), rng.gauss(0, 0.3))
+                values += list(model.scramble_pair(int(round(d.real)), int(round(d.imag)), a, b))
+        words.append(model.join_re(values))
+    return words
+
+
+def negating_codes(c_init):
+    """Scramble codes (2a + b) of the even and odd REs of every odd subband."""
+    bits = model.gold_bits(c_init, 2 * model.RE_COUNT)
+    codes = {}
+    for r in range(model.RE_COUNT):
+        if (r // 16) % 2:
+            codes.setdefault((r // 32, r % 2), set()).add(2 * bits[2 * r] + bits[2 * r + 1])
+    return codes
+
+
+def part_full_scale(sc):
+    # Every field of a beat (two REs, two chains, I and Q) receives -32768 and
+    # each value one bit away from it, and is negated by the descrambler with
+    # both codes that negate it. Negation saturates only at -32768. Each value
+    # lies in a noiseless subband, so a wrong result of even one unit shows in
+    # SINR_EFF. The two layouts put every value on both chains, and each is
+    # sent with two seeds, drawn until the pair gives each odd subband codes
+    # 1, 2 and 3 on its even and its odd REs.
+    rng = random.Random(1400)
+    sc.setup()
+    beam = 44
+    for layout_number in range(2):
+        layout = [(NEAR_FULL_SCALE[(i + 8 * layout_number) % 16], NEAR_FULL_SCALE[(i + 8 + 8 * layout_number) % 16])
+                  for i in range(8)]
+        while True:
+            seeds = [rng.getrandbits(31) for _ in range(2)]
+            codes = [negating_codes(seed) for seed in seeds]
+            if all({1, 2, 3} <= codes[0][key] | codes[1][key] for key in codes[0]):
+                break
+        for seed in seeds:
+            sc.configure(beam, seed, 0, 0)
+            sc.beams[beam] = seed
+            sc.beam(beam, full_scale_beam(rng, seed, layout))
+            beam += 1
+    sc.drain()
+    sc.read(CNT_MEASURED)
+
+
+def part_buffer_entries(sc):
+    # The write_buffer case with the two beats that leave together at other
+    # entries of the buffer. Beam P shares a bank pair with the beam R before
+    # it, and its last beats are held back until the estimator reads R, so
+    # they wait in the buffer. Beam Q follows at once, and its first beat
+    # leaves with P's last one when R's read ends. With eight beams ahead of
+    # P, R and P use pair 1 and Q takes slot 0, and with five they use pair 0
+    # and Q takes slot 1. Each case moves a multiple of eight beats through
+    # the buffer, so holding back P's last n beats puts Q's first beat at
+    # entry n. Q's word 0 last held RE 0 and 1 of another beam, so a lost or
+    # misplaced write of that beat shows in Q's report.
+    rng = random.Random(1700)
+    sc.setup()
+    for beam in range(10):
+        sc.configure(beam, rng.getrandbits(31), 0, 0)
+        sc.beams[beam] = sc.config[beam] & 0x7FFFFFFF
+    for ahead, delay, held in ((8, 2500, 7), (5, 1300, 4), (8, 2500, 2)):
+        for beam in range(ahead):
+            sc.beam(beam, make_beam(rng, rng.uniform(-5, 25), sc.beams[beam], spread_db=6.0))
+        beats = beats_of(make_beam(rng, rng.uniform(-5, 25), sc.beams[ahead], spread_db=6.0))
+        for n, (re, word) in enumerate(beats):
+            sc.beat(ahead, re, word, gap=delay if n == 128 - held else 0)
+        sc.beam(ahead + 1, make_beam(rng, rng.uniform(0, 25), sc.beams[ahead + 1], spread_db=6.0))
+        sc.drain()
+    sc.read(CNT_MEASURED)
+
+
 HAZARD_PARTS = [("rescan_power_up", part_rescan_power_up), ("rescan_after_reset", part_rescan_after_reset),
                 ("fabric_release", part_fabric_release), ("fabric_reset", part_fabric_reset),
                 ("core_reset", part_core_reset), ("silent_chain", part_silent_chain),
                 ("zero_chains", part_zero_chains), ("scratch_stall", part_scratch_stall),
                 ("scratch_idle", part_scratch_idle), ("half_config", part_half_config),
                 ("weak_chain", part_weak_chain),
-                ("rescan_reconfigured", part_rescan_reconfigured), ("write_buffer", part_write_buffer)]
+                ("rescan_reconfigured", part_rescan_reconfigured), ("write_buffer", part_write_buffer),
+                ("full_scale", part_full_scale), ("buffer_entries", part_buffer_entries)]
 
 
 def run_hazards():
