@@ -702,7 +702,38 @@ def run_backpressure():
     sc.step(4)
     # a beam in progress keeps its slot while every other one is taken
     last_slot(sc)
+
+    sc.step(5)
+    abort_behind_last_word(sc)
     sc.save()
+
+
+def abort_behind_last_word(sc):
+    # Ten one-word groups (beams that are not candidates and that no RS slot
+    # names) fill the output register and the FIFO and leave the tenth word
+    # in control's report register, with control idle behind it. An abort is
+    # then held in front of the full FIFO. When the stream runs again, that
+    # last word and the abort word want the same FIFO entry, and neither may
+    # be lost.
+    rng = random.Random(5051)
+    blk = sc.block
+    beams = list(range(0, 20, 2))
+    assert not any(blk.rs_enable[i] and blk.rs_beam[i] in beams + [20] for i in range(8))
+    assert not any(sc.config[beam] >> 33 & 1 for beam in beams)
+    sc.rpt_ready(0)
+    for beam in beams:
+        sc.beam(beam, make_beam(rng, rng.uniform(-6, 28), sc.beams[beam]))
+    sc.sync(settle=6000)
+    first = beats_of(make_beam(rng, 10.0, sc.beams[20]))
+    sc.beat(20, 0, first[0][1])
+    sc.beat(20, 4, first[2][1])
+    sc.sync(settle=200)
+    sc.rpt_ready(1)
+    sc.drain()
+    sc.read(CNT_ABORTED)
+    sc.read(CNT_DROPPED)
+    sc.read(CNT_MEASURED)
+    sc.read(STATUS)
 
 
 def stall_beam(sc, beam):
@@ -1164,7 +1195,134 @@ def run_failure():
         sc.read(rs_cfg(i))
         sc.read(rs_state(i), mask=0xFF)
     sc.read(CNT_MEASURED)
+
+    sc.step(6)
+    timers_through_core_reset(sc)
+    sc.step(7)
+    staggered_timers(sc)
+    sc.step(8)
+    long_count(sc)
     sc.save()
+
+
+def single_tick(sc):
+    """Exactly one prescaler tick. A PRESCALE below the running count ticks at
+    once and restarts the count, and the maximum written straight after it
+    holds the next tick off for 65,536 cycles. The 300 idle cycles before it
+    let the count pass 255 again."""
+    sc._before_ahb()
+    sc.sync(settle=300)
+    sc.write(PRESCALE, 255)
+    sc.write(PRESCALE, 0xFFFF)
+    sc.block.tick()
+
+
+def read_timers(sc):
+    for i in range(8):
+        sc.read(rs_state(i))
+
+
+def weak_beam(sc, rng, beam):
+    """Data of a configured beam that is measured out of sync."""
+    while True:
+        words = make_beam(rng, -12.0, sc.beams[beam])
+        if model.measure(words, sc.beams[beam], sc.block.tables, sc.block.regs)[3]:
+            return words
+
+
+def timers_through_core_reset(sc):
+    # Every slot's timer counts down on a tick in each cycle when a core reset
+    # starts in the middle of a weak beam. The timers must read 0 afterwards
+    # and stay there while PRESCALE is back at 0 and ticks go on.
+    rng = random.Random(7071)
+    blk = sc.block
+    sc.write(PRESCALE, 0)
+    sc.sync(settle=200)
+    for i in range(8):
+        sc.read_range(rs_state(i), 0xFFFF_0000, 1 << 16, 0xFFFE << 16)
+    sc.beam(15, weak_beam(sc, rng, 15))
+    sc.concurrent = True
+    reset(sc, RESET_CORE, delay=70)
+    blk.reset_core()
+    sc.sync(settle=300)
+    sc.concurrent = False
+    sc.last = "ahb"
+    reset_values(sc)
+    sc.sync(settle=500)
+    read_timers(sc)
+    reload(sc)
+
+
+def staggered_timers(sc):
+    # Slot k names beam 16 + k and restarts just before tick k + 1 with a load
+    # of 2k + 3, so that no two running timers hold the same count at any tick
+    # and each expires at its own tick. Ticks come one at a time from PRESCALE
+    # writes, and every slot is read after each of them: a timer must load
+    # its value exactly, count down by one a tick, and clear its counter at
+    # the tick that takes it to 0 and not earlier.
+    rng = random.Random(7072)
+    blk = sc.block
+    for k in range(8):
+        c_init = rng.getrandbits(31)
+        sc.configure(16 + k, c_init, k & 1, 0)
+        sc.beams[16 + k] = c_init
+    for i in range(8):
+        sc.write(rs_cfg(i), (1 << 31) | (16 + i))
+    read_timers(sc)
+    expiry = 0
+    for k in range(8):
+        load = 2 * k + 3
+        sc.write(TIMER_LOAD, load)
+        sc.beam(16 + k, weak_beam(sc, rng, 16 + k))
+        assert blk.pending[k] and blk.counter[k] == 1
+        single_tick(sc)
+        read_timers(sc)
+        expiry = max(expiry, k + 1 + load)
+    for n in range(8, expiry):
+        single_tick(sc)
+        read_timers(sc)
+    assert not any(blk.timer) and not any(blk.counter), (blk.timer, blk.counter)
+
+    # a restart with TIMER_LOAD at 0 leaves the timer stopped and the count kept
+    sc.write(TIMER_LOAD, 0)
+    sc.beam(16, weak_beam(sc, rng, 16))
+    for n in range(2):
+        single_tick(sc)
+        sc.read(rs_state(0))
+    assert blk.counter[0] == 1 and blk.timer[0] == 0
+
+
+def long_count(sc):
+    # All eight slots name beam 16 with a BFI_MAX of 34, so that the counters
+    # pass 16 and 32, and slot 0 starts one instance ahead of the others. The
+    # first two instances restart the timers with complementary loads, and no
+    # tick follows until the end.
+    rng = random.Random(7073)
+    blk = sc.block
+    words = weak_beam(sc, rng, 16)
+    sc.write(BFI_MAX, 34)
+    for i in range(8):
+        sc.write(rs_cfg(i), (1 << 31) | 16)
+    for load in (0x2A5A, 0xD5A5):
+        sc.write(TIMER_LOAD, load)
+        sc.beam(16, words)
+        single_tick(sc)
+        read_timers(sc)
+    for n in range(31):
+        sc.beam(16, words)
+        if blk.counter[1] in (17, 32):
+            sc.drain()
+            read_timers(sc)
+    sc.drain()
+    assert blk.counter == [0] + [33] * 7, blk.counter
+    read_timers(sc)
+    failures = blk.stats["failure"]
+    sc.beam(16, words)
+    sc.drain()
+    assert blk.stats["failure"] == failures + 7 and blk.counter == [1] + [0] * 7, blk.counter
+    read_timers(sc)
+    sc.read(STATUS)
+    sc.read(CNT_MEASURED)
 
 
 def run_ranking():

@@ -122,6 +122,30 @@ def check_control():
     print("control: ranking, ties and rescan as specified")
 
 
+def check_timers():
+    blk = model.Block()
+    blk.write(0x14, 3)
+    blk.write(0x18, 5)
+    blk.write(0x40, (1 << 31) | 9)
+    blk.control(9, 0, 0, -500, 0, 0, 1)
+    assert blk.read(0x60)[1] == 1 | 1 << 15
+
+    # loaded on the first tick, cleared exactly three ticks later
+    states = []
+    for n in range(5):
+        blk.tick()
+        states.append(blk.read(0x60)[1])
+    assert states == [3 << 16 | 1, 2 << 16 | 1, 1 << 16 | 1, 0, 0], [hex(s) for s in states]
+
+    # a load of 0 keeps the count however many ticks follow
+    blk.write(0x14, 0)
+    blk.control(9, 0, 0, -500, 0, 0, 1)
+    for n in range(3):
+        blk.tick()
+    assert blk.read(0x60)[1] == 1
+    print("control: timers load, count down and clear the counter at 0")
+
+
 def float_single_chain(estimates, covariance, beta):
     """EESM of chain 0 alone, SINR_k = |h0|^2 / r00 per RE."""
     r00 = float(covariance[0])
@@ -197,6 +221,7 @@ def main():
     check_flat_eesm()
     check_strong_beams()
     check_control()
+    check_timers()
     check_silent_chain()
     check_reconfigured_beam()
     print("model self-check passed")
