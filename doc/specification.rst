@@ -204,6 +204,12 @@ the descrambled ingress stream, two REs a cycle whatever ``LANES`` is, while the
 same beats are written to the banks. Otherwise pass one reads the beam from the
 banks. Pass two always reads the banks.
 
+A measured first beat counts as estimator work from the cycle after it is
+accepted, while it passes the ingress stages, even if an out-of-order beat
+aborts its beam meanwhile. So a beam whose first beat comes two to four cycles
+after such a first beat does not run cut-through. A first beat that aborts a
+measured beam and takes over its slot keeps that beam's choice.
+
 The arithmetic is exact, without rounding. Subband k (0 to 15) holds REs 16k to
 16k + 15, and c is the chain::
 
@@ -905,12 +911,28 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
    ``backpressure``  report stream stalled until ``pil_ready`` has been low for 64 cycles,
                      then random ``rpt_ready``, then a stall long enough to back up the
                      whole pipeline (a result waiting in control, a beam at its decision,
-                     a covariance in the holding register and a finished pass two behind)
+                     a covariance in the holding register and a finished pass two
+                     behind). Step 4 sends 22 beams into a stalled stream from an empty
+                     pipeline. The last takes the last free slot and pauses between its
+                     beats up to the second-to-last one, and every beat must be taken
+                     before the stream moves again. Step 5 fills the output register,
+                     the FIFO and control's report register with ten one-word groups and
+                     holds an abort word in front of the full FIFO, which must still
+                     leave once the stream runs
    ``errors``        sequence errors, dropped beams, lost abort reports, counters, the
                      arithmetic limits, and a sweep of interference levels that puts the
-                     leading one of max(R00, R11) at every position from 7 to 46
+                     leading one of max(R00, R11) at every position from 7 to 46. Step 11
+                     starts a beam two to four cycles after the first beat of a beam
+                     that an out-of-order beat aborted on an idle estimator. It must not
+                     run cut-through, so ``CNT_MEASURED`` read 256/``LANES`` + 160
+                     cycles after its last beat must not count it yet
    ``failure``       failure counting, timer expiry, exact timer loads, interrupt mask,
-                     ``STATUS`` clearing
+                     ``STATUS`` clearing. Step 6 starts a core reset in mid-beam while
+                     every timer counts down on a tick in each cycle. Step 7 restarts the
+                     timers of all eight slots one tick apart (loads 3 to 17) and reads
+                     every slot after each single tick until each has expired, then
+                     restarts one with ``TIMER_LOAD`` at 0. Step 8 counts one beam on
+                     all eight slots to a ``BFI_MAX`` of 34
    ``ranking``       top-four insertion, re-sorting, rescans, ties and candidates above
                      20 dB
    ``reset_core``    core reset in mid-traffic and in an AHB read, a first-cycle beat and
@@ -973,6 +995,17 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      a read of its bank pair, and the next beam's first beat is swept
                      across the end of that read in nine steps. Every report must match
                      the model.
+
+                     ``full_scale``: every field of a beat (both REs, both chains, I and
+                     Q) receives -32768 and each value one bit away from it, with both
+                     scramble codes that negate the field, in subbands whose descrambled
+                     values are constant. Negation saturates only at -32768, and an error
+                     of one unit in any negated value must show in ``SINR_EFF``.
+
+                     ``buffer_entries``: the ``write_buffer`` case with the next beam's
+                     first beat at write-buffer entries 7, 4 and 2 and in bank pairs 0, 1
+                     and 0, as the second of two beats that leave together. Its word last
+                     held another beam's REs, so every report must match the model.
    ================  ========================================================================
 
 All twelve runs pass at one lane, with ``beam_cycles`` 512 in the workload run
@@ -1006,10 +1039,22 @@ The mutant that holds that term at 1 is reached by this part and still
 survives. The arriving beat is then written and also kept in the buffer, and
 the copy writes the same data to the same word a cycle later. The buffer holds
 one beat more than it should until the stream pauses. By the RTL, that delays
-later writes by a cycle and, if the buffer fills again before the pause, lowers
-``pil_ready`` a cycle earlier. No report or register value changes, and the
+later writes and retires by a cycle and, if the buffer fills again before the
+pause, lowers ``pil_ready`` a cycle earlier. The buffer's occupancy count
+differs while the copy is held, so this is not a mutant that changes no
+register. No report word or software-visible register changes, and the
 testbench checks the order and contents of what leaves the block, not its
-cycle timing.
+cycle timing, so the mutant stays a survivor of the default draw.
+
+Part ``buffer_entries`` holds back beam P's last n beats instead of one, for n
+= 7, 4 and 2. Each case moves a multiple of eight beats through the buffer, so
+the next beam's first beat waits at entry n and leaves as the second beat with
+P's last one. With eight beams ahead of P, the beam being read and P use pair 1
+and the next beam takes slot 0. With five they use pair 0 and it takes slot 1,
+as in ``write_buffer``. The entries were read in a simulation with a probe on
+the buffer, which the repository does not keep. With only those two slots
+taken, the allocator never gives the next beam a slot in pair 2 or 3, so
+neither part makes a beam's first beat leave second in those pairs.
 
 At one or two lanes a beam's last beat never leaves as the second of two, so
 that retire stays uncovered. The second beat lies in another pair than the
@@ -1017,6 +1062,23 @@ first, so it belongs to another slot and is the first beat written for its
 beam, and a last beat is never a beam's first. At three and four lanes the
 beats of one slot alternate between two pairs, so a last beat can leave second
 behind its beam's second-to-last beat.
+
+Timers one tick at a time
+-------------------------
+
+The prescaler ticks when its count reaches ``PRESCALE`` or is above it after a
+write, so the ``failure`` run makes single ticks with two writes. With
+``PRESCALE`` at 0xFFFF and the count past 255, a write of 255 ticks in the next
+cycle and restarts the count, and a write of 0xFFFF right after it keeps the
+next tick 65,536 cycles away. The testbench waits 300 cycles before each pair,
+so each pair gives exactly one tick, and the model steps its timers once for
+it. Every ``RS_STATE`` read after such a tick is compared in full.
+
+Slot k names its own beam and is restarted just before tick k + 1 with a load
+of 2k + 3, so the running timers hold different counts at every tick and expire
+at ticks 4, 7, ..., 25. All eight slots are read after each tick, so a wrong
+load, a decrement taken from another slot's timer or an expiry one tick early
+shows in the next read.
 
 Other lane counts
 -----------------
