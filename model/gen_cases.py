@@ -61,6 +61,7 @@ HOOK_BACKPRESSURE = 5
 HOOK_ABORT_LOST = 6
 HOOK_TIMER_RATE = 7
 HOOK_RESCAN_BUSY = 8
+HOOK_NO_WAIT = 12
 
 # AHB transfer kinds
 KIND_SEQ = 1
@@ -705,6 +706,14 @@ def run_backpressure():
 
     sc.step(5)
     abort_behind_last_word(sc)
+
+    sc.step(6)
+    # scratch memory taken again right after a stall
+    scratch_reuse(sc)
+
+    sc.step(7)
+    # slot allocation with two beams queued behind a stall
+    allocation_hint(sc)
     sc.save()
 
 
@@ -781,6 +790,75 @@ def start_in_flight(sc):
         sc.read(CNT_MEASURED)
     sc.read(CNT_ABORTED)
     sc.read(CNT_DROPPED)
+
+
+def quiet_beams(sc, rng, beams):
+    """Configured non-candidate beams from the part's own generator, so that
+    each measurement gives exactly one report word."""
+    for beam in beams:
+        c_init = rng.getrandbits(31)
+        sc.configure(beam, c_init, rng.getrandbits(1), 0)
+        sc.beams[beam] = c_init
+
+
+def scratch_reuse(sc):
+    # Beam A waits in the holding register behind a stalled report stream,
+    # with its estimates in scratch 0, while B runs both passes with scratch 1.
+    # Eleven measurements leave the EESM before it stops at the decision of
+    # the twelfth beam, so A is the thirteenth beam of the stall and B the
+    # fourteenth. When the stream is released the EESM takes A, and the next
+    # beam C needs scratch 0 again, so its pass one must wait for the EESM's
+    # last read of A's estimates. C's first beat follows the release after 2,
+    # 5, 8 and 11 idle cycles, so that a pass one started at once would meet
+    # the EESM's reads in each of their four phases. D follows C, so every
+    # round starts with scratch 0.
+    rng = random.Random(2207)
+    core_reset(sc)
+    reload(sc)
+    stalled = list(range(40, 54))
+    quiet_beams(sc, rng, stalled + [60, 61])
+    for gap in (2, 5, 8, 11):
+        sc.rpt_ready(0)
+        for beam in stalled:
+            sc.beam(beam, make_beam(rng, rng.uniform(-5, 25), sc.beams[beam], spread_db=6.0))
+        sc.sync(settle=6000)
+        sc.rpt_ready(1)
+        for beam in (60, 61):
+            sc.beam(beam, make_beam(rng, rng.uniform(-5, 25), sc.beams[beam], spread_db=6.0), gap=gap)
+        sc.drain()
+    sc.read(CNT_MEASURED)
+
+
+def allocation_hint(sc):
+    # With no beam being read, the allocator keeps a new beam away from the
+    # bank pairs of the first two queued beams. The report stream is stalled
+    # until beam C waits at the head of the queue for the scratch memory of
+    # the beam in the holding register, with D behind it. Then beam E arrives
+    # with seven idle cycles before each beat, so its beats are still arriving
+    # while the estimator reads D. E must be placed away from D's pair, and
+    # then none of its beats waits for pil_ready. The first beam and the pause
+    # before the fifth beam of the stall put C in queue entry 7 and make the
+    # lowest free slot away from C's pair one of D's pair.
+    rng = random.Random(2311)
+    core_reset(sc)
+    reload(sc)
+    stalled = list(range(40, 56))
+    quiet_beams(sc, rng, stalled + [60, 62])
+    sc.beam(60, make_beam(rng, 12.0, sc.beams[60]))
+    sc.drain()
+    sc.rpt_ready(0)
+    for n, beam in enumerate(stalled):
+        if n == 4:
+            sc.sync(settle=300)
+        sc.beam(beam, make_beam(rng, rng.uniform(-5, 25), sc.beams[beam], spread_db=6.0))
+    sc.sync(settle=6000)
+    for re, data in beats_of(make_beam(rng, rng.uniform(-5, 25), sc.beams[62], spread_db=6.0)):
+        sc.beat(62, re, data, gap=7)
+    sc.wait(20)
+    sc.rpt_ready(1)
+    sc.hook(HOOK_NO_WAIT)
+    sc.drain()
+    sc.read(CNT_MEASURED)
 
 
 def run_errors():

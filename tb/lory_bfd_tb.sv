@@ -63,6 +63,7 @@ module lory_bfd_tb;
   localparam int HOOK_ABORT_LOST = 6;
   localparam int HOOK_TIMER_RATE = 7;
   localparam int HOOK_RESCAN_BUSY = 8;
+  localparam int HOOK_NO_WAIT = 12;
 
   // Minimum reset lengths of the specification, in cycles of each reset's clock
   localparam int CORE_RESET_MIN = 17;
@@ -1295,6 +1296,14 @@ module lory_bfd_tb;
         $display("rescan busy in %0d of %0d STATUS reads", count, arg);
         if (count == 0)
           fail("STATUS never showed the rescan busy bit during a rescan");
+      end
+      HOOK_NO_WAIT: begin
+        // every beat still queued must be taken in the cycle it is offered
+        while (!pilots_idle()) begin
+          @(posedge core_clk);
+          if (pil_valid && s_pil_ready === 1'b0)
+            fail($sformatf("beam %0d pil_re %0d waited for pil_ready", pil_beam, pil_re));
+        end
       end
       default: begin
         fail($sformatf("unknown hook %0d", code));
