@@ -185,7 +185,8 @@ a write buffer of 8 beats that absorbs these conflicts and drains two beats
 (four REs in four banks) a cycle when it has fallen behind. The allocator picks a
 free slot away from the banks the estimator is reading and away from the queued
 beam it will read next, so consecutive beams alternate bank pairs or groups and
-conflicts are rare. A slot becomes readable only when its last bank write has
+conflicts are rare. When no beam is being read, it keeps away from the first two
+queued beams instead. A slot becomes readable only when its last bank write has
 left the write buffer. It is freed when pass two has read its last RE.
 
 
@@ -918,7 +919,21 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      before the stream moves again. Step 5 fills the output register,
                      the FIFO and control's report register with ten one-word groups and
                      holds an abort word in front of the full FIFO, which must still
-                     leave once the stream runs
+                     leave once the stream runs.
+
+                     Step 6 stalls the stream with 14 beams, so that beam A waits in the
+                     holding register with its estimates in scratch 0 and beam B
+                     finishes both passes with scratch 1. On the release the EESM takes
+                     A, and beam C, which needs scratch 0, follows after 2, 5, 8 and 11
+                     idle cycles. C's pass one must wait for the EESM's last read of A's
+                     estimates, and every report must match the model.
+
+                     Step 7 stalls the stream until beam C waits at the head of the
+                     queue for the scratch memory of the beam in the holding register,
+                     with beam D behind it. Beam E then arrives with seven idle cycles
+                     before each beat, so its beats are still arriving while the
+                     estimator reads D. E must be placed away from the bank pairs of C
+                     and D, and no beat of E may wait for ``pil_ready``
    ``errors``        sequence errors, dropped beams, lost abort reports, counters, the
                      arithmetic limits, and a sweep of interference levels that puts the
                      leading one of max(R00, R11) at every position from 7 to 46. Step 11
@@ -946,7 +961,7 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
                      in the first cycle after the slave leaves reset
    ``reset_both``    both resets from a random start state, in scan mode, and in either
                      order of start and end
-   ``hazards``       thirteen parts, with both resets between them, each also written to its own
+   ``hazards``       fifteen parts, with both resets between them, each also written to its own
                      command file ``hazards_PART`` so that it can be run alone. Given
                      ``+results_fill=00000001853f0d4a``, every results word powers up as a
                      valid, in-sync candidate result at 40 dB.
@@ -1079,6 +1094,79 @@ of 2k + 3, so the running timers hold different counts at every tick and expire
 at ticks 4, 7, ..., 25. All eight slots are read after each tick, so a wrong
 load, a decrement taken from another slot's timer or an expiry one tick early
 shows in the next read.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check draws its mutants from the RTL's text, and ``--seed``
+gives other draws. Besides the default draw we keep four seeded draws (11, 23,
+5 and 37) as a review of the testbench. The record "Mutant draws" in ``runs/``
+lists every survivor of each draw before and after the tests that were added
+for them. Ten survivors remain over the five draws. The write-buffer mutant of
+the default draw is described above. The other nine are below, and for each
+we read the RTL and found that its change never reaches a port value, a report
+word or a register read. The invariants behind the estimator, EESM and gate
+arguments were also checked with probes in simulations of all twelve runs,
+which the repository does not keep.
+
+Only one of them changes no register at all. The read sequencer sets
+``pass_two_pending`` only when a bank pass one ends while the previous
+covariance is still accumulating, and that never happens. A bank pass one can
+start only on a free scratch memory, and the beam whose pass two came just
+before it holds the other one, so the holding register is then empty or
+already holds that beam. The covariance therefore moves into the holding
+register about nine cycles after its last read, long before any pass one ends
+(256/``LANES`` cycles). So ``pass_two_pending`` is 0 from the first reset on,
+and leaving it out of ``beam_held`` (seed 23) changes nothing.
+
+The other eight change a register for a while, but never one that is used
+while it differs:
+
+* The core reset removed from the decrement enable of one timer (seed 11). A
+  tick in the first cycle of a core reset then makes that timer take its count
+  minus one instead of 0. ``tick`` is cleared by the same reset, so the next
+  edge, still in reset, clears the timer, and an ``RS_STATE`` read gets ERROR
+  in between. Step 6 of ``failure`` reaches exactly this case.
+* The FIFO ready lost at control's report register (seed 23). Control then
+  loads a word only into an empty register, so back-to-back words of a group,
+  and a measurement right behind a group, come one cycle later. The words,
+  their order and the group boundaries are unchanged, an abort word may enter
+  between two groups a cycle earlier, and no rule above fixes those cycles.
+* The control clock request held high (seed 5). The control branch clock then
+  runs in idle cycles. Every register there with a load condition keeps its
+  value, and the ranking registers without one (the compares, the new list,
+  ``worsened``, ``top_changed``) settle to values that are rewritten from the
+  next measurement in its WRITE and FAIL_REPORT cycles before RANK reads them.
+  Only the idle power shows it.
+* ``queue_head`` of the estimator not cleared by a core reset (seed 11). The
+  beam queue is addressed only relative to ``queue_head``, and ``queue_count``
+  is still cleared, so after the reset the same beams are pushed and popped at
+  the same offsets. Stale entries reach only fields whose valid is low, and
+  through them the lane-select flops of the pilot buffer.
+* ``store_pending`` held at 1 after each scratch store (seed 11). The estimator
+  keeps writing the last stored word back to the word it came from, and an
+  EESM read of that memory still takes priority. After a core reset it may
+  first complete a store that the reset cut short, but every beam's pass one
+  writes all 32 words of its scratch before the EESM reads any of them.
+* ``operand_left[1]`` of the EESM loaded with R00 in every cycle without a
+  LOAD, ALIGN, POWER or DIAGONAL slot (seed 23). The register then differs
+  before the LOAD step, at step 5, from step 70 on, and while idle. The
+  product-sum results that are used come from the issues at step 4 and at
+  steps 8 + 4k and 9 + 4k, and at step 5 ``operand_right[1]`` is 0, so that
+  product is 0 either way.
+* The EESM root gate enabled by ``eesm_clock_request | ~core_reset`` (seed
+  23). Outside a reset the EESM only gets more edges, and with its request low
+  every EESM flop with a reset already holds its reset value, while the
+  product-sum pipeline and ``sc_rd_addr`` already hold what they would load.
+  During a core reset the EESM still gets its first reset edge whenever it is
+  busy, because its request is then high. What differs during the reset
+  settles two edges after it ends and is next used at step 6 of a beam.
+* The pilot-bank root gate always open (seed 37). Every flop behind it has its
+  own load condition, or reloads the value it holds, while
+  ``banks_clock_request`` is low, except the lane-select flops
+  (``lane_bank_port``, ``lane_bank_read``, ``lane_bank_held``) and the bank
+  macro outputs. Those are used only for a read whose tag is valid, and the
+  three edges before such a read are requested in both versions.
 
 Other lane counts
 -----------------
