@@ -156,14 +156,16 @@ early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
 # Whole sign-off from the committed files, then our own checks on the final
-# database. The release target applies the release bars, under which nothing may
-# be open, and keeps its reports apart.
-signoff: signoff_flags :=
+# database. make signoff writes the run's figures to runs/signoff.csv. The
+# release target applies the release bars, under which nothing may be open, and
+# holds the figures to that committed record instead, since a release run may
+# not write it.
+signoff: signoff_flags := --record
 signoff: signoff_out := build/signoff/lory_bfd
 release: signoff_flags := --release
 release: signoff_out := build/signoff/release
 signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 $(signoff_flags) --record --out $(signoff_out); \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 $(signoff_flags) --out $(signoff_out); \
 	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
 	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 

@@ -188,7 +188,8 @@ incremental reroute is written but off), `make gds`,
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
 passes only if `signoff/pending` lists its key), and `make release` (the same
-under sign-off's release bars, where nothing may be open).
+under sign-off's release bars, where nothing may be open and the figures must
+lie within 2% of the committed `runs/signoff.csv`, without `--record`).
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
