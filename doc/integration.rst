@@ -8,12 +8,14 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-Its figures come from run f10, the ECO stage of commit ``8243b45`` on the
-routed database of run f5, judged by ``make signoff`` on a clean checkout of
-``bd9aeb4`` with ``SIGNOFF PASS`` (record "Routed ECO runs f9 and f10"),
-except where a figure names run f5. Run f10 closes the three items that run
-f5 left open: hold in the shift mode, clock slew at TT and the port-register
-spread.
+These notes go with release 1.1, whose database is run r11: one build from an
+empty build folder, signed off by ``make release`` with ``SIGNOFF PASS``
+(record "Release 1.1, run r11"). Its final database is equal byte for byte to
+that of run f10, the ECO stage of commit ``8243b45`` on the routed database of
+run f5 (record "Routed ECO runs f9 and f10"), so the figures named run f10
+below hold for r11 alike, and those named run f5 are as marked. Run f10
+closed the three items that run f5 left open: hold in the shift mode, clock
+slew at TT and the port-register spread.
 
 
 Views

@@ -39,6 +39,7 @@ Records of the runs that decided something are beside this file.
    f8    f3a5032    eco        +5.6        0         -108.0    n/a       0         1      10,721 / 29,847            Routed ECO run f7
    f9    803df16    eco        n/a         n/a       n/a       0         2,095     1      n/a                        Routed ECO runs f9, f10
    f10   8243b45    final      +7.1        0         +5.0      0         0         1      10,741 / 29,847            Routed ECO runs f9, f10
+   r11   44d3d3b    final      +7.1        0         +5.0      0         0         1      10,741 / 29,847            Release 1.1, run r11
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -131,3 +132,10 @@ stages split, setup mended by flavour; only the flavour pass ran), then
 rebuilt no stage: ``SIGNOFF PASS`` with 28 items passed. Its row gives
 sign-off's figures (setup at SS, hold over all modes and corners, worst at FF).
 
+Run r11 is ``make signoff`` on a clean checkout of ``bfbee68`` with an empty
+build folder, every stage built in one go and stopped at its sign-off step,
+then ``make release`` on a clean checkout of the release commit ``44d3d3b``
+with the same folder, which rebuilt nothing: ``SIGNOFF PASS`` with 29 items
+passed under the release bars. ``signoff run --record`` on the same database
+wrote ``runs/signoff.csv`` unchanged. Its final database is equal byte for
+byte to f10's, so its row repeats f10's figures.

@@ -12,25 +12,27 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run f10 at commit 8243b45](runs/img/routed_f10_8243b45.png)
+![Routed layout, run r11, release 1.1 at commit 44d3d3b](runs/img/routed_r11_44d3d3b.png)
 
-Routed and filled layout of run f10: eight pilot banks in facing pairs on the
-west, estimator in the middle band, EESM tables and control to the east, the
-M8/M9 supply mesh hatched.
+Routed and filled layout of run r11, release 1.1: eight pilot banks in facing
+pairs on the west, estimator in the middle band, EESM tables and control to
+the east, the M8/M9 supply mesh hatched.
 
-**Status: release 1.1 candidate.** This commit is the release commit of
-version 1.1. Its database is run r11, one `make signoff` from an empty build
-folder on a clean checkout of `bfbee68`, which has the same inputs for every
-flow stage and hand-off view, followed by `make release` on a clean checkout
-of this commit with the same build folder. The outcome of that run, and its
-figures, are recorded in the commits after this one. The figures below are
-those of run f10 (`make signoff` on a clean checkout of `bd9aeb4`,
-`SIGNOFF PASS`), which was built stage by stage from the same inputs.
+**Status: SIGNOFF PASS, release 1.1.** Release 1.1 is commit `44d3d3b` with
+the database of run r11. That database was built by one `make signoff` from an
+empty build folder on a clean checkout of `bfbee68`, which has the same inputs
+for every flow stage and hand-off view; it was stopped at its sign-off step.
+`make release` on a clean checkout of `44d3d3b` with the same build folder
+rebuilt nothing and ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` under the release bars, with
+`signoff/pending` empty, and our own checks ended `own checks: 15 passed, 0 open, 0 failed`, with status 0. The final database
+is equal byte for byte to run f10's. The commits after `44d3d3b` add the
+record of run r11 and change no stage input, test or check.
 
 ## Targets and results
 
-Figures from run f10 (record "Routed ECO runs f9 and f10" in `runs/`),
-except where named otherwise.
+Figures from run r11 at `44d3d3b` (record "Release 1.1, run r11" in
+`runs/`), except where named otherwise.
 
 | target | limit | measured |
 |---|---|---|
@@ -61,8 +63,10 @@ except where named otherwise.
 The SRAMs have typical-only Liberty views, which the constraints derate by 10%,
 so every timing figure that involves them is an estimate.
 
-Run f10's sign-off figures are in `runs/signoff.csv` (written by `make
-signoff` with `--record`). Sign-off's notes on that run, as printed: the DRC
+Run r11's sign-off figures are in `runs/signoff.csv`, written by `signoff run
+--record` on its database (the step of `make signoff` that was stopped) and
+equal to run f10's; the release run held its own figures to them. Sign-off's
+notes on the release run, as printed: the DRC
 deck ran on 65 of the die's 325 windows, and 29,022 markers in 16 rules that
 stock blocks break too were not judged; the SRAMs are black boxes taken as
 their LEF pins; static IR drop with ideal supplies on the M9 pin shapes; nets
@@ -78,11 +82,11 @@ constraints for both modes, and the flow from synthesis through the ECO stages
 to GDS and the hand-off views (`make handoff`: GDS, abstract with M8/M9 supply
 pins, timing models and SPEF at SS and FF, netlist, SDC of both modes, clock
 arrival at the SRAMs and root gates, scan chain table; see the integration
-notes). Every sign-off check passes on run f10 and `signoff/pending` is
+notes). Every sign-off check passes under the release bars on run r11, which
+was built in one `make` from an empty build folder, and `signoff/pending` is
 empty. The closure targets (clock skew, insertion, port-register spread, hold
 buffers, SLVT share, idle power, function- and shift-mode hold, clock and
-signal slew, port buffers, die outline) are met on run f10. Run r11, from an
-empty build folder, and its release run are recorded after this commit.
+signal slew, port buffers, die outline) are met on run r11.
 
 Open:
 
@@ -150,6 +154,19 @@ Known weaknesses:
 Release 1.1 adds, on top of run f10's flow, the tests for the survivors of
 four more mutant draws (record "Mutant draws"), `make release`, and one
 unused ECO setting moved to an allowed cell (`bfbee68`). No RTL changed.
+`make handoff` gives the views that chip integration takes, listed with their
+digests in `MANIFEST.txt`: the routed and filled GDS, the scan-inserted routed
+netlist, the LEF abstract, Liberty timing models and SPEF at SS and FF, the
+function and shift SDC, the clock arrival at every SRAM clock pin and root
+gate at SS and FF, and the scan chain table. Run r11's views equal f10's,
+except for the dates in the GDS and SPEF and the database path named in the
+clock arrival reports. The integration notes (`doc/integration.rst`) give
+their use.
+
+The first `make release`, at `759b3e9`, still passed `--record` and ended at
+once with `SIGNOFF ERROR`, since sign-off does not let a release run write the
+record; `44d3d3b` drops it. CI (`.ci/run`, empty HOME) passed on a clean clone
+of `e1dc339`, which has the tests of the release.
 
 ## Earlier releases and runs
 
