@@ -165,8 +165,9 @@ their use.
 
 The first `make release`, at `759b3e9`, still passed `--record` and ended at
 once with `SIGNOFF ERROR`, since sign-off does not let a release run write the
-record; `44d3d3b` drops it. CI (`.ci/run`, empty HOME) passed on a clean clone
-of `e1dc339`, which has the tests of the release.
+record; `44d3d3b` drops it. CI (`.ci/run`, empty HOME) passed on clean clones
+of `e1dc339`, which has the tests of the release, and of `b2ce85a`, the record
+of run r11. The commit after `b2ce85a` adds only this note.
 
 ## Earlier releases and runs
 
