@@ -25,12 +25,12 @@ floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/
 pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
 place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
-cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/cts.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl \
-  flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
+cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/scan.tcl flow/cts.tcl flow/lory_bfd/clock.tcl \
+  flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
 edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
-  flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc
+  flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc
 eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
   flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
@@ -80,6 +80,7 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
 
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	$(OPENROAD) flow/shift_cross.tcl 2>&1 | tee $(LOGS)/4_shift_cross.log
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_shift_hold.log
 
 $(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
@@ -231,6 +232,26 @@ idle-breakdown:
 	  { tail -3 $(LOGS)/idle_breakdown.log; exit 1; }
 	@sed -n '/^Idle power by clock branch/,$$p' $(LOGS)/idle_breakdown.log | grep -v '^\(Annotated\|vcd\|unannotated\) '
 
+# Clock network power by part and its floor. Sign-off's power covers the whole
+# workload run, not the sweep window that the idle check dumps, so the run is
+# dumped again from start to finish with the check's simulation.
+.PHONY: workload-dump clock-floor
+FLOOR_VCD ?= $(POWER_WORK)/workload_whole.vcd
+
+workload-dump:
+	@test -x $(POWER_WORK)/obj/sim || { echo "no simulation in $(POWER_WORK), run make check-idle-power first"; exit 1; }
+	$(POWER_WORK)/obj/sim +test=workload +period_ns=0.94118 +vcd=$(POWER_WORK)/workload_whole_renamed.vcd \
+	  +from_ns=0 +to_ns=1000000 > $(POWER_WORK)/workload_whole.log
+	@grep -q "^BENCH PASS" $(POWER_WORK)/workload_whole.log || { echo "the workload run fails, see $(POWER_WORK)/workload_whole.log"; exit 1; }
+	sed -E '1,/^\$$enddefinitions/ s/\bn_([0-9]+)_\b/_\1_/g' $(POWER_WORK)/workload_whole_renamed.vcd > $(FLOOR_VCD)
+	rm $(POWER_WORK)/workload_whole_renamed.vcd
+
+clock-floor:
+	@mkdir -p $(CHECK_OUT)
+	@POWER_DB=$(CHECK_DB) POWER_SPEF=$(CHECK_SPEF) POWER_LOAD_VCD=$(FLOOR_VCD) $(OPENROAD) -threads 2 scripts/clock_floor.tcl \
+	  > $(CHECK_OUT)/clock_floor.log 2>&1 || { grep "CLOCK FLOOR FAIL\|Error" $(CHECK_OUT)/clock_floor.log; exit 1; }
+	@sed -n '/^Clock network power/,$$p' $(CHECK_OUT)/clock_floor.log
+
 # Clock-tree figures of our own at each corner, and the same check on a tree
 # with one SRAM clock pin detached, which must fail
 .PHONY: clock-report clock-report-fails
@@ -252,6 +273,27 @@ clock-report-fails: $(CLOCK_DB)
 	  > $(LOGS)/clock_report_fails.log 2>&1; then echo "clock_report passed a detached SRAM clock"; exit 1; fi
 	@grep -qF "FAIL sram: u_front.u_pilot_buffer.g_bank[5]" $(LOGS)/clock_report_fails.log || \
 	  { echo "clock_report failed for another reason"; exit 1; }
+
+# Hold buffers by where their chains end, and by the stage that inserted them
+.PHONY: hold-census hold-margin-study
+
+HOLD_DB ?= $(FLOW_OUT)/6_final.odb
+
+hold-census:
+	@mkdir -p $(LOGS)
+	HOLD_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(LOGS)/hold_census.log
+
+# Hold slack at FF on the placement and global-route estimates against the
+# extraction, in each view in a session of its own
+STUDY_DB ?= $(FLOW_OUT)/6_final.odb
+STUDY_SPEF ?= $(FLOW_OUT)/6_final.spef
+
+hold-margin-study:
+	@mkdir -p $(LOGS)
+	@status=0; for view in func shift; do \
+	  STUDY_VIEW=$$view STUDY_DB=$(STUDY_DB) STUDY_SPEF=$(STUDY_SPEF) $(OPENROAD) scripts/hold_margin_study.tcl \
+	    > $(LOGS)/hold_margin_$$view.log 2>&1 || { status=1; tail -3 $(LOGS)/hold_margin_$$view.log; }; done; exit $$status
+	@cat $(FLOW_OUT)/reports/hold_margin_func.txt $(FLOW_OUT)/reports/hold_margin_shift.txt
 
 # Testbench at the lane counts that sign-off does not build
 lanes:

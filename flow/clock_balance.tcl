@@ -221,3 +221,75 @@ proc balance_clock_flavours {port sram_advance window guard rounds refresh {step
     set previous_latest $latest
   }
 }
+
+# Tree buffers sized to their loads
+# The builder puts its characterization buffer at every level, and most of them
+# drive ten flops or a single buffer. From the deepest level up, each builder
+# buffer takes the smallest size whose slowest load edge at SS keeps within the
+# target. A buffer's edge is taken to scale with its drive above a fixed part,
+# so a size is chosen from the present edge; the level is then measured again
+# on refreshed wires and any buffer over the target goes a size up.
+proc clock_load_slew {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_drive {name} {
+  regexp {^BUFx(\d+)} $name -> drive
+  return $drive
+}
+
+proc size_tree_buffers {port sizes target fixed refresh} {
+  set db [ord::get_db]
+  set levels [clock_tree_levels $port]
+  set by_level {}
+  dict for {inst info} $levels {
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      dict lappend by_level [lindex $info 0] $inst
+    }
+  }
+  set before {}
+  set after {}
+  foreach level [lsort -integer -decreasing [dict keys $by_level]] {
+    set cells [dict get $by_level $level]
+    foreach inst $cells {
+      set name [[$inst getMaster] getName]
+      dict incr before $name
+      set drive [clock_drive $name]
+      set slew [clock_load_slew $inst]
+      set choice [lindex $sizes end]
+      foreach size $sizes {
+        if {$fixed + ($slew - $fixed) * $drive / double([clock_drive $size]) <= $target} {
+          set choice $size
+          break
+        }
+      }
+      $inst swapMaster [$db findMaster $choice]
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+      {*}$refresh
+      set raised 0
+      foreach inst $cells {
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < [llength $sizes] - 1 && [clock_load_slew $inst] > $target} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr raised
+        }
+      }
+      if {!$raised} {
+        break
+      }
+    }
+    foreach inst $cells {
+      dict incr after [[$inst getMaster] getName]
+    }
+  }
+  return [list $before $after]
+}

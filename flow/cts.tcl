@@ -1,5 +1,6 @@
 # Clock tree: root buffer and root gates at the entry, one register tree, SRAM taps, repair
 source flow/openroad.tcl
+source flow/scan.tcl
 
 load_stage 3_place
 read_constraints
@@ -97,7 +98,7 @@ puts "cts: [llength $detached] SRAM clock pins detached"
 
 # One run through every root and leaf gate
 clock_tree_synthesis -root_buf $root_buffer_cell -buf_list $tree_buffers \
-  -apply_ndr $clock_ndr -repair_clock_nets
+  -apply_ndr $clock_ndr -repair_clock_nets -dont_use_dummy_load
 global_connect
 detailed_placement
 
@@ -355,64 +356,68 @@ proc move_sink {iterm net} {
 # and the buffer ends on the best of them.
 set sram_offset_guess 25.0
 set sram_reach 1e9
-set measured {}
-for {set round 0} {$round < $sram_rounds} {incr round} {
-  set mean [flop_mean]
-  set moved 0
+proc choose_sram_nets {srams} {
+  global sram_rounds sram_tolerance sram_offset_guess sram_reach
+  set measured {}
+  for {set round 0} {$round < $sram_rounds} {incr round} {
+    set mean [flop_mean]
+    set moved 0
+    foreach entry $srams {
+      lassign $entry inst buffer nets advance
+      set name [$inst getName]
+      set input_pin [$buffer findITerm A]
+      set target [expr {$mean - $advance}]
+      set offset $sram_offset_guess
+      if {[$input_pin getNet] ne "NULL"} {
+        set clock_pin [get_pins [get_full_name [get_cells $name]]/clk]
+        set error [expr {[clock_mid $clock_pin] - $target}]
+        dict set measured $name [[$input_pin getNet] getName] [list [$input_pin getNet] $error]
+        if {abs($error) <= $sram_tolerance} {
+          continue
+        }
+        set offset [sink_offset $input_pin $clock_pin]
+      }
+      set tried [expr {[dict exists $measured $name] ? [dict keys [dict get $measured $name]] : {}}]
+      lassign [best_net $input_pin $nets $target $offset $tried $sram_reach] net predicted
+      if {$net eq ""} {
+        continue
+      }
+      if {[dict exists $measured $name]} {
+        set best_measured 1e9
+        foreach {key value} [dict get $measured $name] {
+          set best_measured [expr {min($best_measured, abs([lindex $value 1]))}]
+        }
+        if {abs($predicted) >= $best_measured} {
+          continue
+        }
+      }
+      move_sink $input_pin $net
+      incr moved
+    }
+    estimate_parasitics -placement
+    puts "cts: SRAM round $round, $moved buffers moved"
+    if {!$moved} {
+      break
+    }
+  }
   foreach entry $srams {
     lassign $entry inst buffer nets advance
-    set name [$inst getName]
-    set input_pin [$buffer findITerm A]
-    set target [expr {$mean - $advance}]
-    set offset $sram_offset_guess
-    if {[$input_pin getNet] ne "NULL"} {
-      set clock_pin [get_pins [get_full_name [get_cells $name]]/clk]
-      set error [expr {[clock_mid $clock_pin] - $target}]
-      dict set measured $name [[$input_pin getNet] getName] [list [$input_pin getNet] $error]
-      if {abs($error) <= $sram_tolerance} {
-        continue
-      }
-      set offset [sink_offset $input_pin $clock_pin]
-    }
-    set tried [expr {[dict exists $measured $name] ? [dict keys [dict get $measured $name]] : {}}]
-    lassign [best_net $input_pin $nets $target $offset $tried $sram_reach] net predicted
-    if {$net eq ""} {
-      continue
-    }
-    if {[dict exists $measured $name]} {
-      set best_measured 1e9
-      foreach {key value} [dict get $measured $name] {
-        set best_measured [expr {min($best_measured, abs([lindex $value 1]))}]
-      }
-      if {abs($predicted) >= $best_measured} {
-        continue
+    set best ""
+    set best_error 1e9
+    foreach {key value} [dict get $measured [$inst getName]] {
+      lassign $value net error
+      if {abs($error) < abs($best_error)} {
+        set best_error $error
+        set best $net
       }
     }
-    move_sink $input_pin $net
-    incr moved
+    if {$best ne [[$buffer findITerm A] getNet]} {
+      move_sink [$buffer findITerm A] $best
+    }
   }
   estimate_parasitics -placement
-  puts "cts: SRAM round $round, $moved buffers moved"
-  if {!$moved} {
-    break
-  }
 }
-foreach entry $srams {
-  lassign $entry inst buffer nets advance
-  set best ""
-  set best_error 1e9
-  foreach {key value} [dict get $measured [$inst getName]] {
-    lassign $value net error
-    if {abs($error) < abs($best_error)} {
-      set best_error $error
-      set best $net
-    }
-  }
-  if {$best ne [[$buffer findITerm A] getNet]} {
-    move_sink [$buffer findITerm A] $best
-  }
-}
-estimate_parasitics -placement
+choose_sram_nets $srams
 
 # Flops far from the mean, and port registers outside a tighter band, move to
 # a tree net behind the same gate that brings them nearer the mean.
@@ -442,48 +447,54 @@ proc branch_root {net} {
 # need. Pulled toward the flop mean instead, the pilot registers at the west
 # edge took stubs of up to 70 um on the port gate's nets and ended later.
 set port_pins [get_pins -quiet [lmap cell $port_registers {string cat $cell /CLK}]]
-for {set round 0} {$round < $flop_rounds} {incr round} {
-  set mean [flop_mean]
-  set port_sum 0.0
-  foreach pin $port_pins {
-    set port_sum [expr {$port_sum + [clock_mid $pin]}]
-  }
-  set port_mean [expr {$port_sum / [llength $port_pins]}]
-  set branches {}
-  set moves {}
-  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
-    set cell [get_full_name [$pin instance]]
-    if {$cell in $port_registers} {
-      set limit $port_tolerance
-      set target $port_mean
-    } else {
-      set limit $flop_tolerance
-      set target $mean
+proc move_sinks {port_registers port_pins ports_only} {
+  global flop_rounds flop_tolerance port_tolerance flop_reach flop_gain clock_port
+  for {set round 0} {$round < $flop_rounds} {incr round} {
+    set mean [flop_mean]
+    set port_sum 0.0
+    foreach pin $port_pins {
+      set port_sum [expr {$port_sum + [clock_mid $pin]}]
     }
-    set error [expr {[clock_mid $pin] - $target}]
-    if {abs($error) <= $limit} {
-      continue
+    set port_mean [expr {$port_sum / [llength $port_pins]}]
+    set branches {}
+    set moves {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+      set cell [get_full_name [$pin instance]]
+      if {$cell in $port_registers} {
+        set limit $port_tolerance
+        set target $port_mean
+      } elseif {$ports_only} {
+        continue
+      } else {
+        set limit $flop_tolerance
+        set target $mean
+      }
+      set error [expr {[clock_mid $pin] - $target}]
+      if {abs($error) <= $limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set root [branch_root [$iterm getNet]]
+      if {![dict exists $branches [$root getName]]} {
+        dict set branches [$root getName] [branch_nets $root]
+      }
+      set offset [sink_offset $iterm $pin]
+      lassign [best_net $iterm [dict get $branches [$root getName]] $target $offset {} $flop_reach] net predicted
+      if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+        lappend moves [list $iterm $net]
+      }
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set root [branch_root [$iterm getNet]]
-    if {![dict exists $branches [$root getName]]} {
-      dict set branches [$root getName] [branch_nets $root]
+    foreach move $moves {
+      move_sink {*}$move
     }
-    set offset [sink_offset $iterm $pin]
-    lassign [best_net $iterm [dict get $branches [$root getName]] $target $offset {} $flop_reach] net predicted
-    if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-      lappend moves [list $iterm $net]
+    estimate_parasitics -placement
+    puts "cts: [expr {$ports_only ? "port register" : "flop"}] round $round, [llength $moves] clock pins moved"
+    if {![llength $moves]} {
+      break
     }
-  }
-  foreach move $moves {
-    move_sink {*}$move
-  }
-  estimate_parasitics -placement
-  puts "cts: flop round $round, [llength $moves] clock pins moved"
-  if {![llength $moves]} {
-    break
   }
 }
+move_sinks $port_registers $port_pins 0
 
 # A flop that is still outside its band and finds its net only further away
 # gets a buffer of its own beside it, driven from that net, so that it never
@@ -544,6 +555,16 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $index far flops buffered"
 
+# Builder buffers sized to their loads, once the sinks are on their nets
+source flow/clock_balance.tcl
+estimate_parasitics -placement
+lassign [size_tree_buffers $clock_port $tree_sizes $tree_slew_target $tree_slew_fixed {estimate_parasitics -placement}] \
+  sized_before sized_after
+puts "cts: tree buffers before sizing: $sized_before"
+puts "cts: tree buffers after sizing: $sized_after"
+move_sinks $port_registers $port_pins 1
+choose_sram_nets $srams
+
 # Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
 # the estimated wires of the nets on it stale, so every buffer takes one trial
 # cell at a time and the parasitics are estimated again for each.
@@ -588,9 +609,16 @@ foreach entry $srams {
 }
 
 # Early subtrees slowed by the flavour of their tree cells
-source flow/clock_balance.tcl
 balance_clock_flavours $clock_port $sram_advance $balance_window $balance_guard $flavour_rounds \
   {estimate_parasitics -placement}
+
+# Scan chains by clock leaf
+proc leaf_arrival {inst} {
+  return [clock_mid [get_pins [$inst getName]/CLK]]
+}
+estimate_parasitics -placement
+lassign [order_chains_by_leaf $scan_chains leaf_arrival [file join $report_dir scan_chains.txt]] hops removed
+puts "cts: $hops scan hops stitched again by clock leaf, $removed repair buffers left without load removed"
 
 # Tree as built
 set skew_report [file join $report_dir 4_cts.skew.txt]
@@ -609,7 +637,7 @@ estimate_parasitics -placement
 set tree_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_|fabric_delay|shift_delay)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells $name
   }
 }

@@ -28,7 +28,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_|fabric_delay|shift_delay)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells $name
   }
 }

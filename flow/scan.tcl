@@ -281,3 +281,201 @@ proc stitch_scan_chains {chains fabric_clock lockup_master report} {
   close $handle
   return [list $total $length [llength $fabric]]
 }
+
+# Elements fed by a chain net, through the buffers that repair put on it
+proc chain_next {net {depth 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      lappend found $iterm
+    } elseif {[string match BUF* $master] && [string match scan_out_buffer_* [$inst getName]]} {
+      lappend found $iterm
+    } elseif {[string match BUF* $master] && $depth < 16} {
+      lappend found {*}[chain_next [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+proc scan_input {inst} {
+  set input [$inst findITerm SI]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm D]
+  }
+  return $input
+}
+
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+# A scan hop is cut at its load. Repair buffers that are left driving nothing go too.
+proc cut_hop {iterm} {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+  set removed 0
+  while {[llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads || $driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_*_buffer_* [$inst getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# Chains in the order of their clock leaves
+# Once the tree is built, each chain keeps its elements, and its core flops are
+# walked leaf by leaf. A hop within a leaf sees next to no skew, so it needs no
+# hold cell. Leaves follow one another from the latest clock arrival to the
+# earliest, so that a hop between leaves launches no earlier than it captures.
+# Within a leaf the walk goes to the nearest element next. Fabric flops and the
+# lockup latch keep their place at the head of the last chain.
+proc order_chains_by_leaf {chains arrival report} {
+  set block [ord::get_db_block]
+  set cut 0
+  set removed 0
+  set orders {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_buffer [$block findInst scan_in_buffer_$chain]
+    set out_buffer [$block findInst scan_out_buffer_$chain]
+    if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
+      error "scan: chain $chain has no port buffers"
+    }
+    set start [[$in_buffer findITerm Y] getNet]
+    set net $start
+    set elements {}
+    while {1} {
+      set next [chain_next $net]
+      if {[llength $next] != 1} {
+        error "scan: chain $chain forks or breaks after [llength $elements] elements at [$net getName]"
+      }
+      set iterm [lindex $next 0]
+      set inst [$iterm getInst]
+      if {$inst eq $out_buffer} {
+        break
+      }
+      lappend elements $inst
+      set net [[scan_output $inst] getNet]
+    }
+
+    # Head kept as it is: fabric flops up to the lockup latch
+    set head {}
+    set latch [lsearch -glob [lmap inst $elements {[$inst getMaster] getName}] DLL*]
+    if {$latch >= 0} {
+      set head [lrange $elements 0 $latch]
+      set elements [lrange $elements [expr {$latch + 1}] end]
+    }
+
+    # Units by leaf, a synchronizer pair as one unit
+    set leaves {}
+    set skip {}
+    foreach inst $elements {
+      if {[dict exists $skip [$inst getName]]} {
+        continue
+      }
+      set unit [list $inst]
+      if {[string match *.stage1* [$inst getName]]} {
+        set second [$block findInst [string map {.stage1 .stage2} [$inst getName]]]
+        if {$second ne "NULL"} {
+          lappend unit $second
+          dict set skip [$second getName] 1
+        }
+      }
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf $unit
+    }
+    set ranked {}
+    dict for {leaf units} $leaves {
+      set total 0.0
+      foreach unit $units {
+        set total [expr {$total + [{*}$arrival [lindex $unit 0]]}]
+      }
+      lappend ranked [list $leaf [expr {$total / [llength $units]}]]
+    }
+    set ranked [lsort -real -decreasing -index 1 [lsort -index 0 $ranked]]
+
+    set order $head
+    set here [inst_location $in_buffer]
+    if {[llength $head]} {
+      set here [inst_location [lindex $head end]]
+    }
+    foreach entry $ranked {
+      set left [dict get $leaves [lindex $entry 0]]
+      while {[llength $left]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach unit $left {
+          lassign [inst_location [lindex $unit 0]] x y
+          set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        set unit [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order {*}$unit
+        set here [inst_location [lindex $unit end]]
+      }
+    }
+    lappend orders $chain $order
+  }
+
+  # Every hop cut, then stitched again in the new order
+  dict for {chain order} $orders {
+    foreach inst $order {
+      incr removed [cut_hop [scan_input $inst]]
+      incr cut
+    }
+    incr removed [cut_hop [[$block findInst scan_out_buffer_$chain] findITerm A]]
+  }
+  set handle [open $report w]
+  dict for {chain order} $orders {
+    set previous [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    foreach inst $order {
+      connect_held [scan_input $inst] $previous
+      set output [scan_output $inst]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block scan_net_${chain}_[$inst getId]]
+        $output connect $previous
+      }
+    }
+    connect_held [[$block findInst scan_out_buffer_$chain] findITerm A] $previous
+    puts $handle "chain $chain length [llength $order] in scan_in\[$chain\] out scan_out\[$chain\]"
+    foreach inst $order {
+      puts $handle "  [$inst getName]"
+    }
+  }
+  close $handle
+  return [list $cut $removed]
+}

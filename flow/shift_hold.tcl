@@ -20,7 +20,7 @@ report_stage_timing 4_shift_before
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[regexp {^(clkbuf|delaybuf|clkload|clock_)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
+  if {[regexp {^(clkbuf|delaybuf|clkload|clock_|fabric_delay|shift_delay)} $name] || [string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_cells $name
   }
 }

@@ -29,6 +29,9 @@ foreach macro $macros {
 }
 read_db $::env(POWER_DB)
 set block [ord::get_db_block]
+
+# Clocks propagate through a built tree, so that its cells see their real edges
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clock_root] ne "NULL"}]
 if {[info exists ::env(POWER_EDIT)] && $::env(POWER_EDIT) ne ""} {
   source $::env(POWER_EDIT)
   puts "EDIT $::env(POWER_EDIT)"

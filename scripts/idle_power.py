@@ -119,7 +119,7 @@ for path, stamp in inputs.items():
     if os.path.getmtime(path) != stamp:
         fail(f"{path} changed during the run")
 
-parasitics = "SPEF " + spef if spef else "estimated from placement, no clock tree"
+parasitics = "SPEF " + spef if spef else "estimated from placement"
 print(f"corner TT, parasitics {parasitics}")
 ratio = 100.0 * power["idle"][0] / power["workload"][0]
 verdict = "PASS" if ratio <= limit_pct else "FAIL"

@@ -8,6 +8,9 @@ foreach macro $macros {
   read_liberty [macro_liberty $macro]
 }
 read_db $::env(POWER_DB)
+
+# Clocks propagate through a built tree, so that its cells see their real edges
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clock_root] ne "NULL"}]
 read_sdc $sdc_func
 
 # Parasitics from SPEF when there is one, else estimated from placement

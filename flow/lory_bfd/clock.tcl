@@ -29,6 +29,14 @@ set clock_layers M5-M6
 set clock_ndr half
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# Builder buffers are then sized to their loads: the smallest of these whose
+# slowest load edge at SS keeps within the target (ps). Of an edge, the fixed
+# part does not scale with the drive.
+set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  BUFx24_ASAP7_75t_SL}
+set tree_slew_target 40.0
+set tree_slew_fixed 8.0
+
 # After the tree, and again on routed wires, tree cells above early sinks go
 # from SLVT to LVT where no sink below them then passes the latest one less
 # the guard. The window is the skew sought, below the specification's 80 ps
@@ -81,3 +89,27 @@ set far_buffer_cell BUFx4_ASAP7_75t_SL
 set far_buffer_delay 20.0
 set flop_gain 5.0
 set wire_slope 0.3
+
+# Shift-mode hold between the clocks
+# The fabric clock pin's net gets delay cells, placed by its loads, as long as
+# the worst core-to-fabric hold in shift keeps this margin (ps) at both corners
+# after the next cell. On run f5's database seven BUFx4 (SLVT) gave the
+# fabric-to-core side 130 ps at SS and 84 ps at FF (estimated wires).
+set fabric_clock_net fab_clk
+set fabric_delay_cell BUFx4_ASAP7_75t_SL
+set fabric_delay_limit 12
+set fabric_keep 25.0
+# Each fabric-to-core D pin still under this slack (ps) at either corner then
+# gets BUFx2 (RVT) delay cells before it, about 10 ps each at FF, until it has
+# the margin at both. The margin covers the wires that the new cells bring,
+# which the estimate leaves out.
+set shift_eco_margin 20.0
+set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_chain_limit 8
+
+# Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
+# port register further than leaf_far (um) from its driver, gets a second driver for its
+# sinks further than leaf_near (um) from the driver.
+set leaf_slew_limit 50.0
+set leaf_far 50.0
+set leaf_near 20.0

@@ -39,34 +39,11 @@ set eco_setup_margin 8
 set eco_reroute 0
 
 
-# Edits that add cells (flow/eco_edit.tcl). Run f7 used HB4xp67 delay cells,
-# which the platform's and this flow's dont_use bar, and routed incrementally;
-# its detailed route did not converge. The edits now use allowed cells, and
-# every net is routed again from its guides.
-set eco_edits 1
+# Edits that add cells on the routed database (flow/eco_edit.tcl) are off. The
+# same edits are made in the clock stage (flow/shift_cross.tcl and the leaf
+# split in flow/cts.tcl), so global and detailed routing see them. In run r11
+# the edit stage's full reroute took 79 minutes.
+set eco_edits 0
 
-# Shift-mode hold between the clocks
 # Endpoints under this slack (ps) at either corner are listed by flow/eco_shift.tcl.
 set shift_list_bound 30.0
-# The fabric clock pin's net gets delay cells, placed by its loads, as long as
-# the worst core-to-fabric hold in shift keeps this margin (ps) at both corners
-# after the next cell. On run f5's database seven BUFx4 (SLVT) gave the
-# fabric-to-core side 130 ps at SS and 84 ps at FF (estimated wires).
-set fabric_clock_net fab_clk
-set fabric_delay_cell BUFx4_ASAP7_75t_SL
-set fabric_delay_limit 12
-set fabric_keep 25.0
-# Each fabric-to-core D pin still under this slack (ps) at either corner then
-# gets BUFx2 (RVT) delay cells before it, about 10 ps each at FF, until it has
-# the margin at both. The margin covers the wires that the new cells bring,
-# which the estimate leaves out.
-set shift_eco_margin 20.0
-set shift_delay_cell BUFx2_ASAP7_75t_R
-set shift_chain_limit 8
-
-# Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
-# port register further than leaf_far (um) from its driver, gets a second driver for its
-# sinks further than leaf_near (um) from the driver.
-set leaf_slew_limit 50.0
-set leaf_far 50.0
-set leaf_near 20.0

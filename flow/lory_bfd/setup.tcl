@@ -64,11 +64,15 @@ set power_layers {M8 M9}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 
 # Timing repair margins, ps
-# The routed wires came out a little faster than the global route's estimate
-# (hold -2.6 ps at FF on a 10 ps margin in run f2), so the global-route stage
-# holds a wider margin, and slew keeps the placement stage's margin.
-set hold_margin 10
-set route_hold_margin 20
+# Each hold margin is the optimism of its stage's estimate, measured on run
+# r11's final netlist at FF against its extraction (scripts/hold_margin_study.tcl),
+# as the 0.1 percentile of extracted less estimated slack over endpoints with
+# less than 30 ps estimated (40 ps in shift): placement estimate in the function
+# view -12.5 ps, global-route estimate -13.0 ps, placement estimate in the shift
+# view -9.2 ps (its worst). Run f2 had shown the same order, -2.6 ps on a 10 ps
+# margin. Slew keeps the placement stage's margin.
+set hold_margin 13
+set route_hold_margin 13
 set route_slew_margin 10
-set shift_hold_margin 30
+set shift_hold_margin 10
 set setup_margin 0
