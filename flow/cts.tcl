@@ -333,6 +333,11 @@ proc best_net {iterm nets target offset skip reach} {
     if {[$net getName] in $skip} {
       continue
     }
+
+    # A far flop's or an SRAM's own buffer drives its one sink, and takes no more.
+    if {[regexp {^clock_(far|sram)_} [[[$net getFirstOutput] getInst] getName]]} {
+      continue
+    }
     set distance [pin_distance $iterm [$net getFirstOutput]]
     if {$distance > $reach} {
       continue
@@ -500,60 +505,74 @@ move_sinks $port_registers $port_pins 0
 # gets a buffer of its own beside it, driven from that net, so that it never
 # hangs on a long stub. The buffer's own delay counts in the choice.
 set far_master [$db findMaster $far_buffer_cell]
-set mean [flop_mean]
-set port_sum 0.0
-foreach pin $port_pins {
-  set port_sum [expr {$port_sum + [clock_mid $pin]}]
+proc buffer_far_sinks {port_registers port_pins ports_only} {
+  global far_master flop_tolerance port_tolerance flop_far_reach far_buffer_delay flop_gain clock_port block
+  set mean [flop_mean]
+  set port_sum 0.0
+  foreach pin $port_pins {
+    set port_sum [expr {$port_sum + [clock_mid $pin]}]
+  }
+  set port_mean [expr {$port_sum / [llength $port_pins]}]
+  set branches {}
+  set far {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+    set cell [get_full_name [$pin instance]]
+    if {$cell in $port_registers} {
+      set limit $port_tolerance
+      set target $port_mean
+    } elseif {$ports_only} {
+      continue
+    } else {
+      set limit $flop_tolerance
+      set target $mean
+    }
+    set error [expr {[clock_mid $pin] - $target}]
+    if {abs($error) <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set root [branch_root [$iterm getNet]]
+    if {![dict exists $branches [$root getName]]} {
+      dict set branches [$root getName] [branch_nets $root]
+    }
+    lassign [best_net $iterm [dict get $branches [$root getName]] $target $far_buffer_delay {} $flop_far_reach] \
+      net predicted
+    if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+      lappend far [list $iterm $net]
+    }
+  }
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_far_*]]
+  set count 0
+  foreach entry $far {
+    lassign $entry iterm net
+    set buffer [odb::dbInst_create $block $far_master clock_far_$index]
+    set buffer_net [odb::dbNet_create $block clock_far_${index}_net]
+    $buffer_net setSigType CLOCK
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $buffer_net
+    set old_driver [[$old_net getFirstOutput] getInst]
+    if {[string match clock_far_* [$old_driver getName]] && [llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+    }
+    [$buffer findITerm Y] connect $buffer_net
+    [$buffer findITerm A] connect $net
+    lassign [inst_pin_location $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr count
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: $count far [expr {$ports_only ? "port registers" : "flops"}] buffered"
 }
-set port_mean [expr {$port_sum / [llength $port_pins]}]
-set branches {}
-set far {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
-  set cell [get_full_name [$pin instance]]
-  if {$cell in $port_registers} {
-    set limit $port_tolerance
-    set target $port_mean
-  } else {
-    set limit $flop_tolerance
-    set target $mean
-  }
-  set error [expr {[clock_mid $pin] - $target}]
-  if {abs($error) <= $limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set root [branch_root [$iterm getNet]]
-  if {![dict exists $branches [$root getName]]} {
-    dict set branches [$root getName] [branch_nets $root]
-  }
-  lassign [best_net $iterm [dict get $branches [$root getName]] $target $far_buffer_delay {} $flop_far_reach] \
-    net predicted
-  if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-    lappend far [list $iterm $net]
-  }
-}
-set index 0
-foreach entry $far {
-  lassign $entry iterm net
-  set buffer [odb::dbInst_create $block $far_master clock_far_$index]
-  set buffer_net [odb::dbNet_create $block clock_far_${index}_net]
-  $buffer_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $buffer_net
-  [$buffer findITerm Y] connect $buffer_net
-  [$buffer findITerm A] connect $net
-  lassign [inst_pin_location $iterm] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr index
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "cts: $index far flops buffered"
+buffer_far_sinks $port_registers $port_pins 0
 
 # Builder buffers sized to their loads, once the sinks are on their nets
 source flow/clock_balance.tcl
@@ -563,6 +582,7 @@ lassign [size_tree_buffers $clock_port $tree_sizes $tree_slew_target $tree_slew_
 puts "cts: tree buffers before sizing: $sized_before"
 puts "cts: tree buffers after sizing: $sized_after"
 move_sinks $port_registers $port_pins 1
+buffer_far_sinks $port_registers $port_pins 1
 choose_sram_nets $srams
 
 # Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
