@@ -246,12 +246,13 @@ proc clock_drive {name} {
   return $drive
 }
 
-proc size_tree_buffers {port sizes target fixed refresh} {
+proc size_tree_buffers {port sizes target fixed refresh held} {
   set db [ord::get_db]
   set levels [clock_tree_levels $port]
   set by_level {}
   dict for {inst info} $levels {
-    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {^(clkbuf|delaybuf)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] &&
+        ![dict exists $held $inst]} {
       dict lappend by_level [lindex $info 0] $inst
     }
   }

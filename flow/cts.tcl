@@ -452,61 +452,7 @@ proc branch_root {net} {
 # need. Pulled toward the flop mean instead, the pilot registers at the west
 # edge took stubs of up to 70 um on the port gate's nets and ended later.
 set port_pins [get_pins -quiet [lmap cell $port_registers {string cat $cell /CLK}]]
-proc move_sinks {port_registers port_pins ports_only} {
-  global flop_rounds flop_tolerance port_tolerance flop_reach flop_gain clock_port
-  for {set round 0} {$round < $flop_rounds} {incr round} {
-    set mean [flop_mean]
-    set port_sum 0.0
-    foreach pin $port_pins {
-      set port_sum [expr {$port_sum + [clock_mid $pin]}]
-    }
-    set port_mean [expr {$port_sum / [llength $port_pins]}]
-    set branches {}
-    set moves {}
-    foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
-      set cell [get_full_name [$pin instance]]
-      if {$cell in $port_registers} {
-        set limit $port_tolerance
-        set target $port_mean
-      } elseif {$ports_only} {
-        continue
-      } else {
-        set limit $flop_tolerance
-        set target $mean
-      }
-      set error [expr {[clock_mid $pin] - $target}]
-      if {abs($error) <= $limit} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set root [branch_root [$iterm getNet]]
-      if {![dict exists $branches [$root getName]]} {
-        dict set branches [$root getName] [branch_nets $root]
-      }
-      set offset [sink_offset $iterm $pin]
-      lassign [best_net $iterm [dict get $branches [$root getName]] $target $offset {} $flop_reach] net predicted
-      if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-        lappend moves [list $iterm $net]
-      }
-    }
-    foreach move $moves {
-      move_sink {*}$move
-    }
-    estimate_parasitics -placement
-    puts "cts: [expr {$ports_only ? "port register" : "flop"}] round $round, [llength $moves] clock pins moved"
-    if {![llength $moves]} {
-      break
-    }
-  }
-}
-move_sinks $port_registers $port_pins 0
-
-# A flop that is still outside its band and finds its net only further away
-# gets a buffer of its own beside it, driven from that net, so that it never
-# hangs on a long stub. The buffer's own delay counts in the choice.
-set far_master [$db findMaster $far_buffer_cell]
-proc buffer_far_sinks {port_registers port_pins ports_only} {
-  global far_master flop_tolerance port_tolerance flop_far_reach far_buffer_delay flop_gain clock_port block
+for {set round 0} {$round < $flop_rounds} {incr round} {
   set mean [flop_mean]
   set port_sum 0.0
   foreach pin $port_pins {
@@ -514,14 +460,12 @@ proc buffer_far_sinks {port_registers port_pins ports_only} {
   }
   set port_mean [expr {$port_sum / [llength $port_pins]}]
   set branches {}
-  set far {}
+  set moves {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
     set cell [get_full_name [$pin instance]]
     if {$cell in $port_registers} {
       set limit $port_tolerance
       set target $port_mean
-    } elseif {$ports_only} {
-      continue
     } else {
       set limit $flop_tolerance
       set target $mean
@@ -531,58 +475,110 @@ proc buffer_far_sinks {port_registers port_pins ports_only} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
     set root [branch_root [$iterm getNet]]
     if {![dict exists $branches [$root getName]]} {
       dict set branches [$root getName] [branch_nets $root]
     }
-    lassign [best_net $iterm [dict get $branches [$root getName]] $target $far_buffer_delay {} $flop_far_reach] \
-      net predicted
+    set offset [sink_offset $iterm $pin]
+    lassign [best_net $iterm [dict get $branches [$root getName]] $target $offset {} $flop_reach] net predicted
     if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
-      lappend far [list $iterm $net]
+      lappend moves [list $iterm $net]
     }
   }
-  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_far_*]]
-  set count 0
-  foreach entry $far {
-    lassign $entry iterm net
-    set buffer [odb::dbInst_create $block $far_master clock_far_$index]
-    set buffer_net [odb::dbNet_create $block clock_far_${index}_net]
-    $buffer_net setSigType CLOCK
-    set old_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $buffer_net
-    set old_driver [[$old_net getFirstOutput] getInst]
-    if {[string match clock_far_* [$old_driver getName]] && [llength [$old_net getITerms]] == 1} {
-      odb::dbInst_destroy $old_driver
-      odb::dbNet_destroy $old_net
-    }
-    [$buffer findITerm Y] connect $buffer_net
-    [$buffer findITerm A] connect $net
-    lassign [inst_pin_location $iterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr index
-    incr count
+  foreach move $moves {
+    move_sink {*}$move
   }
-  global_connect
-  detailed_placement
   estimate_parasitics -placement
-  puts "cts: $count far [expr {$ports_only ? "port registers" : "flops"}] buffered"
+  puts "cts: flop round $round, [llength $moves] clock pins moved"
+  if {![llength $moves]} {
+    break
+  }
 }
-buffer_far_sinks $port_registers $port_pins 0
 
-# Builder buffers sized to their loads, once the sinks are on their nets
-source flow/clock_balance.tcl
+# A flop that is still outside its band and finds its net only further away
+# gets a buffer of its own beside it, driven from that net, so that it never
+# hangs on a long stub. The buffer's own delay counts in the choice.
+set far_master [$db findMaster $far_buffer_cell]
+set mean [flop_mean]
+set port_sum 0.0
+foreach pin $port_pins {
+  set port_sum [expr {$port_sum + [clock_mid $pin]}]
+}
+set port_mean [expr {$port_sum / [llength $port_pins]}]
+set branches {}
+set far {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock_port]] {
+  set cell [get_full_name [$pin instance]]
+  if {$cell in $port_registers} {
+    set limit $port_tolerance
+    set target $port_mean
+  } else {
+    set limit $flop_tolerance
+    set target $mean
+  }
+  set error [expr {[clock_mid $pin] - $target}]
+  if {abs($error) <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set root [branch_root [$iterm getNet]]
+  if {![dict exists $branches [$root getName]]} {
+    dict set branches [$root getName] [branch_nets $root]
+  }
+  lassign [best_net $iterm [dict get $branches [$root getName]] $target $far_buffer_delay {} $flop_far_reach] \
+    net predicted
+  if {$net ne "" && abs($predicted) < abs($error) - $flop_gain} {
+    lappend far [list $iterm $net]
+  }
+}
+set index 0
+foreach entry $far {
+  lassign $entry iterm net
+  set buffer [odb::dbInst_create $block $far_master clock_far_$index]
+  set buffer_net [odb::dbNet_create $block clock_far_${index}_net]
+  $buffer_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  [$buffer findITerm A] connect $net
+  lassign [inst_pin_location $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
-lassign [size_tree_buffers $clock_port $tree_sizes $tree_slew_target $tree_slew_fixed {estimate_parasitics -placement}] \
-  sized_before sized_after
+puts "cts: $index far flops buffered"
+
+# Builder buffers sized to their loads, once the sinks are on their nets. The
+# buffers on the way to a port register keep their size, so that the port
+# registers keep the balance that the moves above gave them.
+source flow/clock_balance.tcl
+set held {}
+foreach pin $port_pins {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[dict exists $held $driver]} {
+      break
+    }
+    dict set held $driver 1
+    set input [$driver findITerm [clock_input_pin $driver]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+}
+estimate_parasitics -placement
+lassign [size_tree_buffers $clock_port $tree_sizes $tree_slew_target $tree_slew_fixed {estimate_parasitics -placement} \
+  $held] sized_before sized_after
 puts "cts: tree buffers before sizing: $sized_before"
 puts "cts: tree buffers after sizing: $sized_after"
-move_sinks $port_registers $port_pins 1
-buffer_far_sinks $port_registers $port_pins 1
 choose_sram_nets $srams
 
 # Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
