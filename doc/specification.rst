@@ -593,22 +593,39 @@ Flops more than 25 ps from the flop mean, and port registers more than 10 ps
 from their own mean, move to another tree net of their own branch within
 30 um where that gains at least 5 ps. A flop that finds a better net only
 further away (up to 150 um) gets a ``BUFx4`` of its own beside it, driven from
-that net, so that no sink hangs on a long unbuffered wire. Early subtrees can
+that net, so that no sink hangs on a long unbuffered wire.
+
+The builder takes ``BUFx24`` as its sink and characterization buffer at every
+level, which is far stronger than most of its loads need (ten flops or a single
+buffer), and it runs without dummy loads. Once the sinks are on their nets, each
+builder buffer, from the deepest level up, takes the smallest size from
+``BUFx4`` to ``BUFx24`` whose slowest load edge at SS stays within 40 ps on
+placement estimates. Sizing moves the SRAM taps and the port registers by up to
+about 25 ps, so both are chosen again on the sized tree. Early subtrees can
 then be slowed by flavour: a tree cell whose sinks all arrive more than 70 ps
 before the latest goes from SLVT to LVT, nearest the root first, wherever no
 sink below it then comes within 3 ps of the latest. The tree cells are kept
 out of the timing repair that follows.
 
+Once the tree is built, the scan chains are stitched again in the order of
+their clock leaves (see Scan), so that a scan hop rarely needs a hold cell.
+
 In shift mode the tester drives both clock pins in phase, and the fabric tree
 arrives well before the core tree, so paths from fabric flops into core flops
 are timed there and fail hold on the tree as built. The function mode treats
-the clocks as asynchronous and never sees them. They are therefore repaired
-in a session of their own on the shift constraints right after the tree, with
-a 30 ps margin (``flow/shift_hold.tcl``). No exception is taken between the
-clocks, because one would also hide the path from the lockup latch into the
-core chain. The global-route stage repairs function-mode hold with a 20 ps
-margin and slew with 10%, since the routed wires came out a little faster and
-a little slower respectively than its estimates in run f2.
+the clocks as asynchronous and never sees them. A session of the clock stage
+therefore times the crossings with ``scan_en`` free (``flow/shift_cross.tcl``):
+it delays the fabric tree at its pin with ``BUFx4`` cells as far as the
+core-to-fabric crossings keep 25 ps of hold at SS and FF, and gives each
+fabric-to-core D pin still under 20 ps its own ``BUFx2`` delay cells. The
+remaining shift-mode hold, mostly scan hops of the ungated branches, is then
+repaired on the shift constraints (``flow/shift_hold.tcl``). No exception is
+taken between the clocks, because one would also hide the path from the lockup
+latch into the core chain. Each hold repair holds a margin equal to the
+optimism of its own estimate, measured on run r11 at FF against the
+extraction: 13 ps in the clock stage, 10 ps in the shift view and 13 ps at
+global route (record "Hold cells and clock power of run r11"). The global-route
+stage repairs slew with a 10% margin.
 
 ``fab_clk`` enters at the north edge beside the AHB pins and drives only the
 AHB slave, its synchronizers and the fabric reset synchronizer, so its tree is
@@ -727,8 +744,12 @@ and neither needs more. They may start and end in any order.
 Scan
 ====
 
-The design is full scan with eight balanced chains, stitched in placement order
-after global placement, with ``scan_in`` and ``scan_out`` on the south edge.
+The design is full scan with eight balanced chains with ``scan_in`` and
+``scan_out`` on the south edge. They are stitched in placement order after
+global placement, one west-to-east stripe a chain, and stitched again once the
+clock tree is built: each chain keeps its flops, and its core flops are walked
+leaf by leaf from the latest clock leaf to the earliest, nearest flop first
+within a leaf, so that no scan hop launches before it captures.
 Shift runs at 100 MHz with both clock ports driven in phase by the tester and
 timed as one clock. ASAP7's SDFH scan flops have only a QN output, so every
 flop inverts and a chain of odd length returns its input inverted.
