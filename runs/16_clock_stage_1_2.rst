@@ -109,7 +109,7 @@ Trials
    c29    as c27 at 50 ps, no split, SRAM taps again           76.3         351.5       n/a          n/a         n/a            7 + 121
    c30    as c29 at 40 ps                                      65.9 / 66.1  329.4       31.6 / 32.8  1.5%        9.2 mW         6 + 156
    c31    as c30, port registers moved again (``90d4bc8``)     65.9 / 60.0  329.4       31.5 / 26.9  1.5%        9.2 mW         6 + 156
-   c32    as c31, far buffers for port registers (``9ba44a3``)  66.2 / 70.7  329.5       35.9 / 38.0  1.5%        n/a            n/a
+   c32    as c31, far port-register buffers (``9ba44a3``)      66.2 / 70.7  329.5       35.9 / 38.0  1.5%        n/a            n/a
    c33    as c31, port registers' tree held (``80021cd``)      68.5 / 77.1  330.7       24.8 / 24.9  1.6%        n/a            n/a
    =====  ===================================================  ===========  ==========  ===========  ==========  =============  ===========
 
