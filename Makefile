@@ -89,8 +89,9 @@ $(FLOW_OUT)/5_global.odb: $(STAMPS)/global_route.sha256
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha256
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# The edits that add cells, with their route, and the flavour pass are stages
-# of their own, so that a change to the second keeps the first's database.
+# The edit stage (off by default, when it passes 5_route on unchanged) and the
+# flavour pass are stages of their own, so that a change to the second keeps
+# the first's database.
 $(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_route_extract.log
 	SHIFT_STAGE=5_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_route_shift.log
@@ -282,6 +283,13 @@ HOLD_DB ?= $(FLOW_OUT)/6_final.odb
 hold-census:
 	@mkdir -p $(LOGS)
 	HOLD_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(LOGS)/hold_census.log
+
+# Standard cells by kind
+KINDS_DB ?= $(FLOW_OUT)/6_final.odb
+
+.PHONY: cell-kinds
+cell-kinds:
+	@KINDS_DB=$(KINDS_DB) $(OPENROAD) scripts/cell_kinds.tcl 2>&1 | sed -n '/^cell kinds/,$$p;/FAIL/p'
 
 # Hold slack at FF on the placement and global-route estimates against the
 # extraction, in each view in a session of its own

@@ -233,12 +233,14 @@ answered by a run or a test named in its row.
      - clock-stage runs c15 to c21 (record "Clock tree without long stubs"),
        and run f5: skew 58.3 ps and insertion 323.8 ps at SS on the routed
        database, but clock slew 86.8 ps at TT on 34 of 9,730 pins behind
-       five leaf nets whose sinks lay 40 to 95 um from their driver. The ECO
-       stage gives such leaves a second driver beside their far sinks (nine
-       leaves); in run f10 (record "Routed ECO runs f9 and f10") sign-off's
+       five leaf nets whose sinks lay 40 to 95 um from their driver. In run
+       f10 the routed edit stage gave nine such leaves a second driver beside
+       their far sinks (record "Routed ECO runs f9 and f10"), and sign-off's
        clock check passes, and the clock report reads skew 36.3 ps and
        insertion 325.3 ps at SS, port-register spread 15.5 ps at SS and
-       18.2 ps at FF.
+       18.2 ps at FF. From release 1.2 no leaf is split: the builder's
+       buffers are sized so that every load edge stays within 40 ps at SS on
+       placement estimates.
    * - R20
      - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
        so the west sinks are reached over 146 um and the latest sink of f2 is
@@ -266,18 +268,22 @@ answered by a run or a test named in its row.
        tree arrives about 250 ps before the core tree, so 53 to 59 paths from
        fabric flops into core D pins miss hold by up to 173 ps at SS.
      - high
-     - Hold is repaired in a session of its own on the shift constraints
-       after the tree, with a 30 ps margin. No exception is taken between
-       the clocks, since it would also hide the lockup latch's path.
+     - A session of the clock stage delays the fabric clock and the
+       fabric-to-core D pins with ``scan_en`` free, and the rest of the
+       shift-mode hold is repaired on the shift constraints with a 10 ps
+       margin. No exception is taken between the clocks, since it would also
+       hide the lockup latch's path.
      - ``make check-scan`` through all 8 chains, and the slack check of
        sign-off in the shift mode. On run f5 shift hold failed by 131.8 ps at
        SS on 49 D pins of the bridge's core registers: the repair session
        held ``scan_en`` at 1 and so did not see the D checks that sign-off
-       times. The ECO stage now reads the crossings with ``scan_en`` free,
-       delays the fabric tree at its pin as far as the crossings back into
-       the fabric keep 25 ps, and gives the 49 D pins ``BUFx2`` delay cells
-       for the rest; on run f10 sign-off's shift-mode hold passes (worst
-       crossing +79.6 ps at SS, +15.4 ps at FF). No exception is taken.
+       times. In run f10 the routed edit stage read the crossings with
+       ``scan_en`` free, delayed the fabric tree at its pin as far as the
+       crossings back into the fabric kept 25 ps, and gave the 49 D pins
+       ``BUFx2`` delay cells for the rest; sign-off's shift-mode hold passed
+       (worst crossing +79.6 ps at SS, +15.4 ps at FF). From release 1.2 the
+       clock stage adds these cells before routing (record "Clock stage for
+       release 1.2"). No exception is taken.
    * - R23
      - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
        drive logic without a buffer, so the block's input timing depends on

@@ -17,6 +17,11 @@ below hold for r11 alike, and those named run f5 are as marked. Run f10
 closed the three items that run f5 left open: hold in the shift mode, clock
 slew at TT and the port-register spread.
 
+The flow at the head of the repository differs from release 1.1's from the
+clock stage on (record "Clock stage for release 1.2"), and its first build,
+run r12, is not signed off (record "Release 1.2 candidate, run r12"). Nothing
+in these notes describes it.
+
 
 Views
 =====
@@ -107,7 +112,7 @@ clock report gives it for each build, with the register nearest the mean.
    ============  ======  ======
 
 The ``fab_clk`` tree starts with six ``BUFx4`` cells at its pin
-(``fabric_delay_*``), which the clock stage adds for hold in the shift mode
+(``fabric_delay_*``), which the ECO stage adds for hold in the shift mode
 (below). In run f5, without them and before the full reroute of the ECO
 stage, the figures were 270.8 / 183.5 ps for ``core_clk`` and 119.0 / 78.5 ps
 for ``fab_clk``.
@@ -301,8 +306,8 @@ Shift mode
 The tester drives ``core_clk`` and ``fab_clk`` in phase from one 100 MHz
 clock and holds ``scan_mode`` and ``scan_en`` high during shift, which opens
 every clock gate through its test enable. The design is full scan with eight
-chains with ``scan_in`` and ``scan_out`` on the south edge, stitched in the
-order of the clock leaves once the tree is built. ASAP7's scan flops have only an inverting output, so a chain of odd
+chains, stitched in placement order, with ``scan_in`` and ``scan_out`` on the
+south edge. ASAP7's scan flops have only an inverting output, so a chain of odd
 length returns its input inverted.
 
 The 99 fabric-domain flops head chain 7, followed by a lockup latch
@@ -312,10 +317,11 @@ clock. The latch takes no shift cycle.
 
 The register bridge's buses cross between the clocks through one register
 and one inverter each way, and in shift the tester's edge reaches both trees
-at once. The clock stage delays the fabric tree at its pin as far as the
+at once. The ECO stage delays the fabric tree at its pin as far as the
 core-to-fabric crossings keep 25 ps of hold, and gives each fabric-to-core D
-pin of ``u_regs`` ``BUFx2`` delay cells for the rest, so that both directions
-meet hold in shift at SS and FF (record "Clock stage for release 1.2"). ``make handoff`` writes the full table
+pin of ``u_regs`` ``BUFx2`` delay cells (217 on 49 pins in run f10) for the
+rest, so that both directions meet hold in shift at SS and FF
+(record "Routed ECO runs f9 and f10"). ``make handoff`` writes the full table
 with the first and last flop of each chain.
 
 .. table:: Scan chains, run f5

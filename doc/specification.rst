@@ -600,9 +600,11 @@ level, which is far stronger than most of its loads need (ten flops or a single
 buffer), and it runs without dummy loads. Once the sinks are on their nets, each
 builder buffer, from the deepest level up, takes the smallest size from
 ``BUFx4`` to ``BUFx24`` whose slowest load edge at SS stays within 40 ps on
-placement estimates. Sizing moves the SRAM taps and the port registers by up to
-about 25 ps, so both are chosen again on the sized tree. Early subtrees can
-then be slowed by flavour: a tree cell whose sinks all arrive more than 70 ps
+placement estimates. Every buffer on the way from the root to a port register
+keeps the size the builder gave it, so the port registers keep the balance that
+the moves above gave them. Sizing moves the SRAM taps by up to about 25 ps, so
+they are chosen again on the sized tree. Early subtrees can then be slowed by
+flavour: a tree cell whose sinks all arrive more than 70 ps
 before the latest goes from SLVT to LVT, nearest the root first, wherever no
 sink below it then comes within 3 ps of the latest. The tree cells are kept
 out of the timing repair that follows.
@@ -1222,8 +1224,9 @@ for that reason, so a check that stops measuring is noticed.
    ============================  ===============================================  ===============================================
    Make target                   Covers                                           Does not cover
    ============================  ===============================================  ===============================================
-   ``check-floorplan``           the flow's settings (53% utilization, 2:1,       timing, congestion, the clock tree; it reads
-                                 signals on M1 to M7, power on M8 and M9, eight   the placed database, not the routed one
+   ``check-floorplan``           the flow's settings (53% utilization, 2:1,       timing, congestion, the clock tree, and the
+                                 signals on M1 to M7, power on M8 and M9, eight   chains as the clock stage stitches them again;
+                                                                                  it reads the placed database
                                  chains) and on the placed database the starting
                                  utilization, outline, pin sides, macro
                                  orientations, halos, supply layers and the
@@ -1233,8 +1236,9 @@ for that reason, so a check that stops measuring is noticed.
    ``check-floorplan-fails``     the same check on a design spoiled by
                                  ``tests/cases/floorplan_faults.tcl`` must fail
                                  and name every planted fault
-   ``check-scan``                shift simulation (Icarus) of every chain of      capture, and the chains of the routed netlist
-                                 the stitched netlist, a walking one and then     until the final netlist exists
+   ``check-scan``                shift simulation (Icarus) of every chain of      capture, and the chains as the clock stage
+                                 the stitched netlist, a walking one and then     stitches them again, until the final netlist
+                                                                                  exists
                                  random bits, with each chain's length and
                                  inversion
    ``check-four-state``          four-state simulation (Icarus) of the netlist    any output other than the five flags and the
@@ -1264,7 +1268,12 @@ hold-buffer area) and the SLVT share are measured by ``make clock-report``
 (``scripts/clock_report.tcl``) on the database after the clock tree, one
 corner per session at SS and FF. It also writes the clock arrival at every SRAM
 clock pin and root gate. ``make clock-report-fails`` detaches one bank's clock
-pin and must fail.
+pin and must fail. ``make hold-census``, ``make hold-margin-study``,
+``make cell-kinds`` and ``make workload-dump clock-floor`` are studies with no
+limit of their own: hold cells by the pin their chain ends at and by repair
+stage, estimated against extracted hold slack at FF, standard cells by kind,
+and the clock network power against its floor. Each stops with a failure on a
+missing database or dump.
 
 .. table:: Targets
 

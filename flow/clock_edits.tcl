@@ -1,6 +1,7 @@
-# Clock-tree edits shared by the clock stage and the edit stage: delay on the
-# fabric clock and on the fabric-to-core D pins for shift-mode hold between the
-# clocks, and a second driver for clock leaves whose far sinks see a slow edge
+# Clock-tree edits: delay on the fabric clock and on the fabric-to-core D pins
+# for shift-mode hold between the clocks (clock stage, and the edit stage while
+# it is on), and a second driver for clock leaves whose far sinks see a slow
+# edge (edit stage only)
 
 # Worst hold slack between two clocks at one corner (ps)
 proc worst_hold {from to corner} {

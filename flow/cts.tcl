@@ -1,4 +1,5 @@
-# Clock tree: root buffer and root gates at the entry, one register tree, SRAM taps, repair
+# Clock tree: root buffer and root gates at the entry, one register tree, SRAM taps,
+# buffer sizing, scan chains by clock leaf, repair
 source flow/openroad.tcl
 source flow/scan.tcl
 

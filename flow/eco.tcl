@@ -1,4 +1,4 @@
-# Flavour changes on the edited, routed database: no cell moves and no wire changes
+# Flavour changes on the routed database of the edit stage: no cell moves and no wire changes
 source flow/eco_common.tcl
 
 load_stage 5_edit

@@ -1,8 +1,8 @@
-# Engineering changes on the routed database that add cells, rerouted
-# incrementally: delay on the fabric clock and on the crossing D pins for the
-# shift-mode hold misses between the clocks, and a second driver for clock leaf
-# nets whose far sinks see a slow edge. Only cells that the platform allows are
-# used. The flavour changes follow in flow/eco.tcl on this stage's extraction.
+# Edits that add cells on the routed database, off by default (eco_edits), with
+# every net routed again from its guides: delay on the fabric clock and on the
+# crossing D pins, and a second driver for clock leaves whose far sinks see a
+# slow edge. The clock stage now adds the crossing delay cells. The flavour
+# changes follow in flow/eco.tcl on this stage's extraction.
 source flow/eco_common.tcl
 source flow/clock_edits.tcl
 

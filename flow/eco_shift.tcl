@@ -5,8 +5,9 @@
 # selects SI there. With scan_en held at 1, OpenSTA drops those checks, so this
 # session leaves it free. Paths within one clock time alike in the function
 # view, where they are repaired, so only the paths between core_clk and fab_clk
-# are listed here. The list (endpoint, slack at SS, slack at FF, ps) is what the
-# ECO stage delays; on the ECO's own result it is the record of what is left.
+# are listed here. The list (endpoint, slack at SS, slack at FF, ps) on 5_route
+# shows what the clock stage's crossing cells leave after routing, and on 5_eco
+# what the flavour pass leaves.
 source flow/openroad.tcl
 
 set stage $::env(SHIFT_STAGE)

@@ -1,4 +1,5 @@
-# Scan insertion by database edits: flop replacement and stitching by location
+# Scan insertion by database edits: flop replacement, stitching by location, and
+# stitching again by clock leaf once the tree is built
 
 # DFFHQNx<n> becomes SDFHx<n> of the same flavour, with SE on scan_en. Both have
 # only QN, so data polarity is unchanged. The masters differ in pin count, which

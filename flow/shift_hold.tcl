@@ -1,9 +1,9 @@
-# Hold in the shift view, on the tree as built
+# Hold in the shift view, after the crossing delays of flow/shift_cross.tcl
 #
-# The tester drives both clock pins in phase during shift, so paths from the
-# fabric flops into core flops are timed there, and the fabric tree arrives well
-# before the core tree. The function view treats the two clocks as
-# asynchronous, so its repair never sees these paths.
+# The tester drives both clock pins in phase during shift, so paths between the
+# clocks are timed there, which the function view, where the clocks are
+# asynchronous, never sees. This view holds scan_en at 1, so it repairs the scan
+# hops and the port paths, not the D pins between the clocks.
 source flow/openroad.tcl
 
 load_stage 4_cts

@@ -40,6 +40,19 @@ Records of the runs that decided something are beside this file.
    f9    803df16    eco        n/a         n/a       n/a       0         2,095     1      n/a                        Routed ECO runs f9, f10
    f10   8243b45    final      +7.1        0         +5.0      0         0         1      10,741 / 29,847            Routed ECO runs f9, f10
    r11   44d3d3b    final      +7.1        0         +5.0      0         0         1      10,741 / 29,847            Release 1.1, run r11
+   c24   (flow)     clock      n/a         n/a       n/a       n/a       n/a       1      n/a                        Clock stage for 1.2
+   c25   (flow)     clock      n/a         n/a       n/a       n/a       n/a       1      n/a                        Clock stage for 1.2
+   c26   (flow)     clock      -1.5        -0.002    +7.0      n/a       n/a       1      10,051 cells / n/a         Clock stage for 1.2
+   c26   (flow)     global rt  -3.5        -0.008    +9.5      0         n/a       1      n/a                        Clock stage for 1.2
+   c27   (flow)     clock      -0.1        0         +8.2      n/a       n/a       1      9,523 cells / n/a          Clock stage for 1.2
+   c28   (flow)     clock      -0.1        0         +8.2      n/a       n/a       1      9,609 cells / n/a          Clock stage for 1.2
+   c29   (flow)     clock      0           0         +8.2      n/a       n/a       1      n/a                        Clock stage for 1.2
+   c30   (flow)     clock      0           0         +8.2      n/a       n/a       1      9,526 cells / n/a          Clock stage for 1.2
+   c31   90d4bc8    clock      0           0         +8.2      n/a       n/a       1      9,526 cells / n/a          Clock stage for 1.2
+   c32   9ba44a3    clock      0           0         +8.2      n/a       n/a       1      9,527 cells / n/a          Clock stage for 1.2
+   c33   80021cd    clock      -0.4        -0.001    +8.2      n/a       n/a       1      9,542 cells / n/a          Clock stage for 1.2
+   r12   80021cd    global rt  -2.6        -0.005    +9.2      0         n/a       1      n/a                        Release 1.2 candidate, run r12
+   r12   80021cd    final      +4.1        0         -1.5      0         0         1      9,574 / 29,847             Release 1.2 candidate, run r12
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -139,3 +152,12 @@ with the same folder, which rebuilt nothing: ``SIGNOFF PASS`` with 29 items
 passed under the release bars. ``signoff run --record`` on the same database
 wrote ``runs/signoff.csv`` unchanged. Its final database is equal byte for
 byte to f10's, so its row repeats f10's figures.
+
+Runs c24 to c33 are the clock stage alone on r11's placed database, 4 threads,
+on the flow of the commit named or on flow changes between ``fdc7942`` and
+``90d4bc8`` (record "Clock stage for release 1.2"). Their hold is after the
+clock stage's repair at its margin. Run c26 also went through global route.
+Their area is the standard-cell area in um2 that ``scripts/clock_report.tcl``
+reads. Run r12 is ``make signoff`` on a clean checkout of ``80021cd`` with an
+empty build folder (record "Release 1.2 candidate, run r12"); its final hold
+is the function mode at FF, and shift-mode hold missed by 11.2 ps.

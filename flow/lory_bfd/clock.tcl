@@ -107,9 +107,10 @@ set shift_eco_margin 20.0
 set shift_delay_cell BUFx2_ASAP7_75t_R
 set shift_chain_limit 8
 
-# Clock leaves: a leaf net with a sink edge slower than this at SS (ps), or a
-# port register further than leaf_far (um) from its driver, gets a second driver for its
-# sinks further than leaf_near (um) from the driver.
+# Leaf split of the edit stage, off with it: a leaf net with a sink edge slower
+# than this at SS (ps), or a port register further than leaf_far (um) from its
+# driver, gets a second driver for its sinks further than leaf_near (um) from
+# the driver.
 set leaf_slew_limit 50.0
 set leaf_far 50.0
 set leaf_near 20.0

@@ -16,7 +16,7 @@ foreach net [$block getNets] {
 # Timing repair
 # Hold endpoints that repair_timing leaves get a delay cell. The platform's and
 # this flow's dont_use bar the HB*xp67 hold buffers, so it is the RVT BUFx2 that
-# the edit stage also uses. One goes in only where the slow corner keeps this
+# the crossing delay cells also use. One goes in only where the slow corner keeps this
 # much setup slack (ps). Read only when eco_reroute is on.
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_mend_setup_room 50
@@ -40,9 +40,10 @@ set eco_reroute 0
 
 
 # Edits that add cells on the routed database (flow/eco_edit.tcl) are off. The
-# same edits are made in the clock stage (flow/shift_cross.tcl and the leaf
-# split in flow/cts.tcl), so global and detailed routing see them. In run r11
-# the edit stage's full reroute took 79 minutes.
+# crossing delay cells are added in the clock stage (flow/shift_cross.tcl), so
+# global and detailed routing see them, and no clock leaf is split. Turned on,
+# the edits would add a second set of crossing cells. In run r11 the edit
+# stage's full reroute took 79 minutes.
 set eco_edits 0
 
 # Endpoints under this slack (ps) at either corner are listed by flow/eco_shift.tcl.

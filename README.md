@@ -26,8 +26,18 @@ for every flow stage and hand-off view; it was stopped at its sign-off step.
 rebuilt nothing and ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` under the release bars, with
 `signoff/pending` empty, and our own checks ended `own checks: 15 passed, 0 open, 0 failed`, with status 0. The final database
-is equal byte for byte to run f10's. The commits after `44d3d3b` add the
-record of run r11 and change no stage input, test or check.
+is equal byte for byte to run f10's. To build release 1.1, check out `44d3d3b`
+and run `make signoff`.
+
+**Release 1.2 is not signed off.** The flow at the head of the repository
+changes the clock stage to recover power and area (record "Clock stage for
+release 1.2"). Its first build, run r12 at `80021cd`, cut the hold buffers
+from 8.0% to 1.7% of the cell area and the placed cells from 75,480 to 65,148,
+but sign-off failed on four hold items at input ports (1.5 to 11.2 ps) and on
+clock slew at TT (78.6 ps on 20 pins against 60). Those items are listed in
+`signoff/pending` with their causes (record "Release 1.2 candidate, run r12"),
+so `make signoff` at the head ends open, not passed. The figures below are
+release 1.1's unless the section "Release 1.2 candidate" names run r12.
 
 ## Targets and results
 
@@ -195,13 +205,18 @@ early sign-off check on the placed database, and the floorplan and scan check
 with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
-(reference model self-check and vectors), `make eco` (two stages on the routed database: the edit stage lists the
-shift-mode crossings with `scan_en` free, delays the fabric clock and the
-crossing D pins, gives far clock sinks a second leaf driver and routes every
-net again from its guides; the flavour pass then moves no cell or wire: early
-clock subtrees slowed, tree cells moved to LVT where insertion and setup
-allow, setup, hold and slew mended by flavour; its buffer repair with an
-incremental reroute is written but off), `make gds`,
+(reference model self-check and vectors), `make eco` (two stages on the routed
+database: the edit stage, whose edits are off since the clock stage makes them
+and which then passes the routed database on unchanged, and the flavour pass,
+which moves no cell or wire: early clock subtrees slowed, tree cells moved to
+LVT where insertion and setup allow, setup, hold and slew mended by flavour),
+`make clock-report` (skew, insertion, port-register spread, hold-buffer and
+SLVT share at SS and FF), `make idle-breakdown` (idle power by clock branch,
+kind and flavour), `make hold-census` (hold cells by the pin their chain ends
+at, and by repair stage), `make hold-margin-study` (hold slack at FF on the
+placement and global-route estimates against the extraction),
+`make workload-dump clock-floor` (clock network power by part against its
+floor), `make gds`,
 `make handoff`,
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
