@@ -46,16 +46,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fab_clk]
 
+# The flow's hold repair sessions set flow_input_hold (ps) to ask the data
+# inputs for more hold than their budget gives: a margin for the estimate
+# error of paths from a port (flow/lory_bfd/setup.tcl). Sign-off and the
+# hand-off views leave it unset, which reads 0.
+set input_hold [expr {[info exists ::flow_input_hold] ? -$::flow_input_hold : 0}]
+
 # Pilot stream, west
 set pilot_inputs [get_ports {pil_valid pil_data[*] pil_beam[*] pil_re[*]}]
 set_input_delay {*}$core_outside -max 376 $pilot_inputs
-set_input_delay {*}$core_outside -min 0 $pilot_inputs
+set_input_delay {*}$core_outside -min $input_hold $pilot_inputs
 set_output_delay {*}$core_outside -max 376 [get_ports pil_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports pil_ready]
 
 # Report stream, east
 set_input_delay {*}$core_outside -max 470 [get_ports rpt_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports rpt_ready]
+set_input_delay {*}$core_outside -min $input_hold [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_data[*] rpt_irq}]
 set_output_delay {*}$core_outside -max 470 $report_outputs
 set_output_delay {*}$core_outside -min 0 $report_outputs
@@ -63,7 +69,7 @@ set_output_delay {*}$core_outside -min 0 $report_outputs
 # AHB-Lite, north
 set ahb_inputs [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set_input_delay {*}$fabric_outside -max 1375 $ahb_inputs
-set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_input_delay {*}$fabric_outside -min $input_hold $ahb_inputs
 set ahb_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*]}]
 set_output_delay {*}$fabric_outside -max 1375 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
@@ -71,7 +77,8 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # Test ports, south
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core_outside -max 280 $test_inputs
-set_input_delay {*}$core_outside -min 0 $test_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min $input_hold [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 280 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
 

@@ -39,16 +39,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fab_clk]
 
+# Margin of the flow's hold repair on paths from a data input, as in the
+# function mode's constraints; sign-off reads 0.
+set input_hold [expr {[info exists ::flow_input_hold] ? -$::flow_input_hold : 0}]
+
 set core_inputs [get_ports {core_rst_n scan_en scan_mode scan_in[*] pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n scan_en scan_mode}]
+set_input_delay {*}$core_outside -min $input_hold [get_ports {scan_in[*] pil_valid pil_data[*] pil_beam[*] pil_re[*] rpt_ready}]
 set core_outputs [get_ports {scan_out[*] pil_ready rpt_valid rpt_data[*] rpt_irq}]
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 set fabric_inputs [get_ports {fab_rst_n ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
-set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
+set_input_delay {*}$fabric_outside -min 0 [get_ports fab_rst_n]
+set_input_delay {*}$fabric_outside -min $input_hold [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
 set fabric_outputs [get_ports {ahb_readyout ahb_resp ahb_rdata[*]}]
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs

@@ -294,3 +294,133 @@ proc size_tree_buffers {port sizes target fixed refresh held} {
   }
   return [list $before $after]
 }
+
+# Leaves that sizing leaves slow
+# A leaf whose slowest load edge at SS is still over the limit once sized, at
+# the largest size or held at the builder's, has sinks spread far from its
+# driver, and no size shortens that wire. The placement estimate reads such
+# long leaf wires short, so a leaf with a sink further than far (um) from its
+# driver counts as slow too. Its sinks further than near (um)
+# from the driver go to a second buffer of the same cell, driven from the same
+# net and placed at their centre; where every sink is that far, the driver
+# moves to their centre instead. The buffers are named with the prefix and a
+# number. Returns one line for each leaf.
+proc split_slow_leaves {limit near far prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {![string match BUF* [[$source getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(SDF|DFF|DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set slowest [clock_load_slew $source]
+    lassign [inst_pin_location [$source findITerm Y]] driver_x driver_y
+    set farthest 0
+    foreach iterm $sinks {
+      lassign [inst_pin_location $iterm] sink_x sink_y
+      set farthest [expr {max($farthest, abs($sink_x - $driver_x) + abs($sink_y - $driver_y))}]
+    }
+    if {$slowest > $limit || $farthest > $far * $micron} {
+      lappend slow [list $net $source $sinks $slowest]
+    }
+  }
+  set lines {}
+  set index 0
+  foreach entry $slow {
+    lassign $entry net source sinks slowest
+    lassign [inst_pin_location [$source findITerm Y]] driver_x driver_y
+    set moved {}
+    set x 0
+    set y 0
+    set farthest 0
+    foreach iterm $sinks {
+      lassign [inst_pin_location $iterm] sink_x sink_y
+      set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $near * $micron} {
+        lappend moved $iterm
+        incr x $sink_x
+        incr y $sink_y
+      }
+    }
+    if {![llength $moved]} {
+      lappend lines [format "%-44s %3d sinks, none beyond %.0f um, slowest edge %.1f ps, left" [$net getName] \
+        [llength $sinks] $near $slowest]
+      continue
+    }
+    if {[llength $moved] == [llength $sinks]} {
+      # Every sink is far: the driver itself moves to their centre.
+      $source setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+      $source setPlacementStatus PLACED
+      lappend lines [format "%-44s %3d sinks, all beyond %.0f um, driver moved to their centre, slowest edge %.1f ps" \
+        [$net getName] [llength $sinks] $near $slowest]
+      continue
+    }
+    set name ${prefix}$index
+    set buffer [odb::dbInst_create $block [$source getMaster] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    lappend lines [format "%-44s %3d sinks, %2d moved to %s (%s), slowest edge %.1f ps, farthest sink %.1f um" \
+      [$net getName] [llength $sinks] [llength $moved] $name [[$source getMaster] getName] $slowest \
+      [expr {double($farthest) / $micron}]]
+    incr index
+  }
+  return $lines
+}
+
+# Slowest load edge over the tree's leaves and the number of leaves over the
+# limit, at the session's corner
+proc leaf_slew_census {limit} {
+  set worst 0.0
+  set worst_net ""
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set slew [clock_load_slew [$driver getInst]]
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  return [list $worst $worst_net $over]
+}

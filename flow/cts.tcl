@@ -555,12 +555,13 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $index far flops buffered"
 
-# Builder buffers sized to their loads, once the sinks are on their nets. The
-# buffers on the way to a port register keep their size, so that the port
-# registers keep the balance that the moves above gave them.
+# Builder buffers sized to their loads, once the sinks are on their nets. With
+# port_tree_held, the buffers on the way to a port register keep their size,
+# so that the port registers keep the balance that the moves above gave them.
 source flow/clock_balance.tcl
 set held {}
-foreach pin $port_pins {
+set held_pins [expr {$port_tree_held ? $port_pins : ""}]
+foreach pin $held_pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
   while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
     set driver [[$net getFirstOutput] getInst]
@@ -580,6 +581,20 @@ lassign [size_tree_buffers $clock_port $tree_sizes $tree_slew_target $tree_slew_
   $held] sized_before sized_after
 puts "cts: tree buffers before sizing: $sized_before"
 puts "cts: tree buffers after sizing: $sized_after"
+
+# Leaves still slow once sized get a second driver beside their far sinks.
+lassign [leaf_slew_census $leaf_split_limit] worst worst_net over
+puts [format "cts: slowest leaf edge after sizing %.1f ps on %s, %d leaves over %.0f ps" $worst $worst_net $over \
+  $leaf_split_limit]
+foreach line [split_slow_leaves $leaf_split_limit $leaf_split_near $leaf_split_far clock_split_] {
+  puts "cts: split $line"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+lassign [leaf_slew_census $leaf_split_limit] worst worst_net over
+puts [format "cts: slowest leaf edge after the split %.1f ps on %s, %d leaves over %.0f ps" $worst $worst_net $over \
+  $leaf_split_limit]
 choose_sram_nets $srams
 
 # Remaining SRAM error taken up by the buffer's flavour and size. A swap leaves
@@ -629,6 +644,10 @@ foreach entry $srams {
 balance_clock_flavours $clock_port $sram_advance $balance_window $balance_guard $flavour_rounds \
   {estimate_parasitics -placement}
 
+lassign [leaf_slew_census $leaf_split_limit] worst worst_net over
+puts [format "cts: slowest leaf edge after the flavour balance %.1f ps on %s, %d leaves over %.0f ps" $worst \
+  $worst_net $over $leaf_split_limit]
+
 # Scan chains by clock leaf
 proc leaf_arrival {inst} {
   return [clock_mid [get_pins [$inst getName]/CLK]]
@@ -644,8 +663,10 @@ report_cts -out_file [file join $report_dir 4_cts.cts.txt]
 report_clock_skew -digits 1 > $skew_report
 report_clock_latency -digits 1 >> $skew_report
 
-# Port budgets follow the tree, so the SDC is read again before repair.
+# Port budgets follow the tree, so the SDC is read again before repair, with
+# the margin on paths from data inputs.
 set ::clock_tree_built 1
+set ::flow_input_hold $input_hold_margin
 read_constraints
 estimate_parasitics -placement
 
@@ -666,6 +687,9 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# The stage's figures are on the constraints as sign-off reads them.
+set ::flow_input_hold 0
+read_constraints
 estimate_parasitics -placement
 report_stage_timing 4_cts
 report_design_area

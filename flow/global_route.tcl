@@ -3,6 +3,7 @@ source flow/openroad.tcl
 
 load_stage 4_cts
 set ::clock_tree_built 1
+set ::flow_input_hold $input_hold_margin
 read_constraints
 set_parasitics_estimate
 source flow/lory_bfd/clock.tcl
@@ -41,6 +42,9 @@ global_route -end_incremental
 global_connect
 check_placement -verbose
 
+# The stage's figures are on the constraints as sign-off reads them.
+set ::flow_input_hold 0
+read_constraints
 estimate_parasitics -global_routing
 report_stage_timing 5_global
 report_design_area

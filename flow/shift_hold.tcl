@@ -8,6 +8,7 @@ source flow/openroad.tcl
 
 load_stage 4_cts
 set ::clock_tree_built 1
+set ::flow_input_hold $input_hold_margin
 read_sdc $sdc_shift
 set_parasitics_estimate
 source flow/lory_bfd/clock.tcl
@@ -31,6 +32,9 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# The stage's figures are on the constraints as sign-off reads them.
+set ::flow_input_hold 0
+read_sdc $sdc_shift
 estimate_parasitics -placement
 report_stage_timing 4_shift
 stop_on_faults shift_hold [concat [check_macros] [check_supplies]]

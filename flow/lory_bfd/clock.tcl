@@ -37,6 +37,21 @@ set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12
 set tree_slew_target 40.0
 set tree_slew_fixed 8.0
 
+# A leaf still over this edge (ps, SS, placement estimate) once sized, or with
+# a sink further than leaf_split_far (um) from its driver, has its sinks
+# further than leaf_split_near (um) from the driver moved to a second buffer
+# beside them. In run r12, without this, four leaves at BUFx24 (two
+# held for their port registers) had sinks 40 to 90 um out and missed the
+# 60 ps clock slew limit at TT once routed (record "Release 1.2 candidate,
+# run r12").
+set leaf_split_limit 40.0
+set leaf_split_near 20.0
+set leaf_split_far 50.0
+
+# The buffers on the way to a port register keep the builder's size (1) or
+# are sized like the rest (0).
+set port_tree_held 1
+
 # After the tree, and again on routed wires, tree cells above early sinks go
 # from SLVT to LVT where no sink below them then passes the latest one less
 # the guard. The window is the skew sought, below the specification's 80 ps

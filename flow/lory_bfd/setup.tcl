@@ -75,4 +75,13 @@ set hold_margin 13
 set route_hold_margin 13
 set route_slew_margin 10
 set shift_hold_margin 10
+# Paths from a data input take more. In the same study the worst optimism of
+# an endpoint fed by a port was -34.4 ps (scan_in[7] to
+# u_ahb_slave.ahb_rdata[13]_reg/SI, shift view, placement estimate), and run
+# r12, repaired at the margins above alone, missed hold at sign-off on two
+# such paths (record "Release 1.2 candidate, run r12"). The repair sessions
+# of the clock stage, the shift view and global route ask those paths for this
+# much more (ps) through the constraints' flow_input_hold: 10 + 25 covers
+# 34.4 in shift, 13 + 25 in the function view.
+set input_hold_margin 25
 set setup_margin 0
