@@ -28,7 +28,15 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28 fakeram_32x46 faker
 # Scan mode bypasses the reset synchronizers and scan enable selects the scan inputs
 # of every flop and opens every clock gate, as the tester holds them during shift.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+# The flow's shift sessions set flow_scan_free and leave scan_en free. With the
+# clock gates' SE held at 1, OpenSTA passes no edge through them, so their
+# registers would fall out of the mean clock arrival that the port budgets
+# below count from (at FF in run r13 the flow read the core mean 30 ps later
+# than sign-off, which times those registers), and the D checks between the
+# clocks would not be timed.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -28,8 +28,8 @@ read_extracted [file join $out_dir 5_route.spef]
 # to the function view, where the earlier stages repaired it. The clock leaves
 # below need only edges and the port paths, which this view times as well.
 set ::clock_tree_built 1
+set ::flow_scan_free 1
 read_sdc $sdc_shift
-unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks fab_clk]
 set block [ord::get_db_block]

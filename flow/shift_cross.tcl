@@ -9,8 +9,8 @@ source flow/clock_edits.tcl
 
 load_stage 4_cts
 set ::clock_tree_built 1
+set ::flow_scan_free 1
 read_sdc $sdc_shift
-unset_case_analysis [get_ports scan_en]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks fab_clk]
 set_parasitics_estimate

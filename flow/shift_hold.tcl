@@ -2,13 +2,16 @@
 #
 # The tester drives both clock pins in phase during shift, so paths between the
 # clocks are timed there, which the function view, where the clocks are
-# asynchronous, never sees. This view holds scan_en at 1, so it repairs the scan
-# hops and the port paths, not the D pins between the clocks.
+# asynchronous, never sees. scan_en is left free (flow_scan_free), as in the
+# other shift sessions, so that the gated registers keep their clock and count
+# in the mean arrival that the port budgets follow; the D pins between the
+# clocks already have their delay cells from flow/shift_cross.tcl.
 source flow/openroad.tcl
 
 load_stage 4_cts
 set ::clock_tree_built 1
 set ::flow_input_hold $input_hold_margin
+set ::flow_scan_free 1
 read_sdc $sdc_shift
 set_parasitics_estimate
 source flow/lory_bfd/clock.tcl
