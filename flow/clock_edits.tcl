@@ -3,9 +3,11 @@
 # it is on), and a second driver for clock leaves whose far sinks see a slow
 # edge (edit stage only)
 
-# Worst hold slack between two clocks at one corner (ps)
+# Worst hold slack from the registers of one clock to another clock at one
+# corner (ps). Paths from input ports are left out: their budgets count from
+# the mean register arrival, and their own hold repair mends them.
 proc worst_hold {from to corner} {
-  set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -from [get_clocks $from] \
+  set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -from [all_registers -clock $from] \
     -to [get_clocks $to] -group_path_count 1] 0]
   if {$path_end eq ""} {
     error "clock edits: no hold path from $from to $to at $corner"
