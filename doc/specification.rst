@@ -602,8 +602,12 @@ builder buffer, from the deepest level up, takes the smallest size from
 ``BUFx4`` to ``BUFx24`` whose slowest load edge at SS stays within 40 ps on
 placement estimates. Every buffer on the way from the root to a port register
 keeps the size the builder gave it, so the port registers keep the balance that
-the moves above gave them. Sizing moves the SRAM taps by up to about 25 ps, so
-they are chosen again on the sized tree. Early subtrees can then be slowed by
+the moves above gave them. A leaf still over 40 ps once sized (at ``BUFx24``
+or held), or with a sink more than 50 um from its driver, has its sinks beyond
+20 um moved to a second buffer of the same cell beside them, driven from the
+same net; where every sink is that far, the driver moves to their centre
+(record "Clock stage after run r12"). Sizing moves the SRAM taps by up to
+about 25 ps, so they are chosen again on the sized tree. Early subtrees can then be slowed by
 flavour: a tree cell whose sinks all arrive more than 70 ps
 before the latest goes from SLVT to LVT, nearest the root first, wherever no
 sink below it then comes within 3 ps of the latest. The tree cells are kept
@@ -626,7 +630,10 @@ taken between the clocks, because one would also hide the path from the lockup
 latch into the core chain. Each hold repair holds a margin equal to the
 optimism of its own estimate, measured on run r11 at FF against the
 extraction: 13 ps in the clock stage, 10 ps in the shift view and 13 ps at
-global route (record "Hold cells and clock power of run r11"). The global-route
+global route (record "Hold cells and clock power of run r11"). Paths from a
+data input get 25 ps more in all three: the constraints take
+``flow_input_hold`` off the minimum input delay of the pilot, report-ready,
+AHB and scan inputs when the flow sets it, and sign-off reads it as 0. The global-route
 stage repairs slew with a 10% margin.
 
 ``fab_clk`` enters at the north edge beside the AHB pins and drives only the

@@ -53,6 +53,12 @@ Records of the runs that decided something are beside this file.
    c33   80021cd    clock      -0.4        -0.001    +8.2      n/a       n/a       1      9,542 cells / n/a          Clock stage for 1.2
    r12   80021cd    global rt  -2.6        -0.005    +9.2      0         n/a       1      n/a                        Release 1.2 candidate, run r12
    r12   80021cd    final      +4.1        0         -1.5      0         0         1      9,574 / 29,847             Release 1.2 candidate, run r12
+   c34   (flow)     clock      -0.2        -0.0002   +8.2      n/a       n/a       1      9,565 cells / n/a          Clock stage after r12
+   c34   (flow)     global rt  -2.8        n/a       +9.2      0         n/a       1      n/a                        Clock stage after r12
+   c35   02cd2dd    clock      -1.6        -0.002    +8.2      n/a       n/a       1      9,591 cells / n/a          Clock stage after r12
+   c37   (flow)     clock      -0.5        -0.001    +8.2      n/a       n/a       1      9,559 cells / n/a          Clock stage after r12
+   r13   02cd2dd    global rt  -2.3        -0.007    +9.2      0         n/a       1      n/a                        Release 1.2 candidate, run r13
+   r13   02cd2dd    final      +2.5        0         +3.1      0         0         1      9,620 / 29,847             Release 1.2 candidate, run r13
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -161,3 +167,11 @@ Their area is the standard-cell area in um2 that ``scripts/clock_report.tcl``
 reads. Run r12 is ``make signoff`` on a clean checkout of ``80021cd`` with an
 empty build folder (record "Release 1.2 candidate, run r12"); its final hold
 is the function mode at FF, and shift-mode hold missed by 11.2 ps.
+Runs c34 to c37 are the clock stage alone on a placed database equal to
+r11's, on the flow of ``02cd2dd`` or on settings changed from it (record
+"Clock stage after run r12"); c35 is run r13's own clock stage. Run c36 was
+stopped once its one change had moved no clock pin, and has no row.
+
+Run r13 is ``make signoff`` on a clean checkout of ``02cd2dd`` with an empty
+build folder (record "Release 1.2 candidate, run r13"). Its final hold is the
+function mode at FF; shift-mode hold missed by 4.4 ps at one input path.
