@@ -284,6 +284,11 @@ hold-census:
 	@mkdir -p $(LOGS)
 	HOLD_DB=$(HOLD_DB) $(OPENROAD) scripts/hold_census.tcl 2>&1 | tee $(LOGS)/hold_census.log
 
+# Clock tables of the integration notes from the hand-off clock reports
+.PHONY: integration-tables
+integration-tables: $(HANDOFF)/MANIFEST.txt
+	python3 scripts/integration_tables.py $(HANDOFF) $(or $(RUN),this build)
+
 # Standard cells by kind
 KINDS_DB ?= $(FLOW_OUT)/6_final.odb
 

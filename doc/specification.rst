@@ -625,7 +625,12 @@ it delays the fabric tree at its pin with ``BUFx4`` cells as far as the
 core-to-fabric crossings keep 25 ps of hold at SS and FF, and gives each
 fabric-to-core D pin still under 20 ps its own ``BUFx2`` delay cells. The
 remaining shift-mode hold, mostly scan hops of the ungated branches, is then
-repaired on the shift constraints (``flow/shift_hold.tcl``). No exception is
+repaired on the shift constraints (``flow/shift_hold.tcl``). Every shift
+session of the flow reads those constraints with ``scan_en`` free
+(``flow_scan_free``): held at 1 it is the test enable of every clock gate, and
+OpenSTA then passes no edge through the gates, so the gated registers would
+drop out of the mean arrival that the port budgets follow (sign-off times
+them; record "Release 1.2 candidate, run r13"). No exception is
 taken between the clocks, because one would also hide the path from the lockup
 latch into the core chain. Each hold repair holds a margin equal to the
 optimism of its own estimate, measured on run r11 at FF against the
