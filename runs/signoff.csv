@@ -5,17 +5,17 @@ lory_bfd,bench_idle_end_ns,19342.6
 lory_bfd,bench_idle_start_ns,15574.6
 lory_bfd,bench_lanes,1
 lory_bfd,bench_latency_cycles,365
-lory_bfd,cell_area_um2,10741.3
+lory_bfd,cell_area_um2,9620.42
 lory_bfd,core_area_um2,29846.8
 lory_bfd,die_area_um2,31449.2
 lory_bfd,excepted_endpoints,190
 lory_bfd,exceptions,10
-lory_bfd,hold_slack_ns,0.005047
+lory_bfd,hold_slack_ns,0.002659
 lory_bfd,latency_after_second_pass,109
 lory_bfd,max_delays_ns,0.94118
 lory_bfd,period_ns,0.94118
-lory_bfd,power_mw,43.394
-lory_bfd,setup_slack_ns,0.007079
+lory_bfd,power_mw,40.7725
+lory_bfd,setup_slack_ns,0.002208
 lory_bfd,synth_cells,60630
 lory_bfd,timed_endpoints,41350
-lory_bfd,wire_length_um,416225
+lory_bfd,wire_length_um,441340
