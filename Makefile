@@ -97,6 +97,9 @@ $(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 	SHIFT_STAGE=5_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_route_shift.log
 	$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $(LOGS)/5_edit.log
 	EXTRACT_STAGE=5_edit $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_edit_extract.log
+	@# With its edits off the stage copies 5_route.odb, and the copy keeps that
+	@# file's time, older than this stage's stamp.
+	touch $@
 
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
