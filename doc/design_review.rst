@@ -238,9 +238,11 @@ answered by a run or a test named in its row.
        their far sinks (record "Routed ECO runs f9 and f10"), and sign-off's
        clock check passes, and the clock report reads skew 36.3 ps and
        insertion 325.3 ps at SS, port-register spread 15.5 ps at SS and
-       18.2 ps at FF. From release 1.2 no leaf is split: the builder's
-       buffers are sized so that every load edge stays within 40 ps at SS on
-       placement estimates.
+       18.2 ps at FF. From release 1.2 the builder's buffers are sized
+       so that every load edge stays within 40 ps at SS on placement
+       estimates, and the clock stage splits the leaves still over that or
+       with a sink beyond 50 um (run r12 without the split: 78.6 ps at TT on
+       20 pins; run r14 with it: 57.2 ps, sign-off passes).
    * - R20
      - ``core_clk`` enters at x = 148.5 um, 24 um east of the die's centre,
        so the west sinks are reached over 146 um and the latest sink of f2 is
@@ -283,7 +285,8 @@ answered by a run or a test named in its row.
        ``BUFx2`` delay cells for the rest; sign-off's shift-mode hold passed
        (worst crossing +79.6 ps at SS, +15.4 ps at FF). From release 1.2 the
        clock stage adds these cells before routing (record "Clock stage for
-       release 1.2"). No exception is taken.
+       release 1.2"), and on run r14 sign-off's shift-mode hold passes
+       (+2.7 ps at FF, register-to-register crossings +22.1 ps at FF). No exception is taken.
    * - R23
      - Ten input ports (``ahb_ready``, ``ahb_sel``, ``core_rst_n`` and others)
        drive logic without a buffer, so the block's input timing depends on

@@ -59,6 +59,8 @@ Records of the runs that decided something are beside this file.
    c37   (flow)     clock      -0.5        -0.001    +8.2      n/a       n/a       1      9,559 cells / n/a          Clock stage after r12
    r13   02cd2dd    global rt  -2.3        -0.007    +9.2      0         n/a       1      n/a                        Release 1.2 candidate, run r13
    r13   02cd2dd    final      +2.5        0         +3.1      0         0         1      9,620 / 29,847             Release 1.2 candidate, run r13
+   r14   a6134df    global rt  -2.4        -0.007    +9.2      0         n/a       1      n/a                        Release 1.2, run r14
+   r14   a6134df    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2, run r14
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -175,3 +177,7 @@ stopped once its one change had moved no clock pin, and has no row.
 Run r13 is ``make signoff`` on a clean checkout of ``02cd2dd`` with an empty
 build folder (record "Release 1.2 candidate, run r13"). Its final hold is the
 function mode at FF; shift-mode hold missed by 4.4 ps at one input path.
+
+Run r14 is ``make signoff`` on a clean checkout of ``a6134df`` with an empty
+build folder, and release 1.2's database (record "Release 1.2, run r14"); its
+final hold is the worst of both modes at FF.
