@@ -8,19 +8,14 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-These notes go with release 1.1, whose database is run r11: one build from an
-empty build folder, signed off by ``make release`` with ``SIGNOFF PASS``
-(record "Release 1.1, run r11"). Its final database is equal byte for byte to
-that of run f10, the ECO stage of commit ``8243b45`` on the routed database of
-run f5 (record "Routed ECO runs f9 and f10"), so the figures named run f10
-below hold for r11 alike, and those named run f5 are as marked. Run f10
-closed the three items that run f5 left open: hold in the shift mode, clock
-slew at TT and the port-register spread.
-
-The flow at the head of the repository differs from release 1.1's from the
-clock stage on (record "Clock stage for release 1.2"), and its first build,
-run r12, is not signed off (record "Release 1.2 candidate, run r12"). Nothing
-in these notes describes it.
+These notes go with release 1.2, whose database is run r14: one build from an
+empty build folder (``make signoff`` on ``a6134df``), signed off by ``make
+release`` with ``SIGNOFF PASS`` (record "Release 1.2, run r14"). Against
+release 1.1 (run r11) the clock tree is sized to its loads, the scan chains
+run leaf by leaf, the shift-mode crossing cells are added in the clock stage,
+and hold cells fell from 8.0% to 2.1% of the cell area. Figures
+named run f5 or f10 are from those earlier builds, as marked; the floorplan,
+pins and power grid are unchanged since them.
 
 
 Views
@@ -101,21 +96,22 @@ Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The table gives that latency, which is the
 arrival that a neighbor's registers are balanced against at the top. The
 clock report gives it for each build, with the register nearest the mean.
+This table and the next are the output of ``make integration-tables``
+(``scripts/integration_tables.py``) on run r14's hand-off clock reports.
 
-.. table:: Mean register arrival from the clock pin, run f10 (ps)
+.. table:: Mean register arrival from the clock pin, run r14 (ps)
 
    ============  ======  ======
    Clock         SS      FF
    ============  ======  ======
-   ``core_clk``  288.4   188.9
-   ``fab_clk``   245.2   159.3
+   ``core_clk``  270.6   170.4
+   ``fab_clk``   262.5   170.7
    ============  ======  ======
 
-The ``fab_clk`` tree starts with six ``BUFx4`` cells at its pin
-(``fabric_delay_*``), which the ECO stage adds for hold in the shift mode
-(below). In run f5, without them and before the full reroute of the ECO
-stage, the figures were 270.8 / 183.5 ps for ``core_clk`` and 119.0 / 78.5 ps
-for ``fab_clk``.
+The ``fab_clk`` tree starts with seven ``BUFx4`` cells at its pin
+(``fabric_delay_*``), which the clock stage adds for hold in the shift mode
+(below). In run f5, without them, the figures were 270.8 / 183.5 ps for
+``core_clk`` and 119.0 / 78.5 ps for ``fab_clk``.
 
 Clock arrival at the macros and root gates
 ------------------------------------------
@@ -131,40 +127,40 @@ difference, and so do the skew and the hold from its outputs. For example, a
 256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
 budgeted. The clock reports also give each root gate's gated output.
 
-.. table:: ``core_clk`` rise arrival from the clock pin, run f10 (ps)
+.. table:: ``core_clk`` rise arrival from the clock pin, run r14 (ps)
 
    ========================================================  ======================  ========  =====  =====  =====  =====
    Pin                                                       Cell                    Internal  SS     SS     FF     FF
                                                                                      budget    early  late   early  late
    ========================================================  ======================  ========  =====  =====  =====  =====
-   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.9  246.7  147.0  168.6
-   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.0  246.4  146.7  168.8
-   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  225.3  262.1  151.7  175.9
-   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  213.9  246.3  146.7  168.7
-   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.3  261.3  156.6  181.8
-   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.9  261.9  157.0  182.2
-   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.4  261.4  156.7  181.9
-   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  225.1  262.2  157.3  182.5
-   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  247.5  288.8  162.7  190.0
-   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  245.3  282.1  157.9  181.3
-   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  231.2  267.7  151.0  174.3
-   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  224.4  258.8  149.0  171.3
-   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  247.2  285.8  163.4  188.4
-   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  237.1  275.9  156.9  182.1
-   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  241.2  278.7  155.5  179.7
-   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   28.0   34.1   19.2   23.2
-   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   28.0   34.0   19.2   23.1
-   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   27.4   33.1   18.5   22.1
-   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.9   32.4   17.9   21.3
-   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   74.2   86.5   47.5   55.2
-   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_L``          0   74.0   86.2   47.3   54.8
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  211.4  245.2  140.1  162.1
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  205.8  238.2  134.4  155.1
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  211.2  245.0  140.0  161.9
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  205.7  238.1  134.3  155.0
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.8  242.1  137.6  159.1
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  198.7  233.0  135.9  158.5
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.3  241.6  137.2  158.7
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  199.0  233.3  136.2  158.8
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.2  262.6  142.6  162.9
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.0  262.5  142.5  162.9
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  233.7  269.5  148.4  170.3
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  234.3  271.4  144.8  166.7
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  233.1  270.3  147.7  170.2
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  226.8  260.0  144.0  164.0
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  222.0  257.6  137.0  157.8
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   42.2   50.7   28.0   33.3
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   42.1   50.6   27.8   33.1
+   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   26.5   31.7   17.8   21.2
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.2   31.4   17.6   20.8
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   72.8   84.3   46.7   53.9
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_L``          0   72.6   84.0   46.5   53.6
    ========================================================  ======================  ========  =====  =====  =====  =====
 
 The specification's targets at SS are 245 ps at the clock pins of the ten
 256-word memories and 260 ps at the other five, which with their budgets meet
-the 290 ps of the flops. On run f10 the skew over all core flops and SRAM clock
-pins, with the budgets added, is 36.3 ps at SS and 50.6 ps at FF, and the
-latest core sink arrives at 325.3 ps at SS (clock report on the final database
+the 290 ps of the flops. On run r14 the skew over all core flops and SRAM clock
+pins, with the budgets added, is 56.8 ps at SS and 69.3 ps at FF, and the
+latest core sink arrives at 313.1 ps at SS (clock report on the final database
 and its extraction). Both are within their limits (80 ps and 350 ps). The ECO
 stage's flavour pass sets the root gates' flavours, which the table shows.
 
@@ -275,9 +271,10 @@ The demodulator abuts, so its 376 ps also covers ``pil_ready``. The L1
 controller is farther away, and its 470 ps also covers ``rpt_ready``. The test
 ports have 280 ps, which the sign-off configuration applies to every port that
 the specification does not budget. The pilot and report port registers are
-held within 25 ps of their mean arrival as a target. Run f10 meets it with
-15.5 ps at SS and 18.2 ps at FF (run f5 had missed it at SS with 27.8 ps).
-Sign-off's own port check, which allows 47 ps, passes (26.5 ps on run f10).
+held within 25 ps of their mean arrival as a target. Run r14 meets it with
+11.2 ps at SS and 15.3 ps at FF (run f10: 15.5 and 18.2 ps).
+Sign-off's own port check, which allows 47 ps, passes (42.7 ps on run r14,
+26.5 ps on run f10).
 
 .. table:: Port budgets, shift mode (both clocks 10 ns, in phase, setup uncertainty 28 ps)
 
@@ -306,8 +303,8 @@ Shift mode
 The tester drives ``core_clk`` and ``fab_clk`` in phase from one 100 MHz
 clock and holds ``scan_mode`` and ``scan_en`` high during shift, which opens
 every clock gate through its test enable. The design is full scan with eight
-chains, stitched in placement order, with ``scan_in`` and ``scan_out`` on the
-south edge. ASAP7's scan flops have only an inverting output, so a chain of odd
+chains with ``scan_in`` and ``scan_out`` on the south edge, stitched in the
+order of the clock leaves once the tree is built. ASAP7's scan flops have only an inverting output, so a chain of odd
 length returns its input inverted.
 
 The 99 fabric-domain flops head chain 7, followed by a lockup latch
@@ -317,14 +314,14 @@ clock. The latch takes no shift cycle.
 
 The register bridge's buses cross between the clocks through one register
 and one inverter each way, and in shift the tester's edge reaches both trees
-at once. The ECO stage delays the fabric tree at its pin as far as the
+at once. The clock stage delays the fabric tree at its pin as far as the
 core-to-fabric crossings keep 25 ps of hold, and gives each fabric-to-core D
-pin of ``u_regs`` ``BUFx2`` delay cells (217 on 49 pins in run f10) for the
+pin of ``u_regs`` ``BUFx2`` delay cells (121 on 50 pins in run r14) for the
 rest, so that both directions meet hold in shift at SS and FF
-(record "Routed ECO runs f9 and f10"). ``make handoff`` writes the full table
+(record "Clock stage for release 1.2"). ``make handoff`` writes the full table
 with the first and last flop of each chain.
 
-.. table:: Scan chains, run f5
+.. table:: Scan chains, run r14
 
    =====  ===========================  =====  =========  ========================
    Chain  Ports                        Flops  Output     Lockup latch
@@ -339,9 +336,12 @@ with the first and last flop of each chain.
 
 The chains hold 9,729 flops in all. Shift itself passes the flush
 simulation of ``make check-scan`` through all eight chains. Sign-off's
-shift-mode hold, which also times the scan cells' D pins, passes on run f10;
-the worst crossing into the core is +79.6 ps at SS and +15.4 ps at FF
-(``reports/5_eco_shift_hold.txt``). In run f5 it missed by 131.8 ps at SS.
+shift-mode hold, which also times the scan cells' D pins, passes on run r14;
+the flow's listing of endpoints between the clocks reads its worst at +46.1 ps
+at SS and +18.0 ps at FF, the latter ``scan_in[7]`` into the first fabric
+flop; the worst register-to-register crossing at FF is +22.1 ps
+(``reports/5_eco_shift_hold.txt``; run f10: +79.6 and +15.4 ps). In run f5 it
+missed by 131.8 ps at SS.
 
 
 Physical
@@ -384,13 +384,13 @@ bank and 0.4 mW for each smaller memory. That 2.5% is the block's share of the
 chip's budget. The drop of the chip grid up to the block's pins adds to it, so
 the chip must hold its own grid to the rest of its budget.
 
-.. table:: Power figures, run f10 (whole sign-off run, typical corner)
+.. table:: Power figures, run r14 (whole sign-off run, typical corner)
 
    ==================================  ================================
    Figure                              Value
    ==================================  ================================
-   static drop, worst rail             1.96% (13.7 mV), limit 2.5%
-   power on the sustained workload     43.4 mW (cell leakage 2.2 mW)
+   static drop, worst rail             1.95% (13.6 mV), limit 2.5%
+   power on the sustained workload     40.8 mW (cell leakage 2.1 mW)
    ==================================  ================================
 
 

@@ -12,37 +12,35 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run r11, release 1.1 at commit 44d3d3b](runs/img/routed_r11_44d3d3b.png)
+![Routed layout, run r14, release 1.2, built at commit a6134df](runs/img/routed_r14_a6134df.png)
 
-Routed and filled layout of run r11, release 1.1: eight pilot banks in facing
+Routed and filled layout of run r14, release 1.2: eight pilot banks in facing
 pairs on the west, estimator in the middle band, EESM tables and control to
 the east, the M8/M9 supply mesh hatched.
 
-**Status: SIGNOFF PASS, release 1.1.** Release 1.1 is commit `44d3d3b` with
-the database of run r11. That database was built by one `make signoff` from an
-empty build folder on a clean checkout of `bfbee68`, which has the same inputs
-for every flow stage and hand-off view; it was stopped at its sign-off step.
-`make release` on a clean checkout of `44d3d3b` with the same build folder
-rebuilt nothing and ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` under the release bars, with
-`signoff/pending` empty, and our own checks ended `own checks: 15 passed, 0 open, 0 failed`, with status 0. The final database
-is equal byte for byte to run f10's. To build release 1.1, check out `44d3d3b`
-and run `make signoff`.
+**Status: SIGNOFF PASS, release 1.2.** Release 1.2 is commit `468a093` with
+the database of run r14. That database was built by one `make signoff` from an
+empty build folder on a clean checkout of `a6134df`, which has the same inputs
+for every flow stage and hand-off view as `468a093`; its sign-off step
+(`signoff run --record`) ended `SIGNOFF PASS lory_bfd: 28 passed` and wrote
+`runs/signoff.csv`. `make release` on a clean checkout of `468a093`, with a
+copy of that build's flow folder, ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars,
+with `signoff/pending` empty. The own checks of r14's `make signoff` ended
+`own checks: 15 passed, 0 open, 0 failed` on the same database; those of the
+release run had not finished at this commit. `make release` ran no stage but the edit stage,
+whose output kept an old file time; that rerun wrote the same database and no
+later stage ran (record "Release 1.2, run r14"). The figures below are from commit `468a093` and run
+r14.
 
-**Release 1.2 is not signed off.** The flow at the head of the repository
-changes the clock stage to recover power and area (record "Clock stage for
-release 1.2"). Its first build, run r12 at `80021cd`, cut the hold buffers
-from 8.0% to 1.7% of the cell area and the placed cells from 75,480 to 65,148,
-but sign-off failed on four hold items at input ports (1.5 to 11.2 ps) and on
-clock slew at TT (78.6 ps on 20 pins against 60). Those items are listed in
-`signoff/pending` with their causes (record "Release 1.2 candidate, run r12"),
-so `make signoff` at the head ends open, not passed. The figures below are
-release 1.1's unless the section "Release 1.2 candidate" names run r12.
+Release 1.1 stays available: it is commit `44d3d3b` with the database of run
+r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
+`make signoff`.
 
 ## Targets and results
 
-Figures from run r11 at `44d3d3b` (record "Release 1.1, run r11" in
-`runs/`), except where named otherwise.
+Figures from run r14, release 1.2 (record "Release 1.2, run r14" in `runs/`),
+except where named otherwise. Release 1.1's figures (run r11) are in the
+section "Release 1.2" beside them.
 
 | target | limit | measured |
 |---|---|---|
@@ -52,20 +50,20 @@ Figures from run r11 at `44d3d3b` (record "Release 1.1, run r11" in
 | gate-level runs, equivalence | signoff `gatesim`, `equiv`, `rtl` | PASS on the synthesized and the final netlist |
 | throughput | `beam_cycles * lanes` at most 512 | 512 x 1 = 512 |
 | decision latency | `latency_cycles - 256/lanes` at most 112 | 365 - 256 = 109 |
-| size | about 52,000 cells planned | 60,630 cells synthesized; 75,480 placed cells with tree, repair, hold and ECO cells |
-| die area (goal) | at most 31,500 um2 | 31,449 um2, core 244.6 x 122.0 um, 53% at the floorplan, 60% routed |
-| setup, func, SS | 0 | +7.1 ps (extracted, OCV 5%) |
-| hold, func, FF | 0 | +5.0 ps |
-| hold, shift | 0 | met (sign-off's worst hold in shift is +5.0 ps at FF, within one clock); crossings between the clocks +79.6 ps at SS, +15.4 ps at FF (`reports/5_eco_shift_hold.txt`) |
-| clock slew | 60 ps (signoff) | 48.0 ps |
-| clock skew, flops and SRAM pins | 80 ps | 36.3 ps at SS, 50.6 ps at FF (`scripts/clock_report.tcl` on SPEF) |
-| insertion delay | 350 ps | 325.3 ps at SS, 232.2 ps at FF |
-| port-register spread | 25 ps | 15.5 ps at SS, 18.2 ps at FF |
-| hold buffers | under 10% of cell area | 8.0% |
-| SLVT share | at most 35% of cells | 8.6% |
-| idle power | at most 15% of full load | 14.5% (2.37 of 16.3 mW, TT, routed netlist and SPEF, `make check-idle-power`) |
-| static IR drop | 2.5% per rail | 1.96% (13.7 mV) |
-| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass (the DRC deck ran on 65 of the die's 325 windows, as sign-off chose) |
+| size | about 52,000 cells planned | 60,630 cells synthesized; 65,774 placed cells with tree, repair, hold and crossing cells |
+| die area (goal) | at most 31,500 um2 | 31,449 um2, core 244.6 x 122.0 um, 53% at the floorplan, 56.2% routed |
+| setup, func, SS | 0 | +2.2 ps (extracted, OCV 5%) |
+| hold, func, FF | 0 | +2.7 ps |
+| hold, shift | 0 | met: +21.3 ps at SS, +17.2 ps at TT, +2.7 ps at FF (sign-off); the flow's listing of endpoints between the clocks reads +46.1 ps at SS and +18.0 ps at FF (`reports/5_eco_shift_hold.txt`) |
+| clock slew | 60 ps (signoff) | 57.2 ps |
+| clock skew, flops and SRAM pins | 80 ps | 56.8 ps at SS, 69.3 ps at FF (`scripts/clock_report.tcl` on SPEF) |
+| insertion delay | 350 ps | 313.1 ps at SS, 228.1 ps at FF |
+| port-register spread | 25 ps | 11.2 ps at SS, 15.3 ps at FF; sign-off's port skew 42.7 ps (limit 47) |
+| hold buffers | under 10% of cell area | 2.1% |
+| SLVT share | at most 35% of cells | 8.7% |
+| idle power | at most 15% of full load | 1.81 mW, 14.3% of 12.7 mW (TT, routed netlist and SPEF, `make check-idle-power`) |
+| static IR drop | 2.5% per rail | 1.95% (13.6 mV) |
+| routing, DRC, LVS | no marker | 0 router markers, DRC and LVS pass (the DRC deck ran on 65 of the die's 325 windows as sign-off chose, and on two more draws, seeds 7 and 13, which pass too) |
 | port buffers, signal slew | signoff `electrical` | every port buffered, no slew or capacitance over |
 | scan | 8 balanced chains | 8 chains of 1,216 to 1,217 flops, shift simulation passes (`make check-scan`) |
 | four-state after reset | no unknown control output | passes (`make check-four-state`) |
@@ -73,11 +71,10 @@ Figures from run r11 at `44d3d3b` (record "Release 1.1, run r11" in
 The SRAMs have typical-only Liberty views, which the constraints derate by 10%,
 so every timing figure that involves them is an estimate.
 
-Run r11's sign-off figures are in `runs/signoff.csv`, written by `signoff run
---record` on its database (the step of `make signoff` that was stopped) and
-equal to run f10's; the release run held its own figures to them. Sign-off's
-notes on the release run, as printed: the DRC
-deck ran on 65 of the die's 325 windows, and 29,022 markers in 16 rules that
+Run r14's sign-off figures are in `runs/signoff.csv`, written by the sign-off
+step of its `make signoff` (`signoff run --record`); the release run held its
+own figures to them. Sign-off's notes on the release run, as printed: the DRC
+deck ran on 65 of the die's 325 windows, and 29,227 markers in 16 in rules that
 stock blocks break too were not judged; the SRAMs are black boxes taken as
 their LEF pins; static IR drop with ideal supplies on the M9 pin shapes; nets
 with a non-default rule were held to the LEF's spacing; the RTL comparison ran
@@ -92,14 +89,43 @@ constraints for both modes, and the flow from synthesis through the ECO stages
 to GDS and the hand-off views (`make handoff`: GDS, abstract with M8/M9 supply
 pins, timing models and SPEF at SS and FF, netlist, SDC of both modes, clock
 arrival at the SRAMs and root gates, scan chain table; see the integration
-notes). Every sign-off check passes under the release bars on run r11, which
-was built in one `make` from an empty build folder, and `signoff/pending` is
-empty. The closure targets (clock skew, insertion, port-register spread, hold
-buffers, SLVT share, idle power, function- and shift-mode hold, clock and
-signal slew, port buffers, die outline) are met on run r11.
+notes). Every sign-off check passes under the release bars on run r14, which
+was built in one `make signoff` from an empty build folder, and
+`signoff/pending` is empty. The closure targets (clock skew, insertion,
+port-register spread, hold buffers, SLVT share, idle power, function- and
+shift-mode hold, clock and signal slew, port buffers, die outline) are met on
+run r14. Of release 1.2's own targets (section "Release 1.2"), the hold cells,
+clock power, cell area and count, and the routed database without a full
+reroute are met.
 
 Open:
 
+- Idle power meets release 1.2's 1.9 mW but not its 13% of full load:
+  1.81 mW, 14.3% of 12.7 mW on r14. The share rose while the figure fell because full-load
+  power fell further (12.7 against 16.3 mW). Three attempts missed it, each judged on the
+  clock stage's database with estimated wires (record "Clock stage after run
+  r12"): the tree sized to its loads (r12's clock stage, 1.90 mW, 14.28%), the
+  port registers' tree sized as well (c34, 1.79 mW, 13.55%, but the
+  port-register spread rose to 28.3 / 29.1 ps against 25), and a looser edge
+  for buffers that drive no flop (c37, 1.91 mW, 14.3%, insertion 363.9 ps
+  against 350). What limits it is the ungated branch: 742 flops over the whole
+  die reached through about 150 buffers, 1.26 mW of c34's 1.79 mW idle (`make
+  idle-breakdown`), and the port registers' path through that branch's trunk,
+  which the flow holds at the builder's `BUFx24` for the port spread. Bringing
+  those flops together in placement, or gating the `u_regs` registers in the
+  RTL, was not tried.
+- SLVT share is 8.7% against release 1.1's 8.6%, which the target asked to
+  hold. The SLVT cells fell from about 6,490 to about 5,720, but 9,700 RVT hold
+  buffers left, so the share rose by 0.1 point. A study on r13's final
+  database (`scripts/leakage_swap.tcl`, `SWAP_MARGIN` 50) moved 3,329 SLVT
+  logic cells with at least 50 ps of setup slack to LVT and kept setup at
+  +0.4 ps on the flow's timing; it is not in the flow, and no second or third
+  attempt was made.
+- The shift-mode crossings at SS are narrower than release 1.1's (+46.1
+  against +79.6 ps): the clock stage delays the fabric clock only until the
+  core-to-fabric side would fall under its 25 ps margin at either corner, and
+  FF binds first. At FF, where hold is tightest, the worst
+  register-to-register crossing is +22.1 ps against r11's +15.4 ps.
 - Ten mutants of the five draws survive; each is explained in the
   specification (Verification, "Surviving mutants"). Only one, seed 23's
   `pass_two_pending` in `beam_held`, changes no register. The other nine change
@@ -141,23 +167,78 @@ Known weaknesses:
   cannot prove that within its time, so it survives whenever it is drawn.
 - The EESM's final sum wraps at 32 bits in the model and saturates in the RTL;
   they agree over the stated beta range only.
+- Release 1.2 meets its timing with thin margins at sign-off: setup +2.2 ps at
+  SS, hold +2.7 ps at FF in both modes, clock slew 57.2 ps against 60, and
+  sign-off's port skew 42.7 ps against 47.
+- OpenSTA passes no clock edge through a clock gate whose test enable is held
+  at 1, so in the shift mode's constraints (which hold `scan_en` at 1) the
+  gated registers have no clock in the flow, while sign-off times them. The
+  flow's shift sessions therefore read those constraints with `scan_en` free
+  (`flow_scan_free`); before that, run r13 missed shift hold by 4.4 ps (record
+  "Release 1.2 candidate, run r13"), and the margin study of run r11 had
+  counted the same 30 ps as estimate error.
 - The ECO stage's buffer repair with an incremental reroute (`eco_reroute`)
-  is off: in run e1 on f2 the reroute of 638 nets did not converge in two
-  router passes. Incremental detailed routes on this flow's databases kept
-  over a thousand M1 and M2 spacing violations three times (runs e1, f7 and
-  f9), so the edit stage routes every net again from its guides (81 minutes
-  in run f10). That the cause lies in the routes read back from the database
-  is inferred from those three runs, not shown.
-- Shift-mode hold between the clocks is met with thin margin at FF: the
-  fabric clock's delay is bounded by the core-to-fabric crossings, whose sum
-  with the fabric-to-core side is only 18 ps at FF before delay cells, and
-  the worst crossing reads +15.4 ps at FF.
-- The fabric clock's six delay cells raise its mean register arrival to
-  245.2 ps at SS (119.0 ps in run f5); port budgets follow the tree, and the
-  integration notes give the figure.
-- The idle power meets its limit with 0.5 points to spare. The ungated
-  branch's `BUFx24` tree buffers are most of it (record "Idle power of run f2
-  and Vt swaps on its database").
+  and its edits with a full reroute (`eco_edits`) are off; the clock stage
+  adds the crossing cells before routing. Incremental detailed routes on this
+  flow's databases kept over a thousand M1 and M2 spacing violations three
+  times (runs e1, f7 and f9); that the cause lies in the routes read back from
+  the database is inferred from those runs, not shown.
+- The fabric clock's seven delay cells put its mean register arrival at
+  262.5 ps at SS and 170.7 ps at FF, beside the core's 270.6 and 170.4 ps;
+  port budgets follow the tree, and the integration notes give the figures.
+- The hold margins of the clock stage and global route (13 ps) and of the
+  shift view (10 ps) come from the study on run r11, not on r14's own
+  database; paths from data inputs carry 25 ps more.
+
+## Release 1.2
+
+Release 1.2 recovers power and area on the same block, at the same clock,
+outline and limits, with no RTL change: the clock tree is sized to its loads,
+the scan chains are stitched again leaf by leaf once the tree is built, each
+hold repair holds a margin measured against the extraction, the shift-mode
+crossing cells go in before routing, and no routed database is routed again.
+Version 1.2 is commit `468a093` with the database of run r14 (`make signoff` on
+`a6134df`); verdict `SIGNOFF PASS lory_bfd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The records "Hold cells and clock power of
+run r11", "Clock stage for release 1.2", "Release 1.2 candidate, run r12",
+"Clock stage after run r12", "Release 1.2 candidate, run r13" and "Release
+1.2, run r14" give the way there; runs r12 and r13 failed sign-off and are
+not releases.
+
+| figure | r11 (release 1.1) | target for 1.2 | r14 (release 1.2) | met |
+|---|---|---|---|---|
+| hold buffers | 11,751 cells, 856.6 um2, 8.0% of standard-cell area | at most 3.0%, hold met at FF in both modes | 2,828 cells, 206.2 um2, 2.1%; hold +2.7 ps at FF in both modes | yes |
+| where the hold cells end (`make hold-census`) | about 9,700 at scan SI pins | reported before and after | SI 384 cells, D 1,923, SRAM 227, other 207, mixed 86; 96.6% of SI pins have no hold cell before them | reported |
+| clock network power (`signoff run`, workload, TT) | 5.73 mW | at most 4.6 mW (floor 0.85 mW strict, 1.00 mW practical, record "Hold cells and clock power of run r11") | 3.20 mW | yes |
+| standard-cell idle power (`make check-idle-power`, TT) | 2.37 mW, 14.5% | at most 1.9 mW and at most 13% | 1.81 mW, 14.3% of 12.7 mW | 1.9 mW yes; 13% no, open |
+| standard-cell area and count | 10,741.3 um2, 75,480 placed cells | lower, by kind | 9,620.4 um2, 65,774 placed cells (table below) | yes |
+| SLVT share | 8.6% | held or lower; at most 35% | 8.7% | no, open (0.1 point over) |
+| ECO edit stage | 6 + 217 delay cells after routing, every net routed again (79 min) | no full reroute of a routed database | edits off; 7 fabric and 121 D-pin delay cells added in the clock stage; the flavour pass moved no cell and rerouted no net | yes |
+| shift crossings, SS / FF | +79.6 / +15.4 ps | at least as wide, or the reason | +46.1 / +22.1 ps register to register (+18.0 ps at FF from `scan_in[7]`) | FF yes; SS narrower, reason in the open list |
+| clock skew, SS / FF | 36.3 / 50.6 ps | at most 80 ps | 56.8 / 69.3 ps | yes |
+| insertion, SS / FF | 325.3 / 232.2 ps | at most 350 ps | 313.1 / 228.1 ps | yes |
+| port-register spread, SS / FF | 15.5 / 18.2 ps | at most 25 ps | 11.2 / 15.3 ps | yes |
+| setup at SS, function mode | +7.1 ps | at least 0 | +2.2 ps | yes |
+| static IR drop | 1.96% | at most 2.5% | 1.95% | yes |
+| total power (`signoff run`, workload, TT) | 43.39 mW | none | 40.77 mW | |
+| wire length | 416,225 um | none | 441,340 um | |
+
+Standard cells by kind (`make cell-kinds` on each final database):
+
+| kind | r11 cells | r11 um2 | r14 cells | r14 um2 |
+|---|---|---|---|---|
+| logic and other buffers | 51,237 | 5,487.4 | 51,286 | 5,492.1 |
+| flops and latches | 9,730 | 3,546.5 | 9,730 | 3,546.5 |
+| hold buffers | 11,751 | 856.6 | 2,828 | 206.2 |
+| clock tree buffers | 1,615 | 692.1 | 1,628 | 316.5 |
+| clock gates | 181 | 50.4 | 181 | 50.4 |
+| clock dummy loads | 749 | 92.5 | 0 | 0.0 |
+| crossing delay cells | 217 | 15.8 | 121 | 8.8 |
+| standard cells | 75,480 | 10,741.3 | 65,774 | 9,620.4 |
+
+The r11 column is from the records of release 1.1 and of its hold cells and
+clock power, and the r14 column from its sign-off report, clock report, own
+checks and `make cell-kinds`, `make hold-census` on its final database. The
+two DRC window draws of the release database (seeds 7 and 13) pass.
 
 ## Release 1.1
 
@@ -216,7 +297,9 @@ kind and flavour), `make hold-census` (hold cells by the pin their chain ends
 at, and by repair stage), `make hold-margin-study` (hold slack at FF on the
 placement and global-route estimates against the extraction),
 `make workload-dump clock-floor` (clock network power by part against its
-floor), `make gds`,
+floor), `make cell-kinds` (standard cells by kind), `make integration-tables`
+(the clock tables of the integration notes from the hand-off views),
+`make gds`,
 `make handoff`,
 `make signoff` (to GDS, the whole sign-off run with `--record`, then our own
 checks on the final database through `scripts/own_checks.sh`, where a miss
