@@ -87,6 +87,23 @@ signoff/lory_bfd.toml -D flow=build/flow --only drc --seed N`` with its own
 Each ran the deck on 65 of the die's 325 windows, drawn by its seed; the
 sign-off step's own draw passed too.
 
+Hand-off views
+--------------
+
+``make handoff`` in the build wrote the twelve views and ``MANIFEST.txt``
+(database SHA-256 ``35a26611...``), each view from a session with one corner
+loaded. Excerpt::
+
+   lory_bfd.gds           90,888,606 B  2e555efb4db0d0dc...
+   lory_bfd.lef               51,728 B  ad87a74890f78de8...
+   lory_bfd_SS.lib           242,970 B  7005517e30bafc78...
+   lory_bfd_FF.lib           242,605 B  7f4e56269d83f15c...
+   clock to output, rise, core_clk to rpt_valid: 508.5 ps at SS, 310.4 ps at FF (5.76 fF)
+
+The abstract keeps release 1.1's outline and pins (323 signal pins, M8 and M9
+supply straps). The clock tables of the integration notes are
+``make integration-tables`` on these views.
+
 Figures
 -------
 
