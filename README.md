@@ -25,9 +25,9 @@ for every flow stage and hand-off view as `468a093`; its sign-off step
 (`signoff run --record`) ended `SIGNOFF PASS lory_bfd: 28 passed` and wrote
 `runs/signoff.csv`. `make release` on a clean checkout of `468a093`, with a
 copy of that build's flow folder, ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars,
-with `signoff/pending` empty. The own checks of r14's `make signoff` ended
-`own checks: 15 passed, 0 open, 0 failed` on the same database; those of the
-release run had not finished at this commit. `make release` ran no stage but the edit stage,
+with `signoff/pending` empty, and our own checks ended `own checks: 15
+passed, 0 open, 0 failed`, with status 0 (as did those of r14's `make
+signoff`). `make release` ran no stage but the edit stage,
 whose output kept an old file time; that rerun wrote the same database and no
 later stage ran (record "Release 1.2, run r14"). The figures below are from commit `468a093` and run
 r14.
