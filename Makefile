@@ -311,6 +311,28 @@ hold-margin-study:
 	    > $(LOGS)/hold_margin_$$view.log 2>&1 || { status=1; tail -3 $(LOGS)/hold_margin_$$view.log; }; done; exit $$status
 	@cat $(FLOW_OUT)/reports/hold_margin_func.txt $(FLOW_OUT)/reports/hold_margin_shift.txt
 
+# Release 1.3 engineering change: candidate threshold CAND_MIN
+# The frozen sources stay as they are. The change is a set of patches that are
+# applied to a copy under build/, which the change's synthesis, sign-off
+# configuration and testbench read.
+ECO_NAME := cand_min
+ECO_DIR := eco/$(ECO_NAME)
+ECO_OUT ?= build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_OUT)/src
+eco_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
+  $(wildcard $(ECO_DIR)/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(eco_source_inputs)
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
 # Testbench at the lane counts that sign-off does not build
 lanes:
 	tb/run_lanes.sh 2 3 4

@@ -315,3 +315,82 @@ answered by a run or a test named in its row.
        survivor.
      - ``hazards`` run, coverage and mutants of sign-off
 
+
+Release 1.3 plan
+================
+
+Release 1.3 adds the candidate threshold ``CAND_MIN`` as an engineering change
+on release 1.2's routed database. Its plan was reviewed in the same way,
+against the requirements, the released specification, RTL, flow and run
+records, and gave E1 to E4. The runs and the test that cover them have not
+been made yet. The review found no fault in the reset value, the registered
+threshold compare, the timing of the rescan compare after the results memory,
+the idle power, the throughput or the register bridge, whose crossing the
+change leaves as it is.
+
+.. list-table:: Findings of the release 1.3 plan
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change is about 150 cells and a few hundred nets, the size of the
+       routed ECO runs e1 (638 nets), f7 (270) and f9 (1,024). Each time the
+       incremental detailed route worked over the whole die and kept over a
+       thousand M1 and M2 spacing violations (1,798 in e1 after two passes,
+       2,095 in f9 when it was stopped). Only f10, which rerouted every net
+       from its guides, converged, and that breaks the change's own goal of
+       rerouting at most 2% of the nets.
+     - high
+     - Before the change's goals are set, a null ECO (no edit) and then a
+       small edit are routed on a copy of run r14's database, to show where
+       the violations come from and to find a route method that converges
+       there. If three well-founded methods fail, the full reroute from
+       guides stands, the rerouted-nets miss is listed with its figure and
+       cause, and every path is timed again.
+     - the null-ECO and small-edit route runs, record "Incremental route on
+       the routed database"
+   * - E2
+     - A clock leaf is sized for about ten flops near 11.5 fF. Sixteen more
+       clock pins and their wire take its ``BUFx4`` (SLVT) to about 23 fF,
+       64 ps of transition and 13 ps more delay at SS, against a clock slew
+       of 57.2 ps in release 1.2 and a limit of 60 ps, and the leaf's own
+       flops see the extra delay.
+     - medium
+     - The new flops get a clock driver of their own beside them, fed from
+       their neighbours' parent net and balanced to the flop mean. In the RTL
+       patch the 16 ``CAND_MIN`` flops sit behind their own clock gate
+       (``u_cand_min_gate``), which is that driver. Every endpoint, not only
+       the new ones, is timed on the final extraction and mended without
+       moving a cell.
+     - the clock report, and clock slew and slack at SS and FF, on the
+       change's final database
+   * - E3
+     - The chains hold 1,216 or 1,217 flops, and the change adds 18 in one
+       place (16 for ``CAND_MIN``, the decode of word 15 and the ranking's
+       threshold compare). On the nearest chain they give a spread of 18,
+       and the floorplan check fails chains that differ by more than 2.
+     - medium
+     - The new flops are shared among the chains, or flops at a chain's
+       boundary move to the neighbouring chain, so that the eight stay within
+       2. Hold is mended on the new scan hops, and those scan nets count as
+       rerouted.
+     - ``make check-floorplan`` and the shift simulation of
+       ``make check-scan`` on the change's database
+   * - E4
+     - The list holds A (30.0), B (25.0), C (10.0) and D (5.0), software
+       writes ``CAND_MIN`` = 20.0 (0x0000_1400), and A is measured at 31.0.
+       A is an eligible member that has not worsened, so no rescan runs and
+       C and D stay in ``TOP[2]`` and ``TOP[3]``, where the plan had a raised
+       threshold apply from the next ranked beam.
+     - low
+     - The specification states that members under a raised threshold leave
+       only at their own next measurement, at a rescan, or when eligible
+       beams push them out, and that ranking another beam does not remove
+       them (Failure detection and ranking, Candidate threshold).
+     - testbench command file ``cand_min_e4`` from the patched reference
+       model, with that exact sequence

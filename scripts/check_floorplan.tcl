@@ -2,6 +2,8 @@
 # Run from the repository root: openroad -no_init -exit scripts/check_floorplan.tcl
 # FLOW_OUT names the build folder, and FLOORPLAN_EDIT a script applied to the
 # placed design before the checks (tests/cases/floorplan_faults.tcl spoils it).
+# FLOORPLAN_DB and FLOORPLAN_START name other placed and floorplan databases,
+# such as an engineering change's final database.
 source flow/openroad.tcl
 source flow/scan.tcl
 
@@ -29,7 +31,9 @@ set pin_sides {
 }
 
 read_libraries
-read_db [file join $out_dir 3_place.odb]
+set placed_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : [file join $out_dir 3_place.odb]}]
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_START)] ? $::env(FLOORPLAN_START) : [file join $out_dir 2_floorplan.odb]}]
+read_db $placed_db
 if {[info exists ::env(FLOORPLAN_EDIT)]} {
   source $::env(FLOORPLAN_EDIT)
 }
@@ -57,7 +61,7 @@ if {$scan_chains != 8} {
 
 # Starting utilization and outline, on the floorplan database
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db [file join $out_dir 2_floorplan.odb]
+odb::read_db $start_db $floorplan_db
 set start_block [[$start_db getChip] getBlock]
 set core [$start_block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
