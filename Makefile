@@ -142,14 +142,19 @@ congestion: $(FLOW_OUT)/3_place.odb
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/3_congestion.log
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+FLOORPLAN_DB ?= $(FLOW_OUT)/3_place.odb
+FLOORPLAN_START ?= $(FLOW_OUT)/2_floorplan.odb
+floorplan_env = FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_START=$(FLOORPLAN_START)
+
+check-floorplan: $(FLOORPLAN_START) $(FLOORPLAN_DB)
+	@mkdir -p $(LOGS)
+	$(floorplan_env) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check on a placed design spoiled by tests/cases/floorplan_faults.tcl
 # must fail, and name every fault that the case plants.
-check-floorplan-fails: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
+check-floorplan-fails: $(FLOORPLAN_START) $(FLOORPLAN_DB)
 	@mkdir -p $(LOGS)
-	@if FLOORPLAN_EDIT=tests/cases/floorplan_faults.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	@if $(floorplan_env) FLOORPLAN_EDIT=tests/cases/floorplan_faults.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled design"; exit 1; fi
 	@for fault in orientation pin_side halo layers chain; do \
@@ -160,8 +165,132 @@ check-floorplan-fails: $(FLOW_OUT)/2_floorplan.odb $(FLOW_OUT)/3_place.odb
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
+# Release 1.3 engineering change: candidate threshold CAND_MIN
+# The frozen sources stay as they are. The change is a set of patches that are
+# applied to a copy under build/, which the change's synthesis, sign-off
+# configuration and testbench read.
+ECO_NAME := cand_min
+ECO_DIR := eco/$(ECO_NAME)
+ECO_OUT ?= build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_OUT)/src
+eco_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
+  $(wildcard $(ECO_DIR)/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(eco_source_inputs)
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@touch $@
+
+# Stages of the change, on the frozen flow's final database. The mended
+# database and everything after it take the frozen flow's names in their own
+# folder, so that the flow's final, GDS and hand-off scripts and our own checks
+# read them as they read the block's.
+ECO_FLOW := $(ECO_OUT)/flow
+ECO_STAMPS := $(ECO_FLOW)/stamps
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_HANDOFF := $(ECO_FLOW)/handoff
+ECO_SIGNOFF_CONFIG := signoff/lory_bfd_eco.toml
+eco_env := FLOW_SETUP=$(ECO_DIR)/setup.tcl FLOW_OUT=$(ECO_FLOW) FROZEN_OUT=$(FLOW_OUT)
+eco_setup := $(ECO_DIR)/setup.tcl $(ECO_DIR)/settings.tcl $(setup)
+eco_openroad := $(eco_setup) flow/openroad.tcl constraints/lory_bfd_func.sdc
+
+eco_synth_inputs := $(sort $(wildcard rtl/*.sv)) $(ECO_DIR)/rtl.patch $(eco_setup) flow/synth.tcl
+eco_delta_inputs := $(ECO_DIR)/delta.v $(ECO_DIR)/delta_synth.tcl $(eco_setup)
+eco_logic_inputs := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef \
+  $(FLOW_OUT)/reports/scan_chains.txt $(ECO_FLOW)/delta.v $(ECO_DIR)/patch.py $(ECO_DIR)/logic.tcl $(eco_openroad)
+eco_route_inputs := $(ECO_FLOW)/eco_1_logic.odb $(ECO_DIR)/route.tcl eco/eco_route.tcl $(eco_openroad) \
+  flow/lory_bfd/clock.tcl
+eco_mend_inputs := $(ECO_FLOW)/eco_2_route.odb $(ECO_DIR)/mend.tcl eco/eco_route.tcl flow/extract.tcl \
+  flow/eco_common.tcl flow/eco_shift.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl $(eco_openroad) \
+  constraints/lory_bfd_shift.sdc
+eco_final_inputs := $(ECO_FLOW)/5_eco.odb flow/final.tcl $(eco_openroad)
+eco_gds_inputs := $(ECO_FLOW)/6_final.odb $(eco_setup) flow/gds.tcl flow/gds.py
+eco_handoff_inputs := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/reports/scan_chains.txt \
+  $(eco_openroad) constraints/lory_bfd_shift.sdc flow/lory_bfd/clock.tcl flow/handoff.tcl flow/abstract_lef.tcl \
+  flow/handoff_sdc.tcl scripts/clock_arrival.tcl scripts/scan_table.py scripts/handoff_manifest.py
+
+.PHONY: eco-synth eco-logic eco-route eco-mend eco-final eco-gds eco-handoff
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-logic: $(ECO_FLOW)/eco_1_logic.odb
+eco-route: $(ECO_FLOW)/eco_2_route.odb
+eco-mend: $(ECO_FLOW)/5_eco.odb
+eco-final: $(ECO_FLOW)/6_final.odb
+eco-gds: $(ECO_FLOW)/6_final.gds
+eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt
+
+$(ECO_STAMPS)/%.sha256: $$(eco_$$*_inputs) FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(eco_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "change stage $* inputs changed:"; diff $@ $@.new 2>/dev/null | sed -n 's/^> [0-9a-f]*  /  /p'; mv $@.new $@; fi
+
+# Synthesis of the patched RTL: the netlist that equivalence holds the change to
+# Files that a stage writes beside its database
+$(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb ;
+$(FLOW_OUT)/reports/scan_chains.txt: $(FLOW_OUT)/4_cts.odb ;
+$(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef: $(ECO_FLOW)/6_final.odb ;
+$(ECO_FLOW)/reports/scan_chains.txt: $(ECO_FLOW)/eco_1_logic.odb ;
+
+$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/synth.sha256 | $(ECO_SRC)/applied
+	@mkdir -p $(ECO_LOGS)
+	$(eco_env) yosys -q -c flow/synth.tcl -l $(ECO_LOGS)/1_synth.log
+
+$(ECO_FLOW)/delta.v: $(ECO_STAMPS)/delta.sha256
+	@mkdir -p $(ECO_LOGS)
+	$(eco_env) yosys -q -c $(ECO_DIR)/delta_synth.tcl -l $(ECO_LOGS)/delta.log
+
+$(ECO_FLOW)/eco_1_logic.odb: $(ECO_STAMPS)/logic.sha256
+	python3 $(ECO_DIR)/patch.py $(ECO_FLOW)/delta.v $(FLOW_OUT)/6_final.v $(ECO_FLOW)/patch.tcl
+	$(eco_env) $(OPENROAD) $(ECO_DIR)/logic.tcl 2>&1 | tee $(ECO_LOGS)/eco_1_logic.log
+
+$(ECO_FLOW)/eco_2_route.odb: $(ECO_STAMPS)/route.sha256
+	$(eco_env) $(OPENROAD) $(ECO_DIR)/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route.log
+
+$(ECO_FLOW)/5_eco.odb: $(ECO_STAMPS)/mend.sha256
+	$(eco_env) EXTRACT_STAGE=eco_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route_extract.log
+	$(eco_env) $(OPENROAD) $(ECO_DIR)/mend.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
+
+$(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/final.sha256
+	$(eco_env) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+	$(eco_env) SHIFT_STAGE=6_final $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/6_final_shift.log
+
+$(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/gds.sha256
+	$(eco_env) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+$(ECO_HANDOFF)/MANIFEST.txt: $(ECO_STAMPS)/handoff.sha256
+	rm -rf $(ECO_HANDOFF)
+	@mkdir -p $(ECO_LOGS) $(ECO_HANDOFF)
+	$(eco_env) HANDOFF_CORNER=FF $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_FF.log
+	$(eco_env) HANDOFF_CORNER=SS $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_SS.log
+	$(eco_env) HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_func.log
+	$(eco_env) HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_shift.log
+	$(eco_env) HANDOFF_CORNER=SS $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(ECO_LOGS)/7_clock_arrival_SS.log
+	$(eco_env) HANDOFF_CORNER=FF $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(ECO_LOGS)/7_clock_arrival_FF.log
+	python3 scripts/scan_table.py $(ECO_FLOW)/reports/scan_chains.txt $(ECO_HANDOFF)/scan_chains.txt
+	python3 scripts/handoff_manifest.py $(ECO_FLOW)
+
+# The change's abstract keeps release 1.2's outline and pins, and the same
+# comparison on an abstract with one pin moved must fail.
+.PHONY: check-abstract check-abstract-fails
+check-abstract: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
+	python3 scripts/compare_abstract.py $(HANDOFF)/lory_bfd.lef $(ECO_HANDOFF)/lory_bfd.lef
+
+check-abstract-fails: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
+	@mkdir -p $(CHECK_OUT)/abstract
+	python3 tests/cases/abstract_pin_moved.py $(ECO_HANDOFF)/lory_bfd.lef $(CHECK_OUT)/abstract/moved.lef
+	@if python3 scripts/compare_abstract.py $(HANDOFF)/lory_bfd.lef $(CHECK_OUT)/abstract/moved.lef \
+	  > $(CHECK_OUT)/abstract/check.log 2>&1; then echo "compare_abstract passed a moved pin"; exit 1; fi
+	@grep -F "FAIL pin ahb_addr[0] differs" $(CHECK_OUT)/abstract/check.log || \
+	  { echo "compare_abstract failed for another reason"; exit 1; }
+
 # Whole sign-off from the committed files, then our own checks on the final
-# database. make signoff writes the run's figures to runs/signoff.csv. The
+# database, for the block and then for the change on it. make signoff writes the run's figures to runs/signoff.csv. The
 # release target applies the release bars, under which nothing may be open, and
 # holds the figures to that committed record instead, since a release run may
 # not write it.
@@ -169,10 +298,14 @@ signoff: signoff_flags := --record
 signoff: signoff_out := build/signoff/lory_bfd
 release: signoff_flags := --release
 release: signoff_out := build/signoff/release
-signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt
+signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 $(signoff_flags) --out $(signoff_out); \
 	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
-	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
+	  signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -D eco=$(ECO_FLOW) -j 8 $(signoff_flags) \
+	    --out $(signoff_out)_eco; eco_status=$$?; \
+	  CHECK_FLOW=$(ECO_FLOW) OWN_OUT=build/signoff/own_eco FLOORPLAN_START=$(FLOW_OUT)/2_floorplan.odb \
+	    scripts/own_checks.sh; eco_own_status=$$?; \
+	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_own_status -eq 0 ]
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
@@ -310,28 +443,6 @@ hold-margin-study:
 	  STUDY_VIEW=$$view STUDY_DB=$(STUDY_DB) STUDY_SPEF=$(STUDY_SPEF) $(OPENROAD) scripts/hold_margin_study.tcl \
 	    > $(LOGS)/hold_margin_$$view.log 2>&1 || { status=1; tail -3 $(LOGS)/hold_margin_$$view.log; }; done; exit $$status
 	@cat $(FLOW_OUT)/reports/hold_margin_func.txt $(FLOW_OUT)/reports/hold_margin_shift.txt
-
-# Release 1.3 engineering change: candidate threshold CAND_MIN
-# The frozen sources stay as they are. The change is a set of patches that are
-# applied to a copy under build/, which the change's synthesis, sign-off
-# configuration and testbench read.
-ECO_NAME := cand_min
-ECO_DIR := eco/$(ECO_NAME)
-ECO_OUT ?= build/eco/$(ECO_NAME)
-ECO_SRC := $(ECO_OUT)/src
-eco_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
-  $(wildcard $(ECO_DIR)/*.patch))
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(eco_source_inputs)
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
-	  echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	@touch $@
 
 # Testbench at the lane counts that sign-off does not build
 lanes:

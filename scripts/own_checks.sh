@@ -4,8 +4,11 @@
 # check passes is reported, so that its row can be removed.
 set -u
 cd "$(dirname "$0")/.."
-flow=${FLOW_OUT:-build/flow}
-out=build/signoff/own
+# CHECK_FLOW names another database's folder (an engineering change's), OWN_OUT
+# the folder of this run's logs, and FLOORPLAN_START the floorplan that the
+# outline and starting utilization are held to.
+flow=${CHECK_FLOW:-${FLOW_OUT:-build/flow}}
+out=${OWN_OUT:-build/signoff/own}
 mkdir -p "$out"
 : > "$out/summary.txt"
 status=0
@@ -37,11 +40,18 @@ run_check() {
 }
 
 # Netlist checks and their planted faults
-final=(CHECK_NETLIST="$flow/6_final.v" CHECK_DB="$flow/6_final.odb" CHECK_SPEF="$flow/6_final.spef")
+final=(CHECK_NETLIST="$flow/6_final.v" CHECK_DB="$flow/6_final.odb" CHECK_SPEF="$flow/6_final.spef"
+  CHECK_CHAINS="$flow/reports/scan_chains.txt")
 run_check scan_shift make --no-print-directory "${final[@]}" check-scan check-scan-fails
 run_check four_state make --no-print-directory "${final[@]}" check-four-state check-four-state-fails
 run_check idle_power make --no-print-directory "${final[@]}" check-idle-power check-idle-power-fails
-run_check floorplan make --no-print-directory check-floorplan check-floorplan-fails
+if [ -n "${CHECK_FLOW:-}" ]; then
+  run_check floorplan make --no-print-directory FLOORPLAN_DB="$flow/6_final.odb" \
+    FLOORPLAN_START="${FLOORPLAN_START:-build/flow/2_floorplan.odb}" check-floorplan check-floorplan-fails
+  run_check abstract make --no-print-directory check-abstract check-abstract-fails
+else
+  run_check floorplan make --no-print-directory check-floorplan check-floorplan-fails
+fi
 
 # Clock figures at each corner, one key for each item of the report
 declare -A clock_keys=([skew]=clock_skew [insertion]=clock_insertion [port_spread]=port_register_spread

@@ -12,6 +12,32 @@ synth = "$eco/1_synth.v"
 odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
+# Release 1.2's final database as the frozen flow builds it
+[frozen]
+start = "$flow/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.cand_min*", "u_regs.u_cand_min_gate.u_icg", "eco_cand_min_clock_*", "u_regs.control_select[15]_reg", "u_ctrl.sinr_eligible_reg"]
+reason = "the change adds the 16 CAND_MIN flops with their clock gate and two clock buffers, the word-15 decode flop and the threshold compare flop, all new sinks or cells of the clock tree"
+
+# Goals of the change, on the frozen figures. Its own estimate is 190 cells:
+# 140 of the added logic, 18 flops, the gate and two clock buffers, and about
+# 30 delay cells on the new scan hops. The block has 66,776 nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 380
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1335
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lory_bfd_func.sdc"]
