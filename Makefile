@@ -176,8 +176,12 @@ ECO_SRC := $(ECO_OUT)/src
 eco_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard $(ECO_DIR)/*.patch))
 
-.PHONY: eco-sources
+.PHONY: eco-sources eco-cases
 eco-sources: $(ECO_SRC)/applied
+
+# The change's vectors, from its patched reference model, into tests/cases
+eco-cases: eco-sources
+	python3 $(ECO_SRC)/model/gen_cases.py --out tests/cases
 
 $(ECO_SRC)/applied: $(eco_source_inputs)
 	rm -rf $(ECO_SRC)
@@ -309,6 +313,8 @@ signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_f
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j 8 --out build/signoff/ci_eco
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-fails

@@ -392,5 +392,5 @@ change leaves as it is.
        only at their own next measurement, at a rescan, or when eligible
        beams push them out, and that ranking another beam does not remove
        them (Failure detection and ranking, Candidate threshold).
-     - testbench command file ``cand_min_e4`` from the patched reference
+     - part ``raised`` of the ``cand_min`` run, from the patched reference
        model, with that exact sequence

@@ -1108,16 +1108,21 @@ All twelve runs pass at one lane, with ``beam_cycles`` 512 in the workload run
 and ``latency_cycles`` 365 in the latency run.
 
 Release 1.3 is verified on the patched testbench and model. The runs above
-stay, except that ``registers`` gives way to ``cand_min_registers``, a patched
-copy in which 0x003C is no longer an ERROR case but ``CAND_MIN``, with its
-reset value 0x0000_8000 and bits [31:16] reading 0. The change's own command
-files are named ``cand_min_*`` and are written by the patched model. They must
-check a candidate at the threshold and one unit either side of it, a member
-measured below it, a rescan that leaves out written words below it, that a
-fabric reset alone leaves ``CAND_MIN`` and a core reset sets it back, and
-writes that land during a ranking and during a rescan, with either outcome
-that the interface specification allows. ``cand_min_e4`` runs the example of
-Candidate threshold. None of these runs has been made yet.
+stay, except that ``registers`` gives way to ``cand_min``, which runs nine
+parts with both resets between them. Its first part is a patched copy of
+``registers`` in which 0x003C is no longer an ERROR case but ``CAND_MIN``,
+with its reset value 0x0000_8000 and bits [31:16] reading 0. The other parts
+check the register and its unused bits, an access in the first cycle after
+each reset, a fabric reset alone (``CAND_MIN`` stays) and a core reset (it
+returns to 0x8000) in mid-traffic, candidates below, at and one unit above the
+threshold, a member measured below it and its rescan, a rescan that leaves
+out written words below it, the example of Candidate threshold exactly
+(part ``raised``), writes that land during a ranking and during a rescan, and
+the workload with the default threshold, whose report stream must equal
+release 1.2's word for word. Where the interface specification allows two
+outcomes, the patched testbench accepts either report word and then expects
+the reads that follow from the one it saw. The patched model writes these
+vectors (``make eco-cases``), each part also alone as ``cand_min_PART``.
 
 Write buffer at one lane
 ------------------------
