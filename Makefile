@@ -294,22 +294,16 @@ check-abstract-fails: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
 	  { echo "compare_abstract failed for another reason"; exit 1; }
 
 # Whole sign-off from the committed files, then our own checks on the final
-# database, for the block and then for the change on it. make signoff writes the run's figures to runs/signoff.csv. The
+# database, for the block and for the change on it (scripts/signoff_all.sh).
+# make signoff writes the runs' figures to runs/signoff.csv. The
 # release target applies the release bars, under which nothing may be open, and
 # holds the figures to that committed record instead, since a release run may
 # not write it.
-signoff: signoff_flags := --record
-signoff: signoff_out := build/signoff/lory_bfd
-release: signoff_flags := --release
-release: signoff_out := build/signoff/release
-signoff release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -j 8 $(signoff_flags) --out $(signoff_out); \
-	  command_status=$$?; scripts/own_checks.sh; own_status=$$?; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) -D eco=$(ECO_FLOW) -j 8 $(signoff_flags) \
-	    --out $(signoff_out)_eco; eco_status=$$?; \
-	  CHECK_FLOW=$(ECO_FLOW) OWN_OUT=build/signoff/own_eco FLOORPLAN_START=$(FLOW_OUT)/2_floorplan.odb \
-	    scripts/own_checks.sh; eco_own_status=$$?; \
-	  [ $$command_status -eq 0 ] && [ $$own_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$eco_own_status -eq 0 ]
+signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
+	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh record
+
+release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
+	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh release
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci

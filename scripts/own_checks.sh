@@ -10,6 +10,12 @@ cd "$(dirname "$0")/.."
 flow=${CHECK_FLOW:-${FLOW_OUT:-build/flow}}
 out=${OWN_OUT:-build/signoff/own}
 mkdir -p "$out"
+
+# Logs and spoiled copies of another database's checks go to folders of their own.
+overrides=()
+if [ -n "${CHECK_FLOW:-}" ]; then
+  overrides=(LOGS="$flow/logs" CHECK_OUT=build/checks_eco)
+fi
 : > "$out/summary.txt"
 status=0
 
@@ -42,15 +48,15 @@ run_check() {
 # Netlist checks and their planted faults
 final=(CHECK_NETLIST="$flow/6_final.v" CHECK_DB="$flow/6_final.odb" CHECK_SPEF="$flow/6_final.spef"
   CHECK_CHAINS="$flow/reports/scan_chains.txt")
-run_check scan_shift make --no-print-directory "${final[@]}" check-scan check-scan-fails
-run_check four_state make --no-print-directory "${final[@]}" check-four-state check-four-state-fails
-run_check idle_power make --no-print-directory "${final[@]}" check-idle-power check-idle-power-fails
+run_check scan_shift make --no-print-directory "${overrides[@]}" "${final[@]}" check-scan check-scan-fails
+run_check four_state make --no-print-directory "${overrides[@]}" "${final[@]}" check-four-state check-four-state-fails
+run_check idle_power make --no-print-directory "${overrides[@]}" "${final[@]}" check-idle-power check-idle-power-fails
 if [ -n "${CHECK_FLOW:-}" ]; then
-  run_check floorplan make --no-print-directory FLOORPLAN_DB="$flow/6_final.odb" \
+  run_check floorplan make --no-print-directory "${overrides[@]}" FLOORPLAN_DB="$flow/6_final.odb" \
     FLOORPLAN_START="${FLOORPLAN_START:-build/flow/2_floorplan.odb}" check-floorplan check-floorplan-fails
-  run_check abstract make --no-print-directory check-abstract check-abstract-fails
+  run_check abstract make --no-print-directory "${overrides[@]}" check-abstract check-abstract-fails
 else
-  run_check floorplan make --no-print-directory check-floorplan check-floorplan-fails
+  run_check floorplan make --no-print-directory "${overrides[@]}" check-floorplan check-floorplan-fails
 fi
 
 # Clock figures at each corner, one key for each item of the report
@@ -71,7 +77,7 @@ for corner in SS FF; do
     verdict clock_report FAIL "$corner: the report is incomplete, see $log"
   fi
 done
-run_check clock_report_fails make --no-print-directory CLOCK_DB="$flow/6_final.odb" CLOCK_SPEF="$flow/6_final.spef" clock-report-fails
+run_check clock_report_fails make --no-print-directory "${overrides[@]}" CLOCK_DB="$flow/6_final.odb" CLOCK_SPEF="$flow/6_final.spef" clock-report-fails
 
 # A listed key with no open item is reported, so that its row can go
 for key in $(awk '$1 !~ /:/ && NF {print $1}' signoff/pending); do
