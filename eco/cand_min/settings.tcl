@@ -21,3 +21,8 @@ set hop_hold_margin 15.0
 set hop_cell_delay 12.0
 set hop_delay_cell BUFx2_ASAP7_75t_R
 set hop_rounds 3
+
+# Route: iterations of each detailed route, and the routes that may follow one
+# that leaves markers, with the nets that they name
+set route_iterations 24
+set route_attempts 3
