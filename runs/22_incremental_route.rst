@@ -21,15 +21,15 @@ nearest run of fill cells, with every existing cell locked during
 Fill stays in
 -------------
 
-The change starts from the filled database, and the fill is left in place.
-The router's own check of the read-back database gives the same 34 markers in
-a 20 x 15 um box of ``5_route.odb`` (no fill) and of ``6_final.odb``, so fill
-causes none of them. The decap cells carry M1 shapes that the router must
-see, and taking all fill out would mean refilling the whole die after the
-route without the router having seen it. Only the fill under a new cell is
+These runs start from the filled database and leave the fill in place. The
+router's own check of the read-back database gives the same 34 markers in a
+20 x 15 um box of ``5_route.odb`` (no fill) and of ``6_final.odb``, so fill
+causes none of them. In the study only the fill under a new cell is
 replaced: ``eco_remove_fill_under`` puts fill of the new cell's own flavour on
-the sites that the cell leaves free and then destroys the old fill, so no
-refill follows the route.
+the sites that the cell leaves free and then destroys the old fill. The
+change's own stages take the other way, which the frozen flow also takes: all
+fill comes out before the change is placed, and the flow's final stage fills
+the die again after the route (record "Release 1.3 change on run r14").
 
 What the router does with a routed block
 ----------------------------------------

@@ -82,7 +82,7 @@ proc marker_nets {report} {
 # Guides for those nets from an incremental global route. The change was made
 # in the logic stage's session, so each net is marked by taking one pin off it
 # and back. Where the detailed route leaves markers, the nets that they name
-# join the set and the route runs again.
+# are routed again alone, with every other net held.
 set drc_report [file join $report_dir eco_2_route_drc.rpt]
 set attempts {}
 for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
@@ -117,11 +117,8 @@ for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
   }
   set named [marker_nets $drc_report]
   puts "eco_route: attempt $attempt left $markers markers on [llength $named] nets"
-  foreach net $named {
-    if {$net ni $changed} {
-      lappend changed $net
-    }
-  }
+  set changed $named
+  set new_cells {}
 }
 check_antennas -report_file [file join $report_dir eco_2_route_antennas.txt]
 
