@@ -4,4 +4,5 @@ source flow/lory_bfd/setup.tcl
 set eco_name cand_min
 set eco_src build/eco/$eco_name/src
 set rtl_dir $eco_src/rtl
-set rtl_files [lsort [glob $rtl_dir/*.sv]]
+# The patched copy exists once make eco-sources has run; only synthesis reads it.
+set rtl_files [lsort [glob -nocomplain $rtl_dir/*.sv]]
