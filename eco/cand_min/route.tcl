@@ -82,13 +82,15 @@ proc marker_nets {report} {
 # Guides for those nets from an incremental global route. The change was made
 # in the logic stage's session, so each net is marked by taking one pin off it
 # and back. Where the detailed route leaves markers, the nets that they name
-# are routed again alone, with every other net held.
+# are routed again alone, on the guides that they have, with every other net
+# held. A second incremental global route in one session gives guides that
+# reach no pin (DRT-0218).
 set drc_report [file join $report_dir eco_2_route_drc.rpt]
 set attempts {}
 for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
   global_route -start_incremental
   set marked {}
-  foreach net $changed {
+  foreach net [expr {$attempt == 1 ? $changed : {}}] {
     set name [$net getName]
     if {[dict exists $frozen_pins $name]} {
       set iterm [lindex [$net getITerms] 0]
@@ -108,7 +110,9 @@ for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
       lappend marked $copy
     }
   }
-  set changed $marked
+  if {$attempt == 1} {
+    set changed $marked
+  }
   lassign [eco_route_held $changed $drc_report [list -droute_end_iter $route_iterations -drc_report_iter_step 1] \
     $new_cells] rerouted markers minutes wires_changed unwired
   lappend attempts [list $attempt [llength $changed] $rerouted $markers $minutes $wires_changed]
