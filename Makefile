@@ -253,8 +253,13 @@ $(ECO_FLOW)/eco_1_logic.odb: $(ECO_STAMPS)/logic.sha256
 	python3 $(ECO_DIR)/patch.py $(ECO_FLOW)/delta.v $(FLOW_OUT)/6_final.v $(ECO_FLOW)/patch.tcl
 	$(eco_env) $(OPENROAD) $(ECO_DIR)/logic.tcl 2>&1 | tee $(ECO_LOGS)/eco_1_logic.log
 
+# The route stage runs again, on its own database, while markers are left.
 $(ECO_FLOW)/eco_2_route.odb: $(ECO_STAMPS)/route.sha256
-	$(eco_env) $(OPENROAD) $(ECO_DIR)/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route.log
+	rm -f $(ECO_FLOW)/eco_2_route.done
+	for attempt in 1 2 3; do \
+	  $(eco_env) ROUTE_ATTEMPT=$$attempt $(OPENROAD) $(ECO_DIR)/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route_$$attempt.log || exit 1; \
+	  [ -f $(ECO_FLOW)/eco_2_route.done ] && break; done
+	test -f $(ECO_FLOW)/eco_2_route.done
 
 $(ECO_FLOW)/5_eco.odb: $(ECO_STAMPS)/mend.sha256
 	$(eco_env) EXTRACT_STAGE=eco_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route_extract.log

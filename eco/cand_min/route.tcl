@@ -4,7 +4,19 @@ source flow/openroad.tcl
 source eco/eco_route.tcl
 source eco/cand_min/settings.tcl
 
-load_stage eco_1_logic
+# Each attempt is a session of its own. The first routes the change's nets on
+# eco_1_logic. Where it leaves markers, the next one routes the nets that they
+# name on the first one's database, again with every other net held. A second
+# incremental global route in one session gave guides that reach no pin
+# (DRT-0218), which a fresh session does not.
+set attempt [expr {[info exists ::env(ROUTE_ATTEMPT)] ? $::env(ROUTE_ATTEMPT) : 1}]
+set drc_report [file join $report_dir eco_2_route_drc.rpt]
+set route_report [file join $report_dir eco_2_route.txt]
+if {$attempt == 1} {
+  load_stage eco_1_logic
+} else {
+  load_stage eco_2_route
+}
 source flow/lory_bfd/clock.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
 set block [ord::get_db_block]
@@ -39,35 +51,11 @@ foreach inst [$frozen_block getInsts] {
   dict set frozen_cells [$inst getName] 1
 }
 odb::dbDatabase_destroy $frozen_db
-set changed {}
-dict for {name pins} [pins_by_net $block] {
-  if {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[llength $pins] > 1} {
-      lappend changed $net
-    } else {
-      # A net left with one pin has no route to make
-      eco_destroy_wires [list $net]
-    }
-  }
-}
-puts "eco_route: [llength $changed] nets with new or changed pins"
-
-# New cells, for the held nets that lie over them
-set new_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_cells [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
 
 # Nets named by the router's markers
 proc marker_nets {report} {
   set block [ord::get_db_block]
   set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
   set handle [open $report]
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
     set net [$block findNet $name]
@@ -79,56 +67,66 @@ proc marker_nets {report} {
   return $nets
 }
 
-# Guides for those nets from an incremental global route. The change was made
-# in the logic stage's session, so each net is marked by taking one pin off it
-# and back. Where the detailed route leaves markers, the nets that they name
-# are routed again alone, on the guides that they have, with every other net
-# held. A second incremental global route in one session gives guides that
-# reach no pin (DRT-0218).
-set drc_report [file join $report_dir eco_2_route_drc.rpt]
-set attempts {}
-for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
-  global_route -start_incremental
-  set marked {}
-  foreach net [expr {$attempt == 1 ? $changed : {}}] {
-    set name [$net getName]
-    if {[dict exists $frozen_pins $name]} {
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
-      lappend marked $net
-    } else {
-      # The global router ignores pin changes on a net that it has not seen, so
-      # a net that the change created is made again in this session.
-      set copy [odb::dbNet_create $block ${name}_copy]
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $copy
+set new_cells {}
+if {$attempt == 1} {
+  set changed {}
+  dict for {name pins} [pins_by_net $block] {
+    if {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[llength $pins] > 1} {
+        lappend changed $net
+      } else {
+        # A net left with one pin has no route to make
+        eco_destroy_wires [list $net]
       }
-      odb::dbNet_destroy $net
-      $copy rename $name
-      lappend marked $copy
     }
   }
-  if {$attempt == 1} {
-    set changed $marked
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_cells [$inst getName]]} {
+      lappend new_cells $inst
+    }
   }
-  lassign [eco_route_held $changed $drc_report [list -droute_end_iter $route_iterations -drc_report_iter_step 1] \
-    $new_cells] rerouted markers minutes wires_changed unwired
-  lappend attempts [list $attempt [llength $changed] $rerouted $markers $minutes $wires_changed]
-  if {!$markers} {
-    break
-  }
-  set named [marker_nets $drc_report]
-  puts "eco_route: attempt $attempt left $markers markers on [llength $named] nets"
-  set changed $named
-  set new_cells {}
+  puts "eco_route: [llength $changed] nets with new or changed pins"
+} else {
+  set changed [marker_nets $drc_report]
+  puts "eco_route: attempt $attempt routes the [llength $changed] nets named by the markers"
 }
+
+# Guides for those nets from an incremental global route. The change was made
+# in the logic stage's session, so each net is marked by taking one pin off it
+# and back.
+global_route -start_incremental
+set marked {}
+foreach net $changed {
+  set name [$net getName]
+  if {[dict exists $frozen_pins $name]} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    lappend marked $net
+  } else {
+    # The global router ignores pin changes on a net that it has no guides for,
+    # so a net that the change created is made again in this session.
+    set copy [odb::dbNet_create $block ${name}_copy]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    lappend marked $copy
+  }
+}
+set changed $marked
+
+# Detailed route of those nets alone, every other wired net held
+lassign [eco_route_held $changed $drc_report [list -droute_end_iter $route_iterations -drc_report_iter_step 1] \
+  $new_cells] rerouted markers minutes wires_changed unwired
 check_antennas -report_file [file join $report_dir eco_2_route_antennas.txt]
 
 set faults [concat [check_macros] [check_supplies]]
-if {$markers} {
-  lappend faults "detailed route left $markers violations"
+if {$markers && $attempt == $route_attempts} {
+  lappend faults "detailed route left $markers violations after $attempt attempts"
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
@@ -138,11 +136,20 @@ foreach net [$block getNets] {
 stop_on_faults eco_2_route $faults
 save_stage eco_2_route
 
-set report [open [file join $report_dir eco_2_route.txt] w]
-puts $report "eco_2_route: route of the change's nets on eco_1_logic, every other net held"
-puts $report "attempt  nets routed  rerouted  markers  minutes  nets with a new or changed wire"
-foreach line $attempts {
-  puts $report [format "%7d %12d %9d %8d %8.1f %8d" {*}$line]
+if {$attempt == 1} {
+  set report [open $route_report w]
+  puts $report "eco_2_route: route of the change's nets on eco_1_logic, every other net held"
+  puts $report "attempt  nets routed  rerouted  markers  minutes  nets with a new or changed wire"
+} else {
+  set report [open $route_report a]
 }
+puts $report [format "%7d %12d %9d %8d %8.1f %8d" $attempt [llength $changed] $rerouted $markers $minutes $wires_changed]
 close $report
-puts [exec cat [file join $report_dir eco_2_route.txt]]
+puts [exec cat $route_report]
+
+# The next attempt runs only where this one left markers.
+set done [file join $out_dir eco_2_route.done]
+file delete $done
+if {!$markers} {
+  close [open $done w]
+}
