@@ -304,10 +304,12 @@ check-abstract-fails: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
 # release target applies the release bars, under which nothing may be open, and
 # holds the figures to that committed record instead, since a release run may
 # not write it.
-signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
+signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.gds \
+  $(ECO_HANDOFF)/MANIFEST.txt
 	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh record
 
-release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/6_final.gds $(ECO_HANDOFF)/MANIFEST.txt
+release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.gds \
+  $(ECO_HANDOFF)/MANIFEST.txt
 	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh release
 
 ci:
