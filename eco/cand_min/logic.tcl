@@ -436,7 +436,13 @@ dict for {chain group} $groups {
     set current [find_inst $best]
   }
 
-  set previous_net [pin_net $first QN]
+  set tap [new_cell eco_cand_min_hop_tap_$chain $hop_tap_cell]
+  [$tap findITerm A] connect [pin_net $first QN]
+  [$tap findITerm Y] connect [new_net eco_cand_min_hop_tap_${chain}_net]
+  lassign [pin_xy [[find_inst $first] findITerm QN]] tap_x tap_y
+  $tap setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+  $tap setPlacementStatus PLACED
+  set previous_net [new_net eco_cand_min_hop_tap_${chain}_net]
   foreach name $order {
     [[find_inst $name] findITerm SI] connect $previous_net
     lappend hop_ends $name
@@ -490,6 +496,9 @@ proc legalize_new {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# The hop taps stand on their flops' pins until here.
+legalize_new
 
 set delay_count 0
 set hop_report {}

@@ -4,9 +4,11 @@
 set frozen_dir [expr {[info exists ::env(FROZEN_OUT)] ? $::env(FROZEN_OUT) : "build/flow"}]
 
 # Cells
-# The new registers are scan flops like every other register. The threshold
-# flops get a gate and a leaf buffer of the kinds that drive their neighbours.
-set scan_flop SDFHx1_ASAP7_75t_L
+# The new registers are scan flops like every other register. Their outputs
+# run to the read multiplexer, the ranking and the rescan compare across the
+# control band, which the x1 flop drove with up to 480 ps of transition at SS
+# against the library's 320, so they are x4.
+set scan_flop SDFHx4_ASAP7_75t_L
 set threshold_gate_cell ICGx2_ASAP7_75t_L
 set threshold_leaf_cell BUFx6f_ASAP7_75t_SL
 
@@ -20,6 +22,10 @@ set threshold_trunk_cell BUFx6f_ASAP7_75t_SL
 set hop_hold_margin 15.0
 set hop_cell_delay 12.0
 set hop_delay_cell BUFx2_ASAP7_75t_R
+
+# Each new hop leaves the chain's flop through a buffer beside it, so that the
+# flop drives no long scan wire.
+set hop_tap_cell BUFx2_ASAP7_75t_R
 set hop_rounds 3
 
 # Route: iterations of each detailed route, and the routes that may follow one
