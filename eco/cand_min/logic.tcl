@@ -445,10 +445,20 @@ dict for {chain group} $groups {
   set previous_net [new_net eco_cand_min_hop_tap_${chain}_net]
   foreach name $order {
     [[find_inst $name] findITerm SI] connect $previous_net
-    lappend hop_ends $name
+    lappend hop_ends [list $name $name SI]
     set previous_net [pin_net $name QN]
   }
-  lappend hop_ends $last
+
+  # The hop back to the chain leaves the last new flop through a buffer too,
+  # and its delay cells, if any, go ahead of that buffer.
+  set end_tap [new_cell eco_cand_min_hop_end_$chain $hop_tap_cell]
+  [$end_tap findITerm A] connect $previous_net
+  [$end_tap findITerm Y] connect [new_net eco_cand_min_hop_end_${chain}_net]
+  lassign [pin_xy [[find_inst [lindex $order end]] findITerm QN]] tap_x tap_y
+  $end_tap setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+  $end_tap setPlacementStatus PLACED
+  set previous_net [new_net eco_cand_min_hop_end_${chain}_net]
+  lappend hop_ends [list $last [$end_tap getName] A]
   set last_si [[find_inst $last] findITerm SI]
   $last_si disconnect
   $last_si connect $previous_net
@@ -504,14 +514,15 @@ set delay_count 0
 set hop_report {}
 for {set round 0} {$round < $hop_rounds} {incr round} {
   set added 0
-  foreach name $hop_ends {
+  foreach end $hop_ends {
+    lassign $end name delayed_inst delayed_pin
     set pin [get_pins "[string map {\\ {}} $name]/SI"]
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack >= $hop_hold_margin} {
       continue
     }
     set cells [expr {max(1, int(ceil(($hop_hold_margin - $slack) / $hop_cell_delay)))}]
-    set iterm [[find_inst $name] findITerm SI]
+    set iterm [[find_inst $delayed_inst] findITerm $delayed_pin]
     set net [$iterm getNet]
     $iterm disconnect
     lassign [pin_xy $iterm] x y
@@ -534,7 +545,8 @@ for {set round 0} {$round < $hop_rounds} {incr round} {
   legalize_new
   global_connect
 }
-foreach name $hop_ends {
+foreach end $hop_ends {
+  set name [lindex $end 0]
   set slack [get_property [get_pins "[string map {\\ {}} $name]/SI"] slack_min]
   lappend hop_report [format "%s/SI hold %.1f ps" $name $slack]
 }

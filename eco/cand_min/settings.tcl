@@ -23,9 +23,9 @@ set hop_hold_margin 15.0
 set hop_cell_delay 12.0
 set hop_delay_cell BUFx2_ASAP7_75t_R
 
-# Each new hop leaves the chain's flop through a buffer beside it, so that the
-# flop drives no long scan wire.
-set hop_tap_cell BUFx2_ASAP7_75t_R
+# Each new hop leaves its flop through a buffer beside it, so that no flop
+# drives a long scan wire.
+set hop_tap_cell BUFx4_ASAP7_75t_R
 set hop_rounds 3
 
 # Route: iterations of each detailed route, and the routes that may follow one
