@@ -1,0 +1,98 @@
+Release 1.3 change on run r14 (runs r15 and v1 to v5)
+=====================================================
+
+Release 1.3 adds the candidate threshold ``CAND_MIN`` to release 1.2 as an
+engineering change on its final database. The frozen sources build that
+database unchanged, and the change is a set of stages on it
+(``eco/cand_min``): a synthesis of the patched RTL for equivalence, the added
+logic as a netlist of its own (``delta.v``, synthesized with the block's
+libraries and ABC script), a logic stage that places, clocks and stitches it,
+a route of the new and changed nets with every other net held, a flavour
+mend, and then the frozen flow's own final, GDS and hand-off scripts on the
+change's folder.
+
+The change's own estimate, written before its first route, was 190 cells: the
+140 cells of the synthesized added logic, 18 flops, a clock gate and two clock
+buffers, and about 30 delay cells on the new scan hops. The review's estimate
+was about 150. The goal for ``cells_added`` is twice the change's own
+estimate, 380.
+
+Base database, run r15
+----------------------
+
+Run r15 is ``make gds handoff`` from an empty build folder on a clean
+checkout of ``c012259``, whose stage and hand-off inputs are those of release
+1.2 (8 threads, 20:29 to 22:33, 2 h 04 min). Every database it wrote equals
+run r14's byte for byte::
+
+   1_synth.v    bbecc4058095e499  same as r14
+   3_place.odb  ae499aa315215b02  same as r14
+   4_cts.odb    8091683c891c2dd2  same as r14
+   5_route.odb  648ce971e50c2565  same as r14
+   5_eco.odb    5fb2bf15a8b8e766  same as r14
+   6_final.odb  35a266117581a771  same as r14 (sha256, first 16 digits)
+
+Only the GDS differs, in the time stamps that KLayout writes. So make still
+builds r14's database, and the change's stages ran on r15's folder.
+
+Added logic
+-----------
+
+The RTL patch gives the change in four places: the 16 ``CAND_MIN`` flops
+behind their own clock gate and the decode of word 15 in ``lory_regs``, and the
+threshold compare flop, the eligibility term of the new entry and the worsened
+flag, and the rescan's compare in ``lory_ctrl``. No tool computes a functional
+patch, so the added logic is written as a netlist of its own whose inputs
+are the QN pins of the flops that the patched RTL reads, and whose outputs
+replace the D nets of the registers whose function changes
+(``bridge_rdata[15:0]``, ``bridge_error``, ``scan_entry`` valid) or feed the
+new flops. The six loads of ``u_ctrl.in_sync_reg`` that reach only the
+ranking registers move to the eligibility net; its loads in the result word
+and the scan chain stay. ``eco/cand_min/patch.py`` sorts those loads by the
+registers that they reach and writes the connection plan. Equivalence on the
+change's placed database (the first logic stage, before any route) passed
+against the resynthesized patched RTL, and so did the RTL comparison.
+
+Clock and scan
+--------------
+
+The ``CAND_MIN`` flops sit behind ``u_regs.u_cand_min_gate.u_icg``
+(``ICGx2``), fed from ``delaynet_34_core_clk``, the net that feeds the
+``write_data`` flops' gate beside them, through two ``BUFx6f`` as that gate's
+branch has, so that they are clocked with their neighbours. The decode flop
+joins the ``control_select`` flops' gated leaf and the compare flop a leaf
+of the ranking compare flops, one clock pin each.
+
+The 18 flops were shared out one at a time to the shortest chain, so the
+chains went from 1,216 and 1,217 flops to 1,218 and 1,219. Each chain takes
+its share at the hop between two core flops nearest to them, after its lockup
+latch. The hops leave and rejoin the chains through ``BUFx4`` taps beside the
+flops, and delay cells behind the taps hold the new hops at FF.
+
+Runs of the change
+------------------
+
+Run v1 routed the change's nets with the method of record "Incremental route
+on the final database". The old nets with changed pins routed, but the 189
+nets that the logic stage had created came out without a wire: the
+incremental global route ignores a pin change on a net that it has no guides
+for. The route session now makes such a net again (a new net takes its pins
+and its name), which the global router sees. Run v2 then converged to one
+marker after 24 iterations::
+
+   violation type: Short
+           srcs: net:_000125_ net:net6737
+           bbox = (200.0290, 89.1720) - (200.1110, 89.1900) on Layer M2
+
+and its second route of the two named nets, in the same session, stopped
+with ``[ERROR DRT-0218] Guide is not connected to design for net _000125_``.
+Each later attempt is now a session of its own on the saved database, which
+routed the two nets clean in 0.8 minutes.
+
+The flavour mend of run v3 (x1 flops, taps of ``BUFx2``) left 17 slew misses
+at SS, up to 481 ps against the library's 320 ps, on the outputs of the
+``CAND_MIN`` flops, which run to the read multiplexer, the ranking compare
+and the rescan compare across the control band. With ``SDFHx4`` flops (run
+v4), one miss was left, 325 ps at a delay cell that a ``CAND_MIN`` flop's
+output reached on a far scan hop. Run v5 takes every hop off the flops'
+outputs through a ``BUFx4`` tap, with the delay cells behind the taps.
