@@ -469,11 +469,13 @@ dict for {chain group} $groups {
   lappend stitch_report "chain $chain: [llength $order] flops between $first and $last"
 }
 
+# The table's header counts every element of a chain, lockup latch included,
+# as the frozen flow's does.
 file mkdir [file join $out_dir reports]
 set handle [open [file join $out_dir reports scan_chains.txt] w]
 dict for {chain chain_members} [lsort -integer -stride 2 -index 0 $members] {
   lassign [dict get $chain_ports $chain] in out
-  puts $handle "chain $chain length [dict get $lengths $chain] in $in out $out"
+  puts $handle "chain $chain length [llength $chain_members] in $in out $out"
   foreach member $chain_members {
     puts $handle "  $member"
   }
