@@ -322,8 +322,8 @@ Release 1.3 plan
 Release 1.3 adds the candidate threshold ``CAND_MIN`` as an engineering change
 on release 1.2's routed database. Its plan was reviewed in the same way,
 against the requirements, the released specification, RTL, flow and run
-records, and gave E1 to E4. The runs and the test that cover them have not
-been made yet. The review found no fault in the reset value, the registered
+records, and gave E1 to E4. Each is answered by the run or test in its row.
+The review found no fault in the reset value, the registered
 threshold compare, the timing of the rescan compare after the results memory,
 the idle power, the throughput or the register bridge, whose crossing the
 change leaves as it is.
@@ -352,8 +352,12 @@ change leaves as it is.
        there. If three well-founded methods fail, the full reroute from
        guides stands, the rerouted-nets miss is listed with its figure and
        cause, and every path is timed again.
-     - the null-ECO and small-edit route runs, record "Incremental route on
-       the routed database"
+     - null change n9 and ten-buffer edit n10 (0 markers, 10 and 40 nets
+       rerouted), record "Incremental route on the final database"; the
+       change itself in run r15, 633 and then 2 nets rerouted to 0 router
+       markers, where sign-off's routing check still finds 204 spacing
+       markers against held wires, listed as open (record "Release 1.3
+       change on run r14")
    * - E2
      - A clock leaf is sized for about ten flops near 11.5 fF. Sixteen more
        clock pins and their wire take its ``BUFx4`` (SLVT) to about 23 fF,
@@ -364,11 +368,14 @@ change leaves as it is.
      - The new flops get a clock driver of their own beside them, fed from
        their neighbours' parent net and balanced to the flop mean. In the RTL
        patch the 16 ``CAND_MIN`` flops sit behind their own clock gate
-       (``u_cand_min_gate``), which is that driver. Every endpoint, not only
+       (``u_cand_min_gate``), which drives two ``BUFx6f`` as the neighbouring
+       ``write_data`` gate does. The decode and compare flops add one clock
+       pin each to a leaf of their own domain. Every endpoint, not only
        the new ones, is timed on the final extraction and mended without
        moving a cell.
-     - the clock report, and clock slew and slack at SS and FF, on the
-       change's final database
+     - sign-off's clocks, electrical and slack checks (passed) and the clock
+       report on run r15's change database; at SS the ``CAND_MIN`` flops are clocked at
+       291 to 295 ps beside 296 to 304 ps at their ``write_data`` neighbours
    * - E3
      - The chains hold 1,216 or 1,217 flops, and the change adds 18 in one
        place (16 for ``CAND_MIN``, the decode of word 15 and the ranking's
@@ -380,7 +387,8 @@ change leaves as it is.
        2. Hold is mended on the new scan hops, and those scan nets count as
        rerouted.
      - ``make check-floorplan`` and the shift simulation of
-       ``make check-scan`` on the change's database
+       ``make check-scan`` on run r15's change database; the chains hold 1,218
+       and 1,219 flops
    * - E4
      - The list holds A (30.0), B (25.0), C (10.0) and D (5.0), software
        writes ``CAND_MIN`` = 20.0 (0x0000_1400), and A is measured at 31.0.

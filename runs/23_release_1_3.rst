@@ -96,3 +96,56 @@ and the rescan compare across the control band. With ``SDFHx4`` flops (run
 v4), one miss was left, 325 ps at a delay cell that a ``CAND_MIN`` flop's
 output reached on a far scan hop. Run v5 takes every hop off the flops'
 outputs through a ``BUFx4`` tap, with the delay cells behind the taps.
+
+Run v5 is run r15's change stages at ``87ddf90`` (8 threads). The flavour
+mend read one hold miss at FF (-1.2 ps) and one slew miss at SS, and left
+none after one cell slowed and one driver made faster::
+
+   attempt  nets routed  rerouted  markers  minutes  nets with a new or changed wire
+         1          310       633        1     12.7      612
+         2            2         2        0      0.9        2
+
+The first route ended on one short between ``_000125_`` and ``net6737`` on
+M2, as in v2, and the second session routed those two nets clean. At SS the
+``CAND_MIN`` flops are clocked at 291 to 295 ps, beside 296 to 304 ps at
+their ``write_data`` neighbours, the decode flop at 320.5 ps beside 316.3 ps,
+and the compare flop at 287.2 ps beside 286.1 ps. The flow's final timing
+view reads setup +2.2 ps at SS and hold +2.6 ps at FF (r14: +2.2 and +2.7),
+and its shift listing (``reports/6_final_shift_hold.txt``) 45 endpoints under
+30 ps, none failing, worst +46.6 ps at SS and +17.7 ps at FF. From the added
+logic to the GDS the stages took 26 minutes (01:05 to 01:31), against 2 h 04
+min for r15's full build.
+
+The hand-off step of ``87ddf90`` stopped in ``scripts/scan_table.py``
+(``chain 7 lists 1219 cells, its header says 1218``): the logic stage's
+table counted flops only, where the frozen flow's header counts the lockup
+latch too. ``7530609`` corrects the header. Its build, on a copy of r15's
+folder, rewrote the logic stage's database byte for byte
+(``2e9ab67964bb0bd7``), so by the content stamps no later stage but the
+hand-off ran, and the change's final database is the same
+(``64a6d10d232cb8a1``).
+
+Sign-off of the change
+----------------------
+
+``signoff run signoff/lory_bfd_eco.toml --record`` on r15's folder (checkout
+of ``87ddf90``, in its own run) passed equiv, rtl, frozen (21 clock-tree
+additions as listed), lvs, electrical, slack, clocks, corners, parasitics,
+crossings, bench, coverage, power and ir, and failed routing::
+
+   FAIL  routing      4 of 12 items passed, 1008 s
+         fail rules/Corner_Spacing/M2: 59 ...
+         fail rules/Corner_Spacing/M3: 131 ...
+         fail rules/Corner_Spacing/M4: 2 ...
+         fail rules/Lef58EolKeepOut/M4: 6, M5: 3; Lef58SpacingEndOfLine/M4: 1, M5: 1; Metal_Spacing/M5: 1
+
+All 204 markers pair a net that keeps its release 1.2 wire with one that the
+change's route laid: 180 with a rerouted net and 24 with a new one (each
+net's DEF route on r15's change database against release 1.2's). The route
+holds every kept net as special wiring, and the router does not hold its new
+wires to corner spacing and end-of-line rules against special wiring, which
+the route study's two corner markers on n5 had already hinted at. The miss
+stands in ``signoff/pending``. A fix, for example rerouting the kept nets
+that the markers name with the rest held, or releasing the kept nets beside
+the new wires, has not been tried. ``make release`` was not run, nor the two
+extra DRC window draws, because this miss fails the change's sign-off.

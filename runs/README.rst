@@ -61,6 +61,10 @@ Records of the runs that decided something are beside this file.
    r13   02cd2dd    final      +2.5        0         +3.1      0         0         1      9,620 / 29,847             Release 1.2 candidate, run r13
    r14   a6134df    global rt  -2.4        -0.007    +9.2      0         n/a       1      n/a                        Release 1.2, run r14
    r14   a6134df    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2, run r14
+   n9    (study)    route      n/a         n/a       n/a       n/a       0         1      10 nets rerouted           Incremental route on the final database
+   n10   (study)    route      n/a         n/a       n/a       n/a       0         1      40 nets rerouted           Incremental route on the final database
+   r15   c012259    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.3 change on run r14
+   v5    87ddf90    change     +2.2        0         +2.6      n/a       204       1      +197 cells, 635 nets       Release 1.3 change on run r14
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -181,3 +185,13 @@ function mode at FF; shift-mode hold missed by 4.4 ps at one input path.
 Run r14 is ``make signoff`` on a clean checkout of ``a6134df`` with an empty
 build folder, and release 1.2's database (record "Release 1.2, run r14"); its
 final hold is the worst of both modes at FF.
+
+Runs n9 and n10 route a null change and a ten-buffer edit on a copy of r14's
+final database, with every kept net held (record "Incremental route on the
+final database"); their DRC column is the router's count. Run r15 is ``make
+gds handoff`` from an empty build folder on a clean checkout of ``c012259``;
+its databases equal r14's byte for byte, so its figures are r14's. Run v5 is
+the change's stages on r15's folder at ``87ddf90``: timing from the flow's
+final view, DRC from the change's sign-off (routing check, 204 markers). Runs
+v1 to v4 stopped before sign-off and have no row (record "Release 1.3 change
+on run r14").

@@ -32,6 +32,13 @@ whose output kept an old file time; that rerun wrote the same database and no
 later stage ran (record "Release 1.2, run r14"). The figures below are from commit `468a093` and run
 r14.
 
+**Release 1.3 is not signed off.** It adds the candidate-quality threshold
+`CAND_MIN` as an engineering change on release 1.2's final database (section
+"Release 1.3"). Its database, run r15's change stages, passes the change's
+sign-off checks that have reported except `routing`, which finds 204 spacing
+markers between the change's new wires and held wires; that miss is listed in
+`signoff/pending`, and `make release` has not been run on release 1.3.
+
 Release 1.1 stays available: it is commit `44d3d3b` with the database of run
 r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
 `make signoff`.
@@ -189,6 +196,56 @@ Known weaknesses:
 - The hold margins of the clock stage and global route (13 ps) and of the
   shift view (10 ps) come from the study on run r11, not on r14's own
   database; paths from data inputs carry 25 ps more.
+
+## Release 1.3
+
+Release 1.3 adds `CAND_MIN` at 0x003C: a candidate beam is eligible for the
+top four only when it is in sync and its `SINR_EFF` is at least the threshold
+(3GPP TS 38.213, section 6, link recovery procedures). The reset value
+0x0000_8000 ranks exactly as release 1.2, so software that never writes it
+sees release 1.2's behaviour. The specification, the interface and the
+integration notes describe the 1.3 design, and the design review gives
+findings E1 to E4 of its plan.
+
+The change is made the way a block owner takes a late change into a block
+that is already in the chip. The frozen sources (`rtl/`, `tb/`, `model/`, the
+existing vectors, `constraints/`, `flow/`) stay as they are, and `make` still
+builds run r14's database: run r15, `make gds handoff` from an empty build
+folder on a clean checkout of `c012259`, wrote every database byte for byte
+equal to r14's. The change lives in `eco/cand_min/`: patches of the RTL, the
+model and the testbench that `make eco-sources` applies to a copy under
+`build/`, the added logic as a netlist of its own (`delta.v`), and stages on
+the frozen final database (`make eco-logic`, `eco-route`, `eco-mend`, then the
+frozen flow's final, GDS and hand-off scripts on the change's folder). Its
+sign-off configuration is `signoff/lory_bfd_eco.toml`, with the same locked
+limits, a `[frozen]` table on release 1.2's final database and goals for the
+change.
+
+What stands, from run r15 (base at `c012259`, change stages at `87ddf90`;
+`7530609` rebuilt the same change database with only the scan table's header
+corrected):
+
+| item | result |
+|---|---|
+| frozen bench on the patched RTL | passes except its two checks that 0x003C gets ERROR (record "Verification of the CAND_MIN change") |
+| change's bench, coverage, mutants | 16 of 16; lines 98.5%, branches 98.4%; mutants 29/20 (default), 28/19 (seed 11), 28/18 (seed 23) |
+| cells added, removed, moved | 197 added (goal 380), 0 removed, 0 moved; fill out and in again, which the frozen check does not count |
+| nets rerouted | 635 of 66,776 (0.95%; goal 2%): 310 with new or changed pins, 323 held nets over new cells, 2 named by the first route's one marker |
+| change stages' wall time | 26 min from the added logic to the GDS, against 2 h 04 min for the full build of r15 |
+| flow timing on the change's extraction | setup +2.2 ps at SS, hold +2.6 ps at FF (r14: +2.2, +2.7); shift listing worst +46.6 ps at SS, +17.7 ps at FF |
+| scan chains | 1,218 and 1,219 flops in eight chains |
+| sign-off of the change | passed: equiv, frozen, lvs, electrical, slack, clocks, crossings, bench, coverage, power, ir and the others that have reported; failed: routing, 204 markers |
+
+The routing miss is listed in `signoff/pending`. Its cause is shown: every
+marker lies between a wire that the change's route laid and a held wire (180
+with a rerouted net, 24 with a new one), because the route holds every kept
+net as special wiring, against which the router does not apply corner spacing
+and end-of-line rules (record "Release 1.3 change on run r14"). Not yet done
+for release 1.3: a route method that also keeps those rules, then `make
+release` for both configurations, the two extra DRC window draws, and the
+README's status and targets from that release run. Release 1.2 is built as
+before, by `make signoff` on `468a093` or on this commit, whose block stages
+are unchanged.
 
 ## Release 1.2
 
