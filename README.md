@@ -221,6 +221,9 @@ sign-off configuration is `signoff/lory_bfd_eco.toml`, with the same locked
 limits, a `[frozen]` table on release 1.2's final database and goals for the
 change.
 
+The change's routed and filled database is pictured in
+`runs/img/routed_r15_87ddf90.png` (run r15, change stages at `87ddf90`).
+
 What stands, from run r15 (base at `c012259`, change stages at `87ddf90`;
 `7530609` rebuilt the same change database with only the scan table's header
 corrected):
