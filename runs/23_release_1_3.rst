@@ -144,8 +144,16 @@ change's route laid: 180 with a rerouted net and 24 with a new one (each
 net's DEF route on r15's change database against release 1.2's). The route
 holds every kept net as special wiring, and the router does not hold its new
 wires to corner spacing and end-of-line rules against special wiring, which
-the route study's two corner markers on n5 had already hinted at. The miss
-stands in ``signoff/pending``. A fix, for example rerouting the kept nets
+the route study's two corner markers on n5 had already hinted at. The kit's DRC deck finds the same fault in the 65 windows that sign-off
+drew::
+
+   FAIL  drc          3 of 5 items passed, 1376 s
+         fail rule/M2.S.6: 13 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+         fail rule/M3.S.6: 35 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+at x 210 to 217 um, y 100 to 105 um, where the change's compare logic and
+its scan hops meet the control band's held wires. Both misses stand in
+``signoff/pending``. A fix, for example rerouting the kept nets
 that the markers name with the rest held, or releasing the kept nets beside
 the new wires, has not been tried. ``make release`` was not run, nor the two
 extra DRC window draws, because this miss fails the change's sign-off.

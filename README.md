@@ -35,9 +35,10 @@ r14.
 **Release 1.3 is not signed off.** It adds the candidate-quality threshold
 `CAND_MIN` as an engineering change on release 1.2's final database (section
 "Release 1.3"). Its database, run r15's change stages, passes the change's
-sign-off checks that have reported except `routing`, which finds 204 spacing
-markers between the change's new wires and held wires; that miss is listed in
-`signoff/pending`, and `make release` has not been run on release 1.3.
+sign-off checks that have reported except `routing` and `drc`, which find 204
+and 48 corner and end-of-line spacing markers between the change's new wires
+and held wires; both misses are listed in `signoff/pending`, and `make
+release` has not been run on release 1.3.
 
 Release 1.1 stays available: it is commit `44d3d3b` with the database of run
 r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
@@ -237,9 +238,9 @@ corrected):
 | change stages' wall time | 26 min from the added logic to the GDS, against 2 h 04 min for the full build of r15 |
 | flow timing on the change's extraction | setup +2.2 ps at SS, hold +2.6 ps at FF (r14: +2.2, +2.7); shift listing worst +46.6 ps at SS, +17.7 ps at FF |
 | scan chains | 1,218 and 1,219 flops in eight chains |
-| sign-off of the change | passed: equiv, frozen, lvs, electrical, slack, clocks, crossings, bench, coverage, power, ir and the others that have reported; failed: routing, 204 markers |
+| sign-off of the change | passed: equiv, frozen, lvs, electrical, slack, clocks, crossings, bench, coverage, power, ir, macros and the others that have reported; failed: routing (204 markers) and drc (48 corner-to-corner markers, M2.S.6 and M3.S.6) |
 
-The routing miss is listed in `signoff/pending`. Its cause is shown: every
+The routing and DRC misses are listed in `signoff/pending`. Their cause is shown: every
 marker lies between a wire that the change's route laid and a held wire (180
 with a rerouted net, 24 with a new one), because the route holds every kept
 net as special wiring, against which the router does not apply corner spacing
