@@ -129,9 +129,16 @@ Sign-off of the change
 ----------------------
 
 ``signoff run signoff/lory_bfd_eco.toml --record`` on r15's folder (checkout
-of ``87ddf90``, in its own run) passed equiv, rtl, frozen (21 clock-tree
-additions as listed), lvs, electrical, slack, clocks, corners, parasitics,
-crossings, bench, coverage, power and ir, and failed routing::
+of ``87ddf90``, in its own run) ended::
+
+   SIGNOFF FAIL lory_bfd_eco (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=9646.4 ... power_mw=40.79 ... setup_slack_ns=0.002205 hold_slack_ns=0.002552 ...
+
+Equiv, rtl, frozen (21 clock-tree additions as listed), goals (197 cells
+added, 0 removed, 1 resized, 0 moved, 628 nets rerouted), lvs, electrical,
+slack, clocks, mutants and the rest passed. Lock is not applicable in a
+checkout outside the workspace; ``signoff lock`` passes in it. The run wrote
+the change's rows of ``runs/signoff.csv``. Routing failed::
 
    FAIL  routing      4 of 12 items passed, 1008 s
          fail rules/Corner_Spacing/M2: 59 ...

@@ -35,7 +35,7 @@ r14.
 **Release 1.3 is not signed off.** It adds the candidate-quality threshold
 `CAND_MIN` as an engineering change on release 1.2's final database (section
 "Release 1.3"). Its database, run r15's change stages, passes the change's
-sign-off checks that have reported except `routing` and `drc`, which find 204
+sign-off checks except `routing` and `drc`, which find 204
 and 48 corner and end-of-line spacing markers between the change's new wires
 and held wires; both misses are listed in `signoff/pending`, and `make
 release` has not been run on release 1.3.
@@ -233,12 +233,12 @@ corrected):
 |---|---|
 | frozen bench on the patched RTL | passes except its two checks that 0x003C gets ERROR (record "Verification of the CAND_MIN change") |
 | change's bench, coverage, mutants | 16 of 16; lines 98.5%, branches 98.4%; mutants 29/20 (default), 28/19 (seed 11), 28/18 (seed 23) |
-| cells added, removed, moved | 197 added (goal 380), 0 removed, 0 moved; fill out and in again, which the frozen check does not count |
-| nets rerouted | 635 of 66,776 (0.95%; goal 2%): 310 with new or changed pins, 323 held nets over new cells, 2 named by the first route's one marker |
+| cells added, removed, resized, moved | 197 added (goal 380), 0 removed, 1 resized by the mend, 0 moved; fill out and in again, which the frozen check does not count |
+| nets rerouted | 628 of 66,776 by sign-off's count (0.94%; goal 1,335): the route stage laid 310 nets with new or changed pins, 323 held nets over new cells and 2 named by the first route's one marker |
 | change stages' wall time | 26 min from the added logic to the GDS, against 2 h 04 min for the full build of r15 |
 | flow timing on the change's extraction | setup +2.2 ps at SS, hold +2.6 ps at FF (r14: +2.2, +2.7); shift listing worst +46.6 ps at SS, +17.7 ps at FF |
 | scan chains | 1,218 and 1,219 flops in eight chains |
-| sign-off of the change | passed: equiv, frozen, lvs, electrical, slack, clocks, crossings, bench, coverage, power, ir, macros and the others that have reported; failed: routing (204 markers) and drc (48 corner-to-corner markers, M2.S.6 and M3.S.6) |
+| sign-off of the change | `SIGNOFF FAIL lory_bfd_eco: 26 passed; failed: routing, drc` (equiv, rtl, frozen, goals, lvs, slack, electrical and mutants among those passed); setup +2.2 ps, hold +2.6 ps, power 40.79 mW (r14: +2.2, +2.7, 40.77), cell area 9,646.4 um2 (r14: 9,620.4) |
 
 The routing and DRC misses are listed in `signoff/pending`. Their cause is shown: every
 marker lies between a wire that the change's route laid and a held wire (180
