@@ -238,7 +238,7 @@ corrected):
 | change stages' wall time | 26 min from the added logic to the GDS, against 2 h 04 min for the full build of r15 |
 | flow timing on the change's extraction | setup +2.2 ps at SS, hold +2.6 ps at FF (r14: +2.2, +2.7); shift listing worst +46.6 ps at SS, +17.7 ps at FF |
 | scan chains | 1,218 and 1,219 flops in eight chains |
-| own checks on the change's database | scan shift through all eight chains and four-state after reset pass (run on `7530609`'s rebuild, same database); idle power, the floorplan check, the abstract comparison and the clock report had not ended when the session stopped, so they are not reported |
+| own checks on the change's database | scan shift through all eight chains and four-state after reset pass (run on `7530609`'s rebuild, same database); the idle-power check printed `IDLE POWER PASS: standard-cell idle power 14.2% of full load` (1.82 mW; r14: 1.81 mW, 14.3%), but its planted-fault case had not ended; the floorplan check, the abstract comparison and the clock report did not run before the session stopped |
 | sign-off of the change | `SIGNOFF FAIL lory_bfd_eco: 26 passed; failed: routing, drc` (equiv, rtl, frozen, goals, lvs, slack, electrical and mutants among those passed); setup +2.2 ps, hold +2.6 ps, power 40.79 mW (r14: +2.2, +2.7, 40.77), cell area 9,646.4 um2 (r14: 9,620.4) |
 
 The routing and DRC misses are listed in `signoff/pending`. Their cause is shown: every
