@@ -17,10 +17,17 @@ LOGS := $(FLOW_OUT)/logs
 OPENROAD := openroad -no_init -exit
 SIGNOFF_CONFIG := signoff/lory_bfd.toml
 
-setup := flow/lory_bfd/setup.tcl flow/common.tcl
+# A run on other sources names its settings file (FLOW_SETUP) and its RTL folder.
+FLOW_SETUP ?=
+RTL_DIR ?= rtl
+ifneq ($(FLOW_SETUP),)
+export FLOW_SETUP
+endif
+
+setup := flow/lory_bfd/setup.tcl flow/common.tcl $(FLOW_SETUP)
 openroad_common := $(setup) flow/openroad.tcl constraints/lory_bfd_func.sdc
 
-synth_inputs := $(sort $(wildcard rtl/*.sv)) $(setup) flow/synth.tcl
+synth_inputs := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(setup) flow/synth.tcl
 floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/floorplan.tcl flow/lory_bfd/floorplan.tcl
 pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
@@ -165,157 +172,84 @@ check-floorplan-fails: $(FLOORPLAN_START) $(FLOORPLAN_DB)
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 
-# Release 1.3 engineering change: candidate threshold CAND_MIN
-# The frozen sources stay as they are. The change is a set of patches that are
-# applied to a copy under build/, which the change's synthesis, sign-off
-# configuration and testbench read.
-ECO_NAME := cand_min
-ECO_DIR := eco/$(ECO_NAME)
-ECO_OUT ?= build/eco/$(ECO_NAME)
-ECO_SRC := $(ECO_OUT)/src
-eco_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
-  $(wildcard $(ECO_DIR)/*.patch))
+# Release 1.2.1: the mended RTL in a layout run of its own
+# The frozen sources stay as they are. The mends are patches applied to a copy
+# under build/, which the run's synthesis, its sign-off configuration and its
+# testbench read. The run takes the flow's stage names in its own folder.
+MEND_OUT := build/mend
+MEND_SRC := $(MEND_OUT)/src
+MEND_FLOW := $(MEND_OUT)/flow
+MEND_HANDOFF := $(MEND_FLOW)/handoff
+mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
+  $(wildcard mend/*.patch))
+mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl
 
-.PHONY: eco-sources eco-cases
-eco-sources: $(ECO_SRC)/applied
+.PHONY: mend-sources mend-cases mend mend-place
+mend-sources: $(MEND_SRC)/applied
 
-# The change's vectors, from its patched reference model, into tests/cases
-eco-cases: eco-sources
-	python3 $(ECO_SRC)/model/gen_cases.py --out tests/cases
-
-$(ECO_SRC)/applied: $(eco_source_inputs)
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	@for patch in $(sort $(wildcard $(ECO_DIR)/*.patch)); do \
-	  echo "patch $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+$(MEND_SRC)/applied: $(mend_source_inputs)
+	rm -rf $(MEND_SRC)
+	@mkdir -p $(MEND_SRC)
+	cp -r rtl tb model $(MEND_SRC)/
+	@for patch in $(sort $(wildcard mend/*.patch)); do \
+	  echo "patch $$patch"; patch -p1 -s -d $(MEND_SRC) < $$patch || exit 1; done
 	@touch $@
 
-# Stages of the change, on the frozen flow's final database. The mended
-# database and everything after it take the frozen flow's names in their own
-# folder, so that the flow's final, GDS and hand-off scripts and our own checks
-# read them as they read the block's.
-ECO_FLOW := $(ECO_OUT)/flow
-ECO_STAMPS := $(ECO_FLOW)/stamps
-ECO_LOGS := $(ECO_FLOW)/logs
-ECO_HANDOFF := $(ECO_FLOW)/handoff
-ECO_SIGNOFF_CONFIG := signoff/lory_bfd_eco.toml
-eco_env := FLOW_SETUP=$(ECO_DIR)/setup.tcl FLOW_OUT=$(ECO_FLOW) FROZEN_OUT=$(FLOW_OUT)
-eco_setup := $(ECO_DIR)/setup.tcl $(ECO_DIR)/settings.tcl $(setup)
-eco_openroad := $(eco_setup) flow/openroad.tcl constraints/lory_bfd_func.sdc
+# The change's vectors, from its patched reference model, into tests/cases
+mend-cases: mend-sources
+	python3 $(MEND_SRC)/model/gen_cases.py --out tests/cases
 
-eco_synth_inputs := $(sort $(wildcard rtl/*.sv)) $(ECO_DIR)/rtl.patch $(eco_setup) flow/synth.tcl
-eco_delta_inputs := $(ECO_DIR)/delta.v $(ECO_DIR)/delta_synth.tcl $(eco_setup)
-eco_logic_inputs := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef \
-  $(FLOW_OUT)/reports/scan_chains.txt $(ECO_FLOW)/delta.v $(ECO_DIR)/patch.py $(ECO_DIR)/logic.tcl $(eco_openroad)
-eco_route_inputs := $(ECO_FLOW)/eco_1_logic.odb $(ECO_DIR)/route.tcl eco/eco_route.tcl $(eco_openroad) \
-  flow/lory_bfd/clock.tcl
-eco_mend_inputs := $(ECO_FLOW)/eco_2_route.odb $(ECO_DIR)/mend.tcl eco/eco_route.tcl flow/extract.tcl \
-  flow/eco_common.tcl flow/eco_shift.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl $(eco_openroad) \
-  constraints/lory_bfd_shift.sdc
-eco_final_inputs := $(ECO_FLOW)/5_eco.odb flow/final.tcl $(eco_openroad)
-eco_gds_inputs := $(ECO_FLOW)/6_final.odb $(eco_setup) flow/gds.tcl flow/gds.py
-eco_handoff_inputs := $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/reports/scan_chains.txt \
-  $(eco_openroad) constraints/lory_bfd_shift.sdc flow/lory_bfd/clock.tcl flow/handoff.tcl flow/abstract_lef.tcl \
-  flow/handoff_sdc.tcl scripts/clock_arrival.tcl scripts/scan_table.py scripts/handoff_manifest.py
+# Every stage of the flow on the mended sources, and its hand-off views
+mend: mend-sources
+	$(mend_make) gds handoff
 
-.PHONY: eco-synth eco-logic eco-route eco-mend eco-final eco-gds eco-handoff
-eco-synth: $(ECO_FLOW)/1_synth.v
-eco-logic: $(ECO_FLOW)/eco_1_logic.odb
-eco-route: $(ECO_FLOW)/eco_2_route.odb
-eco-mend: $(ECO_FLOW)/5_eco.odb
-eco-final: $(ECO_FLOW)/6_final.odb
-eco-gds: $(ECO_FLOW)/6_final.gds
-eco-handoff: $(ECO_HANDOFF)/MANIFEST.txt
+mend-place: mend-sources
+	$(mend_make) place
 
-$(ECO_STAMPS)/%.sha256: $$(eco_$$*_inputs) FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@sha256sum $(eco_$*_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	  echo "change stage $* inputs changed:"; diff $@ $@.new 2>/dev/null | sed -n 's/^> [0-9a-f]*  /  /p'; mv $@.new $@; fi
-
-# Synthesis of the patched RTL: the netlist that equivalence holds the change to
 # Files that a stage writes beside its database
 $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb ;
 $(FLOW_OUT)/reports/scan_chains.txt: $(FLOW_OUT)/4_cts.odb ;
-$(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef: $(ECO_FLOW)/6_final.odb ;
-$(ECO_FLOW)/reports/scan_chains.txt: $(ECO_FLOW)/eco_1_logic.odb ;
-
-$(ECO_FLOW)/1_synth.v: $(ECO_STAMPS)/synth.sha256 | $(ECO_SRC)/applied
-	@mkdir -p $(ECO_LOGS)
-	$(eco_env) yosys -q -c flow/synth.tcl -l $(ECO_LOGS)/1_synth.log
-
-$(ECO_FLOW)/delta.v: $(ECO_STAMPS)/delta.sha256
-	@mkdir -p $(ECO_LOGS)
-	$(eco_env) yosys -q -c $(ECO_DIR)/delta_synth.tcl -l $(ECO_LOGS)/delta.log
-
-$(ECO_FLOW)/eco_1_logic.odb: $(ECO_STAMPS)/logic.sha256
-	python3 $(ECO_DIR)/patch.py $(ECO_FLOW)/delta.v $(FLOW_OUT)/6_final.v $(ECO_FLOW)/patch.tcl
-	$(eco_env) $(OPENROAD) $(ECO_DIR)/logic.tcl 2>&1 | tee $(ECO_LOGS)/eco_1_logic.log
-
-# The route stage runs again, on its own database, while markers are left.
-$(ECO_FLOW)/eco_2_route.odb: $(ECO_STAMPS)/route.sha256
-	rm -f $(ECO_FLOW)/eco_2_route.done
-	for attempt in 1 2 3; do \
-	  $(eco_env) ROUTE_ATTEMPT=$$attempt $(OPENROAD) $(ECO_DIR)/route.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route_$$attempt.log || exit 1; \
-	  [ -f $(ECO_FLOW)/eco_2_route.done ] && break; done
-	test -f $(ECO_FLOW)/eco_2_route.done
-
-$(ECO_FLOW)/5_eco.odb: $(ECO_STAMPS)/mend.sha256
-	$(eco_env) EXTRACT_STAGE=eco_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_route_extract.log
-	$(eco_env) $(OPENROAD) $(ECO_DIR)/mend.tcl 2>&1 | tee $(ECO_LOGS)/5_eco.log
-
-$(ECO_FLOW)/6_final.odb: $(ECO_STAMPS)/final.sha256
-	$(eco_env) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
-	$(eco_env) SHIFT_STAGE=6_final $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(ECO_LOGS)/6_final_shift.log
-
-$(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/gds.sha256
-	$(eco_env) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_LOGS)/6_gds.log
-
-$(ECO_HANDOFF)/MANIFEST.txt: $(ECO_STAMPS)/handoff.sha256
-	rm -rf $(ECO_HANDOFF)
-	@mkdir -p $(ECO_LOGS) $(ECO_HANDOFF)
-	$(eco_env) HANDOFF_CORNER=FF $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_FF.log
-	$(eco_env) HANDOFF_CORNER=SS $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_SS.log
-	$(eco_env) HANDOFF_MODE=func $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_func.log
-	$(eco_env) HANDOFF_MODE=shift $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_LOGS)/7_handoff_shift.log
-	$(eco_env) HANDOFF_CORNER=SS $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(ECO_LOGS)/7_clock_arrival_SS.log
-	$(eco_env) HANDOFF_CORNER=FF $(OPENROAD) scripts/clock_arrival.tcl 2>&1 | tee $(ECO_LOGS)/7_clock_arrival_FF.log
-	python3 scripts/scan_table.py $(ECO_FLOW)/reports/scan_chains.txt $(ECO_HANDOFF)/scan_chains.txt
-	python3 scripts/handoff_manifest.py $(ECO_FLOW)
 
 # The change's abstract keeps release 1.2's outline and pins, and the same
 # comparison on an abstract with one pin moved must fail.
 .PHONY: check-abstract check-abstract-fails
-check-abstract: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
-	python3 scripts/compare_abstract.py $(HANDOFF)/lory_bfd.lef $(ECO_HANDOFF)/lory_bfd.lef
+ABSTRACT_BASE ?= $(HANDOFF)/lory_bfd.lef
+ABSTRACT ?= $(MEND_HANDOFF)/lory_bfd.lef
 
-check-abstract-fails: $(HANDOFF)/MANIFEST.txt $(ECO_HANDOFF)/MANIFEST.txt
+check-abstract:
+	python3 scripts/compare_abstract.py $(ABSTRACT_BASE) $(ABSTRACT)
+
+check-abstract-fails:
 	@mkdir -p $(CHECK_OUT)/abstract
-	python3 tests/cases/abstract_pin_moved.py $(ECO_HANDOFF)/lory_bfd.lef $(CHECK_OUT)/abstract/moved.lef
-	@if python3 scripts/compare_abstract.py $(HANDOFF)/lory_bfd.lef $(CHECK_OUT)/abstract/moved.lef \
+	python3 tests/cases/abstract_pin_moved.py $(ABSTRACT) $(CHECK_OUT)/abstract/moved.lef
+	@if python3 scripts/compare_abstract.py $(ABSTRACT_BASE) $(CHECK_OUT)/abstract/moved.lef \
 	  > $(CHECK_OUT)/abstract/check.log 2>&1; then echo "compare_abstract passed a moved pin"; exit 1; fi
 	@grep -F "FAIL pin ahb_addr[0] differs" $(CHECK_OUT)/abstract/check.log || \
 	  { echo "compare_abstract failed for another reason"; exit 1; }
 
 # Whole sign-off from the committed files, then our own checks on the final
-# database, for the block and for the change on it (scripts/signoff_all.sh).
-# make signoff writes the runs' figures to runs/signoff.csv. The
-# release target applies the release bars, under which nothing may be open, and
-# holds the figures to that committed record instead, since a release run may
-# not write it.
-signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.gds \
-  $(ECO_HANDOFF)/MANIFEST.txt
-	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh record
+# database, for the block and for the mended run (scripts/signoff_all.sh).
+# make signoff writes the runs' figures to runs/signoff.csv. The release target
+# applies the release bars, under which nothing may be open, and holds the
+# figures to that committed record instead, since a release run may not write
+# it. The mend- targets do the same for the mended run alone.
+signoff: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt mend
+	FLOW_OUT=$(FLOW_OUT) MEND_FLOW=$(MEND_FLOW) scripts/signoff_all.sh record base mend
 
-release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt $(ECO_FLOW)/1_synth.v $(ECO_FLOW)/6_final.gds \
-  $(ECO_HANDOFF)/MANIFEST.txt
-	FLOW_OUT=$(FLOW_OUT) ECO_FLOW=$(ECO_FLOW) scripts/signoff_all.sh release
+release: $(FLOW_OUT)/6_final.gds $(HANDOFF)/MANIFEST.txt mend
+	FLOW_OUT=$(FLOW_OUT) MEND_FLOW=$(MEND_FLOW) scripts/signoff_all.sh release base mend
+
+.PHONY: mend-signoff mend-release
+mend-signoff: mend
+	FLOW_OUT=$(FLOW_OUT) MEND_FLOW=$(MEND_FLOW) scripts/signoff_all.sh record mend
+
+mend-release: mend
+	FLOW_OUT=$(FLOW_OUT) MEND_FLOW=$(MEND_FLOW) scripts/signoff_all.sh release mend
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j 8 --out build/signoff/ci_eco
+	$(MAKE) mend-sources
+	signoff run signoff/lory_bfd_mend.toml --only design,bench -j 8 --out build/signoff/ci_mend
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-fails
