@@ -8,48 +8,14 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-These notes go with release 1.3, which adds the candidate threshold
-``CAND_MIN`` to release 1.2. Release 1.2's database is run r14: one build from
-an empty build folder (``make signoff`` on ``a6134df``), signed off by ``make
-release`` with ``SIGNOFF PASS`` (record "Release 1.2, run r14"). Release 1.3 is
-an engineering change on that routed database, and its hand-off views come
-from the change's own final database (under ``build/eco/cand_min/flow``), not
-from r14's. The figures in these notes are still those of run r14, as their
-tables say, because the change's database has not been measured yet.
-
-Against release 1.1 (run r11) the clock tree of r14 is sized to its loads, the
-scan chains run leaf by leaf, the shift-mode crossing cells are added in the
-clock stage, and hold cells fell from 8.0% to 2.1% of the cell area. Figures
+These notes go with release 1.2, whose database is run r14: one build from an
+empty build folder (``make signoff`` on ``a6134df``), signed off by ``make
+release`` with ``SIGNOFF PASS`` (record "Release 1.2, run r14"). Against
+release 1.1 (run r11) the clock tree is sized to its loads, the scan chains
+run leaf by leaf, the shift-mode crossing cells are added in the clock stage,
+and hold cells fell from 8.0% to 2.1% of the cell area. Figures
 named run f5 or f10 are from those earlier builds, as marked; the floorplan,
 pins and power grid are unchanged since them.
-
-
-Candidate threshold
-===================
-
-Release 1.3 adds one register, ``CAND_MIN`` at 0x003C. Report words and their
-order, the result word, latency, throughput, the resets and their minimum
-lengths and the other registers are those of release 1.2. ``CAND_MIN`` resets
-to 0x0000_8000 (-128.0), the lowest ``SINR_EFF``, so software that never writes
-it sees release 1.2's behaviour exactly, with every in-sync candidate ranked as
-before. The only difference it can see is that an access to 0x003C gets OKAY
-where it used to get ERROR.
-
-To keep weak beams out of the top four, software writes a floor to bits [15:0]
-as a signed Q8.8 value in the units of ``SINR_EFF``, which is log2 of the
-linear SINR when the tables are filled as the specification gives. For a floor
-of 10 dB that is log2(10) x 256 = 850.4, written as 0x0000_0352, and 0 dB is
-0x0000_0000. Bits [31:16] are ignored, so a negative
-floor needs no sign extension (-3 dB is 0x0000_FF01). A candidate then enters
-the list only when it is in sync and at or above the floor.
-
-A write changes no list by itself. A member below a raised floor stays in its
-``TOP`` register until its own next measurement falls below the floor too, a
-rescan runs, or eligible beams push it out. A beam let in by a lowered floor
-enters at its next measurement or at a rescan. Software that needs a raised
-floor to apply at once can skip the ``TOP`` entries whose ``SINR_EFF`` is below
-it. The interface specification (Conflicts) gives the outcome of a write that
-lands during a ranking or a rescan.
 
 
 Views

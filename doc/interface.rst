@@ -207,8 +207,6 @@ the table gives another.
    0x0030               ``CNT_MEASURED``  RO      0             [31:0] beams measured, wraps
    0x0034               ``CNT_DROPPED``   RO      0             [31:0] beats dropped, wraps
    0x0038               ``CNT_ABORTED``   RO      0             [31:0] beams aborted, wraps
-   0x003C               ``CAND_MIN``      RW      0x0000_8000   [15:0] candidate threshold, signed Q8.8
-                                                                in the units of ``SINR_EFF``
    0x0040 + 4i          ``RS_CFG[i]``     RW      0             [31] enable, [5:0] monitored beam, i = 0..7
    0x0060 + 4i          ``RS_STATE[i]``   RO      0             [7:0] counter, [15] restart pending,
                                                                 [31:16] timer, i = 0..7
@@ -222,14 +220,11 @@ the table gives another.
    0x2004 + 8w          ``RESULT_HI[w]``  RW      undefined     results word bits [63:32]
    ===================  ================  ======  ============  =============================================
 
-Every other address gets ERROR, including 0x0090 to 0x0FFF, 0x1A00 to 0x1FFF
-and 0x2400 to 0xFFFF.
+Every other address gets ERROR, including 0x003C, 0x0090 to 0x0FFF, 0x1A00 to
+0x1FFF and 0x2400 to 0xFFFF.
 
 Every register is set to its reset value by a core reset only, and a fabric
-reset leaves them all. A candidate beam is ranked only when it is in sync and
-its ``SINR_EFF`` is at least ``CAND_MIN``, and an equal value passes. The reset
-value of ``CAND_MIN`` (-128.0) is the lowest ``SINR_EFF``, so it lets every
-in-sync candidate through. The specification gives the ranking rules.
+reset leaves them all.
 
 .. table:: STATUS fields
 
@@ -308,8 +303,7 @@ After a core reset, software brings the block up in this order:
 
 1. Load ``EXP``, ``LOG``, ``BLER_AL8`` and ``BLER_AL4``.
 2. Write ``EESM_OFFSET``, ``BLER_BASE``, ``QOUT``, ``QIN``, ``PRESCALE``,
-   ``TIMER_LOAD``, ``BFI_MAX`` and ``IRQ_MASK``, and ``CAND_MIN`` if a
-   candidate threshold is wanted.
+   ``TIMER_LOAD``, ``BFI_MAX`` and ``IRQ_MASK``.
 3. Write the configuration word of every beam to be measured, ``RESULT_LO``
    then ``RESULT_HI`` of word 2b.
 4. Write ``RS_CFG`` for the monitored reference signals.
@@ -366,15 +360,6 @@ both.
                                       old or the new value of each, either.
    ``CTRL`` write against a first     ``MONITOR_EN`` is sampled at the first beat only. A write completed
    beat                               before the beat is accepted is seen, otherwise either.
-   ``CAND_MIN`` write against a       The write takes effect for that ranking or from the next one, either,
-   ranking in progress                but one ranking uses one value throughout. A write changes no list by
-                                      itself.
-   ``CAND_MIN`` write against a       The write does not wait. Each result word is compared with the value
-   rescan                             held in the core in the cycle in which that word is read, and the words
-                                      are read in beam order, 0 to 63. So the write applies to the words read
-                                      after it and not to those read before it. With one write during the
-                                      rescan, the rebuilt list is the one given by the old value for beams 0
-                                      to k - 1 and the new value for beams k to 63, for some k from 0 to 64.
    Counter read against an increment  The read returns the value in the cycle it is performed.
    Two RS slots naming one beam       Both are updated, in slot order, and their failure reports follow in
                                       slot order.

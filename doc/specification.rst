@@ -418,21 +418,17 @@ at 0 does nothing, so ``TIMER_LOAD`` = 0 disables expiry. The timers sit behind 
 leaf clock gate that opens only on ticks, restarts and reset.
 
 The top four are up to four (beam, ``SINR_EFF``) entries kept in registers,
-sorted by ``SINR_EFF`` descending with ties to the lower beam ID. Only eligible
-beams are ranked. A beam is eligible when it is in sync and its ``SINR_EFF`` is
-at least ``CAND_MIN``, a signed Q8.8 threshold in the units of ``SINR_EFF``. A
-value equal to the threshold passes. For a candidate beam:
+sorted by ``SINR_EFF`` descending with ties to the lower beam ID. For a
+candidate beam:
 
-* Not a member and eligible: it is inserted if there are fewer than four members
-  or it ranks above the fourth, and a fifth entry drops out. A beam that is not
-  eligible is not inserted.
-* A member, eligible, with a value at least its old one: the value is updated and
+* Not a member and in sync: it is inserted if there are fewer than four members
+  or it ranks above the fourth, and a fifth entry drops out.
+* A member, in sync, with a value at least its old one: the value is updated and
   the list re-sorted.
-* A member that is not eligible or has a lower value: the member counts as
-  worsened, and the list is rebuilt by a rescan of the 64 result words, after
-  the new word is written. The rescan takes every beam whose result-written
-  flag is set, whose valid, in-sync and candidate bits are set, and whose
-  ``SINR_EFF`` (bits [15:0]) is at least ``CAND_MIN``. ``STATUS`` bit 9 is high
+* A member that is out of the in-sync state or has a lower value: the list is
+  rebuilt by a rescan of the 64 result words, after the new word is written.
+  The rescan takes every beam whose result-written flag is set and whose valid,
+  in-sync and candidate bits are set. ``STATUS`` bit 9 is high
   while it runs.
 
 If the sorted list of member beam IDs changes, in membership or order, a
@@ -450,36 +446,6 @@ to 5 configured as candidates and only 0 to 4 measured since, a rescan after
 beam 0 worsens ranks beams 1 to 4 and never beam 5, whatever its result word
 holds. A reconfigured beam that is in the top four stays there until the next
 rescan or its next measurement.
-
-Candidate threshold
--------------------
-
-For link recovery the physical layer passes to higher layers only the
-candidate beams whose L1-RSRP is at least a threshold that higher layers set
-(3GPP TS 38.213, section 6, link recovery procedures). ``CAND_MIN`` puts the
-same kind of floor under the top four, on ``SINR_EFF``. It affects the ranking
-only. Result words, reports and failure counting are the same whatever its
-value.
-
-``CAND_MIN`` resets to 0x8000 (-128.0), the lowest ``SINR_EFF``, so until
-software writes it every in-sync candidate is eligible and the ranking is
-exactly that of release 1.2. Only a core reset sets it back.
-
-A write of ``CAND_MIN`` changes no list by itself. A member below a raised
-threshold leaves only at its own next measurement (if that is below the
-threshold too), at a rescan, or when eligible beams push it out. Ranking
-another beam does not remove it. In the same way, a beam let in by a lowered
-threshold enters at its next measurement or at a rescan.
-
-For example, the list holds beams A, B, C and D with ``SINR_EFF`` 30.0, 25.0,
-10.0 and 5.0 when software writes ``CAND_MIN`` = 20.0 (0x0000_1400). A is then
-measured at 31.0. A is an eligible member whose value has not fallen, so its
-value is updated, no rescan runs, and C and D stay in ``TOP[2]`` and
-``TOP[3]``. When C or D is next measured below 20.0, the rescan that follows
-leaves both of them out.
-
-The interface specification gives the outcome of a write that lands during a
-ranking or a rescan.
 
 
 Throughput and latency
@@ -562,8 +528,7 @@ at any cycle with its request low.
    Branch          Contents                                                    Memories on the branch
    ==============  ==========================================================  ===========================
    ungated         reset synchronizers, prescaler, port flags, pilot valid     none
-                   flop, ``lory_regs``, leaf gates for pilot data, timers
-                   and ``CAND_MIN``
+                   flop, ``lory_regs``, leaf gates for pilot data and timers
    ingress         ingress pipeline, Gold generator, slot allocator            none
    banks           write buffer, bank output registers, lane muxes             8 banks
    estimator       read sequencer, lanes, accumulators, holding register       2 scratch
@@ -572,9 +537,8 @@ at any cycle with its request low.
    report          report FIFO and arbitration                                 none
    ==============  ==========================================================  ===========================
 
-Synthesis adds leaf gates for register enables. The 16 ``CAND_MIN`` flops
-have a gate of their own in the RTL, open only on their write and in reset.
-Every clock gate has ``scan_en`` on its test enable.
+Synthesis adds leaf gates for register enables. Every clock gate has
+``scan_en`` on its test enable.
 
 Clock tree targets
 ------------------
@@ -717,10 +681,10 @@ ERROR as soon as it leaves reset. The slave tells such a transfer from one
 presented while the pin was still low by the synchronized pin two edges later,
 and lets the latter go with OKAY and no effect. The interface specification
 gives the outcome at each edge. The core keeps measuring, and its registers
-(``CAND_MIN`` among them) keep their values. An access already passed to the
-core may still be performed, and the core drops its acknowledge as soon as it
-sees the fabric in reset. After the fabric reset ends, the slave waits for the
-acknowledge to be low before it passes on a new request.
+keep their values. An access already passed to the core may still be performed,
+and the core drops its acknowledge as soon as it sees the fabric in reset. After
+the fabric reset ends, the slave waits for the acknowledge to be low before it
+passes on a new request.
 
 Neither reset touches the buses that cross between the domains. The request
 payload (address, write flag and write data in ``lory_ahb_slave``) and the
@@ -949,16 +913,9 @@ Verification
 ============
 
 The RTL is frozen at commit ``70446ed``. Any later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit.
-
-The RTL in ``rtl/`` is still that of ``70446ed``, and release 1.3 leaves it as
-it is. Release 1.2 was already signed off and placed in the chip, so the
-candidate threshold is made as an engineering change on release 1.2's routed
-database, and ``rtl/`` must go on building that database. The change is a
-patch, ``eco/cand_min/rtl.patch``, which ``make eco-sources`` applies to a copy
-under ``build/eco/cand_min/src`` together with the testbench and model patches.
-It adds the ``CAND_MIN`` register, its clock gate and the eligibility terms of
-the ranking and the rescan.
+reason from a report, a review or a failing test, named in its commit. The
+candidate-threshold change is kept in ``eco/cand_min`` and is not part of this
+design.
 
 The reference model implements the arithmetic and control rules above bit for
 bit, and ``make cases`` runs its self-check and writes the command files of the
@@ -1106,23 +1063,6 @@ after the clock edge. Every reset is at its minimum length (17 ``core_clk`` and
 
 All twelve runs pass at one lane, with ``beam_cycles`` 512 in the workload run
 and ``latency_cycles`` 365 in the latency run.
-
-Release 1.3 is verified on the patched testbench and model. The runs above
-stay, except that ``registers`` gives way to ``cand_min``, which runs nine
-parts with both resets between them. Its first part is a patched copy of
-``registers`` in which 0x003C is no longer an ERROR case but ``CAND_MIN``,
-with its reset value 0x0000_8000 and bits [31:16] reading 0. The other parts
-check the register and its unused bits, an access in the first cycle after
-each reset, a fabric reset alone (``CAND_MIN`` stays) and a core reset (it
-returns to 0x8000) in mid-traffic, candidates below, at and one unit above the
-threshold, a member measured below it and its rescan, a rescan that leaves
-out written words below it, the example of Candidate threshold exactly
-(part ``raised``), writes that land during a ranking and during a rescan, and
-the workload with the default threshold, whose report stream must equal
-release 1.2's word for word. Where the interface specification allows two
-outcomes, the patched testbench accepts either report word and then expects
-the reads that follow from the one it saw. The patched model writes these
-vectors (``make eco-cases``), each part also alone as ``cand_min_PART``.
 
 Write buffer at one lane
 ------------------------
