@@ -90,7 +90,9 @@ The block owns its tree, so the chip delivers each clock to its pin only, with
 a driver at least as strong as ``BUFx4_ASAP7_75t_L``, which the constraints
 assume at every input. In shift mode both clock pins are driven in phase by the
 tester at 100 MHz. The core insertion delay is at most 350 ps, including the
-root gates, with a target of 290 ps at the flops.
+root gates, with a target of 290 ps at the flops. ``fab_clk`` may stop while no
+AHB transfer is in progress and ``fab_rst_n`` is high, and the core keeps
+measuring and reporting meanwhile.
 
 Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin. The table gives that latency, which is the
@@ -205,9 +207,9 @@ that starts earlier gets ERROR or is performed. Memory contents are undefined
 after a core reset, so software reloads the tables and configuration before it
 sets ``MONITOR_EN``.
 
-The AHB slave enters its own reset up to 3 ``fab_clk`` edges after
+The AHB slave enters its own reset up to 4 ``fab_clk`` edges after
 ``fab_rst_n`` falls and leaves it up to 4 edges after the pin rises. From the
-third edge after the pin falls until it rises, ``ahb_readyout`` is high and
+fifth edge after the pin falls until it rises, ``ahb_readyout`` is high and
 ``ahb_resp`` OKAY, and a transfer presented while the pin is low has no effect.
 A transfer whose address phase is sampled at the first to third edge after the
 pin rises waits with ``ahb_readyout`` low until the slave is out of reset and

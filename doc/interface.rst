@@ -154,7 +154,9 @@ order, then a top-four report if the list of member beam IDs changed in
 membership or order. Groups leave in measurement order. An abort report never
 splits a group. Otherwise its place among the groups is free, and abort reports
 keep their own order. The report FIFO holds 8 words, and one abort word waits in
-a holding register in front of it.
+a holding register in front of it while the FIFO is full or control is queuing
+a beam's group (from taking its measurement to its last word, a rescan
+included).
 
 ``rpt_irq`` is a flop that equals the OR over i of ``FAIL[i]`` and
 ``IRQ_MASK[i]``, one cycle after either changes.
@@ -205,7 +207,10 @@ the table gives another.
    0x0028               ``BLER_BASE``     RW      0             [15:0] BLER table origin in 1/8 octave, signed
    0x002C               ``LANES``         RO      ``LANES``     [2:0] the ``LANES`` parameter (1 as built)
    0x0030               ``CNT_MEASURED``  RO      0             [31:0] beams measured, wraps
-   0x0034               ``CNT_DROPPED``   RO      0             [31:0] beats dropped, wraps
+   0x0034               ``CNT_DROPPED``   RO      0             [31:0] beats dropped (those of an unmeasured
+                                                                beam and each beat that neither starts nor
+                                                                continues a beam, not those of a beam that
+                                                                is later aborted), wraps
    0x0038               ``CNT_ABORTED``   RO      0             [31:0] beams aborted, wraps
    0x0040 + 4i          ``RS_CFG[i]``     RW      0             [31] enable, [5:0] monitored beam, i = 0..7
    0x0060 + 4i          ``RS_STATE[i]``   RO      0             [7:0] counter, [15] restart pending,
@@ -387,9 +392,9 @@ address phase starts at least 6 ``core_clk`` cycles plus 4 ``fab_clk`` cycles
 after ``core_rst_n`` rises is performed normally. One that starts earlier gets
 ERROR or is performed, either.
 
-The slave sees ``fab_rst_n`` through a synchronizer, so it enters reset up to 3
+The slave sees ``fab_rst_n`` through a synchronizer, so it enters reset up to 4
 ``fab_clk`` edges after the pin falls and leaves it up to 4 edges after the pin
-rises. From the third edge after ``fab_rst_n`` falls until it rises,
+rises. From the fifth edge after ``fab_rst_n`` falls until it rises,
 ``ahb_readyout`` is high and ``ahb_resp`` OKAY, as the AMBA 3 AHB-Lite Protocol
 Specification requires in chapter 7, unless a transfer is presented to the
 slave while the pin is low (first row of the table below). A transfer in

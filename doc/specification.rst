@@ -428,8 +428,9 @@ candidate beam:
 * A member that is out of the in-sync state or has a lower value: the list is
   rebuilt by a rescan of the 64 result words, after the new word is written.
   The rescan takes every beam whose result-written flag is set and whose valid,
-  in-sync and candidate bits are set. ``STATUS`` bit 9 is high
-  while it runs.
+  in-sync and candidate bits are set. ``STATUS`` bit 9 is high while it runs.
+  While it runs, the ``TOP`` registers keep the list from before it, and the
+  rebuilt list replaces it when it ends.
 
 If the sorted list of member beam IDs changes, in membership or order, a
 top-four report is queued after the beam's failure reports. A change of a
@@ -513,6 +514,9 @@ FF, in both modes. The only crossing is the register bridge, a four-phase
 request and acknowledge through ``lory_sync`` with held, qualified buses, plus
 each domain's in-reset flag. No path runs from an AHB input to an AHB output,
 because 2.5 ns leaves nothing after two budgets of 1.375 ns.
+
+``fab_clk`` may stop while no AHB transfer is in progress and ``fab_rst_n`` is
+high, and the core keeps measuring and reporting meanwhile.
 
 Idle power (no pilots, AHB quiet, timers running) must be at most 15% of full
 load, so the core tree is gated next to its root. The root buffer at the south
