@@ -8,14 +8,15 @@ to the east, with the AHB-Lite fabric on its north edge. These notes give what
 chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
-These notes go with release 1.2, whose database is run r14: one build from an
-empty build folder (``make signoff`` on ``a6134df``), signed off by ``make
-release`` with ``SIGNOFF PASS`` (record "Release 1.2, run r14"). Against
-release 1.1 (run r11) the clock tree is sized to its loads, the scan chains
-run leaf by leaf, the shift-mode crossing cells are added in the clock stage,
-and hold cells fell from 8.0% to 2.1% of the cell area. Figures
-named run f5 or f10 are from those earlier builds, as marked; the floorplan,
-pins and power grid are unchanged since them.
+These notes go with release 1.2.1, which is release 1.2 with the three RTL
+mends that the specification lists (Verification). Their figures are those of
+release 1.2's database, run r14: one build from an empty build folder (``make
+signoff`` on ``a6134df``), signed off by ``make release`` with ``SIGNOFF PASS``
+(record "Release 1.2, run r14"). Against release 1.1 (run r11) the clock tree
+is sized to its loads, the scan chains run leaf by leaf, the shift-mode
+crossing cells are added in the clock stage, and hold cells fell from 8.0% to
+2.1% of the cell area. Figures named run f5 or f10 are from those earlier
+builds, as marked; the floorplan, pins and power grid are unchanged since them.
 
 
 Views

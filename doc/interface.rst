@@ -171,7 +171,9 @@ NONSEQ or SEQ, and it handles one transfer at a time. IDLE and BUSY get a
 zero-wait OKAY response and cause nothing. In the data phase ``ahb_readyout``
 stays low while the access crosses to the core and back, so the number of wait
 states is not fixed and the testbench must not assume one. A table or results
-access can also wait for the datapath, as given under conflicts below.
+access can also wait for the datapath, as given under conflicts below. After a
+fabric reset every access is answered with its own wait states only, because
+the core ends an access that the reset withdraws at once.
 
 A transfer gets the two-cycle ERROR response of chapter 5 of that
 specification (``ahb_readyout`` low and ``ahb_resp`` high, then both high) when
@@ -242,8 +244,9 @@ reset leaves them all.
    [10]   monitor enable         RO      echo of ``CTRL.MONITOR_EN``
    =====  =====================  ======  =====================================================
 
-Clearing a ``FAIL`` bit does not touch the slot's counter or timer. Writing
-``RS_CFG`` never clears a counter, timer or ``FAIL`` bit either.
+Clearing a ``FAIL`` bit does not touch the slot's counter or timer. A write of
+``RS_CFG[i]`` clears counter i, and a write of ``BFI_MAX`` or ``TIMER_LOAD``
+clears all eight counters. None of them clears a timer or a ``FAIL`` bit.
 
 Results memory
 --------------
@@ -365,6 +368,9 @@ both.
                                       old or the new value of each, either.
    ``CTRL`` write against a first     ``MONITOR_EN`` is sampled at the first beat only. A write completed
    beat                               before the beat is accepted is seen, otherwise either.
+   ``BFI_MAX``, ``TIMER_LOAD`` or     Either order. The update is counted before the clear and then cleared,
+   ``RS_CFG[i]`` write against a      or counted after it from 0 (counter 1 unless it declares a failure). A
+   measurement's update of counter i  failure that the update declares stands.
    Counter read against an increment  The read returns the value in the cycle it is performed.
    Two RS slots naming one beam       Both are updated, in slot order, and their failure reports follow in
                                       slot order.
@@ -376,7 +382,10 @@ both.
    transfer                           abandoned. The core may still perform the access, either, and a register
                                       write may take effect. A write whose data phase falls in the cycles before
                                       the slave sees the reset takes whatever ``ahb_wdata`` then holds, because a
-                                      master in reset no longer drives its write data.
+                                      master in reset no longer drives its write data. A table or results access
+                                      that the reset withdraws ends on the core side at once. Its request to the
+                                      datapath is dropped, the bridge takes the next access without waiting for
+                                      the datapath, and no later access gets the withdrawn one's data.
    =================================  ===========================================================================
 
 
@@ -398,7 +407,8 @@ rises. From the fifth edge after ``fab_rst_n`` falls until it rises,
 ``ahb_readyout`` is high and ``ahb_resp`` OKAY, as the AMBA 3 AHB-Lite Protocol
 Specification requires in chapter 7, unless a transfer is presented to the
 slave while the pin is low (first row of the table below). A transfer in
-progress when the slave enters reset is abandoned, as given under conflicts.
+progress when the slave enters reset is abandoned, and the core ends it at
+once, as given under conflicts.
 
 A transfer whose address phase is presented after ``fab_rst_n`` rises is either
 performed normally or gets the ERROR response, and never OKAY without effect.

@@ -406,7 +406,8 @@ Control handles one measured beam at a time, in this order:
    for restart at the next tick. A counter that reaches max(``BFI_MAX``, 1)
    declares a beam failure: ``FAIL[i]`` is set (sticky), the counter returns to
    0, and a failure report is queued. Several slots may name the same beam.
-4. A candidate beam (configuration bit 33) is ranked, as described below.
+4. A candidate beam (configuration bit 33), or a member of the top four, is
+   ranked, as described below.
 
 The timers follow the beam failure detection timer of 3GPP TS 38.321, section
 5.17. The prescaler in ``lory_regs`` counts from 0 to ``PRESCALE`` on the
@@ -417,25 +418,36 @@ nonzero timer decrements, and a timer that reaches 0 clears its counter. A timer
 at 0 does nothing, so ``TIMER_LOAD`` = 0 disables expiry. The timers sit behind a
 leaf clock gate that opens only on ticks, restarts and reset.
 
-The top four are up to four (beam, ``SINR_EFF``) entries kept in registers,
-sorted by ``SINR_EFF`` descending with ties to the lower beam ID. For a
-candidate beam:
+A write of ``BFI_MAX`` or ``TIMER_LOAD`` clears all eight failure-instance
+counters, and a write of ``RS_CFG[i]`` clears counter i, as 3GPP TS 38.321,
+section 5.17, asks when beamFailureInstanceMaxCount, beamFailureDetectionTimer
+or a reference signal is reconfigured. Timers, pending restarts and ``FAIL``
+bits stay as they are.
 
-* Not a member and in sync: it is inserted if there are fewer than four members
-  or it ranks above the fourth, and a fifth entry drops out.
-* A member, in sync, with a value at least its old one: the value is updated and
-  the list re-sorted.
-* A member that is out of the in-sync state or has a lower value: the list is
-  rebuilt by a rescan of the 64 result words, after the new word is written.
-  The rescan takes every beam whose result-written flag is set and whose valid,
-  in-sync and candidate bits are set. ``STATUS`` bit 9 is high while it runs.
-  While it runs, the ``TOP`` registers keep the list from before it, and the
-  rebuilt list replaces it when it ends.
+The top four are up to four (beam, ``SINR_EFF``) entries kept in registers,
+sorted by ``SINR_EFF`` descending with ties to the lower beam ID. A measured
+beam is ranked as follows:
+
+* A candidate that is not a member and is in sync: it is inserted if there are
+  fewer than four members or it ranks above the fourth, and a fifth entry drops
+  out.
+* A candidate member, in sync, with a value at least its old one: the value is
+  updated and the list re-sorted.
+* A candidate member that is out of the in-sync state or has a lower value: it
+  counts as worsened, and the list is rebuilt by a rescan of the 64 result
+  words, after the new word is written. The rescan takes every beam whose
+  result-written flag is set and whose valid, in-sync and candidate bits are
+  set. ``STATUS`` bit 9 is high while it runs. While it runs, the ``TOP``
+  registers keep the list from before it, and the rebuilt list replaces it
+  when it ends.
+* A member that is no longer a candidate (its configuration word was written
+  again with bit 33 clear), whatever its sync state and value: it counts as
+  worsened, so the rescan rebuilds the list without it.
 
 If the sorted list of member beam IDs changes, in membership or order, a
 top-four report is queued after the beam's failure reports. A change of a
-member's value alone gives no report. Beams that are not candidates are never
-ranked.
+member's value alone gives no report. Beams that are not candidates never
+enter the list.
 
 Control keeps 64 result-written flags for the rescan. A flag is set when
 control or software writes the beam's result word (word 2b + 1), and it is
@@ -737,8 +749,12 @@ A fabric reset must outlast the core's answer to the withdrawn request.
 its acknowledge, and the slave's acknowledge synchronizer has to be clear of it
 before the slave can raise a new request. Otherwise a late acknowledge of the old
 request would complete the first transfer after the reset. A core access that
-is still waiting for a table or the results memory is marked as withdrawn and is
-never acknowledged, so its length does not count here.
+is still waiting for a table or the results memory ends at once when it is
+withdrawn. Its request to the datapath is dropped and it is never acknowledged,
+so its length does not count here and the next access does not wait for it.
+The datapath answers a request two ``core_clk`` cycles after taking it, sooner
+than the bridge can take and decode a later access, so a late answer is never
+taken for that access.
 
 .. table:: Fabric reset, in ``fab_clk`` cycles
 
@@ -917,9 +933,20 @@ Verification
 ============
 
 The RTL is frozen at commit ``70446ed``. Any later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit. The
-candidate-threshold change is kept in ``eco/cand_min`` and is not part of this
-design.
+reason from a report, a review or a failing test, named in its commit. Release
+1.2.1 makes the only change after release 1.2's freeze, three mends:
+
+* Bridge: a table or results access that a fabric reset withdraws ends at once,
+  because in release 1.2 it held the bridge, and so the next access, until the
+  datapath answered it.
+* Ranking: a member that is no longer a candidate counts as worsened, because
+  in release 1.2 it stayed in the top four after its own measurement.
+* Counters: writes of ``BFI_MAX``, ``TIMER_LOAD`` and ``RS_CFG[i]`` clear
+  failure-instance counters, because 3GPP TS 38.321, section 5.17, asks for it.
+
+``rtl/`` keeps release 1.2's sources, and the mended sources are ``rtl/`` with
+``mend/rtl.patch`` applied. The candidate-threshold change is kept in
+``eco/cand_min`` and is not part of this design.
 
 The reference model implements the arithmetic and control rules above bit for
 bit, and ``make cases`` runs its self-check and writes the command files of the
