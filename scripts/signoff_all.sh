@@ -1,66 +1,88 @@
 #!/bin/bash
-# Sign-off of the block and of the change on it, and our own checks on each
-# final database. "record" writes runs/signoff.csv and runs the two sign-offs
-# one after the other, since both write that file; "release" applies the
-# release bars and runs them side by side.
+# Sign-off of the block and of the mended run, and our own checks on each final
+# database. Usage: signoff_all.sh record|release base|mend [base|mend]
+# "record" writes runs/signoff.csv and runs the sign-offs one after the other,
+# since each writes that file; "release" applies the release bars and runs them
+# side by side.
 set -u
 cd "$(dirname "$0")/.."
 mode=$1
+shift
 flow=${FLOW_OUT:-build/flow}
-eco=${ECO_FLOW:-build/eco/cand_min/flow}
+mend=${MEND_FLOW:-build/mend/flow}
 out=build/signoff
 mkdir -p "$out"
 
 if [ "$mode" = record ]; then
   flags=--record
-  base_out=$out/lory_bfd
+  prefix=
 else
   flags=--release
-  base_out=$out/release
+  prefix=release_
 fi
 
-base_run() {
-  signoff run signoff/lory_bfd.toml -D flow="$flow" -j 8 $flags --out "$base_out" > "$base_out.log" 2>&1
+# Each configuration: sign-off into its own folder, then the own checks
+config_file() {
+  case $1 in
+    base) echo signoff/lory_bfd.toml ;;
+    mend) echo signoff/lory_bfd_mend.toml ;;
+  esac
 }
-eco_run() {
-  signoff run signoff/lory_bfd_eco.toml -D flow="$flow" -D eco="$eco" -j 8 $flags --out "${base_out}_eco" \
-    > "${base_out}_eco.log" 2>&1
+config_flow() {
+  case $1 in
+    base) echo "$flow" ;;
+    mend) echo "$mend" ;;
+  esac
 }
 
-# The own checks call make, which rewrites the stage stamps, so the two sets run
+signoff_run() {
+  local name=$1
+  signoff run "$(config_file "$name")" -D flow="$(config_flow "$name")" -j 8 $flags --out "$out/$prefix$name" \
+    > "$out/$prefix$name.log" 2>&1
+  echo $? > "$out/$prefix$name.status"
+}
+
+# The own checks call make, which rewrites the stage stamps, so the sets run
 # one after the other, beside the sign-off runs.
 own_runs() {
-  scripts/own_checks.sh > "$out/own.log" 2>&1
-  echo $? > "$out/own.status"
-  CHECK_FLOW="$eco" OWN_OUT=$out/own_eco FLOORPLAN_START="$flow/2_floorplan.odb" scripts/own_checks.sh \
-    > "$out/own_eco.log" 2>&1
-  echo $? > "$out/own_eco.status"
+  local name
+  for name in "$@"; do
+    if [ "$name" = base ]; then
+      scripts/own_checks.sh > "$out/own_$name.log" 2>&1
+    else
+      CHECK_FLOW="$mend" OWN_OUT="$out/own_$name" FLOORPLAN_START="$mend/2_floorplan.odb" scripts/own_checks.sh \
+        > "$out/own_$name.log" 2>&1
+    fi
+    echo $? > "$out/own_$name.status"
+  done
 }
-rm -f "$out/own.status" "$out/own_eco.status"
-own_runs &
+
+for name in "$@"; do
+  rm -f "$out/$prefix$name.status" "$out/own_$name.status"
+done
+own_runs "$@" &
 own_pid=$!
 
-if [ "$mode" = record ]; then
-  base_run
-  base_status=$?
-  eco_run
-  eco_status=$?
-else
-  base_run &
-  base_pid=$!
-  eco_run &
-  eco_pid=$!
-  wait $base_pid
-  base_status=$?
-  wait $eco_pid
-  eco_status=$?
-fi
-wait $own_pid
-own_status=$(cat "$out/own.status" 2>/dev/null || echo 1)
-eco_own_status=$(cat "$out/own_eco.status" 2>/dev/null || echo 1)
-
-for log in "$base_out.log" "${base_out}_eco.log" "$out/own.log" "$out/own_eco.log"; do
-  echo "== $log"
-  grep -E "^(FAIL|ERROR|OPEN|SIGNOFF|own checks)|^PASS .*listed" "$log" || tail -3 "$log"
+pids=()
+for name in "$@"; do
+  if [ "$mode" = record ]; then
+    signoff_run "$name"
+  else
+    signoff_run "$name" &
+    pids+=($!)
+  fi
 done
-[ $base_status -eq 0 ] && [ $own_status -eq 0 ] && [ $eco_status -eq 0 ] && [ $eco_own_status -eq 0 ]
+[ ${#pids[@]} -gt 0 ] && wait "${pids[@]}"
+wait $own_pid
+
+status=0
+for name in "$@"; do
+  for log in "$out/$prefix$name.log" "$out/own_$name.log"; do
+    echo "== $log"
+    grep -E "^(FAIL|ERROR|OPEN|SIGNOFF|own checks)|^PASS .*listed" "$log" || tail -3 "$log"
+  done
+  for file in "$out/$prefix$name.status" "$out/own_$name.status"; do
+    [ "$(cat "$file" 2>/dev/null)" = 0 ] || status=1
+  done
+done
+exit $status
