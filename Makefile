@@ -206,6 +206,11 @@ mend: mend-sources
 mend-place: mend-sources
 	$(mend_make) place
 
+# The bridge's acknowledge check, built into the mended testbench outside sign-off
+.PHONY: mend-bridge-check
+mend-bridge-check: mend-sources
+	sh $(MEND_SRC)/tb/run_bridge_check.sh
+
 # Files that a stage writes beside its database
 $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb ;
 $(FLOW_OUT)/reports/scan_chains.txt: $(FLOW_OUT)/4_cts.odb ;
@@ -250,6 +255,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) mend-sources
 	signoff run signoff/lory_bfd_mend.toml --only design,bench -j 8 --out build/signoff/ci_mend
+	$(MAKE) mend-bridge-check
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb
 	$(MAKE) check-floorplan check-floorplan-fails

@@ -73,12 +73,12 @@
       "+test=registers",
       "+test=backpressure",
       "+test=errors",
-      "+test=failure",
-      "+test=ranking",
+      "+test=mend_failure",
+      "+test=mend_ranking",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=mend_reset_fabric",
       "+test=reset_both",
-      "+test=hazards +results_fill=00000001853f0d4a"
+      "+test=mend_hazards +results_fill=00000001853f0d4a"
     ]
   },
   "spec": "doc/specification.rst",
