@@ -319,8 +319,10 @@ answered by a run or a test named in its row.
 Release 1.3 plan
 ================
 
-Release 1.3 adds the candidate threshold ``CAND_MIN`` as an engineering change
-on release 1.2's routed database. Its plan was reviewed in the same way,
+Release 1.3 was to add the candidate threshold ``CAND_MIN`` as an engineering
+change on release 1.2's routed database. The change is deferred and kept in
+``eco/cand_min``, outside the design that is built now, and the rows below
+give its state when it stopped. Its plan was reviewed in the same way,
 against the requirements, the released specification, RTL, flow and run
 records, and gave E1 to E4. Each is answered by the run or test in its row.
 The review found no fault in the reset value, the registered

@@ -198,59 +198,26 @@ Known weaknesses:
   shift view (10 ps) come from the study on run r11, not on r14's own
   database; paths from data inputs carry 25 ps more.
 
-## Release 1.3
+## Candidate-threshold change (deferred)
 
-Release 1.3 adds `CAND_MIN` at 0x003C: a candidate beam is eligible for the
-top four only when it is in sync and its `SINR_EFF` is at least the threshold
-(3GPP TS 38.213, section 6, link recovery procedures). The reset value
-0x0000_8000 ranks exactly as release 1.2, so software that never writes it
-sees release 1.2's behaviour. The specification, the interface and the
-integration notes describe the 1.3 design, and the design review gives
-findings E1 to E4 of its plan.
-
-The change is made the way a block owner takes a late change into a block
-that is already in the chip. The frozen sources (`rtl/`, `tb/`, `model/`, the
-existing vectors, `constraints/`, `flow/`) stay as they are, and `make` still
-builds run r14's database: run r15, `make gds handoff` from an empty build
-folder on a clean checkout of `c012259`, wrote every database byte for byte
-equal to r14's. The change lives in `eco/cand_min/`: patches of the RTL, the
-model and the testbench that `make eco-sources` applies to a copy under
-`build/`, the added logic as a netlist of its own (`delta.v`), and stages on
-the frozen final database (`make eco-logic`, `eco-route`, `eco-mend`, then the
-frozen flow's final, GDS and hand-off scripts on the change's folder). Its
-sign-off configuration is `signoff/lory_bfd_eco.toml`, with the same locked
-limits, a `[frozen]` table on release 1.2's final database and goals for the
-change.
-
-The change's routed and filled database is pictured in
-`runs/img/routed_r15_87ddf90.png` (run r15, change stages at `87ddf90`).
-
-What stands, from run r15 (base at `c012259`, change stages at `87ddf90`;
-`7530609` rebuilt the same change database with only the scan table's header
-corrected):
-
-| item | result |
-|---|---|
-| frozen bench on the patched RTL | passes except its two checks that 0x003C gets ERROR (record "Verification of the CAND_MIN change") |
-| change's bench, coverage, mutants | 16 of 16; lines 98.5%, branches 98.4%; mutants 29/20 (default), 28/19 (seed 11), 28/18 (seed 23) |
-| cells added, removed, resized, moved | 197 added (goal 380), 0 removed, 1 resized by the mend, 0 moved; fill out and in again, which the frozen check does not count |
-| nets rerouted | 628 of 66,776 by sign-off's count (0.94%; goal 1,335): the route stage laid 310 nets with new or changed pins, 323 held nets over new cells and 2 named by the first route's one marker |
-| change stages' wall time | 26 min from the added logic to the GDS, against 2 h 04 min for the full build of r15 |
-| flow timing on the change's extraction | setup +2.2 ps at SS, hold +2.6 ps at FF (r14: +2.2, +2.7); shift listing worst +46.6 ps at SS, +17.7 ps at FF |
-| scan chains | 1,218 and 1,219 flops in eight chains |
-| own checks on the change's database | scan shift through all eight chains and four-state after reset pass (run on `7530609`'s rebuild, same database); the idle-power check printed `IDLE POWER PASS: standard-cell idle power 14.2% of full load` (1.82 mW; r14: 1.81 mW, 14.3%), but its planted-fault case had not ended; the floorplan check, the abstract comparison and the clock report did not run before the session stopped |
-| sign-off of the change | `SIGNOFF FAIL lory_bfd_eco: 26 passed; failed: routing, drc` (equiv, rtl, frozen, goals, lvs, slack, electrical and mutants among those passed); setup +2.2 ps, hold +2.6 ps, power 40.79 mW (r14: +2.2, +2.7, 40.77), cell area 9,646.4 um2 (r14: 9,620.4) |
-
-The routing and DRC misses are listed in `signoff/pending`. Their cause is shown: every
-marker lies between a wire that the change's route laid and a held wire (180
-with a rerouted net, 24 with a new one), because the route holds every kept
-net as special wiring, against which the router does not apply corner spacing
-and end-of-line rules (record "Release 1.3 change on run r14"). Not yet done
-for release 1.3: a route method that also keeps those rules, then `make
-release` for both configurations, the two extra DRC window draws, and the
-README's status and targets from that release run. Release 1.2 is built as
-before, by `make signoff` on `468a093` or on this commit, whose block stages
-are unchanged.
+The candidate-quality threshold `CAND_MIN` at 0x003C, planned as release 1.3,
+is deferred and is not part of any design that is built now. It was made as
+an engineering change on release 1.2's final database, and its files stay in
+the tree outside the build and CI: `eco/cand_min/` (patches of the RTL, model
+and testbench, the added logic as its own netlist, the logic, route and mend
+stages, and its sign-off configuration `lory_bfd_eco.toml`), `eco/eco_route.tcl`
+and `eco/route_study.tcl`, and its vectors `tests/cases/cand_min*.hex`. They
+run with the Makefile of commit `fe987fa` (`make eco-sources`, `make
+eco-handoff`, and `signoff run signoff/lory_bfd_eco.toml`, where that commit
+keeps the configuration). Where it stopped, from run r15 (records
+"Verification of the CAND_MIN change", "Incremental route on the final database" and
+"Release 1.3 change on run r14"): its bench passed 16 of 16, 197 cells were
+added with none moved or removed and 628 nets rerouted, and its sign-off ended
+`SIGNOFF FAIL lory_bfd_eco: 26 passed; failed: routing, drc`, with 204
+corner and end-of-line spacing markers between the change's new wires and the
+wires it held, and 48 corner-to-corner markers of the kit's deck. Those two
+misses were listed while the change was built; they are not listed now,
+because its configuration is not run.
 
 ## Release 1.2
 
