@@ -36,8 +36,11 @@ cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/scan.tcl flow/cts.
   flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
+# A run may name an edit of its own on the routed database (EDIT_SCRIPT).
+EDIT_SCRIPT ?=
 edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
-  flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc
+  flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc \
+  $(if $(EDIT_SCRIPT),$(EDIT_SCRIPT) eco/eco_route.tcl)
 eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
   flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
@@ -103,6 +106,7 @@ $(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_route_extract.log
 	SHIFT_STAGE=5_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_route_shift.log
 	$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $(LOGS)/5_edit.log
+	$(if $(EDIT_SCRIPT),$(OPENROAD) $(EDIT_SCRIPT) 2>&1 | tee $(LOGS)/5_edit_own.log)
 	EXTRACT_STAGE=5_edit $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_edit_extract.log
 	@# With its edits off the stage copies 5_route.odb, and the copy keeps that
 	@# file's time, older than this stage's stamp.
@@ -182,7 +186,8 @@ MEND_FLOW := $(MEND_OUT)/flow
 MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
-mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl
+mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
+  EDIT_SCRIPT=mend/sync_clock.tcl
 
 .PHONY: mend-sources mend-cases mend mend-place
 mend-sources: $(MEND_SRC)/applied
