@@ -36,13 +36,16 @@ cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/scan.tcl flow/cts.
   flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
-# A run may name an edit of its own on the routed database (EDIT_SCRIPT).
+# A run may name an edit of its own on the routed database (EDIT_SCRIPT),
 EDIT_SCRIPT ?=
 edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
   flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc \
   $(if $(EDIT_SCRIPT),$(EDIT_SCRIPT) eco/eco_route.tcl)
+# and sessions of its own after the flavour pass (ECO_SCRIPTS)
+ECO_SCRIPTS ?=
 eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
-  flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc
+  flow/eco.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl flow/clock_balance.tcl constraints/lory_bfd_shift.sdc \
+  $(ECO_SCRIPTS)
 final_inputs := $(FLOW_OUT)/5_eco.odb $(openroad_common) flow/final.tcl
 gds_inputs := $(FLOW_OUT)/6_final.odb $(setup) flow/gds.tcl flow/gds.py
 
@@ -114,6 +117,8 @@ $(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	for script in $(ECO_SCRIPTS); do \
+	  $(OPENROAD) $$script 2>&1 | tee $(LOGS)/5_eco_$$(basename $$script .tcl).log || exit 1; done
 	SHIFT_STAGE=5_eco $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_eco_shift.log
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha256
@@ -187,7 +192,7 @@ MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
 mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
-  EDIT_SCRIPT=mend/sync_clock.tcl
+  EDIT_SCRIPT=mend/sync_clock.tcl ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
 
 .PHONY: mend-sources mend-cases mend mend-place
 mend-sources: $(MEND_SRC)/applied
