@@ -36,11 +36,11 @@ cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/scan.tcl flow/cts.
   flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
-# A run may name an edit of its own on the routed database (EDIT_SCRIPT),
-EDIT_SCRIPT ?=
+# A run may name edits of its own on the routed database (EDIT_SCRIPTS),
+EDIT_SCRIPTS ?=
 edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
   flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc \
-  $(if $(EDIT_SCRIPT),$(EDIT_SCRIPT) eco/eco_route.tcl)
+  $(if $(EDIT_SCRIPTS),$(EDIT_SCRIPTS) eco/eco_route.tcl)
 # and sessions of its own after the flavour pass (ECO_SCRIPTS)
 ECO_SCRIPTS ?=
 eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
@@ -109,7 +109,8 @@ $(FLOW_OUT)/5_edit.odb: $(STAMPS)/edit.sha256
 	EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_route_extract.log
 	SHIFT_STAGE=5_route $(OPENROAD) flow/eco_shift.tcl 2>&1 | tee $(LOGS)/5_route_shift.log
 	$(OPENROAD) flow/eco_edit.tcl 2>&1 | tee $(LOGS)/5_edit.log
-	$(if $(EDIT_SCRIPT),$(OPENROAD) $(EDIT_SCRIPT) 2>&1 | tee $(LOGS)/5_edit_own.log)
+	for script in $(EDIT_SCRIPTS); do \
+	  $(OPENROAD) $$script 2>&1 | tee $(LOGS)/5_edit_$$(basename $$script .tcl).log || exit 1; done
 	EXTRACT_STAGE=5_edit $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_edit_extract.log
 	@# With its edits off the stage copies 5_route.odb, and the copy keeps that
 	@# file's time, older than this stage's stamp.
@@ -192,7 +193,7 @@ MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
 mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
-  EDIT_SCRIPT=mend/sync_clock.tcl ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
+  EDIT_SCRIPTS="mend/sync_clock.tcl mend/gate_size.tcl" ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
 
 .PHONY: mend-sources mend-cases mend mend-place
 mend-sources: $(MEND_SRC)/applied

@@ -1,0 +1,103 @@
+# Weak clock gates on long wires, on the routed database
+#
+# The clock stage sizes a leaf gate for the pins that it drives, on wires
+# estimated from placement. In this run two ICGx2 gates of the pilot banks'
+# branch sit about 26 um from the one buffer each drives, and their subtrees
+# (the write buffer's data flops) end last at SS, past the skew and insertion
+# limits (run m2: 91.9 ps of skew, 363.1 ps of insertion). Only these two are
+# made ICGx5 (0.16 um wider) in the same flavour: applied to every gate with a
+# load 15 um away, the rule took 40 gates and 239 nets and left router
+# markers. Each is legalized with every other cell locked, and the nets on its
+# pins are routed again with every other net held.
+source flow/openroad.tcl
+source eco/eco_route.tcl
+
+set gates {clock_gate_11 clock_gate_7}
+set gate_reach 15.0
+set gate_master ICGx5
+
+load_stage 5_edit
+source flow/lory_bfd/clock.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open [file join $report_dir 5_edit_gates.txt] w]
+puts $report "5_edit: clock gates on long wires made $gate_master"
+
+proc pin_distance {a b} {
+  lassign [inst_pin_location $a] ax ay
+  lassign [inst_pin_location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+global_route -start_incremental
+set resized {}
+foreach name $gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "ERROR: no clock gate $name"
+    exit 1
+  }
+  set master [[$inst getMaster] getName]
+  set output [$inst findITerm GCLK]
+  set reach 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      set reach [expr {max($reach, [pin_distance $output $iterm] / double($dbu))}]
+    }
+  }
+  if {![regexp {^ICGx[12]_ASAP7_75t_(\w+)$} $master -> flavour] || $reach < $gate_reach} {
+    puts "ERROR: $name is $master with its load [format %.1f $reach] um away, not a weak gate on a long wire"
+    exit 1
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${gate_master}_ASAP7_75t_$flavour]
+  lappend resized $inst
+  puts $report [format "%s: %s to %s, load %.1f um away" [$inst getName] $master [[$inst getMaster] getName] $reach]
+}
+
+set faults {}
+if {[llength $resized]} {
+  # Only the resized gates move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach inst $resized {
+    lassign [$inst getLocation] x y
+    puts $report [format "  %s placed at %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  lassign [eco_route_held $nets [file join $report_dir 5_edit_gates_drc.rpt] \
+    [list -droute_end_iter 24 -drc_report_iter_step 1] $resized] rerouted markers minutes wires_changed unwired
+  puts $report [format "%d nets rerouted, %d with a new or changed wire, %d markers, %.1f min" \
+    $rerouted $wires_changed $markers $minutes]
+  if {$markers} {
+    lappend faults "the route of the resized gates left $markers markers"
+  }
+  if {$unwired} {
+    lappend faults "$unwired nets have no wire"
+  }
+} else {
+  puts $report "no gate to resize"
+}
+close $report
+puts [exec cat [file join $report_dir 5_edit_gates.txt]]
+
+check_antennas -report_file [file join $report_dir 5_edit_gates_antennas.txt]
+stop_on_faults edit_gates [concat $faults [check_macros] [check_supplies]]
+save_stage 5_edit
