@@ -6,7 +6,7 @@
 # register within 5% of the period of their mean. A chain end deep in a late
 # branch can end outside it. Every buffer on its clock path, from its leaf up
 # to its gate, goes to SLVT. Each swap moves the whole subtree below it, so no
-# skew inside the branch changes, and port_clock_timing.tcl then mends hold.
+# skew inside that subtree changes, and port_clock_timing.tcl then mends hold.
 source flow/common.tcl
 source flow/lory_bfd/clock.tcl
 
@@ -121,7 +121,8 @@ foreach inst $chain_ends {
     continue
   }
   set cells {}
-  foreach cell [clock_path $inst] {
+  set path [clock_path $inst]
+  foreach cell $path {
     set name [[$cell getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
       continue
@@ -129,6 +130,21 @@ foreach inst $chain_ends {
     $cell swapMaster [[ord::get_db] findMaster ${stem}SL]
     lappend cells "[$cell getName] $name"
     incr swapped
+
+    # A buffer beside the path, below a swapped one, goes a flavour slower, so
+    # that its subtree (the early flops of the ingress branch among them) keeps
+    # about its arrival.
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      set sibling [$iterm getInst]
+      set sibling_name [[$sibling getMaster] getName]
+      if {$sibling eq $cell || $sibling in $path || ![$iterm isInputSignal] ||
+          ![regexp {^(BUF.*_ASAP7_75t_)(SL|L)$} $sibling_name -> stem flavour]} {
+        continue
+      }
+      set slower [expr {$flavour eq "SL" ? "L" : "R"}]
+      $sibling swapMaster [[ord::get_db] findMaster ${stem}$slower]
+      lappend cells "[$sibling getName] $sibling_name slowed to $slower"
+    }
   }
   puts $report [format "%s: %.1f to %.1f ps, to SLVT: %s" [$inst getName] $start [arrival $inst] \
     [expr {[llength $cells] ? [join $cells ", "] : "none left"}]]
