@@ -1,6 +1,7 @@
 # Timing after the chain-end clock swaps: hold mended by flavour, as the
 # flavour pass does, and the stage stopped on any miss left
 source flow/eco_common.tcl
+source flow/clock_balance.tcl
 
 load_stage 5_eco
 source flow/lory_bfd/clock.tcl
