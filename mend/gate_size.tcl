@@ -5,14 +5,18 @@
 # branch sit about 26 um from the one buffer each drives, and their subtrees
 # (the write buffer's data flops) end last at SS, past the skew and insertion
 # limits (run m2: 91.9 ps of skew, 363.1 ps of insertion). Only these two are
-# made ICGx5 (0.16 um wider) in the same flavour: applied to every gate with a
+# made ICGx5 (0.16 um wider): applied to every gate with a
 # load 15 um away, the rule took 40 gates and 239 nets and left router
 # markers. Each is legalized with every other cell locked, and the nets on its
 # pins are routed again with every other net held.
 source flow/openroad.tcl
 source eco/eco_route.tcl
 
-set gates {clock_gate_11 clock_gate_7}
+# Gate and its flavour once resized. clock_gate_7's buffer sits on the
+# shorter wire, so at its own flavour its subtree came 65 ps ahead of
+# clock_gate_11's at FF, and scan hops from one to the other missed hold by up
+# to 5.1 ps. Its slowest flavour narrows that.
+set gates {clock_gate_11 SL clock_gate_7 R}
 set gate_reach 15.0
 set gate_master ICGx5
 
@@ -32,7 +36,7 @@ proc pin_distance {a b} {
 
 global_route -start_incremental
 set resized {}
-foreach name $gates {
+foreach {name flavour} $gates {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     puts "ERROR: no clock gate $name"
@@ -46,7 +50,7 @@ foreach name $gates {
       set reach [expr {max($reach, [pin_distance $output $iterm] / double($dbu))}]
     }
   }
-  if {![regexp {^ICGx[12]_ASAP7_75t_(\w+)$} $master -> flavour] || $reach < $gate_reach} {
+  if {![regexp {^ICGx[12]_ASAP7_75t_} $master] || $reach < $gate_reach} {
     puts "ERROR: $name is $master with its load [format %.1f $reach] um away, not a weak gate on a long wire"
     exit 1
   }
