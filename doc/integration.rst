@@ -9,14 +9,15 @@ chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
 These notes go with release 1.2.1, which is release 1.2 with the three RTL
-mends that the specification lists (Verification). Their figures are those of
-release 1.2's database, run r14: one build from an empty build folder (``make
-signoff`` on ``a6134df``), signed off by ``make release`` with ``SIGNOFF PASS``
-(record "Release 1.2, run r14"). Against release 1.1 (run r11) the clock tree
-is sized to its loads, the scan chains run leaf by leaf, the shift-mode
-crossing cells are added in the clock stage, and hold cells fell from 8.0% to
-2.1% of the cell area. Figures named run f5 or f10 are from those earlier
-builds, as marked; the floorplan, pins and power grid are unchanged since them.
+mends that the specification lists (Verification), laid out again in run m5
+(``make mend``, which writes the database and the views below into
+``build/mend/flow``; record "Release 1.2.1, runs m1 to m5"). Its floorplan, pins, power
+grid, constraints and flow are release 1.2's, with three edits of the run's
+own on the routed database. The clock tables and the skew
+and insertion figures below are run m5's. Figures named run r14 are release
+1.2's database (``make signoff`` on ``a6134df``, signed off by ``make
+release``), which release 1.2.1 has not measured again, and figures named run
+f5 or f10 are from earlier builds, as marked.
 
 
 Views
@@ -100,15 +101,15 @@ registers, not from the clock pin. The table gives that latency, which is the
 arrival that a neighbor's registers are balanced against at the top. The
 clock report gives it for each build, with the register nearest the mean.
 This table and the next are the output of ``make integration-tables``
-(``scripts/integration_tables.py``) on run r14's hand-off clock reports.
+(``scripts/integration_tables.py``) on run m5's hand-off clock reports.
 
-.. table:: Mean register arrival from the clock pin, run r14 (ps)
+.. table:: Mean register arrival from the clock pin, run m5 (ps)
 
    ============  ======  ======
    Clock         SS      FF
    ============  ======  ======
-   ``core_clk``  270.6   170.4
-   ``fab_clk``   262.5   170.7
+   ``core_clk``  266.3   170.7
+   ``fab_clk``   273.4   177.4
    ============  ======  ======
 
 The ``fab_clk`` tree starts with seven ``BUFx4`` cells at its pin
@@ -130,41 +131,42 @@ difference, and so do the skew and the hold from its outputs. For example, a
 256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
 budgeted. The clock reports also give each root gate's gated output.
 
-.. table:: ``core_clk`` rise arrival from the clock pin, run r14 (ps)
+.. table:: ``core_clk`` rise arrival from the clock pin, run m5 (ps)
 
    ========================================================  ======================  ========  =====  =====  =====  =====
    Pin                                                       Cell                    Internal  SS     SS     FF     FF
                                                                                      budget    early  late   early  late
    ========================================================  ======================  ========  =====  =====  =====  =====
-   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  211.4  245.2  140.1  162.1
-   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  205.8  238.2  134.4  155.1
-   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  211.2  245.0  140.0  161.9
-   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  205.7  238.1  134.3  155.0
-   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.8  242.1  137.6  159.1
-   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  198.7  233.0  135.9  158.5
-   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.3  241.6  137.2  158.7
-   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  199.0  233.3  136.2  158.8
-   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.2  262.6  142.6  162.9
-   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  229.0  262.5  142.5  162.9
-   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  233.7  269.5  148.4  170.3
-   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  234.3  271.4  144.8  166.7
-   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  233.1  270.3  147.7  170.2
-   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  226.8  260.0  144.0  164.0
-   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  222.0  257.6  137.0  157.8
-   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   42.2   50.7   28.0   33.3
-   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   42.1   50.6   27.8   33.1
-   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   26.5   31.7   17.8   21.2
-   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.2   31.4   17.6   20.8
-   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   72.8   84.3   46.7   53.9
-   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_L``          0   72.6   84.0   46.5   53.6
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  198.2  228.3  129.7  148.6
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  198.1  229.2  134.4  154.8
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  214.1  248.4  142.4  164.6
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  217.7  252.5  145.8  168.4
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  197.0  227.5  130.8  150.4
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  213.6  246.6  138.6  159.2
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  212.9  245.9  138.0  158.7
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  199.4  231.9  133.6  155.0
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  223.6  256.9  137.7  157.7
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  231.3  265.3  140.0  160.1
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  221.8  254.9  141.4  162.1
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  229.6  264.7  143.6  164.5
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  228.0  263.5  143.9  165.4
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  206.6  236.8  132.8  151.3
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  215.2  246.1  134.5  152.9
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   41.6   50.0   27.4   32.5
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   41.5   49.7   27.2   32.2
+   ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   26.0   31.0   17.3   20.5
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   25.9   31.0   17.3   20.4
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   72.2   83.4   46.0   53.0
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0   72.2   83.5   46.1   53.0
    ========================================================  ======================  ========  =====  =====  =====  =====
 
 The specification's targets at SS are 245 ps at the clock pins of the ten
 256-word memories and 260 ps at the other five, which with their budgets meet
-the 290 ps of the flops. On run r14 the skew over all core flops and SRAM clock
-pins, with the budgets added, is 56.8 ps at SS and 69.3 ps at FF, and the
-latest core sink arrives at 313.1 ps at SS (clock report on the final database
-and its extraction). Both are within their limits (80 ps and 350 ps). The ECO
+the 290 ps of the flops. On run m5 the skew over all core flops and SRAM clock
+pins, with the budgets added, is 78.9 ps at SS and 71.1 ps at FF, and the
+latest core sink arrives at 343.9 ps at SS (clock report on the final database
+and its extraction). Both are within their limits (80 ps and 350 ps), the SS
+skew by 1.1 ps. The ECO
 stage's flavour pass sets the root gates' flavours, which the table shows.
 
 

@@ -1,5 +1,5 @@
-Release 1.2.1: three mends in a run of their own (runs m1 and r16)
-===================================================================
+Release 1.2.1, runs m1 to m5
+============================
 
 Release 1.2.1 is release 1.2 with three RTL defects mended. The frozen
 sources stay as they are, so that ``make`` still builds release 1.2's
@@ -116,3 +116,93 @@ Not covered: a withdrawal that arrives exactly in ``EXECUTE`` (a branch of
 the mended ``lory_regs`` that no run reaches), and the cut sweeps were placed
 from a probe at one lane, so at other ``LANES`` values they may miss the
 take-to-acknowledge window.
+
+Layout runs
+-----------
+
+Every run is ``make mend`` on the mended sources (8 threads), each on the
+folder of the one before, so a run redoes only the stages whose inputs
+changed. The block's own flow, settings and constraints are those of release
+1.2 throughout. Beside them, run r16 rebuilt release 1.2 by ``make gds
+handoff`` from an empty folder at ``29feb80``; every database it wrote equals
+run r14's byte for byte (``1_synth.v`` ``bbecc4058095e499``, ``3_place.odb``
+``ae499aa315215b02``, ``4_cts.odb`` ``8091683c891c2dd2``, ``5_route.odb``
+``648ce971e50c2565``, ``5_eco.odb`` ``5fb2bf15a8b8e766``, ``6_final.odb``
+``35a266117581a771``, sha256, first 16 digits), with the run's own edit hooks
+in the Makefile left empty.
+
+Run m1 (``29feb80``, 08:59 to 11:06, every stage from synthesis): 61,058
+cells synthesized (release 1.2: 60,630), detailed route 16,275 markers after
+the first iteration and 0 at the end (76 minutes). The flavour pass left one
+hold miss at FF::
+
+   hold WNS at FF (ps)                     -21.8      -17.3
+   hold endpoints failing at FF                1          1
+
+at ``u_core_reset_sync.stage2_reg/SI``. The two stages of the core reset
+synchronizer sat side by side at the die's south edge, but the clock stage
+had given each a far driver of its own (``clock_far_1`` and ``clock_far_2``)
+from different branches, so the second stage was clocked 54 ps after the first
+at the clock stage's estimate. The one wire between the stages carries no hold
+repair (the flow holds it as a single wire), so nothing mended it.
+
+Run m2 (``2bac747``): ``mend/sync_clock.tcl`` in the edit stage moves the
+first stage onto its partner's clock net, and routes that net again with
+every other net held (1 net, 0 markers, 0.2 minutes); ``clock_far_1`` stays
+as a load on its branch, so no other arrival changes. The flavour pass then
+left no miss. Its sign-off (``--record``, 31 minutes) ended ``SIGNOFF FAIL
+lory_bfd_mend (not signed off): 27 passed; failed: clocks``::
+
+   fail port_skew/func/FF/core_clk: 0.048989 ns (at most 0.047059),
+   u_front.u_ingress.s2_abort_reg/CLK at 0.2228, mean 0.1738; 1 of 231 port registers over
+
+``s2_abort_reg`` is the head of scan chain 4, a port register at
+``scan_in[4]`` that the clock stage does not balance as one, deep in the
+ingress branch. The own clock report on m2 also failed at SS: skew 91.9 ps
+(limit 80) and insertion 363.1 ps (limit 350), both at the write buffer's
+data flops behind ``clock_gate_11`` and ``clock_gate_7``, two ICGx2 gates that
+sit about 26 um from the one buffer each drives (input slew of that buffer
+120 ps at SS).
+
+Run m3 (``5d15bd8``): ``mend/port_clock.tcl`` after the flavour pass moves
+every buffer on the clock path of a scan chain end more than 40 ps after the
+core flop mean at FF to SLVT (four buffers of the ingress branch, 222.8 to
+217.0 ps at ``s2_abort_reg``), and ``mend/port_clock_timing.tcl`` mends hold
+by flavour and stops on any miss. The swaps also brought the ingress gold
+flops forward to 241.6 ps at SS, so the SS skew rose to 97.2 ps; slowing the
+buffer beside the swapped path by one flavour brought the earliest sink back
+to 247.0 ps, and the script now does so (``9ba263f``).
+
+Run m4 (``5b7efc5`` and ``9ba263f``): ``mend/gate_size.tcl`` makes the two
+gates ICGx5 (legalized with every other cell locked, 14 nets routed again
+with every other net held, 0 markers, 3.7 minutes). The flavour pass left
+three hold misses at FF, the worst -5.1 ps, all on scan hops from the write
+buffer's flops behind ``clock_gate_7``, now 65 ps ahead, to those behind
+``clock_gate_11``; ``port_clock_timing.tcl`` could slow none of their cells
+and stopped the stage.
+
+Run m5 (``d8a9a1c``, the run of this release): ``gate_size.tcl`` gives
+``clock_gate_7`` its slowest flavour once resized. The flavour pass then
+mended the three scan-hop misses (hold WNS at FF -6.4 ps before it, none
+after; 21 cells made faster for setup, 4 slowed for hold), the chain-end swaps
+moved two more ingress buffers to SLVT (``s2_abort_reg`` at 217.1 ps at FF),
+and ``port_clock_timing.tcl`` found no miss. A second variant of the same
+run without ``gate_size.tcl`` was started beside it in a folder of its own and
+stopped once m5's clock report passed; it gave no figure here.
+
+.. table:: Own clock report on run m5's final database and extraction
+
+   =========================  ==============  ==============  =======
+   figure                     SS              FF              limit
+   =========================  ==============  ==============  =======
+   skew, flops and SRAM pins  78.9 ps         71.1 ps         80 ps
+   insertion                  343.9 ps        236.2 ps        350 ps
+   port-register spread       18.3 ps         19.7 ps         25 ps
+   hold buffers               2.8%            2.8%            10%
+   SLVT share                 9.8%            9.8%            35%
+   =========================  ==============  ==============  =======
+
+Run m2's figures at SS were 91.9 ps of skew and 363.1 ps of insertion. The
+earliest sink at SS is now a gold flop of the ingress branch (241.8 ps),
+which the two chain-end swaps on shared buffers brought forward, and the SS
+skew keeps 1.1 ps.

@@ -198,6 +198,36 @@ Known weaknesses:
   shift view (10 ps) come from the study on run r11, not on r14's own
   database; paths from data inputs carry 25 ps more.
 
+## Release 1.2.1
+
+Release 1.2.1 mends three defects of release 1.2 and adds nothing else:
+
+- Bridge: a table or results access that a fabric reset withdraws no longer
+  holds the bridge, and so every later access, until the datapath answers it.
+- Ranking: a top-four member that is no longer a candidate at its next
+  measurement counts as worsened, so the rescan rebuilds the list without it.
+- Counters: a write of `BFI_MAX` or `TIMER_LOAD` clears all eight
+  failure-instance counters, and a write of `RS_CFG[i]` clears counter i
+  (3GPP TS 38.321, section 5.17).
+
+The frozen sources stay as release 1.2 has them, so `make` still builds run
+r14's database and the locked testbench and vectors still pass on it. The
+mends are patches in `mend/` (`rtl.patch`, `tb.patch`, `model.patch`) that
+`make mend-sources` applies to a copy under `build/mend/src`, and `make mend`
+lays the mended RTL out from synthesis with the block's own flow in a folder
+of its own (`build/mend/flow`, hand-off views in its `handoff` folder). Three
+edits of the run's own, in `mend/`, close it on the routed database:
+`sync_clock.tcl` puts the core reset synchronizer's two stages on one clock
+driver, `gate_size.tcl` makes two weak clock gates of the pilot banks' branch
+ICGx5, and `port_clock.tcl` with `port_clock_timing.tcl` speeds the clock path
+of the scan chain head at `scan_in[4]` by flavour. Its sign-off configuration
+is `signoff/lory_bfd_mend.toml`, with the same locked limits and a bench of
+twelve runs in which the four runs whose expectations the mends change
+(`failure`, `ranking`, `reset_fabric`, `hazards`) are replaced by their
+`mend_` versions. Record "Release 1.2.1, runs m1 to m5" gives
+the tests that fail on the frozen RTL and pass on the mended one, the frozen
+checks that the mends change, and runs m1 to m5.
+
 ## Candidate-threshold change (deferred)
 
 The candidate-quality threshold `CAND_MIN` at 0x003C, planned as release 1.3,
@@ -310,9 +340,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench, coverage and mutant checks, the flow through placement, the
-early sign-off check on the placed database, and the floorplan and scan check
-with its planted-fault case. Other targets: `make place`, `make image`,
+It runs the bench, coverage and mutant checks, the mended sources' design and
+bench checks and their acknowledge check (`make mend-bridge-check`), the flow
+through placement, the early sign-off check on the placed database, and the
+floorplan and scan check with its planted-fault case. Other targets: `make place`, `make image`,
 `make checks` (scan shift, four-state reset, idle power and their failing
 cases), `make lanes` (testbench at `LANES` 2, 3 and 4), `make cases`
 (reference model self-check and vectors), `make eco` (two stages on the routed
@@ -336,6 +367,15 @@ passes only if `signoff/pending` lists its key), and `make release` (the same
 under sign-off's release bars, where nothing may be open and the figures must
 lie within 2% of the committed `runs/signoff.csv`, without `--record`).
 
+For release 1.2.1: `make mend-sources` (the patched copy), `make mend-cases`
+(its vectors from the patched model), `make mend` (its layout run and hand-off
+views), `make mend-bridge-check`, `make mend-signoff` and `make mend-release`
+(its sign-off and own checks alone); `make signoff` and `make release` run
+both the block and the mended run. The flow's make targets run a build of
+other sources only with the variables that `make mend` passes (`FLOW_OUT`,
+`FLOW_SETUP`, `RTL_DIR`, `EDIT_SCRIPTS`, `ECO_SCRIPTS`); given `FLOW_OUT`
+alone, they rebuild that folder from `rtl/`.
+
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
 
@@ -350,6 +390,8 @@ committed files, and a stage reruns when the content of its inputs changes.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations (the block, the mended run) and the locked limits |
+| `mend/` | release 1.2.1: patches of the RTL, testbench and model, the run's settings, its design description and its edits on the routed database |
+| `eco/` | the deferred candidate-threshold change and its incremental-route procedures, outside the build |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and records |
