@@ -945,7 +945,14 @@ reason from a report, a review or a failing test, named in its commit. Release
   failure-instance counters, because 3GPP TS 38.321, section 5.17, asks for it.
 
 ``rtl/`` keeps release 1.2's sources, and the mended sources are ``rtl/`` with
-``mend/rtl.patch`` applied. The candidate-threshold change is kept in
+``mend/rtl.patch`` applied. The mended design is verified by the frozen
+testbench and reference model with ``mend/tb.patch`` and ``mend/model.patch``
+applied. Its runs ``mend_failure``, ``mend_ranking``, ``mend_reset_fabric`` and
+``mend_hazards`` replace the four frozen runs whose expectations the mends
+change, and add parts for each defect that fail on release 1.2's RTL.
+A check built into that testbench outside sign-off (``make
+mend-bridge-check``) holds that every acknowledge the bridge takes answers a
+request of the same visit to its table or results state. The candidate-threshold change is kept in
 ``eco/cand_min`` and is not part of this design.
 
 The reference model implements the arithmetic and control rules above bit for
