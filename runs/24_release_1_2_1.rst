@@ -206,3 +206,70 @@ Run m2's figures at SS were 91.9 ps of skew and 363.1 ps of insertion. The
 earliest sink at SS is now a gold flop of the ingress branch (241.8 ps),
 which the two chain-end swaps on shared buffers brought forward, and the SS
 skew keeps 1.1 ps.
+
+Sign-off of run m5
+------------------
+
+``signoff run signoff/lory_bfd_mend.toml -j 8 --record`` in a run of its own
+(13:18 to 13:48) ended::
+
+   FAIL  routing      4 of 6 items passed, 1066 s
+           fail rules/Corner_Spacing/M2: 2 ... _003765_ and net5838 at 67.169 58.995 um, _012648_ and _029709_ at 64.901 62.811 um
+           fail rules/Corner_Spacing/M3: 4 ... _003092_ and net5838 at 66.879 54.336 um, ...
+   FAIL  drc          3 of 5 items passed, 1329 s
+           fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+           fail rule/M3.S.6: 2 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   SIGNOFF FAIL lory_bfd_mend (not signed off): 26 passed; failed: routing, drc;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every marker lies within 12 um of the two resized gates, between a net that
+``gate_size.tcl`` routed again (its 14 nets, among them 8 held nets over the
+wider cells) and a held neighbour. That is the cause already shown for the
+candidate-threshold change (record "Release 1.3 change on run r14"): the router
+does not hold its new wires to corner spacing against held special wiring. Run
+m2, whose only held-route edit was one clock net, passed both checks. The
+misses are listed in ``signoff/pending``; one attempt was made. Rerouting the
+nets that the markers name, with the rest held, and moving the fix into the
+clock stage, where the gates would be sized before the route, were not tried.
+
+The other 26 checks passed, among them equiv and rtl (against the mended RTL),
+bench (16 items, twelve runs), gatesim, lvs, crossings, slack and clocks.
+Coverage is 98.8% of lines and 98.7% of branches; the default mutant draw
+caught 29 of 30 and 20 of 20 in control logic, its survivor the write-buffer
+mutant that the specification explains. Seeded draws were not run. Our own
+checks (``scripts/own_checks.sh`` with ``CHECK_FLOW=build/mend/flow``) ended
+``own checks: 16 passed, 0 open, 0 failed``, with the abstract's outline and
+325 pins equal to run r16's (release 1.2's) and idle power 14.1% of full load.
+
+An earlier start of this sign-off was stopped: a ``make integration-tables``
+call given only ``FLOW_OUT=build/mend/flow`` began to rebuild the run's
+synthesis and floorplan from the frozen sources at 13:14. ``make mend`` then
+wrote both again from the mended sources, and the next stage's content stamp
+(``2_pdn``) did not change, so they are the run's own again. The sign-off above
+started after that.
+
+.. table:: Release 1.2 (run r14) and release 1.2.1 (run m5)
+
+   ==============================================  ===================  ===================
+   figure                                          r14                  m5
+   ==============================================  ===================  ===================
+   cells synthesized                               60,630               61,058
+   setup slack at SS, function mode (sign-off)     +2.2 ps              +1.3 ps
+   hold slack at FF (sign-off)                     +2.7 ps              +1.0 ps
+   port skew at FF, core clock (limit 47.06 ps)    42.7 ps              46.4 ps
+   clock slew at TT (limit 60 ps)                  57.2 ps              59.2 ps
+   clock skew, SS / FF (limit 80 ps)               56.8 / 69.3 ps       78.9 / 71.1 ps
+   insertion, SS / FF (limit 350 ps)               313.1 / 228.1 ps     343.9 / 236.2 ps
+   port-register spread, SS / FF                   11.2 / 15.3 ps       18.3 / 19.7 ps
+   hold buffers, SLVT share                        2.1%, 8.7%           2.8%, 9.8%
+   idle power, share of full load                  14.3%                14.1%
+   power (sign-off workload)                       40.77 mW             40.91 mW
+   cell area                                       9,620.4 um2          9,724.3 um2
+   IR drop                                         1.95%                1.95%
+   routing and DRC markers                         0                    6 and 4
+   ==============================================  ===================  ===================
+
+Every margin of run m5 is thinner than release 1.2's, several to about 1 ps:
+setup, hold, port skew (0.7 ps), clock slew (0.8 ps) and SS skew (1.1 ps).
+``make release`` was not run for release 1.2.1, and neither were the two extra
+DRC window draws.

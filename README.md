@@ -12,33 +12,33 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run r14, release 1.2, built at commit a6134df](runs/img/routed_r14_a6134df.png)
+![Routed layout, run m5, release 1.2.1, scripts at commit d8a9a1c](runs/img/routed_m5_d8a9a1c.png)
 
-Routed and filled layout of run r14, release 1.2: eight pilot banks in facing
+Routed and filled layout of run m5, release 1.2.1: eight pilot banks in facing
 pairs on the west, estimator in the middle band, EESM tables and control to
-the east, the M8/M9 supply mesh hatched.
+the east, the M8/M9 supply mesh hatched. Release 1.2's layout (run r14) is
+`runs/img/routed_r14_a6134df.png`.
 
-**Status: SIGNOFF PASS, release 1.2.** Release 1.2 is commit `468a093` with
-the database of run r14. That database was built by one `make signoff` from an
-empty build folder on a clean checkout of `a6134df`, which has the same inputs
-for every flow stage and hand-off view as `468a093`; its sign-off step
-(`signoff run --record`) ended `SIGNOFF PASS lory_bfd: 28 passed` and wrote
-`runs/signoff.csv`. `make release` on a clean checkout of `468a093`, with a
-copy of that build's flow folder, ended `SIGNOFF PASS lory_bfd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` under the release bars,
-with `signoff/pending` empty, and our own checks ended `own checks: 15
-passed, 0 open, 0 failed`, with status 0 (as did those of r14's `make
-signoff`). `make release` ran no stage but the edit stage,
-whose output kept an old file time; that rerun wrote the same database and no
-later stage ran (record "Release 1.2, run r14"). The figures below are from commit `468a093` and run
-r14.
+**Status: release 1.2 is signed off; release 1.2.1 is not.** Figures in
+this file are from commit `d8a9a1c` (runs m5 and r16) unless named otherwise.
 
-**Release 1.3 is not signed off.** It adds the candidate-quality threshold
-`CAND_MIN` as an engineering change on release 1.2's final database (section
-"Release 1.3"). Its database, run r15's change stages, passes the change's
-sign-off checks except `routing` and `drc`, which find 204
-and 48 corner and end-of-line spacing markers between the change's new wires
-and held wires; both misses are listed in `signoff/pending`, and `make
-release` has not been run on release 1.3.
+Release 1.2.1 (section "Release 1.2.1") mends three RTL defects of release
+1.2 and is laid out by `make mend` in a run of its own, run m5. Its sign-off,
+`signoff run signoff/lory_bfd_mend.toml --record` in a run of its own, ended
+`SIGNOFF FAIL lory_bfd_mend (not signed off): 26 passed; failed: routing,
+drc`: 6 corner-spacing markers of the routing check and 4 corner-to-corner
+markers of the kit's DRC deck, all beside the two clock gates that the run's
+own edit resized on the routed database, listed in `signoff/pending`. Every
+other check passes, equiv, rtl, bench, gatesim, lvs, slack and clocks among
+them, and our own checks end `own checks: 16 passed, 0 open, 0 failed`.
+`make release` has not been run for release 1.2.1.
+
+Release 1.2 is commit `468a093` with the database of run r14, signed off by
+`make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
+run r14"). `make` at this commit still builds it: run r16, `make gds handoff`
+from an empty build folder at `29feb80`, wrote every database byte for byte
+equal to r14's, and the block's stage inputs have not changed since. The frozen sources (`rtl/`, `tb/`, `model/`, the locked
+vectors) are release 1.2's.
 
 Release 1.1 stays available: it is commit `44d3d3b` with the database of run
 r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
@@ -47,8 +47,12 @@ r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
 ## Targets and results
 
 Figures from run r14, release 1.2 (record "Release 1.2, run r14" in `runs/`),
-except where named otherwise. Release 1.1's figures (run r11) are in the
-section "Release 1.2" beside them.
+except where named otherwise. Release 1.2.1's run m5 is compared with them in
+record "Release 1.2.1, runs m1 to m5"; it meets every limit of this table but
+routing and DRC, most with thinner margins (setup +1.3 ps, hold +1.0 ps, port
+skew 46.4 of 47.06 ps, clock slew 59.2 of 60 ps, SS skew 78.9 of 80 ps,
+insertion 343.9 of 350 ps). Release 1.1's figures (run r11) are in the section
+"Release 1.2" beside them.
 
 | target | limit | measured |
 |---|---|---|
@@ -106,7 +110,35 @@ run r14. Of release 1.2's own targets (section "Release 1.2"), the hold cells,
 clock power, cell area and count, and the routed database without a full
 reroute are met.
 
+Release 1.2.1: closed are the three mends (`mend/rtl.patch`), the change's
+testbench and model with a failing-before, passing-after part for each defect
+and the frozen checks that the mends change named in the record, the
+acknowledge check of the bridge (`make mend-bridge-check`, in CI), the
+specification's and interface's account of the mended design, and run m5's
+layout with 26 sign-off checks and all 16 own checks passing.
+
 Open:
+
+- Release 1.2.1's sign-off fails `routing` (6 corner-spacing markers on M2
+  and M3) and `drc` (4 corner-to-corner markers, M2.S.6 and M3.S.6), all
+  between wires that `mend/gate_size.tcl` routed again and wires that it held
+  (record "Release 1.2.1, runs m1 to m5"). One attempt was made. Not tried:
+  rerouting the nets that the markers name with the rest held, and sizing the
+  two gates in the clock stage before the route. `make release` and the two
+  extra DRC window draws were not run for it, and neither were seeded mutant
+  draws on the mended design (the default draw: 29 of 30, 20 of 20).
+- Run m5's margins are thin: setup +1.3 ps, hold +1.0 ps, port skew 46.4 of
+  47.06 ps, clock slew 59.2 of 60 ps, skew at SS 78.9 of 80 ps.
+- The run's own edits are specific to its database: `gate_size.tcl` names the
+  two gates it resizes, and `port_clock.tcl` measures the scan chain ends
+  against the mean of all core flops, not against the port registers that
+  sign-off holds, since the flow's clock stage balances only the pilot and
+  report ports' registers and not the scan ports'.
+- In the mended testbench a withdrawal that arrives exactly in the bridge's
+  `EXECUTE` state is not reached, and the sweeps that cut a fabric reset
+  between the datapath's take and acknowledge were placed at one lane.
+- The candidate-threshold change is deferred (section "Candidate-threshold
+  change (deferred)").
 
 - Idle power meets release 1.2's 1.9 mW but not its 13% of full load:
   1.81 mW, 14.3% of 12.7 mW on r14. The share rose while the figure fell because full-load
