@@ -31,7 +31,8 @@ markers of the kit's DRC deck, all beside the two clock gates that the run's
 own edit resized on the routed database, listed in `signoff/pending`. Every
 other check passes, equiv, rtl, bench, gatesim, lvs, slack and clocks among
 them, and our own checks end `own checks: 16 passed, 0 open, 0 failed`.
-`make release` has not been run for release 1.2.1.
+`make release` has not been run for release 1.2.1. `make ci` passed on a
+clean clone of `b5244b4` with an empty `HOME`.
 
 Release 1.2 is commit `468a093` with the database of run r14, signed off by
 `make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
