@@ -32,15 +32,19 @@ floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/
 pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
 place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
+# A run may name edits of its own on the clock stage's database, after the
+# tree and before the shift-mode sessions (CTS_SCRIPTS)
+CTS_SCRIPTS ?=
 cts_inputs := $(FLOW_OUT)/3_place.odb $(openroad_common) flow/scan.tcl flow/cts.tcl flow/lory_bfd/clock.tcl \
-  flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc
+  flow/clock_balance.tcl flow/clock_edits.tcl flow/shift_cross.tcl flow/shift_hold.tcl constraints/lory_bfd_shift.sdc \
+  $(CTS_SCRIPTS)
 global_route_inputs := $(FLOW_OUT)/4_cts.odb $(openroad_common) flow/global_route.tcl flow/lory_bfd/clock.tcl
 route_inputs := $(FLOW_OUT)/5_global.odb $(openroad_common) flow/route.tcl flow/lory_bfd/clock.tcl
 # A run may name edits of its own on the routed database (EDIT_SCRIPTS),
 EDIT_SCRIPTS ?=
 edit_inputs := $(FLOW_OUT)/5_route.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
   flow/clock_edits.tcl flow/eco_edit.tcl flow/lory_bfd/eco.tcl flow/lory_bfd/clock.tcl constraints/lory_bfd_shift.sdc \
-  $(if $(EDIT_SCRIPTS),$(EDIT_SCRIPTS) eco/eco_route.tcl)
+  $(if $(EDIT_SCRIPTS),$(EDIT_SCRIPTS) eco/eco_route.tcl eco/eco_corner_check.tcl)
 # and sessions of its own after the flavour pass (ECO_SCRIPTS)
 ECO_SCRIPTS ?=
 eco_inputs := $(FLOW_OUT)/5_edit.odb $(openroad_common) flow/extract.tcl flow/eco_common.tcl flow/eco_shift.tcl \
@@ -93,6 +97,8 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
 
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	for script in $(CTS_SCRIPTS); do \
+	  $(OPENROAD) $$script 2>&1 | tee $(LOGS)/4_cts_$$(basename $$script .tcl).log || exit 1; done
 	$(OPENROAD) flow/shift_cross.tcl 2>&1 | tee $(LOGS)/4_shift_cross.log
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_shift_hold.log
 
@@ -193,7 +199,8 @@ MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
 mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
-  EDIT_SCRIPTS="mend/sync_clock.tcl mend/gate_size.tcl" ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
+  CTS_SCRIPTS=mend/gate_size_cts.tcl EDIT_SCRIPTS="mend/sync_clock.tcl mend/corner_guard.tcl" \
+  ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
 
 .PHONY: mend-sources mend-cases mend mend-place
 mend-sources: $(MEND_SRC)/applied

@@ -286,6 +286,7 @@ proc eco_route_held {nets drc_report options {new_cells {}}} {
     set held [lsearch -all -inline -not -exact $held $net]
   }
   incr rerouted [llength $over]
+  set ::eco_rerouted_nets [concat $nets $over]
   puts "eco_route: [llength $held] nets held, [llength $over] over the new cells rerouted as well"
 
   set start [clock seconds]
@@ -307,6 +308,98 @@ proc eco_route_held {nets drc_report options {new_cells {}}} {
   puts [format "eco_route: %d nets rerouted, %d nets with a new or changed wire, %d without a wire, %d markers, %.1f min" \
     $rerouted $changed $unwired $markers $minutes]
   return [list $rerouted $markers $minutes $changed $unwired]
+}
+
+# Corner spacing against held nets
+# The router keeps its new wires to corner spacing against wires of its own
+# nets, but not against the held nets, which it reads as special wiring: the
+# clock gate resize of run m5 left 6 corner spacing markers, each between a
+# rerouted net and a held one. The router's checker finds them on a block read
+# afresh, over the rerouted nets' wires. Run after a detailed route in the
+# same session, it reads the router's own copy, with the held nets still
+# special, and found none; run before one, the route started from that copy
+# and began with 241,000 violations. So the check has a session of its own
+# (eco_corner_check.tcl), which neither routes nor saves. Routing the nets on
+# both sides of m5's markers again, with the rest held, left 6 markers on new
+# neighbours, so a held route is only checked here, not mended.
+proc eco_corner_nets {names report_file} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_corner_nets: no net $name"
+    }
+    lappend nets $net
+  }
+  set xl {}
+  set yl {}
+  set xh {}
+  set yh {}
+  # The window spans the nets' route guides and pins, which hold their wires
+  # (a wire's own box is not readable from Tcl)
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "eco_corner_nets: net [$net getName] has no wire"
+    }
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    lappend boxes [$net getTermBBox]
+    foreach box $boxes {
+      lappend xl [$box xMin]
+      lappend yl [$box yMin]
+      lappend xh [$box xMax]
+      lappend yh [$box yMax]
+    }
+  }
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set window [list [expr {[tcl::mathfunc::min {*}$xl] - $margin}] [expr {[tcl::mathfunc::min {*}$yl] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xh] + $margin}] [expr {[tcl::mathfunc::max {*}$yh] + $margin}]]
+  file delete $report_file
+  drt::check_drc -box $window -output_file $report_file -marker_name eco_corner
+  odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_corner]
+  if {![file exists $report_file]} {
+    error "eco_corner_nets: the checker wrote no report"
+  }
+
+  # Each marker is a 'violation type' line, then its sources and its box
+  set found {}
+  set markers 0
+  set handle [open $report_file]
+  set type ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      if {$type ne "Corner Spacing"} {
+        continue
+      }
+      set marker_nets {}
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend marker_nets $name
+        }
+      }
+      set ours 0
+      foreach name $marker_nets {
+        if {$name in $names} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        incr markers
+        lappend found {*}$marker_nets
+      }
+    } elseif {![regexp {^\s*bbox = } $line] && [string trim $line] ne ""} {
+      close $handle
+      error "eco_corner_nets: unread line in $report_file: $line"
+    }
+  }
+  close $handle
+  set found [lsort -unique $found]
+  puts [format "eco_corner_nets: %d corner spacing markers on %d rerouted nets, %d nets on them" \
+    $markers [llength $nets] [llength $found]]
+  return [list $markers $found]
 }
 
 # Fill

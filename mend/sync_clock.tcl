@@ -13,6 +13,7 @@ load_stage 5_edit
 source flow/lory_bfd/clock.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layers
 set block [ord::get_db_block]
+file delete [file join $report_dir 5_edit_sync_nets.txt]
 set report [open [file join $report_dir 5_edit_sync.txt] w]
 puts $report "5_edit: synchronizer first stages moved to their partner's clock net"
 
@@ -49,6 +50,12 @@ if {[llength $changed]} {
     [list -droute_end_iter 24 -drc_report_iter_step 1]] rerouted markers minutes wires_changed unwired
   puts $report [format "%d nets rerouted, %d with a new or changed wire, %d markers, %.1f min" \
     $rerouted $wires_changed $markers $minutes]
+  # The rerouted nets, for the corner spacing check (mend/corner_guard.tcl)
+  set handle [open [file join $report_dir 5_edit_sync_nets.txt] w]
+  foreach net $::eco_rerouted_nets {
+    puts $handle [$net getName]
+  }
+  close $handle
   if {$markers} {
     lappend faults "the route of the moved clock pins left $markers markers"
   }
