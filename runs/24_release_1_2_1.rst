@@ -1,4 +1,4 @@
-Release 1.2.1, runs m1 to m5
+Release 1.2.1, runs m1 to m8
 ============================
 
 Release 1.2.1 is release 1.2 with three RTL defects mended. The frozen
@@ -228,9 +228,7 @@ wider cells) and a held neighbour. That is the cause already shown for the
 candidate-threshold change (record "Release 1.3 change on run r14"): the router
 does not hold its new wires to corner spacing against held special wiring. Run
 m2, whose only held-route edit was one clock net, passed both checks. The
-misses are listed in ``signoff/pending``; one attempt was made. Rerouting the
-nets that the markers name, with the rest held, and moving the fix into the
-clock stage, where the gates would be sized before the route, were not tried.
+misses were listed in ``signoff/pending`` until run m6 (below) removed them.
 
 The other 26 checks passed, among them equiv and rtl (against the mended RTL),
 bench (16 items, twelve runs), gatesim, lvs, crossings, slack and clocks.
@@ -248,28 +246,139 @@ wrote both again from the mended sources, and the next stage's content stamp
 (``2_pdn``) did not change, so they are the run's own again. The sign-off above
 started after that.
 
-.. table:: Release 1.2 (run r14) and release 1.2.1 (run m5)
+Corner spacing after the gate resize
+------------------------------------
 
-   ==============================================  ===================  ===================
-   figure                                          r14                  m5
-   ==============================================  ===================  ===================
-   cells synthesized                               60,630               61,058
-   setup slack at SS, function mode (sign-off)     +2.2 ps              +1.3 ps
-   hold slack at FF (sign-off)                     +2.7 ps              +1.0 ps
-   port skew at FF, core clock (limit 47.06 ps)    42.7 ps              46.4 ps
-   clock slew at TT (limit 60 ps)                  57.2 ps              59.2 ps
-   clock skew, SS / FF (limit 80 ps)               56.8 / 69.3 ps       78.9 / 71.1 ps
-   insertion, SS / FF (limit 350 ps)               313.1 / 228.1 ps     343.9 / 236.2 ps
-   port-register spread, SS / FF                   11.2 / 15.3 ps       18.3 / 19.7 ps
-   hold buffers, SLVT share                        2.1%, 8.7%           2.8%, 9.8%
-   idle power, share of full load                  14.3%                14.1%
-   power (sign-off workload)                       40.77 mW             40.91 mW
-   cell area                                       9,620.4 um2          9,724.3 um2
-   IR drop                                         1.95%                1.95%
-   routing and DRC markers                         0                    6 and 4
-   ==============================================  ===================  ===================
+The router's own checker (``drt::check_drc``) finds run m5's six markers on
+the routed database when the block is read afresh and the check runs over
+the nets that ``gate_size.tcl`` routed again: ``eco/eco_corner_check.tcl`` on
+m5's edit database reported ``markers 6`` on the ten nets that sign-off named.
+Run in the same session after a detailed route, the same check found none,
+since it reads the router's own copy with the held nets still special; run
+before one, the route then began with 241,000 violations and was stopped.
 
-Every margin of run m5 is thinner than release 1.2's, several to about 1 ps:
-setup, hold, port skew (0.7 ps), clock slew (0.8 ps) and SS skew (1.1 ps).
-``make release`` was not run for release 1.2.1, and neither were the two extra
-DRC window draws.
+A trial on a copy of m5's edit database routed those ten nets again with
+every other net held (a script not kept: the held route of
+``eco/eco_route.tcl`` on the named nets): 0 router markers, 1.6 minutes. The
+check, read afresh, then found 6 markers again, on new neighbours
+(``_003699_``, ``_004590_``, ``_012649_``, ``_029763_``, ``net5622``,
+``net5861``). A held route does not converge on corner spacing, so the resize
+moved out of the routed database.
+
+``mend/corner_guard.tcl`` keeps the check in the edit stage: it runs it over
+the nets that ``sync_clock.tcl`` routes again and stops the stage on any
+marker. Given m5's edit database and the ten nets, it stopped with "6 corner
+spacing markers on the rerouted nets".
+
+Run m6
+------
+
+Run m6 (``1a3e67e``, 14:38 to 16:43, ``make mend`` on run m5's folder) makes
+the two gates ICGx5 in the clock stage instead: ``mend/gate_size_cts.tcl``,
+named in the Makefile's ``CTS_SCRIPTS`` (empty for release 1.2, whose clock
+stage inputs and database are unchanged), runs after the tree is built and
+before the shift-mode sessions, with the same gates, flavours and
+legalization (every other cell locked; both gates landed where m5's did). The
+block's own global and detailed routes then wire them: global route 0
+overflow and 177 hold buffers, detailed route 16,265 violations after the
+first iteration and 0 at the end (84 minutes). The edit stage kept only
+``sync_clock.tcl`` (1 net routed again with the rest held), and the guard found
+no corner spacing marker on it. The flavour pass closed setup (-9.5 ps on two
+endpoints before it) and left no hold miss; the chain-end swaps found no scan
+chain end outside their band and swapped nothing.
+
+Its sign-off (``make mend-signoff``: ``--record`` in a run of its own, and
+our own checks) ended ``SIGNOFF FAIL lory_bfd_mend (not signed off): 26
+passed; failed: routing, drc``, where both failures were only "nothing fails
+under the pending row ... remove the row": the routing check and the DRC
+deck found no marker. The rows were removed. Setup +8.3 ps at SS, hold
++0.16 ps at FF (function and shift mode alike, a scan input at
+``u_front.u_ingress.port_data[31]_reg``), port skew at FF 36.3 ps (limit
+47.06), clock slew 59.1 ps (limit 60), power 40.83 mW, cell area 9,713.6 um2.
+
+Our own checks ended ``own checks: 14 passed, 0 open, 2 failed``:
+
+.. table:: Own clock report on run m6's final database and extraction
+
+   =========================  ==============  ==============  =======
+   figure                     SS              FF              limit
+   =========================  ==============  ==============  =======
+   skew, flops and SRAM pins  86.8 ps         71.4 ps         80 ps
+   insertion                  358.0 ps        235.4 ps        350 ps
+   port-register spread       19.5 ps         21.1 ps         25 ps
+   hold buffers               2.8%            2.8%            10%
+   SLVT share                 9.5%            9.5%            35%
+   =========================  ==============  ==============  =======
+
+Idle power is 14.0% of full load, and the abstract's outline and 325 pins
+equal run r16's. The latest sink at SS is
+``u_front.u_pilot_buffer.wb_data[850]_reg`` behind ``clock_gate_10``, a third
+ICGx2 of the pilot banks' branch, 30 um from the one buffer it drives at
+placement. Its output net routed as 156 um in m6 (120 um on M5, 36 um on M6)
+against 30 um in m5, so the gate drove 19.4 fF with a 113 ps output slew
+(6.3 fF and 38.6 ps in m5), and the path to that flop came 56 ps later than
+in m5 (358.0 against 301.9 ps). ``clock_gate_11``'s net is about 156 um long
+in both runs. Why these clock nets, with their non-default rule, take such
+detours in one route and not in another was not found.
+
+Run m7
+------
+
+Run m7 (``1a3e67e``): run m5's folder, copied to a checkout of its own, with
+the edit stage's resize left out (``EDIT_SCRIPTS="mend/sync_clock.tcl
+mend/corner_guard.tcl"``, the same ``ECO_SCRIPTS``), so only the edit, ECO,
+final, GDS and hand-off stages ran again on m5's routed database. The guard
+found no marker on the one rerouted net. Its sign-off (not ``--record``, in
+its own output folder; the lock comparison was not applicable there, since
+the checkout lay outside the project's folder) passed every check but
+``routing`` and ``drc``, which failed only because the pending rows for m5's
+markers had nothing under them: no routing or DRC marker. Setup +1.4 ps, hold
++0.09 ps, port skew at FF 42.9 ps (limit 47.06), clock slew 59.2 ps. The own
+clock report at SS failed as run m2's did: skew 91.9 ps (limit 80) and
+insertion 363.1 ps (limit 350), at the write buffer's data flops behind the
+two ICGx2 gates. Run m7 is not the release.
+
+Sign-off of run m6
+------------------
+
+With the pending rows removed, ``make mend-release`` (sign-off under the
+release bars with its figures held to the committed ``runs/signoff.csv``, then
+our own checks) on run m6's database ended::
+
+   PASS  routing      5 of 5 items passed, 880 s
+   PASS  drc          3 of 3 items passed, 1651 s
+           note: the deck ran on 65 of the die's 325 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1905 s
+   SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Coverage is 98.8% of lines and 98.7% of branches, and the default mutant draw
+caught 29 of 30 and 20 of 20 in control logic, the survivor the same
+write-buffer mutant as before. The own checks gave the same figures as after
+the ``--record`` run (``own checks: 14 passed, 0 open, 2 failed``, the SS skew
+and insertion above).
+
+.. table:: Release 1.2 (run r14) and release 1.2.1 (runs m5 and m6)
+
+   ==============================================  ===================  ===================  ===================
+   figure                                          r14                  m5                   m6
+   ==============================================  ===================  ===================  ===================
+   cells synthesized                               60,630               61,058               61,058
+   setup slack at SS, function mode (sign-off)     +2.2 ps              +1.3 ps              +8.3 ps
+   hold slack at FF (sign-off)                     +2.7 ps              +1.0 ps              +0.16 ps
+   port skew at FF, core clock (limit 47.06 ps)    42.7 ps              46.4 ps              36.3 ps
+   clock slew at TT (limit 60 ps)                  57.2 ps              59.2 ps              59.1 ps
+   clock skew, SS / FF (limit 80 ps)               56.8 / 69.3 ps       78.9 / 71.1 ps       86.8 / 71.4 ps
+   insertion, SS / FF (limit 350 ps)               313.1 / 228.1 ps     343.9 / 236.2 ps     358.0 / 235.4 ps
+   port-register spread, SS / FF                   11.2 / 15.3 ps       18.3 / 19.7 ps       19.5 / 21.1 ps
+   hold buffers, SLVT share                        2.1%, 8.7%           2.8%, 9.8%           2.8%, 9.5%
+   idle power, share of full load                  14.3%                14.1%                14.0%
+   power (sign-off workload)                       40.77 mW             40.91 mW             40.83 mW
+   cell area                                       9,620.4 um2          9,724.3 um2          9,713.6 um2
+   IR drop                                         1.95%                1.95%                1.95%
+   routing and DRC markers                         0                    6 and 4              0
+   ==============================================  ===================  ===================  ===================
+
+Run m6 is the release: it passes sign-off, where m5 did not, and misses our
+own SS skew and insertion limits by 6.8 and 8.0 ps, where m5 met them. Its
+hold margin is 0.16 ps. The two extra DRC window draws and seeded mutant
+draws are given below where they were run.

@@ -65,10 +65,12 @@ Records of the runs that decided something are beside this file.
    n10   (study)    route      n/a         n/a       n/a       n/a       0         1      40 nets rerouted           Incremental route on the final database
    r15   c012259    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.3 change on run r14
    v5    87ddf90    change     +2.2        0         +2.6      n/a       204       1      +197 cells, 635 nets       Release 1.3 change on run r14
-   r16   29feb80    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2.1, runs m1 to m5
-   m1    29feb80    eco        met         0         -17.3     0         n/a       1      n/a                        Release 1.2.1, runs m1 to m5
-   m2    2bac747    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m5
-   m5    d8a9a1c    final      +1.3        0         +1.0      0         6         1      9,724 / 29,847             Release 1.2.1, runs m1 to m5
+   r16   29feb80    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2.1, runs m1 to m8
+   m1    29feb80    eco        met         0         -17.3     0         n/a       1      n/a                        Release 1.2.1, runs m1 to m8
+   m2    2bac747    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
+   m5    d8a9a1c    final      +1.3        0         +1.0      0         6         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
+   m6    1a3e67e    final      +8.3        0         +0.2      0         0         1      9,714 / 29,847             Release 1.2.1, runs m1 to m8
+   m7    1a3e67e    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -202,7 +204,9 @@ on run r14").
 
 Run r16 is release 1.2 built again from an empty folder beside the mended
 runs; its databases equal r14's byte for byte, so its figures are r14's. Runs
-m1 to m5 are release 1.2.1's layout runs: m1's hold is the flow's own view
-after the flavour pass, m2's and m5's figures are their sign-off's, and m5's
-DRC column counts the routing check's markers. Runs m3 and m4 stopped on
-their clock figures and hold and have no row.
+m1 to m8 are release 1.2.1's layout runs: m1's hold is the flow's own view
+after the flavour pass, the other rows' figures are their sign-off's, and
+the DRC column counts the routing check's markers. Runs m3 and m4 stopped on
+their clock figures and hold and have no row. Run m7 ran in a checkout of its
+own on a copy of m5's folder, and its sign-off did not write
+``runs/signoff.csv``.

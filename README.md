@@ -12,27 +12,31 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run m5, release 1.2.1, scripts at commit d8a9a1c](runs/img/routed_m5_d8a9a1c.png)
+![Routed layout, run m6, release 1.2.1, scripts at commit 1a3e67e](runs/img/routed_m6_1a3e67e.png)
 
-Routed and filled layout of run m5, release 1.2.1: eight pilot banks in facing
+Routed and filled layout of run m6, release 1.2.1: eight pilot banks in facing
 pairs on the west, estimator in the middle band, EESM tables and control to
 the east, the M8/M9 supply mesh hatched. Release 1.2's layout (run r14) is
 `runs/img/routed_r14_a6134df.png`.
 
-**Status: release 1.2 is signed off; release 1.2.1 is not.** Figures in
-this file are from commit `d8a9a1c` (runs m5 and r16) unless named otherwise.
+**Status: releases 1.2 and 1.2.1 are signed off; release 1.2.1 misses two
+of our own clock targets at SS.** Figures in this file are from commit
+`1a3e67e` (runs m6 and r16) unless named otherwise.
 
 Release 1.2.1 (section "Release 1.2.1") mends three RTL defects of release
-1.2 and is laid out by `make mend` in a run of its own, run m5. Its sign-off,
-`signoff run signoff/lory_bfd_mend.toml --record` in a run of its own, ended
-`SIGNOFF FAIL lory_bfd_mend (not signed off): 26 passed; failed: routing,
-drc`: 6 corner-spacing markers of the routing check and 4 corner-to-corner
-markers of the kit's DRC deck, all beside the two clock gates that the run's
-own edit resized on the routed database, listed in `signoff/pending`. Every
-other check passes, equiv, rtl, bench, gatesim, lvs, slack and clocks among
-them, and our own checks end `own checks: 16 passed, 0 open, 0 failed`.
-`make release` has not been run for release 1.2.1. `make ci` passed on a
-clean clone of `b5244b4` with an empty `HOME`.
+1.2 and is laid out by `make mend` in a run of its own, run m6. `make
+mend-release` (sign-off under the release bars, and our own checks) on it
+ended `SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, with `signoff/pending` empty; its
+`--record` run before that wrote `runs/signoff.csv`. Our own checks end
+`own checks: 14 passed, 0 open, 2 failed`: clock skew at SS is 86.8 ps
+against 80 and insertion at SS 358.0 ps against 350, both at the write
+buffer's flops behind one clock gate whose routed wire detours (record
+"Release 1.2.1, runs m1 to m8"). Run m5 before it met those two but failed
+sign-off's routing and DRC checks beside two clock gates resized on the routed
+database; run m6 resizes them in the clock stage instead. `make ci` passed
+on a clean clone of `b5244b4` with an empty `HOME`; it has not been run on
+this commit.
 
 Release 1.2 is commit `468a093` with the database of run r14, signed off by
 `make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
@@ -48,12 +52,12 @@ r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
 ## Targets and results
 
 Figures from run r14, release 1.2 (record "Release 1.2, run r14" in `runs/`),
-except where named otherwise. Release 1.2.1's run m5 is compared with them in
-record "Release 1.2.1, runs m1 to m5"; it meets every limit of this table but
-routing and DRC, most with thinner margins (setup +1.3 ps, hold +1.0 ps, port
-skew 46.4 of 47.06 ps, clock slew 59.2 of 60 ps, SS skew 78.9 of 80 ps,
-insertion 343.9 of 350 ps). Release 1.1's figures (run r11) are in the section
-"Release 1.2" beside them.
+except where named otherwise. Release 1.2.1's run m6 is compared with them in
+record "Release 1.2.1, runs m1 to m8"; it meets every limit of this table but
+clock skew and insertion at SS (86.8 ps of 80, 358.0 ps of 350), with
+thinner margins in places (setup +8.3 ps, hold +0.16 ps, port skew 36.3 of
+47.06 ps, clock slew 59.1 of 60 ps, idle power 14.0% of 15%). Release 1.1's
+figures (run r11) are in the section "Release 1.2" beside them.
 
 | target | limit | measured |
 |---|---|---|
@@ -115,26 +119,40 @@ Release 1.2.1: closed are the three mends (`mend/rtl.patch`), the change's
 testbench and model with a failing-before, passing-after part for each defect
 and the frozen checks that the mends change named in the record, the
 acknowledge check of the bridge (`make mend-bridge-check`, in CI), the
-specification's and interface's account of the mended design, and run m5's
-layout with 26 sign-off checks and all 16 own checks passing.
+specification's and interface's account of the mended design, and run m6's
+layout, signed off by `make mend-release` (`SIGNOFF PASS lory_bfd_mend: 29
+passed`) with `signoff/pending` empty.
 
 Open:
 
-- Release 1.2.1's sign-off fails `routing` (6 corner-spacing markers on M2
-  and M3) and `drc` (4 corner-to-corner markers, M2.S.6 and M3.S.6), all
-  between wires that `mend/gate_size.tcl` routed again and wires that it held
-  (record "Release 1.2.1, runs m1 to m5"). One attempt was made. Not tried:
-  rerouting the nets that the markers name with the rest held, and sizing the
-  two gates in the clock stage before the route. `make release` and the two
-  extra DRC window draws were not run for it, and neither were seeded mutant
-  draws on the mended design (the default draw: 29 of 30, 20 of 20).
-- Run m5's margins are thin: setup +1.3 ps, hold +1.0 ps, port skew 46.4 of
-  47.06 ps, clock slew 59.2 of 60 ps, skew at SS 78.9 of 80 ps.
-- The run's own edits are specific to its database: `gate_size.tcl` names the
-  two gates it resizes, and `port_clock.tcl` measures the scan chain ends
+- Release 1.2.1 misses two of our own clock targets at SS on run m6: skew
+  86.8 ps (limit 80) and insertion 358.0 ps (limit 350); both pass at FF
+  (71.4 and 235.4 ps), and `scripts/own_checks.sh` ends `own checks: 14
+  passed, 0 open, 2 failed`. The latest sinks are write-buffer flops behind
+  `clock_gate_10`, an ICGx2 whose 30 um output net the global router sent
+  through a detour to 156 um; in run m5 the same net routed straight and
+  two other gates of that branch were the late ones. `clock_gate_11`'s net
+  takes the same kind of detour in every run, down over the pilot banks on
+  M5 and M6. Run m8, with `clock_gate_10` resized in the clock stage too, is
+  described in the record; why the router detours these nets, which carry
+  the clock's non-default rule, was not found.
+- `make release` (both designs in one run) was not run on this commit;
+  `make mend-release` was, and release 1.2's own `make release` passed at
+  `468a093`. Seeded mutant draws on the mended design were not run (the
+  default draw: 29 of 30, 20 of 20).
+- Run m6's hold margin is 0.16 ps at FF (a scan input of the ingress port
+  registers, function and shift mode alike); setup is +8.3 ps and clock slew
+  59.1 of 60 ps.
+- The run's own edits are specific to its database: `gate_size_cts.tcl` names
+  the gates it resizes, and `port_clock.tcl` measures the scan chain ends
   against the mean of all core flops, not against the port registers that
   sign-off holds, since the flow's clock stage balances only the pilot and
   report ports' registers and not the scan ports'.
+- A route of a few nets with every other net held (`eco/eco_route.tcl`)
+  leaves corner-spacing markers against the held wires, which the router
+  does not see (record "Release 1.2.1, runs m1 to m8"). The edit stage's one
+  such route is checked by `mend/corner_guard.tcl`; the procedure is not fit
+  for larger edits.
 - In the mended testbench a withdrawal that arrives exactly in the bridge's
   `EXECUTE` state is not reached, and the sweeps that cut a fabric reset
   between the datapath's take and acknowledge were placed at one lane.
@@ -248,18 +266,20 @@ r14's database and the locked testbench and vectors still pass on it. The
 mends are patches in `mend/` (`rtl.patch`, `tb.patch`, `model.patch`) that
 `make mend-sources` applies to a copy under `build/mend/src`, and `make mend`
 lays the mended RTL out from synthesis with the block's own flow in a folder
-of its own (`build/mend/flow`, hand-off views in its `handoff` folder). Three
-edits of the run's own, in `mend/`, close it on the routed database:
-`sync_clock.tcl` puts the core reset synchronizer's two stages on one clock
-driver, `gate_size.tcl` makes two weak clock gates of the pilot banks' branch
-ICGx5, and `port_clock.tcl` with `port_clock_timing.tcl` speeds the clock path
-of the scan chain head at `scan_in[4]` by flavour. Its sign-off configuration
+of its own (`build/mend/flow`, hand-off views in its `handoff` folder). Edits
+of the run's own, in `mend/`, close it: in the clock stage, before any route,
+`gate_size_cts.tcl` makes two weak clock gates of the pilot banks' branch
+ICGx5; on the routed database `sync_clock.tcl` puts the core reset
+synchronizer's two stages on one clock driver and `corner_guard.tcl` checks
+the net it routes again for corner spacing, and after the flavour pass
+`port_clock.tcl` with `port_clock_timing.tcl` speed the clock path of a scan
+chain end that arrives late, by flavour. Its sign-off configuration
 is `signoff/lory_bfd_mend.toml`, with the same locked limits and a bench of
 twelve runs in which the four runs whose expectations the mends change
 (`failure`, `ranking`, `reset_fabric`, `hazards`) are replaced by their
-`mend_` versions. Record "Release 1.2.1, runs m1 to m5" gives
+`mend_` versions. Record "Release 1.2.1, runs m1 to m8" gives
 the tests that fail on the frozen RTL and pass on the mended one, the frozen
-checks that the mends change, and runs m1 to m5.
+checks that the mends change, and runs m1 to m8.
 
 ## Candidate-threshold change (deferred)
 
@@ -406,8 +426,8 @@ views), `make mend-bridge-check`, `make mend-signoff` and `make mend-release`
 (its sign-off and own checks alone); `make signoff` and `make release` run
 both the block and the mended run. The flow's make targets run a build of
 other sources only with the variables that `make mend` passes (`FLOW_OUT`,
-`FLOW_SETUP`, `RTL_DIR`, `EDIT_SCRIPTS`, `ECO_SCRIPTS`); given `FLOW_OUT`
-alone, they rebuild that folder from `rtl/`.
+`FLOW_SETUP`, `RTL_DIR`, `CTS_SCRIPTS`, `EDIT_SCRIPTS`, `ECO_SCRIPTS`); given
+`FLOW_OUT` alone, they rebuild that folder from `rtl/`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files, and a stage reruns when the content of its inputs changes.
@@ -424,7 +444,7 @@ committed files, and a stage reruns when the content of its inputs changes.
 | `flow/` | Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configurations (the block, the mended run) and the locked limits |
-| `mend/` | release 1.2.1: patches of the RTL, testbench and model, the run's settings, its design description and its edits on the routed database |
-| `eco/` | the deferred candidate-threshold change and its incremental-route procedures, outside the build |
+| `mend/` | release 1.2.1: patches of the RTL, testbench and model, the run's settings, its design description, its clock-stage edit and its edits on the routed database |
+| `eco/` | the held-route procedures and the corner spacing check that release 1.2.1's edit stage uses; the deferred candidate-threshold change, outside the build |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and records |
