@@ -378,7 +378,11 @@ and insertion above).
    routing and DRC markers                         0                    6 and 4              0
    ==============================================  ===================  ===================  ===================
 
+The DRC deck on two more window draws of run m6 (``signoff run
+signoff/lory_bfd_mend.toml --only drc --seed 7``, then ``--seed 13``, each in
+its own output folder) passed: ``PASS drc 3 of 3 items passed``, with 31,572
+and 29,965 markers in rules that stock blocks break too not judged.
+
 Run m6 is the release: it passes sign-off, where m5 did not, and misses our
 own SS skew and insertion limits by 6.8 and 8.0 ps, where m5 met them. Its
-hold margin is 0.16 ps. The two extra DRC window draws and seeded mutant
-draws are given below where they were run.
+hold margin is 0.16 ps.

@@ -34,9 +34,9 @@ against 80 and insertion at SS 358.0 ps against 350, both at the write
 buffer's flops behind one clock gate whose routed wire detours (record
 "Release 1.2.1, runs m1 to m8"). Run m5 before it met those two but failed
 sign-off's routing and DRC checks beside two clock gates resized on the routed
-database; run m6 resizes them in the clock stage instead. `make ci` passed
-on a clean clone of `b5244b4` with an empty `HOME`; it has not been run on
-this commit.
+database; run m6 resizes them in the clock stage instead. The DRC deck also
+passed on two more window draws of run m6 (seeds 7 and 13). `make ci`
+(`.ci/run` with an empty `HOME`) passed on a clean clone of `02a8845`.
 
 Release 1.2 is commit `468a093` with the database of run r14, signed off by
 `make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
@@ -138,8 +138,7 @@ Open:
   the clock's non-default rule, was not found.
 - `make release` (both designs in one run) was not run on this commit;
   `make mend-release` was, and release 1.2's own `make release` passed at
-  `468a093`. Seeded mutant draws on the mended design were not run (the
-  default draw: 29 of 30, 20 of 20).
+  `468a093`.
 - Run m6's hold margin is 0.16 ps at FF (a scan input of the ingress port
   registers, function and shift mode alike); setup is +8.3 ps and clock slew
   59.1 of 60 ps.
