@@ -49,7 +49,7 @@ Verification
 ------------
 
 The change's testbench (``mend/tb.patch``) and reference model
-(``mend/model.patch``) add five parts, each in one of the four runs whose
+(``mend/model.patch``) add six parts, each in one of the four runs whose
 expectations change (``mend_failure``, ``mend_ranking``,
 ``mend_reset_fabric``, ``mend_hazards``) and also alone. Each part's vector
 comes from the patched model. A transfer of the new kind must end within 12
@@ -70,6 +70,7 @@ wait states, where a register access takes 5 to 7.
                            0x3F00_1084_01F4_0000
    ``counter_clear``       FAIL: read 0x0060: expected 00000000 (mask 000000ff), got    PASS
                            00008002
+   ``counter_hold``        not run (added for two surviving mutants, below)             PASS
    ======================  ===========================================================  ========
 
 ``non_candidate`` is the defect's input exactly: measurement report
@@ -338,6 +339,37 @@ clock report at SS failed as run m2's did: skew 91.9 ps (limit 80) and
 insertion 363.1 ps (limit 350), at the write buffer's data flops behind the
 two ICGx2 gates. Run m7 is not the release.
 
+Run m8
+------
+
+Run m8 (``3969365``, a branch of ``1a3e67e`` in a checkout of its own, on a
+copy of run m6's folder) also made ``clock_gate_10`` ICGx5 in the clock stage.
+Its global route sent ``clock_gate_10``'s net 20 um down and back rather
+than to the die's south edge (route guides spanning y 41.6 to 63.3 um,
+against 0.0 to 62.7 um in m6), and ``clock_gate_11``'s to the south edge as
+before. After the detailed route and the ECO and final stages, the own clock
+report on its final database and extraction failed worse than m6's:
+
+.. table:: Own clock report on run m8's final database and extraction
+
+   =========================  ==============  ==============  =======
+   figure                     SS              FF              limit
+   =========================  ==============  ==============  =======
+   skew, flops and SRAM pins  99.6 ps         82.2 ps         80 ps
+   insertion                  372.9 ps        247.5 ps        350 ps
+   port-register spread       16.8 ps         18.3 ps         25 ps
+   =========================  ==============  ==============  =======
+
+The latest sink is now ``u_front.u_pilot_buffer.wb_data[753]_reg`` behind
+``clock_gate_9``, another ICGx2 of the same branch 28.6 um from its buffer,
+which drove 22.5 fF with a 130 ps output slew. The pilot banks' branch has
+about ten such gates, each 24 to 30 um from the one buffer it drives, and in
+each route one or two of them get a detour; resizing them one by one follows
+the detour around. The run was stopped before its hand-off views and had no
+sign-off. Resizing every such gate in the clock stage, placing each driven
+buffer next to its gate, or finding why the router detours these nets was
+not tried.
+
 Sign-off of run m6
 ------------------
 
@@ -385,4 +417,40 @@ and 29,965 markers in rules that stock blocks break too not judged.
 
 Run m6 is the release: it passes sign-off, where m5 did not, and misses our
 own SS skew and insertion limits by 6.8 and 8.0 ps, where m5 met them. Its
-hold margin is 0.16 ps.
+hold margin is 0.16 ps. Run m8 missed those limits by more and is not a
+release.
+
+Seeded mutant draws on run m6
+-----------------------------
+
+``signoff run signoff/lory_bfd_mend.toml --only mutants --seed N``, each in its
+own output folder, on the mended bench as release 1.2.1 had it at
+``02a8845``:
+
+.. table:: Seeded draws on the mended design, before part ``counter_hold``
+
+   ====  ==============  ===============  ====================================================
+   seed  all             control          survivors
+   ====  ==============  ===============  ====================================================
+   11    28 of 30        18 of 20         28, 29, 90, and 109: ``'timer[i] == 16'd1'`` stuck
+                                          at 1 in ``u_ctrl.expire``
+   23    28 of 30        18 of 20         9, 23, 95, 110
+   5     29 of 30        19 of 20         97, and 32: ``'~restart_pending[i]'`` inverted in
+                                          ``u_ctrl.expire``
+   37    29 of 30        20 of 20         13
+   ====  ==============  ===============  ====================================================
+
+Survivors 28, 29, 90, 9, 23, 95, 110 and 13 are the kinds that the
+specification explains for release 1.2 (Verification, "Surviving mutants"),
+and 97 (``read_pending`` stuck at 1 in control's clock request) keeps a clock
+running; these were not read again line by line for the mended RTL. 109 and
+32 are new: each changes one slot's expiry. Probes with the change applied
+to one slot at a time in a scratch copy of the mended RTL showed that
+``mend_failure`` caught 109 only for slots 0, 4 and 7, since its other tests
+tick the timers rarely. Part ``counter_hold`` (added to ``mend_failure`` and
+alone as ``mend_counter_hold``) reads all eight counters after about 100
+ticks that do not expire their timers, and again after their expiry; with it
+the probes of 109 on slots 1, 2, 3, 5 and 6 and of 32 on slots 1 to 6 fail,
+and the mended RTL passes. Seed 37's draw ended while the vectors were being
+replaced, so its figures may mix the two benches.
+

@@ -71,6 +71,7 @@ Records of the runs that decided something are beside this file.
    m5    d8a9a1c    final      +1.3        0         +1.0      0         6         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
    m6    1a3e67e    final      +8.3        0         +0.2      0         0         1      9,714 / 29,847             Release 1.2.1, runs m1 to m8
    m7    1a3e67e    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
+   m8    3969365    final      n/a         n/a       n/a       0         n/a       1      9,733 / 29,847             Release 1.2.1, runs m1 to m8
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -209,4 +210,5 @@ after the flavour pass, the other rows' figures are their sign-off's, and
 the DRC column counts the routing check's markers. Runs m3 and m4 stopped on
 their clock figures and hold and have no row. Run m7 ran in a checkout of its
 own on a copy of m5's folder, and its sign-off did not write
-``runs/signoff.csv``.
+``runs/signoff.csv``. Run m8 was stopped after its final stage on its own
+clock figures and had no sign-off; its area is the own clock report's.

@@ -133,12 +133,23 @@ Open:
   through a detour to 156 um; in run m5 the same net routed straight and
   two other gates of that branch were the late ones. `clock_gate_11`'s net
   takes the same kind of detour in every run, down over the pilot banks on
-  M5 and M6. Run m8, with `clock_gate_10` resized in the clock stage too, is
-  described in the record; why the router detours these nets, which carry
-  the clock's non-default rule, was not found.
+  M5 and M6. Run m8, with `clock_gate_10` resized in the clock stage too,
+  missed by more (99.6 and 372.9 ps), at `clock_gate_9`'s detoured net:
+  about ten gates of that branch sit 24 to 30 um from the one buffer each
+  drives, and each route detours one or two of them. Resizing all of them,
+  placing each buffer beside its gate, or finding why the router detours
+  these nets, which carry the clock's non-default rule, was not tried.
 - `make release` (both designs in one run) was not run on this commit;
   `make mend-release` was, and release 1.2's own `make release` passed at
   `468a093`.
+- Seeded mutant draws on the mended design (seeds 11, 23, 5 and 37: 28, 28,
+  29 and 29 of 30, and 18, 18, 19 and 20 of 20) left two survivors that
+  release 1.2's draws did not have, each changing one slot's timer expiry.
+  Part `counter_hold` of `mend_failure` now fails on each, applied slot by
+  slot in probes (record "Release 1.2.1, runs m1 to m8"); the seeded draws
+  were run again with it only as far as the record says. The other survivors
+  are of the kinds that the specification explains for release 1.2, not read
+  again for the mended RTL.
 - Run m6's hold margin is 0.16 ps at FF (a scan input of the ingress port
   registers, function and shift mode alike); setup is +8.3 ps and clock slew
   59.1 of 60 ps.
