@@ -385,7 +385,10 @@ our own checks) on run m6's database ended::
 
 Coverage is 98.8% of lines and 98.7% of branches, and the default mutant draw
 caught 29 of 30 and 20 of 20 in control logic, the survivor the same
-write-buffer mutant as before. The own checks gave the same figures as after
+write-buffer mutant as before. That run was at ``02a8845``; ``make
+mend-release`` at ``cb53964``, with part ``counter_hold`` in the bench (below),
+ended the same way (``SIGNOFF PASS lory_bfd_mend: 29 passed``, bench 16 of
+16, coverage 98.8% and 98.7%, mutants 29 of 30 and 20 of 20). The own checks gave the same figures as after
 the ``--record`` run (``own checks: 14 passed, 0 open, 2 failed``, the SS skew
 and insertion above).
 
@@ -451,6 +454,10 @@ tick the timers rarely. Part ``counter_hold`` (added to ``mend_failure`` and
 alone as ``mend_counter_hold``) reads all eight counters after about 100
 ticks that do not expire their timers, and again after their expiry; with it
 the probes of 109 on slots 1, 2, 3, 5 and 6 and of 32 on slots 1 to 6 fail,
-and the mended RTL passes. Seed 37's draw ended while the vectors were being
-replaced, so its figures may mix the two benches.
+and the mended RTL passes. Seeds 11 and 5 drawn again with it (output
+folders of their own) caught 28 of 30 and 19 of 20, and 30 of 30 and 19 of 20:
+109 and 32 are caught, and the survivors left are 28, 29, 90 and 97;
+release 1.2's draws of those seeds gave the same counts. Seed 37's draw ended
+while the vectors were being replaced, so its figures may mix the two
+benches; seeds 23 and 37 were not drawn again.
 

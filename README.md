@@ -21,14 +21,16 @@ the east, the M8/M9 supply mesh hatched. Release 1.2's layout (run r14) is
 
 **Status: releases 1.2 and 1.2.1 are signed off; release 1.2.1 misses two
 of our own clock targets at SS.** Figures in this file are from commit
-`1a3e67e` (runs m6 and r16) unless named otherwise.
+`1a3e67e` (runs m6 and r16, layout scripts) and `cb53964` (mended bench)
+unless named otherwise.
 
 Release 1.2.1 (section "Release 1.2.1") mends three RTL defects of release
 1.2 and is laid out by `make mend` in a run of its own, run m6. `make
 mend-release` (sign-off under the release bars, and our own checks) on it
 ended `SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, with `signoff/pending` empty; its
-`--record` run before that wrote `runs/signoff.csv`. Our own checks end
+antenna, rebuilt, levels, faults`, with `signoff/pending` empty, at
+`02a8845` and again at `cb53964` with the mended bench's part
+`counter_hold`; its `--record` run before that wrote `runs/signoff.csv`. Our own checks end
 `own checks: 14 passed, 0 open, 2 failed`: clock skew at SS is 86.8 ps
 against 80 and insertion at SS 358.0 ps against 350, both at the write
 buffer's flops behind one clock gate whose routed wire detours (record
@@ -36,7 +38,8 @@ buffer's flops behind one clock gate whose routed wire detours (record
 sign-off's routing and DRC checks beside two clock gates resized on the routed
 database; run m6 resizes them in the clock stage instead. The DRC deck also
 passed on two more window draws of run m6 (seeds 7 and 13). `make ci`
-(`.ci/run` with an empty `HOME`) passed on a clean clone of `02a8845`.
+(`.ci/run` with an empty `HOME`) passed on clean clones of `02a8845` and
+`13a3ab3`.
 
 Release 1.2 is commit `468a093` with the database of run r14, signed off by
 `make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
@@ -146,10 +149,11 @@ Open:
   29 and 29 of 30, and 18, 18, 19 and 20 of 20) left two survivors that
   release 1.2's draws did not have, each changing one slot's timer expiry.
   Part `counter_hold` of `mend_failure` now fails on each, applied slot by
-  slot in probes (record "Release 1.2.1, runs m1 to m8"); the seeded draws
-  were run again with it only as far as the record says. The other survivors
-  are of the kinds that the specification explains for release 1.2, not read
-  again for the mended RTL.
+  slot in probes, and seeds 11 and 5 drawn again with it catch both (28 and
+  30 of 30, 19 and 19 of 20; record "Release 1.2.1, runs m1 to m8"); seeds
+  23 and 37 were not drawn again. The other survivors are of the kinds that
+  the specification explains for release 1.2, not read again for the mended
+  RTL.
 - Run m6's hold margin is 0.16 ps at FF (a scan input of the ingress port
   registers, function and shift mode alike); setup is +8.3 ps and clock slew
   59.1 of 60 ps.
