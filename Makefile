@@ -31,7 +31,10 @@ synth_inputs := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(setup) flow/synth.tcl
 floorplan_inputs := $(FLOW_OUT)/1_synth.v $(openroad_common) flow/scan.tcl flow/floorplan.tcl flow/lory_bfd/floorplan.tcl
 pdn_inputs := $(FLOW_OUT)/2_floorplan.odb $(openroad_common) flow/pdn.tcl
 global_inputs := $(FLOW_OUT)/2_pdn.odb $(openroad_common) flow/global_place.tcl
-place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl
+# A run may name edits of its own on the placed database, ahead of the clock
+# stage (PLACE_SCRIPTS)
+PLACE_SCRIPTS ?=
+place_inputs := $(FLOW_OUT)/3_global.odb $(openroad_common) flow/scan.tcl flow/place.tcl $(PLACE_SCRIPTS)
 # A run may name edits of its own on the clock stage's database, after the
 # tree and before the shift-mode sessions (CTS_SCRIPTS)
 CTS_SCRIPTS ?=
@@ -94,6 +97,8 @@ $(FLOW_OUT)/3_global.odb: $(STAMPS)/global.sha256
 
 $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	for script in $(PLACE_SCRIPTS); do \
+	  $(OPENROAD) $$script 2>&1 | tee $(LOGS)/3_place_$$(basename $$script .tcl).log || exit 1; done
 
 $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
@@ -199,7 +204,7 @@ MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
 mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
-  CTS_SCRIPTS=mend/gate_size_cts.tcl EDIT_SCRIPTS="mend/sync_clock.tcl mend/corner_guard.tcl" \
+  CTS_SCRIPTS=mend/gate_beside_buffer.tcl EDIT_SCRIPTS="mend/sync_clock.tcl mend/corner_guard.tcl" \
   ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
 
 .PHONY: mend-sources mend-cases mend mend-place

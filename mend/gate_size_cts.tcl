@@ -1,4 +1,5 @@
-# Weak clock gates on long wires, in the clock stage
+# Weak clock gates on long wires, in the clock stage: run m6's edit, not in the
+# build since gate_beside_buffer.tcl took its place (it runs at 1a3e67e)
 #
 # The clock stage sizes every leaf gate ICGx2 before the tree is built. In
 # this run two ICGx2 gates of the pilot banks' branch sit about 26 um from the
