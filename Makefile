@@ -204,7 +204,7 @@ MEND_HANDOFF := $(MEND_FLOW)/handoff
 mend_source_inputs := $(sort $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/*/*) $(wildcard model/*.py) \
   $(wildcard mend/*.patch))
 mend_make := $(MAKE) --no-print-directory FLOW_OUT=$(MEND_FLOW) FLOW_SETUP=mend/setup.tcl RTL_DIR=$(MEND_SRC)/rtl \
-  CTS_SCRIPTS=mend/gate_beside_buffer.tcl EDIT_SCRIPTS="mend/sync_clock.tcl mend/corner_guard.tcl" \
+  CTS_SCRIPTS=mend/gate_beside_buffer.tcl EDIT_SCRIPTS="mend/sync_clock.tcl mend/slew_driver.tcl mend/corner_guard.tcl" \
   ECO_SCRIPTS="mend/port_clock.tcl mend/port_clock_timing.tcl"
 
 .PHONY: mend-sources mend-cases mend mend-place
