@@ -1,32 +1,19 @@
 # Corner spacing of the nets that the edit stage routed again
 #
-# mend/sync_clock.tcl and mend/slew_driver.tcl route their nets with every
-# other net held, and the router does not keep its new wires to corner
-# spacing against held wires
+# mend/sync_clock.tcl routes its nets with every other net held, and the
+# router does not keep its new wires to corner spacing against held wires
 # (run m5: 6 markers beside its resized clock gates; see eco_corner_nets in
 # eco/eco_route.tcl). This runs the router's checker in a session of its own
 # (eco/eco_corner_check.tcl) over those nets and stops the stage on any
 # marker, before sign-off would find it.
 source flow/common.tcl
 
+set nets_file [file join $report_dir 5_edit_sync_nets.txt]
 set out_file [file join $report_dir 5_edit_corner.txt]
-if {![file exists [file join $report_dir 5_edit_sync_nets.txt]]} {
-  puts "ERROR: [file join $report_dir 5_edit_sync_nets.txt] is missing, so the nets that the edit stage routed are not known"
+if {![file exists $nets_file]} {
+  puts "ERROR: $nets_file is missing, so the nets that the edit stage routed are not known"
   exit 1
 }
-# Nets routed again by sync_clock.tcl and, where it changed any, slew_driver.tcl
-set names {}
-foreach file [list 5_edit_sync_nets.txt 5_edit_slew_nets.txt] {
-  if {[file exists [file join $report_dir $file]]} {
-    set handle [open [file join $report_dir $file]]
-    lappend names {*}[lsearch -all -inline -not -exact [split [read $handle] "\n"] ""]
-    close $handle
-  }
-}
-set nets_file [file join $report_dir 5_edit_routed_nets.txt]
-set handle [open $nets_file w]
-puts $handle [join [lsort -unique $names] "\n"]
-close $handle
 file delete $out_file
 set ::env(ECO_CORNER_STAGE) 5_edit
 set ::env(ECO_CORNER_NETS) $nets_file

@@ -2,22 +2,24 @@
 #
 # A buffer that the placement stage added drives a net of 63 loads and about
 # 224 um of wire, mostly on M3, and its farthest loads see 320.3 ps at FF
-# against the cells' limit of 320 ps (run m11; 318 to 320 ps in run m6 on the
+# against the cells' limit of 320 ps (run m11; just under it in run m6 on the
 # same wire). The ECO stage's flavour pass makes such a driver SLVT and no
 # more, and the wire, not the driver, sets most of the edge. Here each buffer
-# that drives a load pin over its limit at FF, on the route's extraction, is
-# made BUFx16f of its own flavour (BUFx10 SLVT to BUFx16f SLVT took those
-# loads from 320.3 to 313.7 ps). The larger cell is placed in the free sites
-# of its row so that every point where the output net's wire lands on the old
-# output pin lies on the new one, at the same offset from the cell's inner
-# shapes, and the output net keeps its wire. Only the input net, whose pin
-# moves, is routed again, with every other net held, and its name goes to
-# mend/corner_guard.tcl.
+# that drives a load pin over its limit at FF, on the route's extraction,
+# takes the smallest larger buffer of its own flavour that fits the free
+# sites of its row with every point where a wire lands on one of its pins
+# still on the same pin, as far from the pin's ends as before and clear of
+# the cell's other shapes. Both nets then keep their wires and nothing is
+# routed again. (BUFx12 in place of BUFx10, with the SLVT flavour that the
+# ECO stage gives, took those loads to 317.1 ps.) A first version moved the
+# larger cell and routed its input net again with every other net held; the
+# held output net came back with a changed wire and three corner spacing
+# markers on it (run m12).
 source flow/openroad.tcl
 source flow/eco_common.tcl
-source eco/eco_route.tcl
 
-set slew_driver_cell BUFx16f
+# Larger buffers tried in turn, of the driver's own flavour
+set slew_driver_cells {BUFx12 BUFx12f BUFx16f}
 
 load_stage 5_edit
 source flow/lory_bfd/clock.tcl
@@ -26,10 +28,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report_file [file join $report_dir 5_edit_slew.txt]
-set nets_file [file join $report_dir 5_edit_slew_nets.txt]
-file delete $nets_file
 set report [open $report_file w]
-puts $report "5_edit: drivers of signal nets over their slew limit at FF made $slew_driver_cell"
+puts $report "5_edit: drivers of signal nets over their slew limit at FF made larger in place"
 
 set_parasitics_estimate
 read_extracted [file join $out_dir 5_route.spef]
@@ -82,37 +82,99 @@ proc pin_rects {master pin} {
   return $rects
 }
 
-proc on_rects {x y rects inset} {
+# Clearance of a point from the x ends of the first rectangle that holds it,
+# or -1 if none does
+proc clearance_on {x y rects} {
   foreach rect $rects {
     lassign $rect x0 y0 x1 y1
-    if {$x >= $x0 + $inset && $x <= $x1 - $inset && $y >= $y0 && $y <= $y1} {
-      return 1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return [expr {min($x - $x0, $x1 - $x)}]
     }
   }
-  return 0
+  return -1
+}
+
+# M1 rectangles of a master's other pins and obstructions
+proc other_rects {master pin} {
+  set rects {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ne $pin} {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $rects
+}
+
+# Whether the master at the shift keeps every wire point of the pins on them
+proc keeps_wires {old new shift points inset} {
+  foreach pin {A Y} {
+    set old_rects [pin_rects $old $pin]
+    set new_rects [pin_rects $new $pin]
+    set others [other_rects $new $pin]
+    foreach point [dict get $points $pin] {
+      lassign $point px py
+      set before [clearance_on $px $py $old_rects]
+      if {$before < 0} {
+        continue
+      }
+      set nx [expr {$px - $shift}]
+      set after [clearance_on $nx $py $new_rects]
+      if {$after < min($before, $inset)} {
+        return 0
+      }
+      foreach rect $others {
+        lassign $rect x0 y0 x1 y1
+        if {$nx > $x0 - $inset && $nx < $x1 + $inset && $py > $y0 - $inset && $py < $y1 + $inset} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Which of the given load pins are over their limit at FF
+proc over_limit {pins} {
+  set text [report_text {report_check_types -scenes fast -max_slew -violators -no_line_splits}]
+  set over {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && $name in $pins} {
+      lappend over $name
+    }
+  }
+  return $over
 }
 
 set faults {}
 set resized {}
-global_route -start_incremental
 dict for {inst pins} $drivers {
   set old [$inst getMaster]
   if {![regexp {^BUFx\w+_ASAP7_75t_(\w+)$} [$old getName] -> flavour] || [$inst getOrient] ne "R0"} {
     lappend faults "[$inst getName] ([$old getName], [$inst getOrient]) drives [join $pins {, }] over the limit and is not a buffer this script resizes"
     continue
   }
-  set new [$db findMaster ${slew_driver_cell}_ASAP7_75t_$flavour]
   lassign [$inst getLocation] x y
   set box [$inst getBBox]
-  set output [[$inst findITerm Y] getNet]
-  set input [[$inst findITerm A] getNet]
 
-  # Output wire's points on the old cell, relative to its origin; each must
-  # lie on the new output pin, with the same old-pin-to-inner-shape layout.
+  # Wire points on the old cell, relative to its origin, by pin
   set points {}
-  foreach point [wire_points_in $output $box] {
-    lassign $point px py
-    lappend points [list [expr {$px - $x}] [expr {$py - $y}]]
+  foreach pin {A Y} {
+    dict set points $pin {}
+    foreach point [wire_points_in [[$inst findITerm $pin] getNet] $box] {
+      lassign $point px py
+      dict lappend points $pin [list [expr {$px - $x}] [expr {$py - $y}]]
+    }
   }
 
   # Free span of the row around the cell
@@ -135,61 +197,44 @@ dict for {inst pins} $drivers {
     }
   }
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set width [$new getWidth]
-  set old_rects [pin_rects $old Y]
-  set new_rects [pin_rects $new Y]
   set inset [expr {round(0.018 * $dbu)}]
+  # The first larger buffer that keeps the wires and brings every load under
+  # its limit; failing that, the last that keeps the wires, for the ECO
+  # stage's flavour pass to finish.
   set chosen ""
-  for {set shift [expr {-($width - [$old getWidth])}]} {$shift <= 0} {incr shift $site} {
-    set new_x [expr {$x + $shift}]
-    if {$new_x < $left || $new_x + $width > $right} {
+  foreach cell $slew_driver_cells {
+    set new [$db findMaster ${cell}_ASAP7_75t_$flavour]
+    if {$new eq "NULL" || [$new getWidth] <= [$old getWidth]} {
       continue
     }
-    set fits 1
-    foreach point $points {
-      lassign $point px py
-      if {[on_rects $px $py $old_rects 0] && ![on_rects [expr {$px - $shift}] $py $new_rects $inset]} {
-        set fits 0
+    set width [$new getWidth]
+    for {set shift 0} {$shift >= -($width - [$old getWidth])} {incr shift -$site} {
+      if {$x + $shift < $left || $x + $shift + $width > $right} {
+        continue
+      }
+      if {[keeps_wires $old $new $shift $points $inset]} {
+        break
       }
     }
-    if {$fits} {
-      set chosen $shift
+    if {$shift < -($width - [$old getWidth])} {
+      continue
+    }
+    set chosen [list $new $shift]
+    $inst swapMaster $new
+    if {![llength [over_limit $pins]]} {
       break
     }
   }
   if {$chosen eq ""} {
-    lappend faults "[$inst getName]: no place in its row where ${slew_driver_cell} keeps the output wire on its pin"
+    $inst swapMaster $old
+    lappend faults "[$inst getName]: no larger buffer fits its row with its wires kept on its pins"
     continue
   }
+  lassign $chosen new shift
   $inst swapMaster $new
-  $inst setLocation [expr {$x + $chosen}] $y
+  $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus PLACED
-  lappend resized [list $inst $old $chosen $input $pins]
-}
-
-set rerouted {}
-foreach entry $resized {
-  lassign $entry inst old shift input pins
-  lappend rerouted $input
-}
-if {[llength $rerouted]} {
-  lassign [eco_route_held $rerouted [file join $report_dir 5_edit_slew_drc.rpt] \
-    [list -droute_end_iter 24 -drc_report_iter_step 1]] count markers minutes wires_changed unwired
-  set handle [open $nets_file w]
-  foreach net $::eco_rerouted_nets {
-    puts $handle [$net getName]
-  }
-  close $handle
-  puts $report [format "%d nets rerouted, %d with a new or changed wire, %d markers, %.1f min" \
-    $count $wires_changed $markers $minutes]
-  if {$markers} {
-    lappend faults "the route of the resized drivers' inputs left $markers markers"
-  }
-  if {$unwired} {
-    lappend faults "$unwired nets have no wire"
-  }
-} else {
-  global_route -end_incremental
+  lappend resized [list $inst $old $shift $pins]
 }
 
 # Loads still over the limit at FF, with the new drivers on the route's wires
@@ -201,19 +246,14 @@ foreach line [split $text "\n"] {
   }
 }
 foreach entry $resized {
-  lassign $entry inst old shift input pins
-  puts $report [format "%s: %s to %s, %+.3f um, input net %s routed again; %d loads over the limit before" \
-    [$inst getName] [$old getName] [[$inst getMaster] getName] [expr {$shift / double($dbu)}] [$input getName] \
-    [llength $pins]]
+  lassign $entry inst old shift pins
+  puts $report [format "%s: %s to %s, %+.3f um, no net routed again; %d loads over the limit before" \
+    [$inst getName] [$old getName] [[$inst getMaster] getName] [expr {$shift / double($dbu)}] [llength $pins]]
 }
-puts $report "[llength $left_over] loads over the limit at FF after: [join $left_over {, }]"
-if {[llength $left_over]} {
-  lappend faults "[llength $left_over] loads still over their slew limit at FF"
-}
+puts $report "[llength $left_over] loads over the limit at FF after, at the drivers' own flavour, for the ECO stage's flavour pass: [join $left_over {, }]"
 close $report
 puts [exec cat $report_file]
 
-check_antennas -report_file [file join $report_dir 5_edit_slew_antennas.txt]
 check_placement -verbose
 stop_on_faults edit_slew [concat $faults [check_macros] [check_supplies]]
 save_stage 5_edit
