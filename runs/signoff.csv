@@ -45,17 +45,17 @@ lory_bfd_mend,bench_idle_end_ns,19342.6
 lory_bfd_mend,bench_idle_start_ns,15574.6
 lory_bfd_mend,bench_lanes,1
 lory_bfd_mend,bench_latency_cycles,365
-lory_bfd_mend,cell_area_um2,9713.62
+lory_bfd_mend,cell_area_um2,9684.46
 lory_bfd_mend,core_area_um2,29846.8
 lory_bfd_mend,die_area_um2,31449.2
 lory_bfd_mend,excepted_endpoints,190
 lory_bfd_mend,exceptions,10
-lory_bfd_mend,hold_slack_ns,0.000156
+lory_bfd_mend,hold_slack_ns,0.002995
 lory_bfd_mend,latency_after_second_pass,109
 lory_bfd_mend,max_delays_ns,0.94118
 lory_bfd_mend,period_ns,0.94118
-lory_bfd_mend,power_mw,40.8291
-lory_bfd_mend,setup_slack_ns,0.008317
+lory_bfd_mend,power_mw,40.944
+lory_bfd_mend,setup_slack_ns,0.000669
 lory_bfd_mend,synth_cells,61058
 lory_bfd_mend,timed_endpoints,41382
-lory_bfd_mend,wire_length_um,444262
+lory_bfd_mend,wire_length_um,442107
