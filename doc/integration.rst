@@ -9,13 +9,15 @@ chip integration needs to place, clock, reset, power and time it. Ports,
 registers and their behavior are in the interface specification.
 
 These notes go with release 1.2.1, which is release 1.2 with the three RTL
-mends that the specification lists (Verification), laid out again in run m6
+mends that the specification lists (Verification), laid out again in run m13
 (``make mend``, which writes the database and the views below into
-``build/mend/flow``; record "Release 1.2.1, runs m1 to m8"). Its floorplan, pins, power
-grid, constraints and flow are release 1.2's, with edits of the run's own:
-two clock gates made ICGx5 in the clock stage, and in the stages after the
-route one clock pin moved and flavour swaps on a scan chain head's clock
-path. The clock tables and the skew and insertion figures below are run m6's. Figures named run r14 are release
+``build/mend/flow``; record "Release 1.2.1, runs m1 to m13"). Its floorplan,
+pins, power grid, constraints and flow are release 1.2's, with edits of the
+run's own: in the clock stage the leaf clock gates of the pilot banks' branch
+stand beside the one buffer each drives, and in the stages after the route one
+clock pin moved, one signal buffer made larger for its slew, and flavour swaps
+on a scan chain head's clock path. The clock tables and the skew and
+insertion figures below are run m13's. Figures named run r14 are release
 1.2's database (``make signoff`` on ``a6134df``, signed off by ``make
 release``), which release 1.2.1 has not measured again, and figures named run
 f5 or f10 are from earlier builds, as marked.
@@ -102,15 +104,15 @@ registers, not from the clock pin. The table gives that latency, which is the
 arrival that a neighbor's registers are balanced against at the top. The
 clock report gives it for each build, with the register nearest the mean.
 This table and the next are the output of ``make integration-tables``
-(``scripts/integration_tables.py``) on run m6's hand-off clock reports.
+(``scripts/integration_tables.py``) on run m13's hand-off clock reports.
 
-.. table:: Mean register arrival from the clock pin, run m6 (ps)
+.. table:: Mean register arrival from the clock pin, run m13 (ps)
 
    ============  ======  ======
    Clock         SS      FF
    ============  ======  ======
-   ``core_clk``  273.5   172.9
-   ``fab_clk``   273.4   177.5
+   ``core_clk``  253.4   165.9
+   ``fab_clk``   273.8   177.8
    ============  ======  ======
 
 The ``fab_clk`` tree starts with seven ``BUFx4`` cells at its pin
@@ -132,44 +134,45 @@ difference, and so do the skew and the hold from its outputs. For example, a
 256 x 64 bank with an internal path of 60 ps sees its edge 15 ps later than
 budgeted. The clock reports also give each root gate's gated output.
 
-.. table:: ``core_clk`` rise arrival from the clock pin, run m6 (ps)
+.. table:: ``core_clk`` rise arrival from the clock pin, run m13 (ps)
 
    ========================================================  ======================  ========  =====  =====  =====  =====
    Pin                                                       Cell                    Internal  SS     SS     FF     FF
                                                                                      budget    early  late   early  late
    ========================================================  ======================  ========  =====  =====  =====  =====
-   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  207.8  239.4  133.3  152.7
-   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.1  240.4  138.7  159.3
-   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  224.2  260.2  147.9  171.0
-   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  226.2  262.5  149.8  173.1
-   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  204.9  236.5  132.9  152.7
-   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  221.4  255.9  141.6  162.7
-   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  221.9  256.6  142.2  163.4
-   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  200.6  233.1  134.5  155.8
-   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  228.0  262.2  139.3  159.7
-   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  231.6  265.8  140.1  160.3
-   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  230.1  265.0  144.0  165.3
-   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  229.6  264.7  143.5  164.4
-   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  228.1  263.5  143.8  165.4
-   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  213.4  244.5  135.2  154.2
-   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  215.3  246.3  134.5  153.1
-   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   41.5   49.8   27.3   32.3
-   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   41.4   49.6   27.1   32.1
+   ``u_front.u_pilot_buffer.g_bank[0].u_bank.u_mem/clk``     ``fakeram_256x64``            45  198.4  229.4  133.3  153.7
+   ``u_front.u_pilot_buffer.g_bank[1].u_bank.u_mem/clk``     ``fakeram_256x64``            45  192.3  223.0  132.1  152.7
+   ``u_front.u_pilot_buffer.g_bank[2].u_bank.u_mem/clk``     ``fakeram_256x64``            45  212.5  246.5  139.2  160.6
+   ``u_front.u_pilot_buffer.g_bank[3].u_bank.u_mem/clk``     ``fakeram_256x64``            45  213.0  247.3  139.9  161.5
+   ``u_front.u_pilot_buffer.g_bank[4].u_bank.u_mem/clk``     ``fakeram_256x64``            45  207.7  239.5  140.0  160.5
+   ``u_front.u_pilot_buffer.g_bank[5].u_bank.u_mem/clk``     ``fakeram_256x64``            45  211.9  245.2  141.0  162.3
+   ``u_front.u_pilot_buffer.g_bank[6].u_bank.u_mem/clk``     ``fakeram_256x64``            45  208.6  241.7  138.1  159.1
+   ``u_front.u_pilot_buffer.g_bank[7].u_bank.u_mem/clk``     ``fakeram_256x64``            45  200.4  231.8  137.7  158.3
+   ``u_front.u_estimator.g_scratch[0].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  206.5  237.0  132.7  151.8
+   ``u_front.u_estimator.g_scratch[1].u_scratch.u_mem/clk``  ``fakeram_32x46``             30  210.2  240.8  133.7  152.6
+   ``u_ctrl.u_results.u_mem/clk``                            ``fakeram7_128x64``           30  205.1  235.9  136.8  156.7
+   ``u_eesm.u_bler4_table.u_mem/clk``                        ``fakeram7_64x28``            30  216.7  249.3  139.1  159.1
+   ``u_eesm.u_bler8_table.u_mem/clk``                        ``fakeram7_64x28``            30  215.0  248.0  139.5  160.2
+   ``u_eesm.u_exp_table.u_mem/clk``                          ``fakeram7_256x32``           45  202.5  231.9  131.4  149.7
+   ``u_eesm.u_log_table.u_mem/clk``                          ``fakeram7_256x32``           45  205.2  234.5  131.2  149.2
+   ``u_ingress_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   44.7   53.8   28.7   34.0
+   ``u_banks_gate.u_icg/CLK``                                ``ICGx5_ASAP7_75t_SL``         0   44.5   53.5   28.5   33.7
    ``u_estimator_gate.u_icg/CLK``                            ``ICGx5_ASAP7_75t_L``          0   26.0   31.1   17.3   20.5
-   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   25.9   31.0   17.2   20.4
-   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_L``          0   72.2   83.5   46.0   53.0
-   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_L``          0   72.3   83.5   46.1   53.1
+   ``u_eesm_gate.u_icg/CLK``                                 ``ICGx5_ASAP7_75t_L``          0   26.0   31.0   17.3   20.4
+   ``u_control_gate.u_icg/CLK``                              ``ICGx5_ASAP7_75t_SL``         0   66.0   76.3   44.4   51.1
+   ``u_report_gate.u_icg/CLK``                               ``ICGx5_ASAP7_75t_SL``         0   66.0   76.4   44.5   51.1
    ========================================================  ======================  ========  =====  =====  =====  =====
 
 The specification's targets at SS are 245 ps at the clock pins of the ten
 256-word memories and 260 ps at the other five, which with their budgets meet
-the 290 ps of the flops. On run m6 the skew over all core flops and SRAM clock
-pins, with the budgets added, is 86.8 ps at SS and 71.4 ps at FF, and the
-latest core sink arrives at 358.0 ps at SS (clock report on the final database
-and its extraction). At SS both miss their limits (80 ps and 350 ps); the
-latest sinks are write-buffer flops behind one clock gate whose routed wire is
-five times its placed length (record "Release 1.2.1, runs m1 to m8"). Sign-off's
-timing of the block's own paths includes that skew, and the port budgets
+the 290 ps of the flops. On run m13 the core flops' mean arrival at SS is
+253.4 ps, 36.6 ps before that target, and ``fab_clk``'s registers arrive
+20.4 ps after the core's on average (273.8 ps). The skew over all core flops
+and SRAM clock pins, with the budgets added, is 69.2 ps at SS and 64.8 ps at
+FF, and the latest core sink arrives at 316.5 ps at SS and 220.1 ps at FF
+(clock report on the final database and its extraction), inside the limits of
+80 ps and 350 ps. Sign-off's timing of the block's own paths includes that
+skew, and the port budgets
 count from the mean register arrival above. The ECO
 stage's flavour pass sets the root gates' flavours, which the table shows.
 

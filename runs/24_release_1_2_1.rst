@@ -1,5 +1,5 @@
-Release 1.2.1, runs m1 to m8
-============================
+Release 1.2.1, runs m1 to m13
+=============================
 
 Release 1.2.1 is release 1.2 with three RTL defects mended. The frozen
 sources stay as they are, so that ``make`` still builds release 1.2's
@@ -418,10 +418,10 @@ signoff/lory_bfd_mend.toml --only drc --seed 7``, then ``--seed 13``, each in
 its own output folder) passed: ``PASS drc 3 of 3 items passed``, with 31,572
 and 29,965 markers in rules that stock blocks break too not judged.
 
-Run m6 is the release: it passes sign-off, where m5 did not, and misses our
-own SS skew and insertion limits by 6.8 and 8.0 ps, where m5 met them. Its
-hold margin is 0.16 ps. Run m8 missed those limits by more and is not a
-release.
+Run m6 was released first: it passes sign-off, where m5 did not, and misses
+our own SS skew and insertion limits by 6.8 and 8.0 ps, where m5 met them.
+Its hold margin is 0.16 ps. Run m8 missed those limits by more and is not a
+release. Run m12 (below) replaced run m6.
 
 Seeded mutant draws on run m6
 -----------------------------
@@ -457,7 +457,161 @@ the probes of 109 on slots 1, 2, 3, 5 and 6 and of 32 on slots 1 to 6 fail,
 and the mended RTL passes. Seeds 11 and 5 drawn again with it (output
 folders of their own) caught 28 of 30 and 19 of 20, and 30 of 30 and 19 of 20:
 109 and 32 are caught, and the survivors left are 28, 29, 90 and 97;
-release 1.2's draws of those seeds gave the same counts. Seed 37's draw ended
-while the vectors were being replaced, so its figures may mix the two
-benches; seeds 23 and 37 were not drawn again.
+release 1.2's draws of those seeds gave the same counts. Seed 37's first
+draw ended while the vectors were being replaced, so its figures may mix the
+two benches. Seeds 23 and 37 drawn again with ``counter_hold`` (at
+``f80db08``, output folders of their own) gave the same as before: 28 of 30
+and 18 of 20 (survivors 9, 23, 95 and 110), and 29 of 30 and 20 of 20
+(survivor 13).
 
+Runs m9 and m10: gates moved before the tree
+--------------------------------------------
+
+The pilot banks' branch has eight ICGx2 gates (``clock_gate_4`` to
+``clock_gate_11``) that the placer leaves together at about (65, 62) um, by
+the write buffer's enable logic. Each gates 143 write-buffer flops spread
+over x 13 to 68 um and y 19 to 99 um, on both sides of banks 0 and 1, and the
+tree builder puts each gate's one buffer at about (39, 60) um, so eight
+double-spaced output nets of 24 to 30 um run side by side through the channel
+between banks 0 and 1. Run m6's global route sent four of the branch's gate
+nets outside their pins' box: ``clock_gate_10``'s and ``clock_gate_11``'s
+guides reached y = 0 (96 um of guide box for 30 um of pins), and
+``clock_gate_6``'s and ``clock_gate_147``'s ran 20 um past theirs. Release
+1.2's run r14 had the gates in the same places; its routes did not detour.
+
+Run m9 (``mend/gate_place.tcl`` as a ``PLACE_SCRIPTS`` edit of the placed
+database, ``GATE_MOVE_SCOPE=banks_clk``, without run m6's resize) moved the
+14 leaf gates of the branch whose loads' median lay more than 15 um away to
+that median. The tree builder then put each gate's first buffer at the middle
+of the loads' bounding box, still 23 to 27 um from the gate, so the gates'
+output nets kept their length (at global route ``clock_gate_4``'s net took
+56 guide boxes for 24 um between its pins). On placement estimates its clock stage
+gave 68.7 ps of skew, 348.4 ps of insertion and a port-register spread of
+25.2 ps at SS (target 25), with the flops of ``clock_gate_21`` moved onto
+upper tree nets by the stage's sink moves and ending last. Run m10, the same
+with every leaf gate in scope, moved the ingress port gate 67 um to the die's
+west edge, and its clock stage gave 177.6 ps of skew at SS; it was stopped
+there. Neither was routed.
+
+Run m11
+-------
+
+Run m11 (``f80db08``) runs the clock stage's edit
+``mend/gate_beside_buffer.tcl`` in place of run m6's two-gate resize: once the
+tree is built, every leaf gate of the pilot banks' branch that drives a single
+buffer more than 15 um from its output moves beside that buffer, legalized
+with every other cell locked. It moved 14 gates; the eight write-buffer gates
+now sit 1.9 to 2.6 um from their buffers, and the distance is carried by the
+nets into the gates from ``clkbuf_1_0__f_banks_clk`` (``BUFx16f``, eight gates
+at 20 to 33 um) and ``clkbuf_1_1__f_banks_clk`` (two gates at 54 um), and by
+the gates' enable nets (20 to 32 um). Applied to every branch of run m6's
+clock-stage database, the same rule moved 47 gates, among them
+``clock_gate_0`` by 94 um, and raised the skew at SS on placement estimates
+from 72.5 to 95.5 ps, so the script names the branch.
+
+On placement estimates the clock stage gave 69.8 ps of skew and 334.8 ps of
+insertion at SS (72.1 and 241.0 ps at FF), against run m6's 72.5 and
+339.9 ps. Global route had no overflow, and no clock net of the pilot banks'
+branch has guides reaching more than 12 um past its pins' box; the two that
+do, outside that branch, did so in run m6 too.
+
+The detailed route took 79 minutes (16,006 violations after the first
+iteration, 0 at the end, 24.2 GB at its peak). Before the edit stage, our
+clock report on the route's extraction read 79.3 ps of skew and 316.6 ps of
+insertion at SS; the earliest sinks were the ingress Gold-sequence registers
+at 217.4 ps, as in run m6 (217.2 ps), which the ECO stage's flavour pass then
+slows. On the final database and extraction it read 69.2 ps and 316.5 ps at
+SS and 64.8 ps and 220.1 ps at FF.
+
+A sign-off run on that database (``--record``, later replaced) passed every
+check but ``electrical``: three loads of one net were over their slew limit
+at FF, 320.3 ps against 320 ps. The net, ``net4153``, is driven by
+``place4153``, a buffer that the placement stage added, and has 63 loads and
+224 um of wire, 133 um of it on M3; in run m6 the same net had the same wire
+length and stayed just under the limit. The ECO stage's flavour pass had made
+the driver SLVT and could do no more. The edit stage's new
+``mend/slew_driver.tcl`` makes such a driver ``BUFx16f`` of its own flavour,
+placed in the free sites of its row so that the output net's wire still lands
+on the new output pin, and routes only the input net again with every other
+net held (``eco/eco_route.tcl``); ``mend/corner_guard.tcl`` checks that net as
+well. Run m12 (``311b16b``) is run m11's routed database with the edit, ECO,
+final and hand-off stages run again with that script: it made ``place4153``
+(then ``BUFx10`` LVT) ``BUFx16f`` LVT 0.432 um further west, rerouted one net
+in 1.7 minutes with no marker, and left no load over the limit at FF (312.1 ps
+on the final extraction); the guard found no corner spacing marker on the two
+nets that the edit stage routed again. Its sign-off (``--record``) passed
+``electrical`` and failed ``routing`` and ``drc``: three corner spacing
+markers on M3, each between ``net4153`` itself and a neighbour, 14 to 83 um
+from the driver, and one of them also the deck's ``M3.S.6``. The held route
+had counted two nets with a new or changed wire for one rerouted: the output
+net, held, came back with a changed wire, and the guard checks only the nets
+that were rerouted.
+
+Run m13
+-------
+
+Run m13 (``bd07301``) is run m11's routed database again, with the edit,
+ECO, final and hand-off stages run with ``mend/slew_driver.tcl`` rewritten to
+route nothing: it takes the smallest larger buffer of the driver's flavour
+that fits the free sites of its row with every point where a wire lands on
+one of the driver's pins still on the same pin, as far from the pin's ends
+as before and clear of the cell's other M1 shapes. ``BUFx12`` has
+``BUFx10``'s input pin and the start of its output pin, and is 0.108 um wider,
+which the free site to the right of ``place4153`` took, so ``place4153``
+became ``BUFx12`` LVT where it stood and both its nets kept their wires.
+
+Sign-off of run m13
+-------------------
+
+``make mend-signoff`` (sign-off with ``--record``, then our own checks) on
+run m13's database ended ``SIGNOFF PASS lory_bfd_mend: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``own
+checks: 16 passed, 0 open, 0 failed``. Every check that failed on runs m6,
+m11 or m12 passes: no routing or DRC marker, no load over its slew limit, and
+at both corners our clock report inside the limits.
+
+.. table:: Own clock report on run m13's final database and extraction
+
+   =========================  ==============  ==============  =======
+   figure                     SS              FF              limit
+   =========================  ==============  ==============  =======
+   skew, flops and SRAM pins  69.2 ps         64.8 ps         80 ps
+   insertion                  316.5 ps        220.1 ps        350 ps
+   port-register spread       17.8 ps         20.3 ps         25 ps
+   hold buffers               2.5%            2.5%            10%
+   SLVT share                 10.1%           10.1%           35%
+   =========================  ==============  ==============  =======
+
+The latest sink at both corners is ``u_regs.core_in_reset_flag_reg`` on the
+ungated branch; the earliest at SS is an estimator register
+(``cov_im01[25]``) and at FF an ingress Gold-sequence register. Sign-off's
+port skew is 43.4 ps at SS, 40.9 ps at TT and 40.7 ps at FF (limit 47.06),
+set by that same register, and its clock slew 43.5 ps at TT (limit 60). The
+core flops' mean arrival is 253.4 ps at SS, 20 ps earlier than run m6's, so
+the tree meets the specification's 290 ps target less closely than before,
+and ``fab_clk``'s registers now arrive 20.4 ps after the core's on average.
+
+.. table:: Release 1.2 (run r14) and release 1.2.1 (runs m6 and m13)
+
+   ==============================================  ===================  ===================  ===================
+   figure                                          r14                  m6                   m13
+   ==============================================  ===================  ===================  ===================
+   cells synthesized                               60,630               61,058               61,058
+   setup slack at SS, function mode (sign-off)     +2.2 ps              +8.3 ps              +0.67 ps
+   hold slack at FF (sign-off)                     +2.7 ps              +0.16 ps             +3.0 ps
+   port skew, core clock (limit 47.06 ps)          42.7 ps (FF)         36.3 ps (FF)         43.4 ps (SS)
+   clock slew at TT (limit 60 ps)                  57.2 ps              59.1 ps              43.5 ps
+   clock skew, SS / FF (limit 80 ps)               56.8 / 69.3 ps       86.8 / 71.4 ps       69.2 / 64.8 ps
+   insertion, SS / FF (limit 350 ps)               313.1 / 228.1 ps     358.0 / 235.4 ps     316.5 / 220.1 ps
+   port-register spread, SS / FF                   11.2 / 15.3 ps       19.5 / 21.1 ps       17.8 / 20.3 ps
+   hold buffers, SLVT share                        2.1%, 8.7%           2.8%, 9.5%           2.5%, 10.1%
+   idle power, share of full load                  14.3%                14.0%                14.4%
+   power (sign-off workload)                       40.77 mW             40.83 mW             40.94 mW
+   cell area                                       9,620.4 um2          9,713.6 um2          9,684.5 um2
+   IR drop                                         1.95%                1.95%                1.95%
+   routing and DRC markers                         0                    0                    0
+   ==============================================  ===================  ===================  ===================
+
+Coverage is 98.8% of lines and 98.7% of branches, and the default mutant draw
+caught 29 of 30 and 20 of 20 in control logic. Setup at SS has 0.67 ps to
+spare, the thinnest of the three.

@@ -65,13 +65,17 @@ Records of the runs that decided something are beside this file.
    n10   (study)    route      n/a         n/a       n/a       n/a       0         1      40 nets rerouted           Incremental route on the final database
    r15   c012259    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.3 change on run r14
    v5    87ddf90    change     +2.2        0         +2.6      n/a       204       1      +197 cells, 635 nets       Release 1.3 change on run r14
-   r16   29feb80    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2.1, runs m1 to m8
-   m1    29feb80    eco        met         0         -17.3     0         n/a       1      n/a                        Release 1.2.1, runs m1 to m8
-   m2    2bac747    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
-   m5    d8a9a1c    final      +1.3        0         +1.0      0         6         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
-   m6    1a3e67e    final      +8.3        0         +0.2      0         0         1      9,714 / 29,847             Release 1.2.1, runs m1 to m8
-   m7    1a3e67e    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m8
-   m8    3969365    final      n/a         n/a       n/a       0         n/a       1      9,733 / 29,847             Release 1.2.1, runs m1 to m8
+   r16   29feb80    final      +2.2        0         +2.7      0         0         1      9,620 / 29,847             Release 1.2.1, runs m1 to m13
+   m1    29feb80    eco        met         0         -17.3     0         n/a       1      n/a                        Release 1.2.1, runs m1 to m13
+   m2    2bac747    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m13
+   m5    d8a9a1c    final      +1.3        0         +1.0      0         6         1      9,724 / 29,847             Release 1.2.1, runs m1 to m13
+   m6    1a3e67e    final      +8.3        0         +0.2      0         0         1      9,714 / 29,847             Release 1.2.1, runs m1 to m13
+   m7    1a3e67e    final      +1.4        0         +0.1      0         0         1      9,724 / 29,847             Release 1.2.1, runs m1 to m13
+   m8    3969365    final      n/a         n/a       n/a       0         n/a       1      9,733 / 29,847             Release 1.2.1, runs m1 to m13
+   m9    f80db08    global     -0.4        0         -27.3     0         n/a       1      n/a                        Release 1.2.1, runs m1 to m13
+   m11   f80db08    final      +0.7        0         +3.0      0         0         1      9,684 / 29,847             Release 1.2.1, runs m1 to m13
+   m12   311b16b    final      +0.7        0         +3.0      0         3         1      9,685 / 29,847             Release 1.2.1, runs m1 to m13
+   m13   bd07301    final      +0.7        0         +3.0      0         0         1      9,684 / 29,847             Release 1.2.1, runs m1 to m13
    ====  =========  =========  ==========  ========  ========  ========  ========  =====  =========================  ======================
 
 Runs p2 to p5 were made on RTL and flow scripts between commits while the
@@ -212,3 +216,11 @@ their clock figures and hold and have no row. Run m7 ran in a checkout of its
 own on a copy of m5's folder, and its sign-off did not write
 ``runs/signoff.csv``. Run m8 was stopped after its final stage on its own
 clock figures and had no sign-off; its area is the own clock report's.
+Run m9 moved clock gates before the tree and stopped at global route, with
+the flow's figures there; run m10, the same on every branch, stopped after
+the clock stage on its clock figures and has no row. Both ran the script of
+``f80db08`` from a study branch, whose copy differs only in its comments.
+Run m11's figures are the flow's final view, since its sign-off failed
+``electrical`` and was replaced; runs m12 and m13 are run m11's route with
+the edit stage of their commits and the stages after it, and their figures
+are their sign-off's.

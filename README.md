@@ -12,34 +12,28 @@ interrupt. Software configures it over a 32-bit AHB-Lite slave on its own
 clock. The block is built flat in ASAP7 at 1.0625 GHz with 15 SRAMs and owns
 its clock tree and hold.
 
-![Routed layout, run m6, release 1.2.1, scripts at commit 1a3e67e](runs/img/routed_m6_1a3e67e.png)
+![Routed layout, run m13, release 1.2.1, scripts at commit bd07301](runs/img/routed_m13_bd07301.png)
 
-Routed and filled layout of run m6, release 1.2.1: eight pilot banks in facing
+Routed and filled layout of run m13, release 1.2.1: eight pilot banks in facing
 pairs on the west, estimator in the middle band, EESM tables and control to
 the east, the M8/M9 supply mesh hatched. Release 1.2's layout (run r14) is
 `runs/img/routed_r14_a6134df.png`.
 
-**Status: releases 1.2 and 1.2.1 are signed off; release 1.2.1 misses two
-of our own clock targets at SS.** Figures in this file are from commit
-`1a3e67e` (runs m6 and r16, layout scripts) and `cb53964` (mended bench)
-unless named otherwise.
+**Status: releases 1.2 and 1.2.1 are signed off.** Figures in this file are
+from commit `bd07301` (runs m13 and r16, layout scripts) and `cb53964`
+(mended bench) unless named otherwise.
 
 Release 1.2.1 (section "Release 1.2.1") mends three RTL defects of release
-1.2 and is laid out by `make mend` in a run of its own, run m6. `make
-mend-release` (sign-off under the release bars, and our own checks) on it
-ended `SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, with `signoff/pending` empty, at
-`02a8845` and again at `cb53964` with the mended bench's part
-`counter_hold`; its `--record` run before that wrote `runs/signoff.csv`. Our own checks end
-`own checks: 14 passed, 0 open, 2 failed`: clock skew at SS is 86.8 ps
-against 80 and insertion at SS 358.0 ps against 350, both at the write
-buffer's flops behind one clock gate whose routed wire detours (record
-"Release 1.2.1, runs m1 to m8"). Run m5 before it met those two but failed
-sign-off's routing and DRC checks beside two clock gates resized on the routed
-database; run m6 resizes them in the clock stage instead. The DRC deck also
-passed on two more window draws of run m6 (seeds 7 and 13). `make ci`
-(`.ci/run` with an empty `HOME`) passed on clean clones of `02a8845` and
-`13a3ab3`.
+1.2 and is laid out by `make mend` in a run of its own, run m13. `make
+mend-signoff` on it (sign-off with `--record`, which wrote
+`runs/signoff.csv`, then our own checks) ended `SIGNOFF PASS lory_bfd_mend:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with `signoff/pending` empty. `make mend-release`, the same under the release
+bars, was started after it and had not ended at this commit. Our own checks on it end
+`own checks: 16 passed, 0 open, 0 failed`: clock skew 69.2 ps at SS and
+64.8 ps at FF (limit 80), insertion 316.5 ps and 220.1 ps (limit 350)
+(record "Release 1.2.1, runs m1 to m13"). `make ci` (`.ci/run` with an empty
+`HOME`) passed on a clean clone of `bd07301`.
 
 Release 1.2 is commit `468a093` with the database of run r14, signed off by
 `make release` with `SIGNOFF PASS lory_bfd: 29 passed` (record "Release 1.2,
@@ -55,11 +49,10 @@ r11 (record "Release 1.1, run r11"); to build it, check out `44d3d3b` and run
 ## Targets and results
 
 Figures from run r14, release 1.2 (record "Release 1.2, run r14" in `runs/`),
-except where named otherwise. Release 1.2.1's run m6 is compared with them in
-record "Release 1.2.1, runs m1 to m8"; it meets every limit of this table but
-clock skew and insertion at SS (86.8 ps of 80, 358.0 ps of 350), with
-thinner margins in places (setup +8.3 ps, hold +0.16 ps, port skew 36.3 of
-47.06 ps, clock slew 59.1 of 60 ps, idle power 14.0% of 15%). Release 1.1's
+except where named otherwise. Release 1.2.1's run m13 is compared with them in
+record "Release 1.2.1, runs m1 to m13"; it meets every limit of this table,
+with thin margins in places (setup +0.67 ps at SS, hold +3.0 ps at FF,
+sign-off's port skew 43.4 of 47.06 ps at SS, idle power 14.4% of 15%). Release 1.1's
 figures (run r11) are in the section "Release 1.2" beside them.
 
 | target | limit | measured |
@@ -122,51 +115,42 @@ Release 1.2.1: closed are the three mends (`mend/rtl.patch`), the change's
 testbench and model with a failing-before, passing-after part for each defect
 and the frozen checks that the mends change named in the record, the
 acknowledge check of the bridge (`make mend-bridge-check`, in CI), the
-specification's and interface's account of the mended design, and run m6's
-layout, signed off by `make mend-release` (`SIGNOFF PASS lory_bfd_mend: 29
-passed`) with `signoff/pending` empty.
+specification's and interface's account of the mended design, and run m13's
+layout, signed off by `make mend-signoff` (`SIGNOFF PASS lory_bfd_mend: 28
+passed`) with `signoff/pending` empty and our own checks passing, clock skew and
+insertion at both corners among them.
 
 Open:
 
-- Release 1.2.1 misses two of our own clock targets at SS on run m6: skew
-  86.8 ps (limit 80) and insertion 358.0 ps (limit 350); both pass at FF
-  (71.4 and 235.4 ps), and `scripts/own_checks.sh` ends `own checks: 14
-  passed, 0 open, 2 failed`. The latest sinks are write-buffer flops behind
-  `clock_gate_10`, an ICGx2 whose 30 um output net the global router sent
-  through a detour to 156 um; in run m5 the same net routed straight and
-  two other gates of that branch were the late ones. `clock_gate_11`'s net
-  takes the same kind of detour in every run, down over the pilot banks on
-  M5 and M6. Run m8, with `clock_gate_10` resized in the clock stage too,
-  missed by more (99.6 and 372.9 ps), at `clock_gate_9`'s detoured net:
-  about ten gates of that branch sit 24 to 30 um from the one buffer each
-  drives, and each route detours one or two of them. Resizing all of them,
-  placing each buffer beside its gate, or finding why the router detours
-  these nets, which carry the clock's non-default rule, was not tried.
-- `make release` (both designs in one run) was not run on this commit;
-  `make mend-release` was, and release 1.2's own `make release` passed at
-  `468a093`.
+- `make release` (both designs in one run) and `make mend-release` had not
+  ended on this commit; `make mend-signoff` had, and release 1.2's own `make
+  release` passed at `468a093`.
 - Seeded mutant draws on the mended design (seeds 11, 23, 5 and 37: 28, 28,
   29 and 29 of 30, and 18, 18, 19 and 20 of 20) left two survivors that
   release 1.2's draws did not have, each changing one slot's timer expiry.
   Part `counter_hold` of `mend_failure` now fails on each, applied slot by
-  slot in probes, and seeds 11 and 5 drawn again with it catch both (28 and
-  30 of 30, 19 and 19 of 20; record "Release 1.2.1, runs m1 to m8"); seeds
-  23 and 37 were not drawn again. The other survivors are of the kinds that
-  the specification explains for release 1.2, not read again for the mended
-  RTL.
-- Run m6's hold margin is 0.16 ps at FF (a scan input of the ingress port
-  registers, function and shift mode alike); setup is +8.3 ps and clock slew
-  59.1 of 60 ps.
-- The run's own edits are specific to its database: `gate_size_cts.tcl` names
-  the gates it resizes, and `port_clock.tcl` measures the scan chain ends
-  against the mean of all core flops, not against the port registers that
-  sign-off holds, since the flow's clock stage balances only the pilot and
-  report ports' registers and not the scan ports'.
+  slot in probes, and the four seeds drawn again with it catch both (28, 28,
+  30 and 29 of 30, and 19, 18, 19 and 20 of 20; record "Release 1.2.1, runs
+  m1 to m13"). The other survivors are of the kinds that the specification
+  explains for release 1.2, not read again for the mended RTL.
+- Run m13's margins are thin in places: setup +0.67 ps at SS, hold +3.0 ps
+  at FF, sign-off's port skew 43.4 ps at SS against 47.06, and idle power
+  14.4% of full load against 15%; clock slew is 43.5 of 60 ps.
+- The run's own edits are written for this design: `gate_beside_buffer.tcl`
+  names the pilot banks' branch (applied to every branch, its rule moved 47
+  gates and raised the skew at SS to 95.5 ps on placement estimates),
+  `slew_driver.tcl` resizes only a buffer whose row has room for a larger one
+  with the same pin access, and `port_clock.tcl` measures the scan chain ends against the mean of
+  all core flops, not against the port registers that sign-off holds, since
+  the flow's clock stage balances only the pilot and report ports' registers
+  and not the scan ports'.
 - A route of a few nets with every other net held (`eco/eco_route.tcl`)
   leaves corner-spacing markers against the held wires, which the router
-  does not see (record "Release 1.2.1, runs m1 to m8"). The edit stage's one
-  such route is checked by `mend/corner_guard.tcl`; the procedure is not fit
-  for larger edits.
+  does not see, and can change a held net's own wire: run m12's route of one
+  input net came back with the held output net changed and three corner
+  spacing markers on it (record "Release 1.2.1, runs m1 to m13"). The edit
+  stage's one such route (one net) is checked by `mend/corner_guard.tcl`;
+  the procedure is not fit for larger edits.
 - In the mended testbench a withdrawal that arrives exactly in the bridge's
   `EXECUTE` state is not reached, and the sweeps that cut a fabric reset
   between the datapath's take and acknowledge were placed at one lane.
@@ -281,19 +265,30 @@ mends are patches in `mend/` (`rtl.patch`, `tb.patch`, `model.patch`) that
 `make mend-sources` applies to a copy under `build/mend/src`, and `make mend`
 lays the mended RTL out from synthesis with the block's own flow in a folder
 of its own (`build/mend/flow`, hand-off views in its `handoff` folder). Edits
-of the run's own, in `mend/`, close it: in the clock stage, before any route,
-`gate_size_cts.tcl` makes two weak clock gates of the pilot banks' branch
-ICGx5; on the routed database `sync_clock.tcl` puts the core reset
-synchronizer's two stages on one clock driver and `corner_guard.tcl` checks
-the net it routes again for corner spacing, and after the flavour pass
-`port_clock.tcl` with `port_clock_timing.tcl` speed the clock path of a scan
-chain end that arrives late, by flavour. Its sign-off configuration
+of the run's own, in `mend/`, close it. In the clock stage, once the tree is
+built and before any route, `gate_beside_buffer.tcl` moves each leaf clock
+gate of the pilot banks' branch that drives a single buffer more than 15 um
+away to beside that buffer, so that no weak gate drives a long
+double-spaced net through the channel between the banks. On the routed
+database `sync_clock.tcl` puts the core reset synchronizer's two stages on
+one clock driver and `corner_guard.tcl` checks the net it routes again for
+corner spacing, and `slew_driver.tcl` gives a buffer whose net has a load
+over its slew limit at FF the smallest larger size that fits its row with
+both its nets' wires kept on its pins, so that no net is routed again. After the flavour pass `port_clock.tcl` with
+`port_clock_timing.tcl` speed the clock path of a scan chain end that arrives
+late, by flavour. Two scripts stay in `mend/` outside the build:
+`gate_size_cts.tcl`, run m6's resize of two gates of that branch in the clock
+stage, runs with the Makefile of commit `1a3e67e`; `gate_place.tcl`, which
+moves leaf gates to their loads' median before the tree, runs at `bd07301`
+as a `PLACE_SCRIPTS` edit of the flow's place stage, as in runs m9 and m10
+(`GATE_MOVE_SCOPE` set to a root gate's net or to `all`, and no clock-stage
+edit). Release 1.2.1's sign-off configuration
 is `signoff/lory_bfd_mend.toml`, with the same locked limits and a bench of
 twelve runs in which the four runs whose expectations the mends change
 (`failure`, `ranking`, `reset_fabric`, `hazards`) are replaced by their
-`mend_` versions. Record "Release 1.2.1, runs m1 to m8" gives
+`mend_` versions. Record "Release 1.2.1, runs m1 to m13" gives
 the tests that fail on the frozen RTL and pass on the mended one, the frozen
-checks that the mends change, and runs m1 to m8.
+checks that the mends change, and runs m1 to m13.
 
 ## Candidate-threshold change (deferred)
 
