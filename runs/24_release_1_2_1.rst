@@ -60,7 +60,7 @@ wait states, where a register access takes 5 to 7.
    ======================  ===========================================================  ========
    part                    frozen RTL                                                   mended
    ======================  ===========================================================  ========
-   ``table_wait``          FAIL: AHB access to 0x0000 of step 1: still waiting after   PASS (5
+   ``table_wait``          FAIL: AHB access to 0x0000 of step 1: still waiting after    PASS (5
                            13 wait states                                               waits)
    ``result_wait``         FAIL: the same message                                       PASS (5
                                                                                         waits)
