@@ -568,7 +568,10 @@ run m13's database ended ``SIGNOFF PASS lory_bfd_mend: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`` and ``own
 checks: 16 passed, 0 open, 0 failed``. Every check that failed on runs m6,
 m11 or m12 passes: no routing or DRC marker, no load over its slew limit, and
-at both corners our clock report inside the limits.
+at both corners our clock report inside the limits. ``make mend-release``
+(the same under the release bars, with its figures held to that record) then
+ended ``SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the own checks
+again ``own checks: 16 passed, 0 open, 0 failed``.
 
 .. table:: Own clock report on run m13's final database and extraction
 

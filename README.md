@@ -28,8 +28,9 @@ Release 1.2.1 (section "Release 1.2.1") mends three RTL defects of release
 mend-signoff` on it (sign-off with `--record`, which wrote
 `runs/signoff.csv`, then our own checks) ended `SIGNOFF PASS lory_bfd_mend:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
-with `signoff/pending` empty. `make mend-release`, the same under the release
-bars, was started after it and had not ended at this commit. Our own checks on it end
+with `signoff/pending` empty, and `make mend-release` (the same under the
+release bars, its figures held to that record, and our own checks) then
+ended `SIGNOFF PASS lory_bfd_mend: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Our own checks on it end
 `own checks: 16 passed, 0 open, 0 failed`: clock skew 69.2 ps at SS and
 64.8 ps at FF (limit 80), insertion 316.5 ps and 220.1 ps (limit 350)
 (record "Release 1.2.1, runs m1 to m13"). `make ci` (`.ci/run` with an empty
@@ -116,15 +117,15 @@ testbench and model with a failing-before, passing-after part for each defect
 and the frozen checks that the mends change named in the record, the
 acknowledge check of the bridge (`make mend-bridge-check`, in CI), the
 specification's and interface's account of the mended design, and run m13's
-layout, signed off by `make mend-signoff` (`SIGNOFF PASS lory_bfd_mend: 28
+layout, signed off by `make mend-release` (`SIGNOFF PASS lory_bfd_mend: 29
 passed`) with `signoff/pending` empty and our own checks passing, clock skew and
 insertion at both corners among them.
 
 Open:
 
-- `make release` (both designs in one run) and `make mend-release` had not
-  ended on this commit; `make mend-signoff` had, and release 1.2's own `make
-  release` passed at `468a093`.
+- `make release` (both designs in one run) was not run on this commit;
+  `make mend-release` was, and release 1.2's own `make release` passed at
+  `468a093`.
 - Seeded mutant draws on the mended design (seeds 11, 23, 5 and 37: 28, 28,
   29 and 29 of 30, and 18, 18, 19 and 20 of 20) left two survivors that
   release 1.2's draws did not have, each changing one slot's timer expiry.
